@@ -67,22 +67,24 @@ ingress_tuser[4] = 0 marks a data packet of flow ingress_tuser[3:0]. Its bytes
 are an LZS bit stream, read from the most significant bit of byte 0 onwards.
 The tokens are listed below.
 
-=====================  ==============================  =========================
-Token                  Bits                            Output
-=====================  ==============================  =========================
-literal                0, 8-bit byte                   the byte
-short match            1 1, 7-bit offset (1 to 127),   length bytes from offset
-                       length field                    back
-long match             1 0, 11-bit offset (1 to 2047), length bytes from offset
-                       length field                    back
-end marker             1 1 0000000                     ends the packet
-=====================  ==============================  =========================
+=============  ==================================  ==============================
+Token          Bits                                Output
+=============  ==================================  ==============================
+literal        0, 8-bit byte                       the byte
+short match    1 1, 7-bit offset (1 to 127),       length bytes from offset back
+               length field
+long match     1 0, 11-bit offset (1 to 2047),     length bytes from offset back
+               length field
+end marker     1 1 0000000                         ends the packet
+=============  ==================================  ==============================
 
 The length field is 00 (2), 01 (3), 10 (4), 1100 (5), 1101 (6), 1110 (7), or
 1111 followed by 4-bit nibbles for 8 and more. Each nibble of 1111 adds 15
 and is followed by another nibble. The first nibble below 1111 adds its value
 and ends the field, so 1111 0000 is 8, 1111 1110 is 22 and 1111 1111 0000 is
 23. Bits after the end marker, padding and any further bytes, are discarded.
+Each field is taken on its own when the data ends inside a match: after
+1111 1111 11 the match has given 8 + 15 = 23 bytes.
 
 A copy reads the bytes that the flow produced before, this packet's own bytes
 included. The flow keeps its last 2,048 bytes across packets, together with a
@@ -105,6 +107,7 @@ Code   Name         Cause and output
 1      truncated    the packet's bits end before an end marker. Every complete
                     literal and every complete length field of a match give their
                     bytes. A token that the data ends inside gives nothing.
+                    Code 2, found at the header of a match, wins over code 3.
 2      offset       a match reads before -V, or a long match has offset 0. The match
                     gives no byte.
 3      overlong     the output would exceed 16,384 bytes. The first 16,384 bytes
@@ -156,7 +159,8 @@ Bits       Field
 
 Every ingress packet gives exactly one egress packet, and the egress order is
 the ingress order. Bytes leave in order, 8 to a beat, byte 0 on bits 7:0. Only
-the last beat may carry fewer than 8 bytes, and a packet that produced no byte
+the last beat may carry fewer than 8 bytes, whose other bytes are 0, and a
+packet that produced no byte
 leaves as one beat with egress_tkeep = 0 and egress_tlast = 1. egress_tuser[3:0]
 is the packet's flow on every beat, egress_tuser[4] is 1 on status packets,
 and egress_tuser[7:5] is the error code on the last beat and 0 on the others.
@@ -174,10 +178,13 @@ below with their outcome.
 ======================================  ==================================================
 Case                                    Outcome
 ======================================  ==================================================
-packets of one flow                     A packet starts only after the commit of the
-                                        flow's previous packet has been performed, so it
-                                        reads that packet's bytes. The flows run in any
-                                        order between engines.
+packets of one flow                     A packet whose flow has a packet between dispatch
+                                        and commit goes to the engine that holds the
+                                        flow's latest packet, and the ingress stalls while
+                                        that engine has no free slot. The packet starts
+                                        only after the commit of the flow's previous packet
+                                        has been performed, so it reads that packet's
+                                        bytes. The flows run in any order between engines.
 flow reset and a packet of its flow     Held as a data packet of the flow: it acts after
                                         the earlier packets and before the later ones.
 history bank, fetches of two engines    Round robin. The order is free and shows only
@@ -209,7 +216,8 @@ resets may be asserted at any time, alone or together, in any order.
 
 rst_core_n clears the dispatcher, the flow tables, the engines, the history
 crossbar, the reorder state, the drain and the write side of the egress FIFO.
-Every flow's valid length becomes 0. On the egress, a beat that is already
+Every flow's valid length becomes 0, and the three status counters are
+cleared. On the egress, a beat that is already
 presented stays until it is taken. Then, if a packet was open (the last beat
 taken had no TLAST), one abort beat follows with egress_tkeep = 0,
 egress_tlast = 1, the open packet's flow and error code 4. Every other beat
@@ -304,14 +312,14 @@ group after the end. It then sends a commit with the packet's byte count and
 error code. Every packet ends with exactly one commit, control packets
 included. For a flow reset the commit carries code 6 and 0 bytes.
 
-The output word stream on rob_ carries the packet's bytes and ends with a word
+The output word stream on rob\_ carries the packet's bytes and ends with a word
 that has rob_last. A packet with no bytes is one word with rob_bytes = 0. A
 control packet sends one word that holds its first four bytes, with
 rob_bytes = 4 and error code 5 for an unknown opcode or a packet with no
 bytes, else 0.
 
-A fetch that meets no contention is answered on hrsp_ five cycles after it
-appears on hreq_, so it is held in the engine's input register in the sixth.
+A fetch that meets no contention is answered on hrsp\_ five cycles after it
+appears on hreq\_, so it is held in the engine's input register in the sixth.
 With the engine's request register this is the seven-stage history fetch of
 the specification. Responses come in request order and are never stalled, so
 the engine must take one in any cycle.

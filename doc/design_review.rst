@@ -1,0 +1,180 @@
+=============================
+Kohat-DCMP Design Review
+=============================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before the RTL was written, by
+working concrete cases through it. A second review of the plan added three
+cases (rows 12 to 14). Each row below gives the failing case, its severity, the
+fix that the specification now carries and the test or run that covers it.
+Test names are testbench runs (``+test=NAME`` of tb/dcmp_tb.sv), assertions in
+the RTL or sign-off checks. Severity is high where the design would fail a
+requirement or not work, and medium where a requirement or budget was at risk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A packet of flow 3 runs on an engine that last ran flow 9 and opens
+       with a match of offset 3. The near-history file still holds flow 9's
+       bytes.
+     - high
+     - The near-history file is loaded with the flow's last 32 bytes at every
+       packet start, bytes past the valid length marked invalid. Copies of
+       offset 32 or less read the file. Past-start copies of larger offset
+       continue into window bytes at least 33 bytes old.
+     - ``+test=history`` (offsets 1, 3, 6, 32, 33 to 40 at p = 0 and
+       p < offset); assertion that no window read hits an unwritten address
+   * - 2
+     - Metal5 and TopMetal2 are both horizontal, so the top's banks and
+       cells cannot be joined to TopMetal2.
+     - high
+     - Vertical TopMetal1 straps at the top outside the engines and the
+       keep-out, joined to TopMetal2, to the Metal5 bank straps and to the
+       Metal1 followpins.
+     - CI placement run (unconnected-supply check); sign-off grid and ir
+   * - 3
+     - The history crossbar needs about 760 wires across each channel's
+       middle cut, against 625 to 714 horizontal tracks in 150 um.
+     - high
+     - Channels of about 320 um, top about 4,240 x 2,650 um, recomputed from
+       the first synthesis.
+     - first top global route and its congestion map
+   * - 4
+     - rst_egress_n falls just before a clk_core edge during a FIFO write.
+       The write pointer and full flag change inside the drain's setup
+       window.
+     - high
+     - A reset reaches the other domain only as a copy asserted and released
+       synchronously there. FIFO storage has no reset. The egress slice is
+       reset only by rst_egress_n.
+     - ``+test=reset_sweep``; sign-off crossings
+   * - 5
+     - A packet ends without its end marker after 1,000 bytes. Committing or
+       not committing both give silent wrong output or a flow held forever.
+     - high
+     - Every packet ends with a commit carrying its error code. An error
+       commit sets the flow's valid length to zero.
+     - ``+test=errors``
+   * - 6
+     - At a ratio of 1.5 a feed that serves only idle engines leaves an
+       engine idle behind a short packet.
+     - medium
+     - Each engine holds one waiting packet. The next engine is chosen during
+       the last beat. Budgets come from the reference model's workload.
+     - ``+test=workload`` figure; ``+test=sameflow`` (long then short)
+   * - 7
+     - A held packet of flow 3 blocks the ingress for about 1,000 cycles
+       while three engines idle.
+     - medium
+     - A packet whose flow is in flight goes to the waiting slot of the
+       engine that holds the flow, and starts on the commit.
+     - ``+test=sameflow``
+   * - 8
+     - An unaligned window copy reads two words in one cycle.
+     - medium
+     - Port A reads when the packer has no word to write. Reads are issued
+       from the token queue ahead of the copy unit.
+     - ``+test=workload`` figure; assertion that the window ports never meet
+       on one address
+   * - 9
+     - SRAM address, data and mask hold times of 0.85 to 1.06 ns fail with
+       balanced clocks at the slow corner.
+     - medium
+     - Every SRAM clock pin is clocked 0.8 to 1.0 ns ahead of its registers,
+       with a clock slew under 0.2 ns, at both levels.
+     - clock-tree report of SRAM clock arrivals; sign-off hold at both
+       corners (not yet run)
+   * - 10
+     - An egress reset empties the FIFO in mid-packet and the tail leaves as
+       a good packet.
+     - medium
+     - The drain drops the rest of a packet whose last written beat had no
+       TLAST once the reset copy reaches clk_core.
+     - ``+test=egress_reset``
+   * - 11
+     - A core reset with egress_tready low in mid-packet: one rule drops
+       TVALID, the other holds it.
+     - medium
+     - The presented beat completes, one abort beat with TLAST follows, and
+       egress_tvalid then stays low until the core reset is released.
+     - ``+test=core_reset``
+   * - 12
+     - Engine A runs X1 with a packet of flow Y waiting. X2 and X3 go to the
+       free slots of engines B and C, and X1's commit releases both, so they
+       write the same ring slots.
+     - high
+     - Each packet takes a per-flow ticket at dispatch and starts only when
+       the flow's commit count equals it, so X3 waits for X2's commit. A
+       packet whose flow is in flight may take only the slot of the engine
+       that holds the flow's latest packet, and the ingress otherwise
+       stalls.
+     - protocol models; ``+test=sameflow``
+   * - 13
+     - A core reset clears the write pointer asynchronously, so several Gray
+       bits change at once. If the egress side sees the pointer before its
+       reset copy, it reads a stale entry as a good packet.
+     - high
+     - The write pointer passes four synchronizer stages into clk_egress and
+       the reset copy two. Reads are blocked from the copy's assertion until
+       both pointers are seen cleared. The egress reset is handled the same
+       way on the core side.
+     - ``+test=reset_sweep``; sign-off crossings
+   * - 14
+     - Flows arrive as 0, 1, 2, 3, 0, 0. The third flow-0 packet must wait
+       for engine 0's slot and stalls the only ingress while three engines
+       idle.
+     - medium
+     - The dispatch rule was modelled cycle by cycle on the workload.
+       Holding a same-flow packet in another engine's slot blocks that engine,
+       which gave 6,266 bytes per 1,000 cycles against 7,267 with the packet
+       kept on its flow's engine. Both rules finish this case at the same
+       time, because the flow's packets run in turn. The flow's engine is
+       kept, and the ingress stall that it causes is accepted.
+     - cycle model of the dispatch rule (model/throughput.py);
+       ``+test=sameflow``
+   * - 15
+     - Engines leave reset two cycles after the top.
+     - low
+     - ingress_tready waits for every engine's disp_online.
+     - ``+test=core_reset`` (access in the first cycle after reset)
+   * - 16
+     - A flow reset could race an in-flight commit.
+     - low
+     - The flow reset is held like a data packet of its flow.
+     - ``+test=control``
+   * - 17
+     - A packet with no output bytes has no beat to carry TLAST.
+     - low
+     - It leaves as one beat with TKEEP zero.
+     - ``+test=edges``
+   * - 18
+     - Bits after the end marker could be parsed as the next packet.
+     - low
+     - A boundary queue stores each packet's last word and byte count.
+     - ``+test=edges``
+   * - 19
+     - Reorder space returned before the drain captured a word could collide
+       on one address.
+     - low
+     - Space is returned after capture.
+     - assertion on the reorder bank ports
+   * - 20
+     - An engine's own writes could delay its fetches on a single-port bank.
+     - low
+     - Fetches win, and a write waits at most eight cycles.
+     - assertion on the write wait in the bank arbiter
+   * - 21
+     - The top grows by 15 to 20% in repair, more with long nets.
+     - low
+     - 25% growth planned. ingress_tready is driven by a flip-flop in the
+       west column.
+     - top placement run

@@ -1,0 +1,275 @@
+=============================
+Kohat-DCMP Specification
+=============================
+
+1. Design
+=========
+
+Kohat-DCMP is the LZS packet decompressor that follows decryption in the VPN
+gateway processor, one per chip. It expands stateful LZS payloads
+(ANSI X3.241, history kept across packets) for 16 flows. Compressed packets
+arrive on a 64-bit AXI4-Stream ingress in the clk_core domain. A dispatcher
+gives each packet to one of four engines. Each engine parses one token per
+cycle and copies up to COPY_LANES bytes per cycle. A copy that reaches before
+the packet's first byte reads the flow's saved tail from eight shared history
+banks. The engines write their output into four striped reorder banks, which
+drain in arrival order through an asynchronous FIFO to a 64-bit AXI4-Stream
+egress in the clk_egress domain. Configuration and status travel as in-band
+packets.
+
+The ports, packet formats, error rules and reset behaviour are given in the
+interface document (doc/interface.rst). This document gives the structure,
+the budgets and the floorplan.
+
+The design has two levels. The engine (dcmp_engine) is a hardened partition,
+placed four times as u_engine0 to u_engine3. The top (dcmp_top) holds the
+dispatcher, the history and reorder banks, the asynchronous FIFO, the control
+unit and the four engines.
+
+1.1 Targets
+-----------
+
+The targets of the specification are listed below.
+
+==============================  ============================================
+Target                          Value
+==============================  ============================================
+clk_core                        117.5 MHz (8.51 ns), slow corner 1.08 V 125 C
+clk_egress                      125 MHz (8.0 ns), asynchronous to clk_core
+Scan shift                      25 MHz (40 ns), modes func and shift
+Uncertainty                     setup 3% of the period, hold 50 ps
+Ingress port delays             3.4 ns in and out
+Egress port delays              4.0 ns in and out
+Channels between engines        40 um at most
+Static IR drop                  3% per rail, 1.5% engine and 1.5% top
+Sustained throughput            6 output bytes per clk_core cycle
+History fetch, no contention    7 cycles
+Cells                           17,000 per engine, 14,000 top, 31,000 unique
+==============================  ============================================
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clocks and modes
+--------------------
+
+The two clocks and the two modes are listed below.
+
+=========  ==========  ==========  ================================================
+Mode       clk_core    clk_egress  Settings
+=========  ==========  ==========  ================================================
+func       8.51 ns     8.0 ns      scan_en = 0, scan_mode = 0
+shift      40 ns       40 ns       scan_en = 1, scan_mode = 1, no chain mixes clocks
+=========  ==========  ==========  ================================================
+
+The clocks are asynchronous. The only paths between them are the asynchronous
+FIFO's Gray pointers, its storage read and the two reset copies. Each is bound
+by a maximum delay of one destination period, with its written reason in the
+constraints.
+
+The clk_core tree drives the four engine clock pins, the top's clk_core
+flip-flops and 16 SRAM clock pins. The top's tree is balanced to the engines'
+insertion delay from their timing views. The kit's SRAMs have hold times of
+0.85 to 1.06 ns on address, data and mask at the slow corner, so every SRAM
+clock pin is clocked 0.8 to 1.0 ns ahead of the registers that drive and
+capture it, with a clock slew under 0.2 ns. The clock-cell list has fanout 8
+at most, because the kit's Liberty limits fanout to 8.
+
+2.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Each engine synchronizes rst_core_n again.
+A reset reaches the other side of the asynchronous FIFO only as a copy that is
+asserted and released synchronously there, through two synchronizer stages.
+The FIFO pointers cross through four stages, two more than the reset copies,
+so a reset copy always arrives before a pointer that the reset has cleared.
+scan_mode routes the reset ports around the synchronizers.
+
+The minimum reset length follows from the FIFO pointers. When rst_core_n falls,
+the write pointer clears at once. The copy of the core reset is seen in
+clk_egress after at most three clk_egress edges (24.0 ns: two stages and one
+edge lost to metastability), and the read side then clears its read pointer.
+That pointer must already be zero when the core side's read-pointer
+synchronizer leaves reset, so the core reset must last at least 24.0 ns plus
+one clk_egress cycle for the cleared value to reach the first stage, 32.0 ns.
+The egress reset gives the mirror case with three clk_core edges
+(25.53 ns) plus one clk_egress cycle, 33.53 ns. The minimum of both resets is
+therefore set at 4 clk_core cycles, 34.04 ns.
+
+3. Engine
+=========
+
+3.1 Units
+---------
+
+The engine's units are listed below with their first cell estimates.
+
+==================  ======================================================  ======
+Unit                Function                                                Cells
+==================  ======================================================  ======
+input FIFO          2P 256x32 macro written from disp\_, boundary queue     800
+parser              64-bit bit window, one token per cycle                  2,500
+copy unit           source select, COPY_LANES lanes, near-history file      7,500
+window              2P 512x32 macro, output packer, aligned word writes     1,700
+history port        fetch requests, fetch buffer, streamed writes, commit   2,500
+output, control     rob\_ word stream, reset synchronizer, clock gates      2,000
+==================  ======================================================  ======
+
+3.2 History fetch
+-----------------
+
+An uncontended history fetch takes the seven registered stages below, which
+meets requirement 3 with two register stages in each direction for wires of up
+to 5.5 mm.
+
+=====  ================================================================
+Cycle  Stage
+=====  ================================================================
+1      engine hreq\_ output register
+2      top request register in the channel
+3      bank request register and arbiter, address at the SRAM pins
+4      SRAM read
+5      bank data register at the SRAM pins
+6      top return register and return select
+7      engine hrsp\_ input register
+=====  ================================================================
+
+A bank arbiter grants fetches ahead of writes. Fetches of different engines
+are served round robin, and a write that has waited eight cycles is granted
+next. The SRAM read access at the slow corner is 6.56 ns of the 8.51 ns
+period (6.89 ns with the 5% derate), so every SRAM output is captured in a
+flip-flop at the macro pins with no logic in front of it.
+
+4. Top
+======
+
+4.1 Units
+---------
+
+The top's units are listed below with their first cell estimates.
+
+======================  ======================================================  ======
+Unit                    Function                                                Cells
+======================  ======================================================  ======
+dispatcher              flow table with tickets, engine select, order queue     2,500
+history crossbar        request and return pipelines, eight bank arbiters       5,000
+reorder                 rotating write schedule, ring space, in-order drain     2,500
+asynchronous FIFO       16 entries of 81 bits, Gray pointers                    2,000
+control and egress      status counters, egress register slice, abort beat      2,000
+======================  ======================================================  ======
+
+4.2 Dispatch and flow hold
+--------------------------
+
+A packet whose flow has a packet between dispatch and commit goes to the
+engine that holds the flow's latest packet. Any other packet goes to an idle
+engine when there is one, and otherwise to the engine with a free waiting
+slot and the fewest words in its input FIFO. The ingress stalls when the
+chosen engine has no free slot, when no engine has one, or when the order
+queue (16 packets) is full. Each packet takes its flow's next
+ticket at dispatch, and the engine's oldest packet not yet started gets its go
+only when the flow's commit count equals that ticket. A packet therefore
+starts only after the commit of its flow's previous packet has been performed,
+whichever engines they run on, and two packets of one flow never run at once.
+A flow-reset control packet takes a ticket like a data packet of its flow.
+
+4.3 Reorder and drain
+---------------------
+
+Word n of engine e's output goes to reorder bank n mod 4 at row
+128 e + (n div 4) mod 128, so each engine owns 2 KB spread over the four
+banks. In cycle t engine e may write only bank (t + e) mod 4, so sequential
+words from all engines go out at one word per cycle after a wait of at most
+three cycles. The drain reads two consecutive words from two banks each cycle,
+which gives the 8 bytes per cycle that the egress needs. Reorder space is
+returned to an engine only after the drain has captured the word.
+
+5. Workload and throughput budget
+=================================
+
+Throughput is measured on a fixed synthetic workload that model/workload.py
+builds with seed 20481 and model/gen_cases.py writes as the workload case.
+It contains 100 packets over the 16 flows, each of 64 to 1,500 output bytes
+(uniform). The flows arrive in shuffled rounds of all 16, and after any packet
+another packet of the same flow follows with a chance of 0.15, so the workload
+holds back-to-back packets of one flow. The first 16 packets (one per flow)
+are the warm-up. The content of each flow is listed below.
+
+=========  ===============================================================
+Flows      Content
+=========  ===============================================================
+0 to 2     HTTP request headers with cookies and JSON bodies
+3 to 5     JSON log lines
+6 to 8     IPv4 and UDP headers with telemetry records
+9 and 10   syslog lines
+11 to 15   the above mixed with random bytes (20% to 60% of the records)
+=========  ===============================================================
+
+Every packet is compressed by the greedy LZS compressor with the flow's
+history, so packets copy from earlier packets of their flow. The workload
+figures over the 84 measured packets are given below.
+
+==================================  ==========
+Figure                              Value
+==================================  ==========
+compression ratio (output/input)    3.19
+literal share of output bytes       0.136
+mean match length                   12.1 bytes
+past-start copies per packet        30.2
+mean packet, output bytes           866
+mean packet, input bytes            272
+==================================  ==========
+
+The testbench prints FIGURE egress_bytes_per_kcycle N with
+N = 1000 (B - B16) / (T - T16). B is the output byte count of all packets and
+B16 that of the warm-up packets (85,873 and 13,132). T is the clk_core cycle
+in which the last beat of the last packet leaves the egress and T16 the cycle
+of the last beat of packet 16.
+
+The two budgets follow from the reference model. An engine needs 1.5 output
+bytes per cycle for 6 bytes per cycle at the egress. The cycle model charges
+one cycle per literal, ceil(length / COPY_LANES) cycles per match, one cycle
+for each window word or history row read beyond that, 14 cycles at every
+packet start (dispatch and near-history load) and 7 cycles for the first
+past-start fetch of a packet. On the workload this gives the engine rates
+below.
+
+===========  ======================  ============================  ===========
+COPY_LANES   Busy cycles per byte    Bytes per cycle, mean packet  Duty needed
+===========  ======================  ============================  ===========
+2            0.610                   1.60                          94%
+3            0.485                   2.00                          75%
+4            0.429                   2.25                          67%
+===========  ======================  ============================  ===========
+
+The ingress writes 4 bytes per cycle into one engine, so 6 output bytes per
+cycle need 6 / R input bytes per cycle at a compression ratio R. At R = 3.19
+this is 47% of the ingress cycles, and the ingress alone would allow R down
+to 1.5. The cycle model shows that in-order drain, reorder space and flow hold
+cost more than that. With the dispatch rule of the plan (an idle engine first,
+else the engine with a free waiting slot and the fewest input words) the
+workload gives the figures below.
+
+===========  ==========================  ===================================
+COPY_LANES   Ticket rule, any engine     In-flight flow to its own engine
+===========  ==========================  ===================================
+2            4,694                       5,131
+3            5,685                       6,229
+4            6,266                       7,267
+===========  ==========================  ===================================
+
+The lowest compression ratio at which 6,000 holds at COPY_LANES = 4 was found
+by mixing random bytes into the corpus. It is about 2.1 with any engine and
+about 2.0 when a packet whose flow is in flight is placed on the engine that
+holds the flow's latest packet. The workload ratio of 3.19 is above both.
+Five other seeds of the same workload (ratios 2.7 to 3.0) give 6,440 to 7,300
+with any engine and 6,900 to 7,470 with the flow's own engine. A packet held
+in another engine's waiting slot blocks that engine until its flow's commit,
+so the dispatcher keeps a packet whose flow is in flight on the flow's own
+engine (section 4.2). The same model with a fallback to any free slot when
+the flow's engine is full gave 6,266 again at COPY_LANES = 4, so the rule has
+no fallback. For the arrival order 0, 1, 2, 3, 0, 0, 1, 2, 3 of 1,500-byte
+packets at 2:1 both rules finish at the same time, because the three packets
+of flow 0 run in turn. The flow's own engine stalls the ingress for 108 cycles
+there, while the other rule leaves one engine idle for 559 cycles.
