@@ -1,0 +1,89 @@
+{
+  "top": "dcmp_engine",
+  "files": [
+    "rtl/dcmp_pkg.sv",
+    "rtl/dcmp_sram_2p_512x32.sv",
+    "rtl/dcmp_sram_2p_256x32.sv",
+    "rtl/dcmp_clock_gate.sv",
+    "rtl/dcmp_reset_sync.sv",
+    "rtl/dcmp_engine_queue.sv",
+    "rtl/dcmp_engine_fifo.sv",
+    "rtl/dcmp_engine_parser.sv",
+    "rtl/dcmp_engine_copy.sv",
+    "rtl/dcmp_engine_window.sv",
+    "rtl/dcmp_engine_fetch.sv",
+    "rtl/dcmp_engine_output.sv",
+    "rtl/dcmp_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "dcmp_tb",
+    "files": [
+      "rtl/dcmp_pkg.sv",
+      "rtl/dcmp_sram_1p_512x64.sv",
+      "rtl/dcmp_sync.sv",
+      "rtl/dcmp_fifo.sv",
+      "rtl/dcmp_dispatch.sv",
+      "rtl/dcmp_history_arbiter.sv",
+      "rtl/dcmp_history_xbar.sv",
+      "rtl/dcmp_reorder.sv",
+      "rtl/dcmp_drain.sv",
+      "rtl/dcmp_egress_fifo.sv",
+      "rtl/dcmp_egress.sv",
+      "rtl/dcmp_top.sv",
+      "tb/dcmp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=history +seed=2",
+      "+test=errors +seed=3",
+      "+test=control +seed=4",
+      "+test=edges +seed=5",
+      "+test=sameflow +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=egress_reset +seed=9",
+      "+test=reset_sweep +seed=10",
+      "+test=both_reset +seed=11"
+    ],
+    "instance": "dut.u_engine0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dcmp_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/dcmp_engine/config.mk",
+    "sdc": [
+      "flow/dcmp_engine/dcmp_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,146 @@
+# ============================================================================
+# flow.mk : ORFS stages of one level, tracked by content
+# ============================================================================
+
+# Each stage of LEVEL runs ORFS into build/LEVEL and keeps its databases there.
+# A stage runs again only when its key changes: the key hashes the stage's
+# ORFS variables, the files they name and the key of the stage before, so an
+# edit reruns the flow from the first stage that reads it.
+
+LEVEL        ?= dcmp_engine
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_ROOT   ?= $(PROJECT_ROOT)/build
+LEVEL_DIR    ?= $(BUILD_ROOT)/$(LEVEL)
+TECH_HOME    ?= $(BUILD_ROOT)/tech
+LEVEL_CONFIG ?= $(PROJECT_ROOT)/flow/$(LEVEL)/config.mk
+NUM_CORES    ?= 4
+PYTHON       ?= $(or $(PYTHON_EXE),python3)
+OPENROAD     ?= openroad
+
+$(if $(and $(FLOW_HOME),$(PDK_ROOT)),,$(error FLOW_HOME and PDK_ROOT must name the installed ORFS and PDK))
+
+STAMPS       := $(LEVEL_DIR)/stamps
+RESULTS      := $(LEVEL_DIR)/results
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LEVEL_CONFIG) PROJECT_ROOT=$(PROJECT_ROOT) TECH_HOME=$(TECH_HOME) \
+  WORK_HOME=$(LEVEL_DIR) RESULTS_DIR=$(RESULTS) LOG_DIR=$(LEVEL_DIR)/logs \
+  REPORTS_DIR=$(LEVEL_DIR)/reports OBJECTS_DIR=$(LEVEL_DIR)/objects \
+  NUM_CORES=$(NUM_CORES) $(ORFS_ARGS)
+
+# ----------------------------------------------------------------------------
+# Technology set-up
+# ----------------------------------------------------------------------------
+
+TECH_INPUTS = $(PROJECT_ROOT)/flow/common/make_tech.py $(PROJECT_ROOT)/flow/common/cells.tsv \
+  $(PROJECT_ROOT)/flow/common/layers.tsv $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_*_slow_*.lib)
+
+.PHONY: tech
+tech: $(TECH_HOME)/tech.done
+
+$(TECH_HOME)/tech.key: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TECH_INPUTS) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+
+$(TECH_HOME)/tech.done: $(TECH_HOME)/tech.key $(if $(wildcard $(TECH_HOME)/ihp-sg13g2/config.mk),,FORCE)
+	$(PYTHON) $(PROJECT_ROOT)/flow/common/make_tech.py --kit $(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  --pdk $(PDK_ROOT)/ihp-sg13g2 --tables $(PROJECT_ROOT)/flow/common --out $(TECH_HOME)/ihp-sg13g2
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+
+# One dump of the variables as ORFS evaluates them for this level
+$(STAMPS)/orfs.env: FORCE $(TECH_HOME)/tech.done
+	@mkdir -p $(@D)
+	@$(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-environment \
+	  FLOW_ENVIRONMENT=$@.new >/dev/null
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+
+define stage_key
+$(STAMPS)/$(1).key: $(STAMPS)/orfs.env $(2) FORCE
+	@$(PYTHON) $(PROJECT_ROOT)/flow/common/stage_key.py --environment $(STAMPS)/orfs.env \
+	  --variables $(FLOW_HOME)/scripts/variables.yaml --config $(LEVEL_CONFIG) --stage $(1) \
+	  $(if $(2),--previous $(2)) $(if $(3),--extra $(3)) --out $$@
+endef
+
+$(eval $(call stage_key,synth,,$(TECH_HOME)/ihp-sg13g2/config.mk))
+$(eval $(call stage_key,floorplan,$(STAMPS)/synth.key))
+$(eval $(call stage_key,place,$(STAMPS)/floorplan.key))
+$(eval $(call stage_key,cts,$(STAMPS)/place.key))
+$(eval $(call stage_key,route,$(STAMPS)/cts.key))
+$(eval $(call stage_key,finish,$(STAMPS)/route.key))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# A stage's result that has gone missing makes it run again
+define stage_run
+$(STAMPS)/$(1).done: $(STAMPS)/$(1).key $(if $(2),$(STAMPS)/$(2).done) \
+  $(if $(wildcard $(RESULTS)/$(3)),,FORCE)
+	$(ORFS) $(4)
+	@test -f $(RESULTS)/$(3)
+	@touch $$@
+
+.PHONY: flow-$(1)
+flow-$(1): $(STAMPS)/$(1).done
+endef
+
+$(eval $(call stage_run,synth,,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth))
+$(eval $(call stage_run,floorplan,synth,2_floorplan.odb,do-floorplan))
+$(eval $(call stage_run,place,floorplan,3_place.odb,do-place))
+$(eval $(call stage_run,cts,place,4_cts.odb,do-cts))
+$(eval $(call stage_run,route,cts,5_route.odb,do-route))
+$(eval $(call stage_run,finish,route,6_final.odb,do-finish))
+
+# Remove one stage's stamp, so that it and every later stage run again
+.PHONY: flow-rerun-%
+flow-rerun-%:
+	rm -f $(STAMPS)/$*.done
+
+# ----------------------------------------------------------------------------
+# Checks and views
+# ----------------------------------------------------------------------------
+
+# CI: the flow through placement, then the constraint, macro, supply,
+# floorplan and scan rules on the placed database
+FLOORPLAN_CHECK = $(OPENROAD) -python -no_init -exit $(PROJECT_ROOT)/scripts/check_floorplan.py \
+  $(PROJECT_ROOT)/flow/$(LEVEL)/floorplan_rules.toml $(RESULTS)/3_place.odb $(STAMPS)/orfs.env \
+  $(LEVEL_DIR)/reports/scan_chains.txt
+
+.PHONY: ci-place
+ci-place: $(STAMPS)/place.done
+	$(PYTHON) $(PROJECT_ROOT)/flow/common/ci_checks.py --odb $(RESULTS)/3_place.odb \
+	  --environment $(STAMPS)/orfs.env --logs $(LEVEL_DIR)/logs --out $(LEVEL_DIR)/ci
+	$(FLOORPLAN_CHECK)
+
+.PHONY: check-floorplan
+check-floorplan: $(STAMPS)/place.done
+	$(FLOORPLAN_CHECK)
+
+# Sign-off's early checks on the placed database
+.PHONY: ci-early
+ci-early: $(STAMPS)/place.done
+	cd $(PROJECT_ROOT) && signoff run signoff/$(LEVEL).toml --early $(RESULTS)/3_place.odb
+
+# Abstract for the level above: LEF and one Liberty view per corner, each
+# written in a session of its own so that corners do not mix
+ABSTRACT_SOURCE ?= 3_place
+ABSTRACT_DIR    := $(LEVEL_DIR)/abstract
+
+.PHONY: abstract
+abstract: $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(LEVEL)_$(corner).lib)
+
+$(ABSTRACT_DIR)/$(LEVEL)_%.lib: $(STAMPS)/place.done $(PROJECT_ROOT)/flow/common/abstract.tcl
+	@mkdir -p $(@D)
+	$(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-abstract \
+	  ABSTRACT_CORNER=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	  ABSTRACT_TCL=$(PROJECT_ROOT)/flow/common/abstract.tcl
+
+.PHONY: FORCE
+FORCE:
