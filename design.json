@@ -28,18 +28,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "clk_egress", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "clk_egress",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_egress_n", "active": "low", "sync": false}
+    {
+      "port": "rst_egress_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dcmp_tb",
-    "files": ["tb/dcmp_tb.sv"],
+    "files": [
+      "tb/dcmp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -52,7 +72,8 @@
       "+test=core_reset +seed=8",
       "+test=egress_reset +seed=9",
       "+test=reset_sweep +seed=10",
-      "+test=both_reset +seed=11"
+      "+test=both_reset +seed=11",
+      "+test=stress +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
@@ -64,7 +85,18 @@
     "dcmp_engine"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/dcmp_top/config.mk", "sdc": ["flow/dcmp_top/dcmp_top.sdc"]},
-  "goal": {"figure": "bench_egress_bytes_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/dcmp_top/config.mk",
+    "sdc": [
+      "flow/dcmp_top/dcmp_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_egress_bytes_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -61,7 +61,8 @@
       "+test=core_reset +seed=8",
       "+test=egress_reset +seed=9",
       "+test=reset_sweep +seed=10",
-      "+test=both_reset +seed=11"
+      "+test=both_reset +seed=11",
+      "+test=stress +seed=12"
     ],
     "instance": "dut.u_engine0"
   },

@@ -1,0 +1,1448 @@
+// ============================================================================
+// dcmp_tb.sv : self-checking testbench of dcmp_top
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module dcmp_tb;
+
+  import dcmp_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam int  CASE_BEATS           = 1 << 16;
+  localparam int  CASE_PACKETS         = 1 << 12;
+  localparam int  MAIN                 = 0;
+  localparam int  FRESH                = 1;
+  localparam int  BUILT                = 2;
+  localparam int  MAX_ERRORS           = 8;
+  localparam int  STALL_CYCLES         = 20000;
+  localparam real EGRESS_PERIOD        = 8.0;
+  localparam real DRIVE_DELAY          = 1.0;
+
+  // The egress clock starts with a phase that no clk_core edge, reset edge or
+  // drive time of this bench can share, so no event order is left to the simulator.
+  localparam real EGRESS_PHASE         = 3.137;
+
+  // The copy of rst_core_n reaches the egress side after at most three
+  // clk_egress edges, so a beat loaded up to then may still leave.
+  localparam int  CORE_RESET_WINDOW    = 4;
+
+  // Parts of the workload and of the fresh case that the slower runs send
+  localparam int  BACKPRESSURE_PACKETS = 40;
+  localparam int  SWEEP_PACKETS        = 8;
+
+  localparam int  READY_ALWAYS         = 0;
+  localparam int  READY_RANDOM         = 1;
+  localparam int  READY_STRETCH        = 2;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic        clk_core;
+  logic        clk_egress;
+  logic        rst_core_n;
+  logic        rst_egress_n;
+  logic [63:0] ingress_tdata;
+  logic [7:0]  ingress_tkeep;
+  logic        ingress_tlast;
+  logic [4:0]  ingress_tuser;
+  logic        ingress_tvalid;
+  logic        ingress_tready;
+  logic [63:0] egress_tdata;
+  logic [7:0]  egress_tkeep;
+  logic        egress_tlast;
+  logic [7:0]  egress_tuser;
+  logic        egress_tvalid;
+  logic        egress_tready;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [10:0] scan_in;
+  logic [10:0] scan_out;
+
+  dcmp_top dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .clk_egress     (clk_egress),
+    .rst_egress_n   (rst_egress_n),
+    .ingress_tdata  (ingress_tdata),
+    .ingress_tkeep  (ingress_tkeep),
+    .ingress_tlast  (ingress_tlast),
+    .ingress_tuser  (ingress_tuser),
+    .ingress_tvalid (ingress_tvalid),
+    .ingress_tready (ingress_tready),
+    .egress_tdata   (egress_tdata),
+    .egress_tkeep   (egress_tkeep),
+    .egress_tlast   (egress_tlast),
+    .egress_tuser   (egress_tuser),
+    .egress_tvalid  (egress_tvalid),
+    .egress_tready  (egress_tready),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string test_name;
+  bit    verbose = 1'b0;
+  string case_dir;
+  int    seed;
+  real   core_period;
+  real   reset_length;
+  real   watchdog_ns;
+  int    error_count = 0;
+  bit    finished = 1'b0;
+
+  int    core_cycles = 0;
+  int    egress_edges = 0;
+  int    core_resets = 0;
+  int    egress_resets = 0;
+  int    both_resets = 0;
+
+  // Results
+  int    packets_queued = 0;
+  int    packets_seen = 0;
+  int    packets_dropped = 0;
+  int    beats_expected = 0;
+  int    beats_seen = 0;
+  int    errors_expected = 0;
+  int    errors_seen = 0;
+  int    aborts_seen = 0;
+  int    first_cycle_accesses = 0;
+
+  task automatic fail(string message);
+    error_count++;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (error_count >= MAX_ERRORS) begin
+      finish_run();
+    end
+  endtask
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    $display("SUMMARY test=%s seed=%0d packets expected %0d seen %0d dropped by resets %0d, beats expected %0d seen %0d, errors expected %0d seen %0d, abort beats %0d, resets core %0d egress %0d both %0d, first-cycle ingress accesses %0d",
+             test_name, seed, packets_queued, packets_seen, packets_dropped, beats_expected, beats_seen,
+             errors_expected, errors_seen, aborts_seen, core_resets, egress_resets, both_resets,
+             first_cycle_accesses);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Cases
+  // ==========================================================================
+
+  // Ingress entries are {2'b00, tuser, tlast, tkeep, tdata}, egress entries
+  // {3'b000, tuser, tlast, tkeep, tdata}, entry 0 holds the beat count.
+  logic [79:0] main_in   [CASE_BEATS];
+  logic [83:0] main_out  [CASE_BEATS];
+  logic [79:0] fresh_in  [CASE_BEATS];
+  logic [83:0] fresh_out [CASE_BEATS];
+  logic [79:0] built_in  [CASE_BEATS];
+  logic [83:0] built_out [CASE_BEATS];
+  string       case_name    [3];
+  int          case_packets [3];
+  int          in_start     [3][CASE_PACKETS + 1];
+  int          out_start    [3][CASE_PACKETS + 1];
+  int          out_bytes    [3];
+
+  function automatic logic [79:0] in_beat(int slot, int index);
+    case (slot)
+      MAIN:    return main_in[index];
+      FRESH:   return fresh_in[index];
+      default: return built_in[index];
+    endcase
+  endfunction
+
+  function automatic logic [83:0] out_beat(int slot, int index);
+    case (slot)
+      MAIN:    return main_out[index];
+      FRESH:   return fresh_out[index];
+      default: return built_out[index];
+    endcase
+  endfunction
+
+  function automatic int keep_bytes(logic [7:0] keep);
+    int count;
+    count = 0;
+    for (int i = 0; i < 8; i++) begin
+      count += int'(keep[i]);
+    end
+    return count;
+  endfunction
+
+  function automatic int packet_error(int slot, int packet);
+    logic [83:0] last;
+    last = out_beat(slot, out_start[slot][packet + 1] - 1);
+    return int'(last[80:78]);
+  endfunction
+
+  task automatic require_file(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"case file missing: ", path});
+      finish_run();
+    end
+    $fclose(handle);
+  endtask
+
+  task automatic load_case(int slot, string name);
+    string in_path;
+    string out_path;
+    int    in_beats;
+    int    out_beats;
+    int    packets_in;
+    int    packets_out;
+    logic [79:0] beat_in;
+    logic [83:0] beat_out;
+
+    in_path = {case_dir, "/", name, ".in.hex"};
+    out_path = {case_dir, "/", name, ".out.hex"};
+    require_file(in_path);
+    require_file(out_path);
+    if (slot == MAIN) begin
+      $readmemh(in_path, main_in);
+      $readmemh(out_path, main_out);
+    end else begin
+      $readmemh(in_path, fresh_in);
+      $readmemh(out_path, fresh_out);
+    end
+    case_name[slot] = name;
+    in_beats = int'(in_beat(slot, 0));
+    out_beats = int'(out_beat(slot, 0));
+    if (in_beats < 1 || in_beats >= CASE_BEATS || out_beats < 1 || out_beats >= CASE_BEATS) begin
+      fail($sformatf("case %s: beat counts %0d and %0d out of range", name, in_beats, out_beats));
+      finish_run();
+    end
+
+    // Packet boundaries
+    packets_in = 0;
+    in_start[slot][0] = 1;
+    for (int i = 1; i <= in_beats; i++) begin
+      beat_in = in_beat(slot, i);
+      if (beat_in[79:78] != 2'b00) begin
+        fail($sformatf("case %s: ingress entry %0d has bits above tuser set", name, i));
+      end
+      if (beat_in[72]) begin
+        packets_in++;
+        if (packets_in > CASE_PACKETS) begin
+          fail($sformatf("case %s: more than %0d packets", name, CASE_PACKETS));
+          finish_run();
+        end
+        in_start[slot][packets_in] = i + 1;
+      end
+    end
+    packets_out = 0;
+    out_start[slot][0] = 1;
+    out_bytes[slot] = 0;
+    for (int i = 1; i <= out_beats; i++) begin
+      beat_out = out_beat(slot, i);
+      out_bytes[slot] += keep_bytes(beat_out[71:64]);
+      if (beat_out[83:81] != 3'b000) begin
+        fail($sformatf("case %s: egress entry %0d has bits above tuser set", name, i));
+      end
+      if (beat_out[72] && packets_out < CASE_PACKETS) begin
+        packets_out++;
+        out_start[slot][packets_out] = i + 1;
+      end
+    end
+    if (!beat_in[72] || !beat_out[72]) begin
+      fail($sformatf("case %s: the last entry of a file has no tlast", name));
+      finish_run();
+    end
+    if (packets_in != packets_out) begin
+      fail($sformatf("case %s: %0d ingress packets but %0d egress packets", name, packets_in, packets_out));
+      finish_run();
+    end
+    case_packets[slot] = packets_in;
+    $display("CASE %s: %0d packets, %0d ingress beats, %0d egress beats, %0d output bytes",
+             name, packets_in, in_beats, out_beats, out_bytes[slot]);
+  endtask
+
+  // ==========================================================================
+  // Built packets
+  // ==========================================================================
+
+  // Packets built by the bench: past-start copies at every alignment, literal
+  // streams longer than an engine's input FIFO, end markers followed by long
+  // trailers, and probes whose match reads one byte before the packet start.
+  // A token with offset 0 is a literal.
+  byte unsigned build_bytes   [$];
+  logic [7:0]   build_shift;
+  int           build_bits;
+  int           token_offset  [$];
+  int           token_length  [$];
+  byte unsigned token_value   [$];
+  byte unsigned flow_history  [FLOWS][$];
+
+  // Loop bounds set at run time, so that the builder's loops are not unrolled
+  int           build_flows;
+  int           build_rounds;
+
+  task automatic put_bits(logic [10:0] value, int width);
+    for (int i = width - 1; i >= 0; i--) begin
+      build_shift = {build_shift[6:0], value[i]};
+      build_bits++;
+      if (build_bits == 8) begin
+        build_bytes.push_back(build_shift);
+        build_bits = 0;
+      end
+    end
+  endtask
+
+  task automatic put_length(int length);
+    int rest;
+    if (length <= 4) begin
+      put_bits(11'(length - 2), 2);
+    end else if (length <= 7) begin
+      put_bits(11'(12 + length - 5), 4);
+    end else begin
+      put_bits(11'hF, 4);
+      rest = length - 8;
+      while (rest >= 15) begin
+        put_bits(11'hF, 4);
+        rest -= 15;
+      end
+      put_bits(11'(rest), 4);
+    end
+  endtask
+
+  task automatic add_literal(byte unsigned value);
+    token_offset.push_back(0);
+    token_length.push_back(1);
+    token_value.push_back(value);
+  endtask
+
+  task automatic add_match(int offset, int length);
+    token_offset.push_back(offset);
+    token_length.push_back(length);
+    token_value.push_back(8'h00);
+  endtask
+
+  task automatic build_start(string name);
+    case_name[BUILT] = name;
+    case_packets[BUILT] = 0;
+    in_start[BUILT][0] = 1;
+    out_start[BUILT][0] = 1;
+  endtask
+
+  // Encodes the queued tokens as one packet and works out its output from
+  // the flow's history as the bench has kept it
+  task automatic build_tokens(int flow, bit end_marker, int trailer);
+    byte unsigned output_bytes [$];
+    int           valid;
+    int           error;
+    int           packet;
+    int           in_index;
+    int           out_index;
+    int           count;
+    int           source;
+    logic [79:0]  beat_in;
+    logic [83:0]  beat_out;
+
+    // Bit stream
+    build_bytes.delete();
+    build_bits = 0;
+    for (int t = 0; t < token_offset.size(); t++) begin
+      if (token_offset[t] == 0) begin
+        put_bits({3'b000, token_value[t]}, 9);
+      end else begin
+        if (token_offset[t] < 128) begin
+          put_bits(11'(token_offset[t]) | 11'h180, 9);
+        end else begin
+          put_bits(11'h2, 2);
+          put_bits(11'(token_offset[t]), 11);
+        end
+        put_length(token_length[t]);
+      end
+    end
+    if (end_marker) begin
+      put_bits(11'h180, 9);
+    end
+    if (build_bits > 0) begin
+      put_bits(11'd0, 8 - build_bits);
+    end
+    repeat (trailer) begin
+      build_bytes.push_back(8'($urandom_range(255)));
+    end
+
+    // Output
+    valid = flow_history[flow].size();
+    error = end_marker ? int'(ERR_NONE) : int'(ERR_TRUNCATED);
+    for (int t = 0; t < token_offset.size() && error <= int'(ERR_TRUNCATED); t++) begin
+      if (token_offset[t] > output_bytes.size() + valid) begin
+        error = int'(ERR_OFFSET);
+      end
+      for (int i = 0; i < token_length[t] && error <= int'(ERR_TRUNCATED); i++) begin
+        if (output_bytes.size() == MAX_OUTPUT) begin
+          error = int'(ERR_OVERLONG);
+        end else if (token_offset[t] == 0) begin
+          output_bytes.push_back(token_value[t]);
+        end else begin
+          source = output_bytes.size() - token_offset[t];
+          output_bytes.push_back(source >= 0 ? output_bytes[source] : flow_history[flow][valid + source]);
+        end
+      end
+    end
+    token_offset.delete();
+    token_length.delete();
+    token_value.delete();
+
+    // History after the commit
+    if (error != int'(ERR_NONE)) begin
+      flow_history[flow].delete();
+    end else begin
+      foreach (output_bytes[i]) begin
+        flow_history[flow].push_back(output_bytes[i]);
+      end
+      while (flow_history[flow].size() > 2048) begin
+        void'(flow_history[flow].pop_front());
+      end
+    end
+
+    // Ingress beats
+    packet = case_packets[BUILT];
+    in_index = in_start[BUILT][packet];
+    for (int first = 0; first < build_bytes.size() || first == 0; first += 8) begin
+      count = build_bytes.size() - first < 8 ? build_bytes.size() - first : 8;
+      beat_in = '0;
+      for (int i = 0; i < count; i++) begin
+        beat_in[8 * i +: 8] = build_bytes[first + i];
+      end
+      beat_in[71:64] = 8'hFF >> (8 - count);
+      beat_in[72] = first + 8 >= build_bytes.size();
+      beat_in[77:73] = 5'(flow);
+      built_in[in_index] = beat_in;
+      in_index++;
+    end
+
+    // Expected egress beats
+    out_index = out_start[BUILT][packet];
+    for (int first = 0; first < output_bytes.size() || first == 0; first += 8) begin
+      count = output_bytes.size() - first < 8 ? output_bytes.size() - first : 8;
+      beat_out = '0;
+      for (int i = 0; i < count; i++) begin
+        beat_out[8 * i +: 8] = output_bytes[first + i];
+      end
+      beat_out[71:64] = 8'hFF >> (8 - count);
+      beat_out[72] = first + 8 >= output_bytes.size();
+      beat_out[76:73] = 4'(flow);
+      beat_out[80:78] = beat_out[72] ? 3'(error) : 3'd0;
+      built_out[out_index] = beat_out;
+      out_index++;
+    end
+
+    case_packets[BUILT] = packet + 1;
+    in_start[BUILT][packet + 1] = in_index;
+    out_start[BUILT][packet + 1] = out_index;
+  endtask
+
+  task automatic build_literals(int flow, int count, bit end_marker, int trailer);
+    repeat (count) begin
+      add_literal(8'($urandom_range(255)));
+    end
+    build_tokens(flow, end_marker, trailer);
+  endtask
+
+  // Matches that start before the packet, at every alignment of the head
+  task automatic build_past_start(int flow);
+    int valid;
+    int produced;
+    int offset;
+    int length;
+    valid = flow_history[flow].size();
+    produced = 0;
+    for (int t = 0; t < 24; t++) begin
+      if (valid + produced < 2) begin
+        add_literal(8'($urandom_range(255)));
+        produced++;
+        continue;
+      end
+      case ($urandom_range(5))
+        0: offset = produced + 1 + $urandom_range(7);
+        1: offset = 33 + $urandom_range(15);
+        2: offset = $urandom_range(32, 1);
+        3: offset = $urandom_range(2047, 128);
+        4: offset = produced + $urandom_range(40, 1);
+        default: offset = $urandom_range(127, 33);
+      endcase
+      if (offset > valid + produced) begin
+        offset = valid + produced;
+      end
+      length = $urandom_range(3) == 0 ? $urandom_range(60, 8) : $urandom_range(7, 2);
+      add_match(offset, length);
+      produced += length;
+      if ($urandom_range(1) == 0) begin
+        add_literal(8'($urandom_range(255)));
+        produced++;
+      end
+    end
+    build_tokens(flow, 1'b1, 0);
+  endtask
+
+  task automatic build_stress();
+    build_start("stress");
+
+    // Histories of every length mod 8, then past-start copies on all flows
+    for (int flow = 0; flow < build_flows; flow++) begin
+      build_literals(flow, 40 + 8 * flow + flow % 8 + 3 * (flow / 8), 1'b1, 0);
+    end
+    for (int round = 0; round < build_rounds; round++) begin
+      for (int flow = 0; flow < build_flows; flow++) begin
+        build_past_start((flow + 5 * round) % FLOWS);
+      end
+    end
+
+    // Long inputs, trailers and a long truncated packet
+    for (int round = 0; round < build_rounds / 2; round++) begin
+      for (int flow = 0; flow < build_flows / 4; flow++) begin
+        build_literals(flow, 1500, 1'b1, 0);
+      end
+    end
+    build_literals(5, 4000, 1'b1, 0);
+    build_literals(6, 40, 1'b1, 4000);
+    build_literals(7, 0, 1'b1, 2000);
+    build_literals(9, 1200, 1'b0, 0);
+    for (int flow = 0; flow < build_flows; flow++) begin
+      build_past_start(flow);
+    end
+    $display("CASE stress: %0d packets, %0d ingress beats, %0d egress beats",
+             case_packets[BUILT], in_start[BUILT][case_packets[BUILT]] - 1, out_start[BUILT][case_packets[BUILT]] - 1);
+  endtask
+
+  // One probe for each flow, each of which must fail with code 2 while the
+  // flow's valid length is 0, and leaves it 0
+  task automatic build_probes();
+    build_start("probes");
+    for (int flow = 0; flow < build_flows; flow++) begin
+      repeat (1 + flow % 3) begin
+        add_literal(8'($urandom_range(255)));
+      end
+      add_match(2 + flow % 3, 2);
+      build_tokens(flow, 1'b1, 0);
+    end
+  endtask
+
+  // Built at time zero, outside the timed sequence, so that the long builder
+  // code is not compiled into the sequence's coroutine
+  initial begin
+    string name;
+    int    build_seed;
+    if (!$value$plusargs("test=%s", name)) begin
+      name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", build_seed)) begin
+      build_seed = 1;
+    end
+    void'($urandom(build_seed));
+    build_flows = FLOWS;
+    build_rounds = 4;
+    if (name == "stress") begin
+      build_stress();
+    end else begin
+      build_probes();
+    end
+  end
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    clk_core = 1'b0;
+    core_period = 8.51;
+    if ($value$plusargs("period_ns=%f", core_period)) begin
+    end
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_egress = 1'b0;
+    #(EGRESS_PHASE);
+    forever begin
+      #(EGRESS_PERIOD / 2.0);
+      clk_egress = ~clk_egress;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycles <= core_cycles + 1;
+  end
+
+  // ==========================================================================
+  // Ingress driver
+  // ==========================================================================
+
+  logic [79:0] send_queue [$];
+  int          ingress_gap_percent = 0;
+  bit          present_next = 1'b0;
+
+  initial begin
+    ingress_tvalid = 1'b0;
+    ingress_tdata = '0;
+    ingress_tkeep = '0;
+    ingress_tlast = 1'b0;
+    ingress_tuser = '0;
+    forever begin
+      @(posedge clk_core);
+      if (ingress_tvalid && ingress_tready && rst_core_n && send_queue.size() > 0) begin
+        void'(send_queue.pop_front());
+        present_next = 1'b0;
+      end
+      #(DRIVE_DELAY);
+      if (send_queue.size() == 0) begin
+        ingress_tvalid = 1'b0;
+      end else if (ingress_tvalid || present_next || $urandom_range(99) >= ingress_gap_percent) begin
+        ingress_tvalid = 1'b1;
+        ingress_tdata = send_queue[0][63:0];
+        ingress_tkeep = send_queue[0][71:64];
+        ingress_tlast = send_queue[0][72];
+        ingress_tuser = send_queue[0][77:73];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Ingress checks
+  // ==========================================================================
+
+  bit awaiting_ready = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n && ingress_tready) begin
+      fail("ingress_tready is high while rst_core_n is asserted");
+    end
+    if (rst_core_n && ingress_tready && awaiting_ready) begin
+      first_cycle_accesses += int'(ingress_tvalid);
+      awaiting_ready = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Egress ready
+  // ==========================================================================
+
+  int ready_mode = 0;
+  int ready_percent = 0;
+  int ready_stretch = 0;
+  bit ready_force_low = 1'b0;
+  bit ready_force_high = 1'b0;
+
+  initial begin
+    egress_tready = 1'b0;
+    ready_stretch = 0;
+    forever begin
+      @(posedge clk_egress);
+      #(DRIVE_DELAY);
+      if (ready_force_low) begin
+        egress_tready = 1'b0;
+      end else if (ready_force_high || ready_mode == READY_ALWAYS) begin
+        egress_tready = 1'b1;
+      end else if (ready_mode == READY_RANDOM) begin
+        egress_tready = $urandom_range(99) < ready_percent;
+      end else begin
+        // Long stalls, mid-packet too, with short bursts between
+        if (ready_stretch > 0) begin
+          ready_stretch--;
+        end else begin
+          egress_tready = !egress_tready;
+          ready_stretch = egress_tready ? $urandom_range(40, 1) : $urandom_range(150, 10);
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  int          expect_slot   [$];
+  int          expect_packet [$];
+  int          head_beat = 0;
+  int          old_packets = 0;
+  int          core_reset_edge = 0;
+  bit          resync = 1'b0;
+  logic [83:0] resync_beats  [$];
+
+  // Throughput of the workload run
+  bit          measure = 1'b0;
+  int          warmup_packets = 0;
+  real         measure_first_ns = 0.0;
+  real         measure_last_ns = 0.0;
+  longint      measure_bytes = 0;
+
+  function automatic logic [83:0] expected_beat(int offset);
+    return out_beat(expect_slot[0], out_start[expect_slot[0]][expect_packet[0]] + offset);
+  endfunction
+
+  function automatic int expected_length(int position);
+    int slot;
+    int packet;
+    slot = expect_slot[position];
+    packet = expect_packet[position];
+    return out_start[slot][packet + 1] - out_start[slot][packet];
+  endfunction
+
+  function automatic bit beat_matches(logic [83:0] expected, logic [83:0] seen);
+    if (expected[80:64] != seen[80:64]) begin
+      return 1'b0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (expected[64 + i] && expected[8 * i +: 8] != seen[8 * i +: 8]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit abort_like(logic [83:0] beat);
+    return beat[71:64] == 8'h00 && beat[72] && beat[80:78] == ERR_ABORT && !beat[77];
+  endfunction
+
+  function automatic string beat_text(logic [83:0] beat);
+    return $sformatf("tdata %016h tkeep %02h tlast %0d tuser %02h", beat[63:0], beat[71:64], beat[72], beat[80:73]);
+  endfunction
+
+  function automatic string head_text();
+    return $sformatf("case %s packet %0d beat %0d", case_name[expect_slot[0]], expect_packet[0], head_beat);
+  endfunction
+
+  task automatic queue_case(int slot, int first, int count);
+    for (int packet = first; packet < first + count; packet++) begin
+      for (int i = in_start[slot][packet]; i < in_start[slot][packet + 1]; i++) begin
+        send_queue.push_back(in_beat(slot, i));
+      end
+      expect_slot.push_back(slot);
+      expect_packet.push_back(packet);
+      packets_queued++;
+    end
+  endtask
+
+  // After a core reset: the probes, then the fresh case that starts from
+  // empty histories
+  task automatic queue_recovery(int fresh_packets);
+    queue_case(BUILT, 0, case_packets[BUILT]);
+    queue_case(FRESH, 0, fresh_packets);
+  endtask
+
+  task automatic drop_head();
+    int slot;
+    int packet;
+    slot = expect_slot.pop_front();
+    packet = expect_packet.pop_front();
+    packets_dropped++;
+    beats_expected += head_beat;
+    head_beat = 0;
+  endtask
+
+  task automatic drop_old();
+    while (old_packets > 0) begin
+      drop_head();
+      old_packets--;
+    end
+  endtask
+
+  task automatic packet_done();
+    int slot;
+    int packet;
+    slot = expect_slot.pop_front();
+    packet = expect_packet.pop_front();
+    packets_seen++;
+    beats_expected += out_start[slot][packet + 1] - out_start[slot][packet];
+    errors_expected += int'(packet_error(slot, packet) != 0);
+    head_beat = 0;
+  endtask
+
+  task automatic count_measure(int slot, int packet, logic [83:0] beat);
+    if (!measure || slot != MAIN || packet < warmup_packets) begin
+      return;
+    end
+    if (packet == warmup_packets && head_beat == 0) begin
+      measure_first_ns = $realtime;
+    end
+    measure_bytes += keep_bytes(beat[71:64]);
+    measure_last_ns = $realtime;
+  endtask
+
+  // A beat taken by the egress, in order against the expected stream
+  task automatic take_beat(logic [83:0] beat, int first_edge);
+    logic [83:0] expected;
+
+    beats_seen++;
+    if (verbose) begin
+      $display("BEAT %0.3f ns %s", $realtime, beat_text(beat));
+    end
+    if (beat[72] && beat[80:78] != 3'd0) begin
+      errors_seen++;
+    end
+
+    // Stream rules that hold for every beat
+    if (!beat[72] && beat[71:64] != 8'hFF) begin
+      fail($sformatf("egress beat before the last carries tkeep %02h", beat[71:64]));
+    end
+    if ((beat[71:64] & (beat[71:64] + 8'd1)) != 8'h00) begin
+      fail($sformatf("egress tkeep %02h is not contiguous from bit 0", beat[71:64]));
+    end
+    if (!beat[72] && beat[80:78] != 3'd0) begin
+      fail($sformatf("egress beat before the last carries error code %0d", beat[80:78]));
+    end
+
+    // After a core reset: the open packet may go on for the beats already
+    // loaded, then one abort beat closes it.
+    if (old_packets > 0) begin
+      if (head_beat > 0 && abort_like(beat)) begin
+        expected = expected_beat(0);
+        if (beat[76:73] != expected[76:73]) begin
+          fail($sformatf("abort beat carries flow %0d, the open packet is of flow %0d", beat[76:73], expected[76:73]));
+        end
+        aborts_seen++;
+        beats_expected++;
+        errors_expected++;
+        drop_old();
+        return;
+      end
+      if (first_edge - core_reset_edge <= CORE_RESET_WINDOW && beat_matches(expected_beat(head_beat), beat)) begin
+        head_beat++;
+        if (beat[72]) begin
+          packet_done();
+          old_packets--;
+        end
+        return;
+      end
+      if (head_beat > 0) begin
+        fail($sformatf("after the core reset %s is open and needs an abort beat, seen %s", head_text(), beat_text(beat)));
+      end
+      drop_old();
+    end
+
+    // After an egress reset: the next packet must be a whole expected one
+    if (resync) begin
+      resync_beats.push_back(beat);
+      if (beat[72]) begin
+        resolve_resync();
+      end
+      return;
+    end
+
+    if (expect_slot.size() == 0) begin
+      fail($sformatf("egress beat with no packet expected: %s", beat_text(beat)));
+      return;
+    end
+    expected = expected_beat(head_beat);
+    if (!beat_matches(expected, beat)) begin
+      fail($sformatf("egress mismatch at %s: expected %s, seen %s", head_text(), beat_text(expected), beat_text(beat)));
+    end
+    count_measure(expect_slot[0], expect_packet[0], beat);
+    head_beat++;
+    if (expected[72] || beat[72]) begin
+      packet_done();
+    end
+  endtask
+
+  task automatic resolve_resync();
+    int found;
+    found = -1;
+    for (int position = 0; position < expect_slot.size() && found < 0; position++) begin
+      int slot;
+      int first;
+      bit same;
+      slot = expect_slot[position];
+      first = out_start[slot][expect_packet[position]];
+      same = expected_length(position) == resync_beats.size();
+      for (int i = 0; i < resync_beats.size() && same; i++) begin
+        same = beat_matches(out_beat(slot, first + i), resync_beats[i]);
+      end
+      if (same) begin
+        found = position;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("the first packet after the egress reset (%0d beats, first %s) is no whole expected packet",
+                     resync_beats.size(), beat_text(resync_beats[0])));
+    end else begin
+      repeat (found) begin
+        drop_head();
+      end
+      packet_done();
+    end
+    resync = 1'b0;
+    resync_beats.delete();
+  endtask
+
+  // ==========================================================================
+  // Egress checks
+  // ==========================================================================
+
+  bit          hold_pending = 1'b0;
+  logic [83:0] held_beat;
+  int          beat_first_edge = 0;
+
+  always @(posedge clk_egress) begin
+    logic [83:0] beat;
+    egress_edges++;
+    beat = {3'b000, egress_tuser, egress_tlast, egress_tkeep, egress_tdata};
+    if (!rst_egress_n) begin
+      if (egress_tvalid) begin
+        fail("egress_tvalid is high while rst_egress_n is asserted");
+      end
+      hold_pending = 1'b0;
+    end else begin
+      if (hold_pending && !egress_tvalid) begin
+        fail($sformatf("egress_tvalid fell before the presented beat was taken: %s", beat_text(held_beat)));
+      end else if (hold_pending && beat != held_beat) begin
+        fail($sformatf("presented beat changed before it was taken: %s became %s", beat_text(held_beat), beat_text(beat)));
+      end
+      if (egress_tvalid && !hold_pending) begin
+        beat_first_edge = egress_edges;
+        if (!rst_core_n && egress_edges - core_reset_edge > CORE_RESET_WINDOW && !abort_like(beat)) begin
+          fail($sformatf("beat presented while rst_core_n is asserted: %s", beat_text(beat)));
+        end
+      end
+      if (egress_tvalid && egress_tready) begin
+        take_beat(beat, beat_first_edge);
+      end
+      hold_pending = egress_tvalid && !egress_tready;
+      held_beat = beat;
+    end
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset_start();
+    if (verbose) begin
+      $display("RESET %0.3f ns rst_core_n", $realtime);
+    end
+    rst_core_n = 1'b0;
+    core_resets++;
+    awaiting_ready = 1'b1;
+    #0.01;
+    if (ingress_tready) begin
+      fail("ingress_tready did not fall with rst_core_n");
+    end
+    old_packets = expect_slot.size();
+    core_reset_edge = egress_edges;
+    resync = 1'b0;
+    resync_beats.delete();
+    send_queue.delete();
+    present_next = 1'b1;
+  endtask
+
+  task automatic egress_reset_start();
+    rst_egress_n = 1'b0;
+    egress_resets++;
+    #0.01;
+    if (egress_tvalid) begin
+      fail("egress_tvalid did not fall with rst_egress_n");
+    end
+    hold_pending = 1'b0;
+    drop_old();
+    if (head_beat > 0) begin
+      drop_head();
+    end
+    beats_expected += resync_beats.size();
+    resync = 1'b1;
+    resync_beats.delete();
+  endtask
+
+  task automatic both_reset_start();
+    rst_core_n = 1'b0;
+    rst_egress_n = 1'b0;
+    both_resets++;
+    awaiting_ready = 1'b1;
+    #0.01;
+    if (ingress_tready) begin
+      fail("ingress_tready did not fall with rst_core_n");
+    end
+    if (egress_tvalid) begin
+      fail("egress_tvalid did not fall with rst_egress_n");
+    end
+    hold_pending = 1'b0;
+    old_packets = 0;
+    while (expect_slot.size() > 0) begin
+      drop_head();
+    end
+    resync = 1'b0;
+    resync_beats.delete();
+    send_queue.delete();
+    present_next = 1'b1;
+  endtask
+
+  // Reset pulses of exactly the length given, from the moment of the call
+  task automatic core_reset_pulse(real length);
+    core_reset_start();
+    #(length - 0.01);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic egress_reset_pulse(real length);
+    egress_reset_start();
+    #(length - 0.01);
+    rst_egress_n = 1'b1;
+  endtask
+
+  task automatic both_reset_pulse(real length);
+    both_reset_start();
+    #(length - 0.01);
+    rst_core_n = 1'b1;
+    rst_egress_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Sequencing
+  // ==========================================================================
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_egress(int cycles);
+    repeat (cycles) begin
+      @(posedge clk_egress);
+    end
+  endtask
+
+  function automatic string progress_text();
+    if (expect_slot.size() == 0) begin
+      return $sformatf("%0d beats unsent", send_queue.size());
+    end
+    return $sformatf("%0d packets outstanding, next %s, %0d beats unsent", expect_slot.size(), head_text(), send_queue.size());
+  endfunction
+
+  // Waits until every queued packet has left, then checks that the egress stays quiet
+  task automatic wait_done(int limit_cycles);
+    int start;
+    start = core_cycles;
+    while (expect_slot.size() > 0 || send_queue.size() > 0 || resync) begin
+      @(posedge clk_egress);
+      if (core_cycles - start > limit_cycles) begin
+        fail($sformatf("no progress within %0d clk_core cycles: %s", limit_cycles, progress_text()));
+        finish_run();
+      end
+    end
+    wait_egress(200);
+  endtask
+
+  // Waits for the egress to take a given number of beats
+  task automatic wait_beats(int count);
+    int target;
+    int start;
+    target = beats_seen + count;
+    start = core_cycles;
+    while (beats_seen < target) begin
+      @(posedge clk_egress);
+      if (core_cycles - start > 200000) begin
+        fail($sformatf("egress stalled: %s", progress_text()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Waits for an egress edge at which a beat is taken inside an open packet
+  task automatic wait_mid_packet();
+    int start;
+    start = core_cycles;
+    do begin
+      @(posedge clk_egress);
+      if (core_cycles - start > 200000) begin
+        fail($sformatf("no open packet at the egress: %s", progress_text()));
+        finish_run();
+      end
+    end while (!(egress_tvalid && egress_tready && !egress_tlast));
+  endtask
+
+  // Waits for an egress edge that takes the last beat of a packet
+  task automatic wait_packet_end();
+    int start;
+    start = core_cycles;
+    do begin
+      @(posedge clk_egress);
+      if (core_cycles - start > 200000) begin
+        fail($sformatf("no packet end at the egress: %s", progress_text()));
+        finish_run();
+      end
+    end while (!(egress_tvalid && egress_tready && egress_tlast));
+  endtask
+
+  // A reset edge that fell on a clock edge or a drive time of this bench would
+  // leave the order of events to the simulator, so such times are skipped.
+  function automatic bit clashes(longint picoseconds);
+    longint half;
+    half = longint'(core_period * 500.0);
+    return picoseconds % half == 0 || (picoseconds - 1000) % half == 0
+        || (picoseconds - 3137) % 4000 == 0 || (picoseconds - 4137) % 4000 == 0;
+  endfunction
+
+  task automatic delay_clear(real nanoseconds);
+    longint target;
+    longint length;
+    target = longint'(($realtime + nanoseconds) * 1000.0);
+    length = longint'(reset_length * 1000.0);
+    while (clashes(target) || clashes(target + length) || clashes(target + 10)) begin
+      target++;
+    end
+    #(target / 1000.0 - $realtime);
+  endtask
+
+  task automatic wait_transfer();
+    do begin
+      @(posedge clk_egress);
+    end while (!(egress_tvalid && egress_tready));
+  endtask
+
+  task automatic traffic(int gap_percent, int mode, int percent);
+    ingress_gap_percent = gap_percent;
+    ready_mode = mode;
+    ready_percent = percent;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_case(string name);
+    load_case(MAIN, name);
+    traffic(25, READY_RANDOM, 70);
+    queue_case(MAIN, 0, case_packets[MAIN]);
+    wait_done(400000);
+  endtask
+
+  task automatic run_workload();
+    int stats [9];
+    real cycles;
+    int figure;
+
+    load_case(MAIN, "workload");
+    require_file({case_dir, "/workload.stats.hex"});
+    $readmemh({case_dir, "/workload.stats.hex"}, stats);
+    if (stats[0] != out_bytes[MAIN] || stats[2] != case_packets[MAIN]) begin
+      fail($sformatf("workload.stats.hex gives %0d bytes in %0d packets, the case holds %0d bytes in %0d packets",
+                     stats[0], stats[2], out_bytes[MAIN], case_packets[MAIN]));
+    end
+    warmup_packets = stats[3];
+    if (warmup_packets < 1 || warmup_packets >= case_packets[MAIN]) begin
+      fail($sformatf("warm-up of %0d packets out of %0d", warmup_packets, case_packets[MAIN]));
+      finish_run();
+    end
+    measure = 1'b1;
+    traffic(0, READY_ALWAYS, 100);
+    queue_case(MAIN, 0, case_packets[MAIN]);
+    wait_done(800000);
+
+    cycles = (measure_last_ns - measure_first_ns) / core_period;
+    if (cycles < 1.0) begin
+      fail("no throughput interval was measured");
+      finish_run();
+    end
+    figure = int'(real'(measure_bytes) * 1000.0 / cycles);
+    $display("WORKLOAD %0d packets (%0d warm-up, %0d output bytes), %0d output bytes from %0d input bytes",
+             stats[2], stats[3], stats[4], stats[0], stats[1]);
+    $display("WORKLOAD compression ratio %0.3f, literal share %0.3f, mean match length %0.3f, past-start copies per packet %0.3f",
+             stats[5] / 1000.0, stats[6] / 1000.0, stats[7] / 1000.0, stats[8] / 1000.0);
+    $display("WORKLOAD measured %0d bytes in %0.1f clk_core cycles after the warm-up", measure_bytes, cycles);
+    $display("FIGURE egress_bytes_per_kcycle %0d", figure);
+  endtask
+
+  task automatic run_backpressure();
+    load_case(MAIN, "workload");
+    traffic(30, READY_STRETCH, 0);
+    queue_case(MAIN, 0, case_packets[MAIN] < BACKPRESSURE_PACKETS ? case_packets[MAIN] : BACKPRESSURE_PACKETS);
+    wait_done(800000);
+  endtask
+
+  // Core reset alone, four ways, each followed by the fresh case
+  task automatic run_core_reset();
+    int aborts_before;
+
+    load_case(MAIN, "history");
+    load_case(FRESH, "fresh");
+    traffic(20, READY_RANDOM, 60);
+    queue_case(MAIN, 0, case_packets[MAIN]);
+
+    // Mid-traffic with random backpressure
+    wait_beats(60);
+    delay_clear($urandom_range(7000) / 1000.0);
+    core_reset_pulse(reset_length);
+    queue_recovery(case_packets[FRESH]);
+    wait_done(200000);
+
+    // egress_tready held low on a beat inside a packet for the whole reset
+    delay_clear(2.0);
+    core_reset_pulse(reset_length);
+    queue_recovery(case_packets[FRESH]);
+    wait_beats(20);
+    wait_mid_packet();
+    ready_force_low = 1'b1;
+    wait_egress(3);
+    delay_clear(2.0);
+    aborts_before = aborts_seen;
+    core_reset_pulse(reset_length);
+    queue_recovery(case_packets[FRESH]);
+    wait_egress(6);
+    ready_force_low = 1'b0;
+    wait_done(200000);
+    if (aborts_seen != aborts_before + 1) begin
+      fail("no abort beat followed the packet open at the core reset");
+    end
+
+    // A longer reset: the held beat and the abort beat leave while it lasts
+    delay_clear(2.0);
+    core_reset_pulse(reset_length);
+    queue_recovery(case_packets[FRESH]);
+    wait_beats(20);
+    wait_mid_packet();
+    ready_force_low = 1'b1;
+    wait_egress(2);
+    delay_clear(2.0);
+    aborts_before = aborts_seen;
+    core_reset_start();
+    wait_egress(8);
+    ready_force_low = 1'b0;
+    wait_egress(16);
+    if (aborts_seen != aborts_before + 1) begin
+      fail("the abort beat did not leave while rst_core_n was asserted");
+    end
+    queue_recovery(case_packets[FRESH]);
+    delay_clear(1.5);
+    rst_core_n = 1'b1;
+    wait_done(200000);
+
+    // Idle, with no packet open: no abort beat may follow
+    aborts_before = aborts_seen;
+    delay_clear(2.0);
+    core_reset_pulse(reset_length);
+    queue_recovery(case_packets[FRESH]);
+    wait_done(200000);
+    if (aborts_seen != aborts_before) begin
+      fail("an abort beat followed a core reset with no packet open");
+    end
+    check_first_accesses();
+  endtask
+
+  task automatic check_first_accesses();
+    if (first_cycle_accesses != core_resets + both_resets) begin
+      fail($sformatf("only %0d of %0d core resets ended with an ingress access in the first cycle",
+                     first_cycle_accesses, core_resets + both_resets));
+    end
+  endtask
+
+  // Egress reset alone, inside and between packets, with the histories kept
+  task automatic run_egress_reset();
+    load_case(MAIN, "workload");
+    traffic(20, READY_RANDOM, 70);
+    queue_case(MAIN, 0, case_packets[MAIN]);
+    for (int round = 0; round < 6; round++) begin
+      wait_beats(150);
+      case (round % 3)
+        0: begin
+          wait_mid_packet();
+          delay_clear(DRIVE_DELAY + $urandom_range(6000) / 1000.0);
+        end
+        1: begin
+          wait_packet_end();
+          delay_clear(DRIVE_DELAY + $urandom_range(6000) / 1000.0);
+        end
+        default: begin
+          wait_mid_packet();
+          ready_force_low = 1'b1;
+          wait_egress(4);
+          delay_clear(2.0);
+        end
+      endcase
+      ready_force_low = 1'b0;
+      ready_force_high = 1'b1;
+      egress_reset_pulse(reset_length);
+      wait_egress(20);
+      ready_force_high = 1'b0;
+    end
+    wait_done(800000);
+  endtask
+
+  // Each reset kind, asserted at 1 ns steps over three egress periods after
+  // an egress transfer
+  task automatic run_reset_sweep();
+    int steps;
+    int sweep_packets;
+    steps = 24;
+    load_case(MAIN, "workload");
+    load_case(FRESH, "fresh");
+    sweep_packets = case_packets[FRESH] < SWEEP_PACKETS ? case_packets[FRESH] : SWEEP_PACKETS;
+    traffic(20, READY_RANDOM, 75);
+
+    // Egress reset alone, on the running workload
+    queue_case(MAIN, 0, case_packets[MAIN]);
+    for (int step = 0; step < steps; step++) begin
+      wait_beats($urandom_range(60, 20));
+      wait_transfer();
+      delay_clear(step + 0.25);
+      egress_reset_pulse(reset_length);
+    end
+    wait_done(800000);
+
+    // Core reset alone and both together, each followed by the fresh case
+    delay_clear(2.0);
+    core_reset_pulse(reset_length);
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int step = 0; step < steps; step++) begin
+        queue_recovery(sweep_packets);
+        wait_beats($urandom_range(40, 4));
+        wait_transfer();
+        delay_clear(step + 0.25);
+        if (kind == 0) begin
+          core_reset_pulse(reset_length);
+        end else begin
+          both_reset_pulse(reset_length);
+        end
+        queue_recovery(sweep_packets);
+        wait_done(200000);
+        delay_clear(2.0);
+        core_reset_pulse(reset_length);
+      end
+    end
+    queue_recovery(case_packets[FRESH]);
+    wait_done(200000);
+    check_first_accesses();
+  endtask
+
+  task automatic run_stress();
+    traffic(20, READY_RANDOM, 70);
+    queue_case(BUILT, 0, case_packets[BUILT]);
+    wait_done(400000);
+  endtask
+
+  // Both resets together at the minimum length under random ingress
+  task automatic run_both_reset();
+    load_case(MAIN, "history");
+    load_case(FRESH, "fresh");
+    traffic(40, READY_RANDOM, 50);
+    queue_case(MAIN, 0, case_packets[MAIN]);
+    wait_beats(80);
+    delay_clear($urandom_range(8000) / 1000.0);
+    both_reset_pulse(reset_length);
+    queue_recovery(case_packets[FRESH]);
+    wait_beats(30);
+    delay_clear($urandom_range(8000) / 1000.0);
+    both_reset_pulse(reset_length);
+    queue_recovery(case_packets[FRESH]);
+    wait_done(200000);
+
+    // Once more in the test mode, whose reset bypasses the synchronizers
+    scan_mode = 1'b1;
+    delay_clear(2.0);
+    both_reset_pulse(reset_length);
+    queue_recovery(case_packets[FRESH]);
+    wait_core(8);
+    scan_mode = 1'b0;
+    wait_done(200000);
+    check_first_accesses();
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    rst_core_n = 1'b1;
+    rst_egress_n = 1'b1;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    ready_mode = READY_ALWAYS;
+    ready_force_low = 1'b0;
+    ready_force_high = 1'b0;
+    ingress_gap_percent = 0;
+    present_next = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/cases";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    verbose = $test$plusargs("verbose");
+    #0.5;
+
+    // Power-on reset of both domains
+    rst_core_n = 1'b0;
+    rst_egress_n = 1'b0;
+    #0.01;
+    reset_length = 4.0 * core_period;
+    #(10.0 * core_period);
+    rst_egress_n = 1'b1;
+    #(3.3);
+    rst_core_n = 1'b1;
+
+    case (test_name)
+      "workload":     run_workload();
+      "backpressure": run_backpressure();
+      "core_reset":   run_core_reset();
+      "egress_reset": run_egress_reset();
+      "reset_sweep":  run_reset_sweep();
+      "both_reset":   run_both_reset();
+      "stress":       run_stress();
+      "history", "errors", "control", "edges", "sameflow", "fresh": run_case(test_name);
+      default: begin
+        fail({"unknown test ", test_name});
+      end
+    endcase
+    finish_run();
+  end
+
+  // Stall watchdog
+  initial begin
+    int last_beats;
+    int quiet;
+    last_beats = 0;
+    quiet = 0;
+    forever begin
+      wait_core(1000);
+      if (beats_seen != last_beats || expect_slot.size() == 0) begin
+        quiet = 0;
+      end else begin
+        quiet += 1000;
+      end
+      last_beats = beats_seen;
+      if (quiet >= STALL_CYCLES) begin
+        fail($sformatf("stall: no egress beat in %0d clk_core cycles, %s", quiet, progress_text()));
+        finish_run();
+      end
+    end
+  end
+
+  // Watchdog
+  initial begin
+    watchdog_ns = 1.5e6;
+    if ($value$plusargs("watchdog_ns=%f", watchdog_ns)) begin
+    end
+    while ($realtime < watchdog_ns) begin
+      #10000;
+    end
+    fail($sformatf("watchdog: the run did not end within %0.0f ns: %s", watchdog_ns, progress_text()));
+    finish_run();
+  end
+
+endmodule
