@@ -45,6 +45,10 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# History banks of the top, which the engine's bench runs around it
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }
