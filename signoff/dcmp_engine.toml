@@ -38,6 +38,11 @@ name = "rob_*"
 input_pct  = [0, 55]
 output_pct = [0, 55]
 
+[[timing.port]]
+name = "scan_*"
+input_pct  = [0, 55]
+output_pct = [0, 55]
+
 # Macros
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
