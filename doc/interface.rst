@@ -57,7 +57,8 @@ no byte, so a packet of one such beat has no bytes.
 ingress_tready is low while rst_core_n is asserted and until every engine is
 out of reset. It is driven by a flip-flop. After that it falls only when no
 engine can take the packet or when the engine that takes it has no room for
-the beat. A beat presented in the first cycle in which ingress_tready is high
+the beat. An engine takes 4 bytes per cycle, so within a packet ingress_tready
+is high in at most every other cycle. A beat presented in the first cycle in which ingress_tready is high
 is accepted.
 
 2.2 Data packets
@@ -83,8 +84,10 @@ The length field is 00 (2), 01 (3), 10 (4), 1100 (5), 1101 (6), 1110 (7), or
 and is followed by another nibble. The first nibble below 1111 adds its value
 and ends the field, so 1111 0000 is 8, 1111 1110 is 22 and 1111 1111 0000 is
 23. Bits after the end marker, padding and any further bytes, are discarded.
-Each field is taken on its own when the data ends inside a match: after
-1111 1111 11 the match has given 8 + 15 = 23 bytes.
+Each field is taken on its own when the data ends inside a match. The first
+field gives its bytes once it is complete (8 once 1111 is read), and each
+further nibble gives its own bytes once it is complete, so after 1111 1111 11
+the match has given 8 + 15 = 23 bytes.
 
 A copy reads the bytes that the flow produced before, this packet's own bytes
 included. The flow keeps its last 2,048 bytes across packets, together with a
@@ -217,10 +220,13 @@ resets may be asserted at any time, alone or together, in any order.
 rst_core_n clears the dispatcher, the flow tables, the engines, the history
 crossbar, the reorder state, the drain and the write side of the egress FIFO.
 Every flow's valid length becomes 0, and the three status counters are
-cleared. On the egress, a beat that is already
-presented stays until it is taken. Then, if a packet was open (the last beat
+cleared. The reset reaches clk_egress
+through a synchronizer, so beats may still be presented for up to 4 clk_egress
+edges after rst_core_n falls. A beat that is presented then stays until it is
+taken. Then, if a packet was open (the last beat
 taken had no TLAST), one abort beat follows with egress_tkeep = 0,
-egress_tlast = 1, the open packet's flow and error code 4. Every other beat
+egress_tlast = 1, egress_tdata = 0, the open packet's flow and error code 4.
+Every other beat
 in the FIFO is discarded, and egress_tvalid stays low until the core reset has
 been released. ingress_tready rises again once every engine is out of reset.
 
@@ -310,7 +316,9 @@ those beyond the valid length invalid. It writes every completed 8-byte group
 of its output, at ring slots head+p, as one masked write, and the last partial
 group after the end. It then sends a commit with the packet's byte count and
 error code. Every packet ends with exactly one commit, control packets
-included. For a flow reset the commit carries code 6 and 0 bytes.
+included. For a flow reset the commit carries code 6 and 0 bytes, and for
+any other control packet code 0 and 0 bytes, which leaves the flow's head and
+valid length as they are.
 
 The output word stream on rob\_ carries the packet's bytes and ends with a word
 that has rob_last. A packet with no bytes is one word with rob_bytes = 0. A

@@ -273,3 +273,49 @@ no fallback. For the arrival order 0, 1, 2, 3, 0, 0, 1, 2, 3 of 1,500-byte
 packets at 2:1 both rules finish at the same time, because the three packets
 of flow 0 run in turn. The flow's own engine stalls the ingress for 108 cycles
 there, while the other rule leaves one engine idle for 559 cycles.
+
+6. Protocol models
+==================
+
+The history write, commit and flow-hold protocol and the in-order release
+were model-checked in Murphi (``make model``, rumur) before the dispatcher and
+reorder RTL were written. The two models and their runs are listed below.
+
+=====================  ======================================================  ===========  ======
+Model                  Scope                                                   States       Time
+=====================  ======================================================  ===========  ======
+history_protocol.m     messages between the flow table, 3 engines of 2 slots,  12,170,532   2 min
+                       the bank arbiter and the drain, 2 flows, 6 packets
+dispatch_cycle.m       the dispatcher cycle by cycle, 3 engines, 2 flows,      634,753      30 s
+                       7 packets, order queue of 6, 2-stage commit return
+=====================  ======================================================  ===========  ======
+
+Both check ownership (one packet of a flow between go and commit), data (a
+started packet sees its predecessor's history), per-flow start order, egress
+order and deadlock. A message that a state does not expect is an error. The
+message model leaves out bank mapping and timing, status packets and error
+commits (they take the flow-reset path), and the clock-domain resets, and it
+runs one fetch, one write and one reorder word per packet with 2 write and 1
+reorder credits. The cycle model leaves out the banks, the history data,
+control packets and the egress FIFO. Both models let a packet of a flow in
+flight take any engine, which includes every choice of the dispatch rule of
+section 4.2, since that rule only narrows the choice or stalls.
+
+The models settled the points below, which the RTL follows.
+
+- The dispatcher counts the packets that an engine holds from dispatch until
+  that engine's commit returns, so the commit return carries its engine.
+- Go pulses follow the order of dispatch to each engine, and only the
+  engine's oldest packet without a go is compared with its flow's commit
+  count.
+- A go decided in the cycle in which a commit lands uses the updated count,
+  head and valid length together, never a mix of old and new.
+- The engine chosen during a packet's last beat counts that packet at once.
+- 3-bit tickets suffice, because at most 8 packets of a flow are between
+  dispatch and commit return.
+
+Each seeded fault that the models found is a testbench case: a same-flow
+packet released on "flow not busy" instead of its ticket, a commit returned
+ahead of its last write, a go that mixes old and new flow state, a go given to
+an engine's second packet, and an engine choice that ignores the packet in its
+last beat.
