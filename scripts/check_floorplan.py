@@ -71,11 +71,16 @@ def check_utilization(rules, synth_block, block, dbu):
     placed = sum(area(inst, dbu) for inst in block.getInsts()
                  if not inst.getMaster().isFiller())
     starting = 100.0 * synthesized / core_area
-    target = rules["utilization_pct"]
-    tolerance = rules["utilization_tolerance_pct"]
-    result("utilization", abs(starting - target) <= tolerance,
-           f"starting {starting:.1f}% (target {target} +- {tolerance}), placed {100.0 * placed / core_area:.1f}%, "
-           f"synthesized {synthesized:,.0f} um2 over core {core_area:,.0f} um2")
+    detail = (f"placed {100.0 * placed / core_area:.1f}%, "
+              f"synthesized {synthesized:,.0f} um2 over core {core_area:,.0f} um2")
+    if "utilization_pct" in rules:
+        target = rules["utilization_pct"]
+        tolerance = rules["utilization_tolerance_pct"]
+        result("utilization", abs(starting - target) <= tolerance,
+               f"starting {starting:.1f}% (target {target} +- {tolerance}), {detail}")
+    else:
+        limit = rules["max_utilization_pct"]
+        result("utilization", starting <= limit, f"starting {starting:.1f}% (at most {limit}), {detail}")
 
 
 def check_macros(rules, tech, block, dbu):
@@ -84,19 +89,23 @@ def check_macros(rules, tech, block, dbu):
     grid = tech.getManufacturingGrid() if tech.hasManufacturingGrid() else 1
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     problems = []
+    expected = 0
     for rule in rules["macro"]:
-        found = [inst for inst in macros if inst.getMaster().getName() == rule["master"]]
-        if len(found) != 1:
-            problems.append(f"{rule['master']}: {len(found)} instances")
+        found = [inst for inst in macros if inst.getMaster().getName() == rule["master"]
+                 and re.search(rule.get("instance", ""), inst.getName().replace("\\", ""))]
+        count = rule.get("count", 1)
+        expected += count
+        if len(found) != count:
+            problems.append(f"{rule['master']} {rule.get('instance', '')}: {len(found)} instances, not {count}")
             continue
-        inst = found[0]
-        box = inst.getBBox()
-        if inst.getOrient() != rule["orient"]:
-            problems.append(f"{inst.getName()} is {inst.getOrient()}, not {rule['orient']}")
-        edges = {"north": box.yMax() == core.yMax(), "south": box.yMin() == core.yMin(),
-                 "west": box.xMin() == core.xMin(), "east": box.xMax() == core.xMax()}
-        if not edges[rule["edge"]]:
-            problems.append(f"{inst.getName()} is not on the {rule['edge']} core edge")
+        for inst in found:
+            box = inst.getBBox()
+            if inst.getOrient() != rule["orient"]:
+                problems.append(f"{inst.getName()} is {inst.getOrient()}, not {rule['orient']}")
+            edges = {"north": box.yMax() == core.yMax(), "south": box.yMin() == core.yMin(),
+                     "west": box.xMin() == core.xMin(), "east": box.xMax() == core.xMax()}
+            if "edge" in rule and not edges[rule["edge"]]:
+                problems.append(f"{inst.getName()} is not on the {rule['edge']} core edge")
     for inst in macros:
         box = inst.getBBox()
         x, y = inst.getLocation()
@@ -111,7 +120,7 @@ def check_macros(rules, tech, block, dbu):
             a, b = first.getBBox(), second.getBBox()
             if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
                 problems.append(f"{first.getName()} overlaps {second.getName()}")
-    result("macros", not problems and len(macros) == len(rules["macro"]),
+    result("macros", not problems and len(macros) == expected,
            "; ".join(problems) or f"{len(macros)} macros, orientation, edge, grid and core")
 
 
@@ -234,7 +243,8 @@ def check_chains(rules, block, chains_path):
                   if bterm.getName().startswith("rst_") and bterm.getIoType() == "INPUT"}
     chained = set()
     for number, chain in enumerate(chains):
-        if chain["clock"] != scan["clock"]:
+        clocks = scan.get("clocks", [scan.get("clock")] * len(chains))
+        if number >= len(clocks) or chain["clock"] != clocks[number]:
             problems.append(f"chain {number} is on {chain['clock']}")
         if len(chain["flops"]) != chain["length"]:
             problems.append(f"chain {number} lists {len(chain['flops'])} of {chain['length']} flip-flops")
@@ -261,14 +271,16 @@ def check_chains(rules, block, chains_path):
         if first is None or port is None or not reaches(port.getNet(), first.findITerm("SCD").getNet()):
             problems.append(f"chain {number} does not start at {chain['in']}")
     lengths = [chain["length"] for chain in chains]
-    if lengths and max(lengths) - min(lengths) > scan["length_spread"]:
-        problems.append(f"lengths {lengths} differ by more than {scan['length_spread']}")
+    for clock in sorted(set(chain["clock"] for chain in chains)):
+        same = [chain["length"] for chain in chains if chain["clock"] == clock]
+        if max(same) - min(same) > scan["length_spread"]:
+            problems.append(f"{clock} chain lengths {same} differ by more than {scan['length_spread']}")
     loose = [inst.getName() for inst in block.getInsts()
              if inst.findITerm("SCD") is not None and inst.getName() not in chained]
     if loose:
         problems.append(f"{len(loose)} scan flip-flops on no chain: {loose[:3]}")
     result("scan chains", not problems, "; ".join(problems[:4]) or
-           f"{len(chains)} chains on {scan['clock']}, lengths {lengths}")
+           f"{len(chains)} chains on {'/'.join(sorted(set(chain['clock'] for chain in chains)))}, lengths {lengths}")
 
 
 def reaches(source, target, depth=12):

@@ -1,0 +1,90 @@
+# ============================================================================
+# config.mk : ORFS settings of the dcmp_top level
+# ============================================================================
+
+export PROJECT_ROOT    ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TECH_HOME       ?= $(PROJECT_ROOT)/build/tech
+export DESIGN_NAME      = dcmp_top
+export DESIGN_NICKNAME  = dcmp_top
+export PLATFORM         = ihp-sg13g2
+export PLATFORM_DIR     = $(TECH_HOME)/ihp-sg13g2
+export SUPPLY_LAYERS    = $(SUPPLY_LAYERS_top)
+
+TOP_DIR                 = $(PROJECT_ROOT)/flow/dcmp_top
+COMMON_DIR              = $(PROJECT_ROOT)/flow/common
+SRAM_HOME               = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS                   = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# Abstract of the engine partition from its own flow
+export ENGINE_VIEWS    ?= $(PROJECT_ROOT)/build/dcmp_engine/abstract
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The engine is a hardened block here: its Liberty view stands for its sources
+TOP_RTL                ?= $(filter-out %/dcmp_pkg.sv %/dcmp_engine.sv %/dcmp_engine_%.sv %/dcmp_sram_2p_256x32.sv, \
+                            $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_FILES    = $(PROJECT_ROOT)/rtl/dcmp_pkg.sv $(TOP_RTL)
+export SYNTH_HDL_FRONTEND     = slang
+export SDC_FILE               = $(TOP_DIR)/dcmp_top.sdc
+export DCMP_TOP_SDC           = $(TOP_DIR)/dcmp_top.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+export SYNTH_HIERARCHICAL     = 0
+
+# Macros. The ORFS platform's copy of the 512x64 Liberty gives its outputs a
+# max_capacitance of 6.4e-14 pF, which stops the resizer (RSZ-0169), so every
+# SRAM view comes from the PDK.
+export ADDITIONAL_LEFS      = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lef/$(sram).lef) \
+                              $(ENGINE_VIEWS)/dcmp_engine.lef
+export ADDITIONAL_GDS       = $(foreach sram,$(SRAMS),$(SRAM_HOME)/gds/$(sram).gds)
+export ADDITIONAL_TYP_LIBS  = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_typ_1p20V_25C.lib) \
+                              $(ENGINE_VIEWS)/dcmp_engine_typ.lib
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_slow_1p08V_125C.lib) \
+                              $(ENGINE_VIEWS)/dcmp_engine_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_fast_1p32V_m55C.lib) \
+                              $(ENGINE_VIEWS)/dcmp_engine_fast.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_TYP_LIBS)
+export CORNERS              = slow fast
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# 1.6:1 outline from the engine abstract (1344.96 x 808.92 um), the history
+# banks and 320 um channels; the derivation is in the specification. The core
+# lies on the 0.48 um site and 3.78 um row grid.
+export DIE_AREA             = 0 0 4336.32 2710.26
+export CORE_AREA            = 10.08 11.34 4326.24 2698.92
+export MACRO_PLACE_HALO     = 10 10
+export POST_FLOORPLAN_TCL   = $(TOP_DIR)/floorplan.tcl
+export IO_CONSTRAINTS       = $(TOP_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_DIR)/macros.tcl
+export TAPCELL_TCL          = $(TOP_DIR)/rows.tcl
+export PDN_TCL              = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(TOP_DIR)/pdn_cleanup.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export TNS_END_PERCENT       = 100
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
+export SCAN_CHAINS           = clk_core:scan_in[8]:scan_out[8] clk_core:scan_in[9]:scan_out[9] \
+                               clk_egress:scan_in[10]:scan_out[10]
+export STAGE_VARIABLES       = place:SCAN_CHAINS
+
+# The first stages of the clock-crossing synchronizers stay out of the chains
+export SCAN_EXCLUDE          = u_egress_fifo.*stage??0??$$*
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl

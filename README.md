@@ -10,6 +10,10 @@ banks and the asynchronous egress FIFO, 20 SRAM macros in all.
 
 ![Placed top](runs/pictures/dcmp_top_placed.png)
 
+The picture shows the placed top of run top-place-4 (flow/dcmp_top/picture.py):
+engines in the middle, history banks in the north and south strips, reorder
+banks on the east edge and the fuse keep-out at the north-east corner.
+
 The design is **not signed off**. Both levels have been taken through
 placement. Clock trees, routing, GDS and the whole sign-off run are still to
 come.
@@ -24,10 +28,12 @@ measurement, with the run that made it (records in runs/).
 | Throughput, workload | 6,000 bytes per 1,000 clk_core cycles | 6,708 (RTL) | bench workload, a6b2b29 |
 | COPY_LANES | 4 planned, 2 to 4 accepted | 4 | |
 | Engine cells | 17,000 (ceiling 34,000) | 24,823 synthesized, 22,300 without ABC buffers | engine-place-1, a005f03 |
-| Top cells, own logic | 14,000 (ceiling 28,000) | see runs/README.rst | top-place-1 |
+| Top cells, own logic | 14,000 (ceiling 28,000) | 33,800 after ABC buffer removal (over) | top-place-4, a6b2b29 |
 | Engine placed setup WNS, slow corner | -0.43 ns or better | +0.59 ns (ideal clocks) | engine-place-1, a005f03 |
-| Top placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | see runs/README.rst | top-place-1 |
-| Engine starting utilization | 54% | 54.5% | engine-place-1 |
+| Top placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | -0.36 ns and +0.82 ns after placement timing repair (ideal clocks, estimate) | top-place-4, a6b2b29 |
+| Engine starting utilization | 54% | 54.6% | engine-place-1 |
+| Top outline, keep-out | about 1.6:1, a fifth of the height | 4,336.32 x 2,710.26 um, 542.40 um square | top-place-4 |
+| Channels between engines | 40 um at most | 39.84 and 37.80 um | top-place-4 |
 | Engine outline | about 1,300 x 780 um | 1,344.96 x 808.92 um | engine-place-1 |
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | top unit run |
 | Coverage, lines and branches | 90% | 99.8% and 99.8% | signoff function, a6b2b29 |
@@ -43,7 +49,10 @@ technology set-up, constraints by mode, and both levels' floorplans through
 placement.
 
 Open, each listed in signoff/pending with its figure: the top's mutant score
-(25 of 30). Not yet run: clock-tree synthesis, routing, GDS and the whole
+(25 of 30) and the top's cell count (33,800 against the 28,000 of its limits
+file). The top's placed clk_core timing rests on a timing repair in
+placement across paths that cross the die in one cycle (runs/top-place-3.rst);
+those paths need the pipeline registers that the plan gives them. Not yet run: clock-tree synthesis, routing, GDS and the whole
 sign-off at both levels, the layer-RC correlation, the stage margins, flat
 timing across the hierarchy and the scan shift simulation.
 
