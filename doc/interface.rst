@@ -219,8 +219,8 @@ resets may be asserted at any time, alone or together, in any order.
 
 rst_core_n clears the dispatcher, the flow tables, the engines, the history
 crossbar, the reorder state, the drain and the write side of the egress FIFO.
-Every flow's valid length becomes 0, and the three status counters are
-cleared. The reset reaches clk_egress
+Every flow's head and valid length become 0, and the three status counters
+are cleared. The reset reaches clk_egress
 through a synchronizer, so beats may still be presented for up to 4 clk_egress
 edges after rst_core_n falls. A beat that is presented then stays until it is
 taken. Then, if a packet was open (the last beat
@@ -339,7 +339,8 @@ The flow table holds each flow's head, valid length and two 3-bit ticket
 counters. A packet takes the flow's next ticket at dispatch and gets its go
 when the flow's commit count equals its ticket. A commit sets
 head = (head + bytes) mod 2048 and the valid length to
-min(V + bytes, 2048), or to 0 for an error or a flow reset.
+min(V + bytes, 2048), or to 0 for an error or a flow reset. The head
+advances by the committed bytes in every case.
 
 Flow f keeps its ring in history bank f[2:0], rows 256 f[3] to 256 f[3] + 255.
 

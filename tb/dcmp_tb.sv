@@ -34,6 +34,10 @@ module dcmp_tb;
   localparam int  BACKPRESSURE_PACKETS = 40;
   localparam int  SWEEP_PACKETS        = 8;
 
+  // Packets of each near-history pattern at the start of the stress case
+  localparam int  SINGLE_PACKETS       = 32;
+  localparam int  SINGLE_FLOW          = 3;
+
   localparam int  READY_ALWAYS         = 0;
   localparam int  READY_RANDOM         = 1;
   localparam int  READY_STRETCH        = 2;
@@ -278,9 +282,10 @@ module dcmp_tb;
   // Built packets
   // ==========================================================================
 
-  // Packets built by the bench: past-start copies at every alignment, literal
-  // streams longer than an engine's input FIFO, end markers followed by long
-  // trailers, and probes whose match reads one byte before the packet start.
+  // Packets built by the bench: near-history loads at every head alignment on
+  // every engine, past-start copies at every alignment, literal streams
+  // longer than an engine's input FIFO, end markers followed by long trailers,
+  // and probes whose match reads one byte before the packet start.
   // A token with offset 0 is a literal.
   byte unsigned build_bytes   [$];
   logic [7:0]   build_shift;
@@ -495,8 +500,65 @@ module dcmp_tb;
     build_tokens(flow, 1'b1, 0);
   endtask
 
+  // The aligned patterns draw from their own generator, so the rest of the
+  // stress case stays as the seed gives it.
+  int           single_packets = 0;
+  int           single_head;
+  logic [31:0]  single_random = 32'h2545_F491;
+
+  function automatic int single_draw(int range);
+    single_random ^= single_random << 13;
+    single_random ^= single_random >> 17;
+    single_random ^= single_random << 5;
+    return int'(single_random[15:0]) % range;
+  endfunction
+
+  // Sent one at a time, packets reach the idle engines in turn, so every
+  // engine starts packets of the flow at every head alignment. Every packet
+  // adds at least 8 new literals, so no near-history load repeats the bytes
+  // of the load before it on the same engine.
+  task automatic build_single(int flow);
+    int produced;
+    int target;
+    int literals;
+
+    // Priming packet, from the head at 0 after the power-on reset
+    repeat (64) begin
+      add_literal(8'(single_draw(256)));
+    end
+    build_tokens(flow, 1'b1, 0);
+    single_head = 64;
+
+    // A copy of all 32 near-history bytes, then offsets 1 to 32 mixed
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int k = 0; k < SINGLE_PACKETS; k++) begin
+        produced = 0;
+        if (pattern == 0) begin
+          add_match(32, 32);
+          produced = 32;
+        end else begin
+          while (produced < 24) begin
+            add_match(produced + 1 + single_draw(32 - produced), 2 + single_draw(4));
+            produced += token_length[token_length.size() - 1];
+          end
+        end
+
+        // Literals that bring the next head to the next alignment
+        target = ((k + 1) / 4) % 8;
+        literals = 8 + (((target - single_head - produced) % 8) + 8) % 8;
+        repeat (literals) begin
+          add_literal(8'(single_draw(256)));
+        end
+        build_tokens(flow, 1'b1, 0);
+        single_head = (single_head + produced + literals) % 2048;
+      end
+    end
+    single_packets = case_packets[BUILT];
+  endtask
+
   task automatic build_stress();
     build_start("stress");
+    build_single(SINGLE_FLOW);
 
     // Histories of every length mod 8, then past-start copies on all flows
     for (int flow = 0; flow < build_flows; flow++) begin
@@ -521,8 +583,8 @@ module dcmp_tb;
     for (int flow = 0; flow < build_flows; flow++) begin
       build_past_start(flow);
     end
-    $display("CASE stress: %0d packets, %0d ingress beats, %0d egress beats",
-             case_packets[BUILT], in_start[BUILT][case_packets[BUILT]] - 1, out_start[BUILT][case_packets[BUILT]] - 1);
+    $display("CASE stress: %0d packets (%0d sent one at a time), %0d ingress beats, %0d egress beats",
+             case_packets[BUILT], single_packets, in_start[BUILT][case_packets[BUILT]] - 1, out_start[BUILT][case_packets[BUILT]] - 1);
   endtask
 
   // One probe for each flow, each of which must fail with code 2 while the
@@ -1327,7 +1389,14 @@ module dcmp_tb;
 
   task automatic run_stress();
     traffic(20, READY_RANDOM, 70);
-    queue_case(BUILT, 0, case_packets[BUILT]);
+
+    // Aligned patterns, each packet sent after the one before has left
+    for (int packet = 0; packet < single_packets; packet++) begin
+      queue_case(BUILT, packet, 1);
+      wait_done(20000);
+    end
+
+    queue_case(BUILT, single_packets, case_packets[BUILT] - single_packets);
     wait_done(400000);
   endtask
 

@@ -37,19 +37,19 @@ measurement, with the run that made it (records in runs/).
 | Engine outline | about 1,300 x 780 um | 1,344.96 x 808.92 um | engine-place-1 |
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | top unit run |
 | Coverage, lines and branches | 90% | 99.8% and 99.8% | signoff function, a6b2b29 |
-| Mutants, all and control | 26 of 30, 14 of 20 | top 25 and pass, engine pass | signoff function, a6b2b29 |
+| Mutants, all and control | 26 of 30, 14 of 20 | top 26 and 16, engine 29 and 19 | signoff function |
 | Clocks, routing, IR drop, DRC, LVS | specification | not run yet | |
 
 ## Closed and open
 
 Closed: the specification, interface and review table (doc/), the reference
 model and cases, the Murphi protocol models (`make model`), the full RTL of
-both levels, the testbench (12 runs, all passing in about 20 s), the
+both levels, the testbench (12 runs, all passing in about 20 s, with coverage and mutants
+passing at both levels), the
 technology set-up, constraints by mode, and both levels' floorplans through
 placement.
 
-Open, each listed in signoff/pending with its figure: the top's mutant score
-(25 of 30) and the top's cell count (33,800 against the 28,000 of its limits
+Open, each listed in signoff/pending with its figure: the top's cell count (33,800 against the 28,000 of its limits
 file). The top's placed clk_core timing rests on a timing repair in
 placement across paths that cross the die in one cycle (runs/top-place-3.rst);
 those paths need the pipeline registers that the plan gives them. Not yet run: clock-tree synthesis, routing, GDS and the whole
