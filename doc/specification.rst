@@ -319,3 +319,57 @@ packet released on "flow not busy" instead of its ticket, a commit returned
 ahead of its last write, a go that mixes old and new flow state, a go given to
 an engine's second packet, and an engine choice that ignores the packet in its
 last beat.
+
+7. Size and floorplan
+=====================
+
+7.1 Cell counts
+---------------
+
+The first synthesis of each level gave the counts below, against the
+estimates of requirement 2.
+
+==================  ===========  ===========================================
+Level               Estimate     First synthesis (COPY_LANES = 4)
+==================  ===========  ===========================================
+dcmp_engine         17,000       24,823 cells, about 22,300 without ABC buffers
+dcmp_top, own       14,000       33,800 cells without ABC buffers
+==================  ===========  ===========================================
+
+COPY_LANES stays at its planned 4. Two lanes would save the copy unit's
+widest multiplexers but the cycle model gives only 4,694 bytes per 1,000
+cycles there, and the engine is within its ceiling of 34,000 cells. The top
+is over its 28,000 ceiling, because every credit of the engine channels is an
+entry of a flip-flop queue at the top (the four write queues alone hold
+4 x 8 x 85 bits).
+
+7.2 Engine
+----------
+
+The engine's outline follows from its synthesized area. Cells and macros come
+to 584,542 um2, so a core of 1,070,104 um2 gives the 54% starting
+utilization, and the die is 1,344.96 x 808.92 um. Every port lies on the
+north edge, disp\_ west of the input FIFO, hreq\_, hrsp\_ and hwr\_ east of it
+and rob\_ at the east end. The input FIFO lies along the north edge with its
+pins facing inward (R0), and the window along the south edge (MX). The
+engine's supply pins are full-height TopMetal1 straps, 4 um wide at a pitch
+of 50.4 um, and Metal5 straps every 20 um cross the SRAMs' Metal4 supply
+pins.
+
+7.3 Top
+-------
+
+The top's height follows from its rows: two history strips of 191.34 um, two
+channels of about 320 um, two engine rows of 808.92 um and the 40 um channel
+between them come to 2,680.5 um, so with margins the die is
+4,336.32 x 2,710.26 um (1.6:1). The fuse keep-out is a square of a fifth of
+the height, 542.40 um, at the north-east corner, with placement and routing
+blockages on every layer and no strap. The channel heights (328.86 um north,
+318.96 um south) are still to be confirmed by the first global-route
+congestion map. The channels between the engines are 39.84 um (between
+columns) and 37.80 um (between rows).
+
+The top's grid has TopMetal2 straps of 6 um at a pitch of 50 um across the
+engines and banks, joined to the engines' TopMetal1, and vertical TopMetal1
+straps outside the engines and the keep-out. Their spacing meets the kit's
+TM2.bR rule (scripts/check_tm2_spacing.py).
