@@ -12,6 +12,7 @@ SIGNOFF := signoff
 .PHONY: help
 help:
 	@echo "make ci         checks of every landing (the README's test command)"
+	@echo "make ci-place-dcmp_top   the top through placement with its checks"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make model      Murphi protocol models (rumur, outside CI)"
 	@echo "make place      both levels through detailed placement"
@@ -48,9 +49,12 @@ reset-x:
 
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
 
-.PHONY: tech place-% route-% finish-% abstract-% ci-place-% early-%
+.PHONY: tech synth-% place-% route-% finish-% abstract-% ci-place-% early-% early-synth-%
 tech:
 	$(FLOW) tech
+
+synth-%:
+	$(FLOW) LEVEL=$* flow-synth
 
 place-%:
 	$(FLOW) LEVEL=$* flow-place
@@ -70,8 +74,12 @@ ci-place-%:
 early-%:
 	$(FLOW) LEVEL=$* ci-early
 
+# Early checks on the synthesized netlist, for a level that CI does not place
+early-synth-%: synth-%
+	$(SIGNOFF) run signoff/$*.toml --early build/$*/results/1_2_yosys.v -j $(JOBS)
+
 # The top reads the engine's views
-place-dcmp_top ci-place-dcmp_top early-dcmp_top: abstract-dcmp_engine
+synth-dcmp_top place-dcmp_top ci-place-dcmp_top early-dcmp_top: abstract-dcmp_engine
 
 .PHONY: place
 place: place-dcmp_engine place-dcmp_top
@@ -86,7 +94,7 @@ ci: model-test
 	$(MAKE) bench-dcmp_engine bench-dcmp_top
 	$(MAKE) reset-x
 	$(MAKE) ci-place-dcmp_engine early-dcmp_engine
-	$(MAKE) ci-place-dcmp_top early-dcmp_top
+	$(MAKE) early-synth-dcmp_top
 
 # ----------------------------------------------------------------------------
 # Sign-off

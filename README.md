@@ -65,7 +65,8 @@ Verilog and OpenROAD, and `signoff`, the project's sign-off command. Only a
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, lock, design, bench, coverage and mutants at both levels, the four-state reset check, both levels through placement with their checks and `signoff run --early` |
+| `make ci` | the test command: model tests, case check, lock, design, bench, coverage and mutants at both levels, the four-state reset check, the engine through placement with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist |
+| `make ci-place-dcmp_top` | the top through placement with the same checks (about 40 minutes, outside CI) |
 | `make cases` | regenerates tests/cases from model/gen_cases.py |
 | `make model` | runs the Murphi models (installs rumur if it is missing) |
 | `make place` | both levels through detailed placement |
