@@ -79,14 +79,11 @@ $(eval $(call stage_key,finish,$(STAMPS)/route.key))
 # Stages
 # ----------------------------------------------------------------------------
 
-# A stage's result that has gone missing makes it run again. Placement ends
-# with a timing repair on the placed cells, because ORFS's own placement step
-# only repairs slew and capacitance; the repaired database becomes 3_place.odb.
+# A stage's result that has gone missing makes it run again
 define stage_run
 $(STAMPS)/$(1).done: $(STAMPS)/$(1).key $(if $(2),$(STAMPS)/$(2).done) \
   $(if $(wildcard $(RESULTS)/$(3)),,FORCE)
 	$(ORFS) $(4)
-	$(if $(filter place,$(1)),cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb)
 	@test -f $(RESULTS)/$(3)
 	@touch $$@
 
@@ -96,7 +93,7 @@ endef
 
 $(eval $(call stage_run,synth,,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth))
 $(eval $(call stage_run,floorplan,synth,2_floorplan.odb,do-floorplan))
-$(eval $(call stage_run,place,floorplan,3_place.odb,do-place do-3_6_place_repair_timing))
+$(eval $(call stage_run,place,floorplan,3_place.odb,do-place))
 $(eval $(call stage_run,cts,place,4_cts.odb,do-cts))
 $(eval $(call stage_run,route,cts,5_route.odb,do-route))
 $(eval $(call stage_run,finish,route,6_final.odb,do-finish))

@@ -30,7 +30,7 @@ measurement, with the run that made it (records in runs/).
 | Engine cells | 17,000 (ceiling 34,000) | 24,823 synthesized, 22,300 without ABC buffers | engine-place-1, a005f03 |
 | Top cells, own logic | 14,000 (ceiling 28,000) | 33,800 after ABC buffer removal (over) | top-place-4, a6b2b29 |
 | Engine placed setup WNS, slow corner | -0.43 ns or better | +0.59 ns (ideal clocks) | engine-place-1, a005f03 |
-| Top placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | -0.36 ns and +0.82 ns after placement timing repair (ideal clocks, estimate) | top-place-4, a6b2b29 |
+| Top placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | -0.36 ns and +0.82 ns after a timing repair run by hand on the placed database (ideal clocks, estimate); -3.25 ns and +0.84 ns from the flow's own placement | top-place-4, a6b2b29 |
 | Engine starting utilization | 54% | 54.6% | engine-place-1 |
 | Top outline, keep-out | about 1.6:1, a fifth of the height | 4,336.32 x 2,710.26 um, 542.40 um square | top-place-4 |
 | Channels between engines | 40 um at most | 39.84 and 37.80 um | top-place-4 |
@@ -50,8 +50,8 @@ technology set-up, constraints by mode, and both levels' floorplans through
 placement.
 
 Open, each listed in signoff/pending with its figure: the top's cell count (33,800 against the 28,000 of its limits
-file). The top's placed clk_core timing rests on a timing repair in
-placement across paths that cross the die in one cycle (runs/top-place-3.rst);
+file). The top's placed clk_core timing meets the placement target only
+after a timing repair run by hand, on paths that cross the die in one cycle (runs/top-place-3.rst);
 those paths need the pipeline registers that the plan gives them. Not yet run: clock-tree synthesis, routing, GDS and the whole
 sign-off at both levels, the layer-RC correlation, the stage margins, flat
 timing across the hierarchy and the scan shift simulation.
