@@ -37,7 +37,7 @@ model-test:
 
 .PHONY: bench-%
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/$*.function
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/$*.function
 
 .PHONY: reset-x
 reset-x:

@@ -136,7 +136,9 @@ ABSTRACT_DIR    := $(LEVEL_DIR)/abstract
 .PHONY: abstract
 abstract: $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(LEVEL)_$(corner).lib)
 
-$(ABSTRACT_DIR)/$(LEVEL)_%.lib: $(STAMPS)/place.done $(PROJECT_ROOT)/flow/common/abstract.tcl
+ABSTRACT_STAGE  = $(if $(filter 6_%,$(ABSTRACT_SOURCE)),finish,$(if $(filter 4_%,$(ABSTRACT_SOURCE)),cts,place))
+
+$(ABSTRACT_DIR)/$(LEVEL)_%.lib: $(STAMPS)/$(ABSTRACT_STAGE).done $(PROJECT_ROOT)/flow/common/abstract.tcl
 	@mkdir -p $(@D)
 	$(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-abstract \
 	  ABSTRACT_CORNER=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_DIR=$(ABSTRACT_DIR) \

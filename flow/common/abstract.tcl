@@ -16,10 +16,21 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 # The flow's constraints, with the scan controls free so that the view keeps
 # the scan arcs, and without a driver on the clock port
 set ::env(ABSTRACT_VIEW) 1
+set routed [string match 6_* $::env(ABSTRACT_SOURCE)]
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+
+# Routed views carry the tree and extracted wires, earlier ones estimates
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $out/$name.lef
