@@ -192,6 +192,8 @@ flow reset and a packet of its flow     Held as a data packet of the flow: it ac
                                         the earlier packets and before the later ones.
 history bank, fetches of two engines    Round robin. The order is free and shows only
                                         as latency.
+history, fetches of one engine          In request order, one grant at most every two
+                                        cycles, so 8 bytes every two cycles.
 history bank, fetch and write           The fetch wins. A write that has waited 8 cycles
                                         is granted next. A fetch never needs a byte that
                                         a pending write of the same flow replaces.
@@ -330,7 +332,9 @@ A fetch that meets no contention is answered on hrsp\_ five cycles after it
 appears on hreq\_, so it is held in the engine's input register in the sixth.
 With the engine's request register this is the seven-stage history fetch of
 the specification. Responses come in request order and are never stalled, so
-the engine must take one in any cycle.
+the engine must take one in any cycle. The top grants an engine's fetches at
+most once every two cycles, and likewise its writes and commits, so a run of
+back-to-back requests is answered or credited at one every two cycles.
 
 6.4 Top side
 ------------

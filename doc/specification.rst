@@ -127,17 +127,52 @@ to 5.5 mm.
 Cycle  Stage
 =====  ================================================================
 1      engine hreq\_ output register
-2      top request register in the channel
-3      bank request register and arbiter, address at the SRAM pins
+2      the engine's fetch head register in the channel
+3      bank grant and request registers, address at the SRAM pins
 4      SRAM read
 5      bank data register at the SRAM pins
-6      top return register and return select
-7      engine hrsp\_ input register
+6      strip return register, selecting among the four banks of a strip
+7      engine hrsp\_ input register, behind the select of the two strips
 =====  ================================================================
 
+Each engine has a fetch queue and a write queue at the top, and each queue
+feeds a head register. The queue and the head register together hold the
+engine's 8 credits of the channel. A fetch goes straight into an empty fetch
+head register, so the queue adds no cycle without contention. A write always
+passes through its queue, which costs one cycle of write latency and saves
+an 85-bit multiplexer per engine.
+
+The arbiter beside each bank sees every engine's two head registers and
+grants at most one of them per cycle. It registers the grant, together with
+the address, data and byte mask for the SRAM. The grant register releases the
+head register one cycle later, and the arbiter ignores that engine's head in
+the cycle after a grant, because the head still holds the granted request
+then. A head is therefore granted at most once every two cycles. This gives
+8 history bytes every two cycles per engine for fetches and again for writes,
+which matches the 4 bytes per cycle of COPY_LANES = 4.
+
 A bank arbiter grants fetches ahead of writes. Fetches of different engines
-are served round robin, and a write that has waited eight cycles is granted
-next. The SRAM read access at the slow corner is 6.56 ns of the 8.51 ns
+are served round robin, writes of different engines likewise, and a write
+that has waited eight cycles is granted next. A commit is granted like a
+write but takes no SRAM cycle. The commit goes back to the flow table from
+the engine's write head when the grant register releases it, which is after
+the SRAM cycle of every earlier write of that engine. hwr_credit follows the
+release by one cycle.
+
+The crossbar's registers are listed below. No register-to-register path
+crosses the die more than once in a cycle.
+
+=====================  ==================  =============================================
+Register               Count               Paths across the die
+=====================  ==================  =============================================
+fetch and write head   2 per engine        to the arbiter and request register of a bank
+grant                  2 x 4 per bank      back to the head registers and the queues
+commit return, credit  1 each per engine   from the grant registers
+bank data              1 per bank          to the strip return registers of its strip
+strip return           2 per engine        through the strip select to the engine
+=====================  ==================  =============================================
+
+The SRAM read access at the slow corner is 6.56 ns of the 8.51 ns
 period (6.89 ns with the 5% derate), so every SRAM output is captured in a
 flip-flop at the macro pins with no logic in front of it.
 
@@ -152,9 +187,9 @@ The top's units are listed below with their first cell estimates.
 ======================  ======================================================  ======
 Unit                    Function                                                Cells
 ======================  ======================================================  ======
-dispatcher              flow table with tickets, engine select, order queue     2,500
+dispatcher              flow table with tickets, engine select, order credits   2,500
 history crossbar        request and return pipelines, eight bank arbiters       5,000
-reorder                 rotating write schedule, ring space, in-order drain     2,500
+reorder                 write schedule, ring space, order queue, drain          2,500
 asynchronous FIFO       16 entries of 81 bits, Gray pointers                    2,000
 control and egress      status counters, egress register slice, abort beat      2,000
 ======================  ======================================================  ======
@@ -166,8 +201,8 @@ A packet whose flow has a packet between dispatch and commit goes to the
 engine that holds the flow's latest packet. Any other packet goes to an idle
 engine when there is one, and otherwise to the engine with a free waiting
 slot and the fewest words in its input FIFO. The ingress stalls when the
-chosen engine has no free slot, when no engine has one, or when the order
-queue (16 packets) is full. Each packet takes its flow's next
+chosen engine has no free slot, when no engine has one, or when the
+dispatcher has none of its 16 order credits left. Each packet takes its flow's next
 ticket at dispatch, and the engine's oldest packet not yet started gets its go
 only when the flow's commit count equals that ticket. A packet therefore
 starts only after the commit of its flow's previous packet has been performed,
@@ -184,6 +219,12 @@ words from all engines go out at one word per cycle after a wait of at most
 three cycles. The drain reads two consecutive words from two banks each cycle,
 which gives the 8 bytes per cycle that the egress needs. Reorder space is
 returned to an engine only after the drain has captured the word.
+
+The arrival order reaches the drain through an order queue of 16 packets
+beside the drain in the east column. The dispatcher, in the west column,
+writes it through a register and holds one credit per entry. The drain
+returns a credit through a register when it takes a packet from the queue,
+so neither direction crosses the die more than once in a cycle.
 
 5. Workload and throughput budget
 =================================

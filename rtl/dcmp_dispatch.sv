@@ -37,15 +37,14 @@ module dcmp_dispatch
   input  logic [ENGINES-1:0][2:0]     commit_error,
   output logic [ENGINES-1:0]          commit_ready,
 
-  // Arrival order for the drain
-  input  logic                        order_pop,
-  output logic                        order_valid,
+  // Arrival order toward the drain's order queue
+  output logic                        order_push,
   output logic [1:0]                  order_engine,
   output logic [3:0]                  order_flow,
-  output logic                        order_control
+  output logic                        order_control,
+  input  logic                        order_pop
 );
 
-  // Checks start one cycle after reset
   // Assertions wait one cycle after reset
   logic checking;
 
@@ -160,7 +159,7 @@ module dcmp_dispatch
   logic                    select_valid;
   logic [1:0]              rotate;
   logic [1:0]              rotate_next;
-  logic [4:0]              order_count;
+  logic [4:0]              order_credit;
   logic [ENGINES-1:0]      commit_done;
   logic [1:0]              word_engine;
   logic                    send;
@@ -184,7 +183,7 @@ module dcmp_dispatch
 
   assign word_engine = open ? current_engine : start_engine;
   assign send        = beat_valid
-                    && (open || (start_ready && (order_count != 5'd16)))
+                    && (open || (start_ready && (order_credit != 5'd0)))
                     && (credit[word_engine] != 9'd0);
   assign start       = send && !open;
   assign beat_pop    = send && word_pop;
@@ -503,26 +502,27 @@ module dcmp_dispatch
   // Arrival order
   // --------------------------------------------------------------------------
 
-  logic [6:0] order_head;
+  // The order queue sits beside the drain in the east column. The push goes
+  // through a register and the pop comes back as a registered credit, so
+  // neither crosses the die more than once in a cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_push    <= 1'b0;
+      order_engine  <= '0;
+      order_flow    <= '0;
+      order_control <= 1'b0;
+      order_credit  <= 5'd16;
+    end else begin
+      order_push    <= start;
+      order_engine  <= start_engine;
+      order_flow    <= start_flow;
+      order_control <= start_control;
+      order_credit  <= order_credit - {4'd0, start} + {4'd0, order_pop};
+    end
+  end
 
-  dcmp_fifo #(
-    .WIDTH (7),
-    .DEPTH (16)
-  ) u_order (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .push       (start),
-    .push_data  ({start_control, start_flow, start_engine}),
-    .pop        (order_pop),
-    .head_valid (order_valid),
-    .head_data  (order_head),
-    .count      (order_count)
-  );
-
-  assign order_engine  = order_head[1:0];
-  assign order_flow    = order_head[5:2];
-  assign order_control = order_head[6];
+  assert property (@(posedge clk) !checking || (order_credit <= 5'd16))
+    else $error("%m: order credit returned twice");
 
   // Commits of a flow return in ticket order
   logic taken_read;

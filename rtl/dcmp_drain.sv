@@ -9,8 +9,8 @@ module dcmp_drain
   input  logic                        rst_n,
   input  logic                        scan_en,
 
-  // Arrival order
-  input  logic                        order_valid,
+  // Arrival order from the dispatcher
+  input  logic                        order_push,
   input  logic [1:0]                  order_engine,
   input  logic [3:0]                  order_flow,
   input  logic                        order_control,
@@ -35,7 +35,6 @@ module dcmp_drain
   output logic [80:0]                 fifo_data
 );
 
-  // Checks start one cycle after reset
   // Assertions wait one cycle after reset
   logic checking;
 
@@ -57,22 +56,45 @@ module dcmp_drain
   logic       current_control;
   logic       launch;
   logic       launch_last;
+  logic       order_valid;
+  logic [6:0] order_head;
+  logic       order_take;
 
-  assign order_pop = order_valid && !current_valid;
+  // 16 entries for the dispatcher's 16 order credits
+  dcmp_fifo #(
+    .WIDTH (7),
+    .DEPTH (16)
+  ) u_order (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (order_push),
+    .push_data  ({order_control, order_flow, order_engine}),
+    .pop        (order_take),
+    .head_valid (order_valid),
+    .head_data  (order_head),
+    .count      ()
+  );
+
+  assign order_take = order_valid && !current_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      order_pop       <= 1'b0;
       current_valid   <= 1'b0;
       current_engine  <= '0;
       current_flow    <= '0;
       current_control <= 1'b0;
-    end else if (order_pop) begin
-      current_valid   <= 1'b1;
-      current_engine  <= order_engine;
-      current_flow    <= order_flow;
-      current_control <= order_control;
-    end else if (launch && launch_last) begin
-      current_valid <= 1'b0;
+    end else begin
+      order_pop <= order_take;
+      if (order_take) begin
+        current_valid   <= 1'b1;
+        current_engine  <= order_head[1:0];
+        current_flow    <= order_head[5:2];
+        current_control <= order_head[6];
+      end else if (launch && launch_last) begin
+        current_valid <= 1'b0;
+      end
     end
   end
 

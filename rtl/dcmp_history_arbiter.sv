@@ -9,7 +9,7 @@ module dcmp_history_arbiter
   input  logic                        rst_n,
   input  logic                        scan_en,
 
-  // Requests at the heads of the engine queues
+  // Requests in the engines' head registers
   input  logic [ENGINES-1:0]          fetch_valid,
   input  logic [ENGINES-1:0][8:0]     fetch_address,
   input  logic [ENGINES-1:0]          write_valid,
@@ -17,6 +17,8 @@ module dcmp_history_arbiter
   input  logic [ENGINES-1:0][8:0]     write_address,
   input  logic [ENGINES-1:0][63:0]    write_data,
   input  logic [ENGINES-1:0][7:0]     write_mask,
+
+  // Grant registers, which release the head registers
   output logic [ENGINES-1:0]          fetch_grant,
   output logic [ENGINES-1:0]          write_grant,
 
@@ -29,53 +31,58 @@ module dcmp_history_arbiter
   // Grant
   // --------------------------------------------------------------------------
 
-  logic [1:0] fetch_last;
-  logic [1:0] write_last;
-  logic [3:0] write_wait;
-  logic       write_turn;
-  logic [1:0] fetch_choice;
-  logic [1:0] write_choice;
+  logic [ENGINES-1:0] fetch_request;
+  logic [ENGINES-1:0] write_request;
+  logic [1:0]         fetch_last;
+  logic [1:0]         write_last;
+  logic [3:0]         write_wait;
+  logic               write_turn;
+  logic               fetch_turn;
+  logic [1:0]         fetch_choice;
+  logic [1:0]         write_choice;
+
+  // A granted head stays in its register for one more cycle, until the
+  // grant register releases it, so it is masked here in that cycle.
+  assign fetch_request = fetch_valid & ~fetch_grant;
+  assign write_request = write_valid & ~write_grant;
 
   // Round robin from the engine after the last one granted
   always_comb begin
     fetch_choice = fetch_last;
     write_choice = write_last;
     for (int k = ENGINES; k >= 1; k--) begin
-      if (fetch_valid[2'(fetch_last + 2'(k))]) begin
+      if (fetch_request[2'(fetch_last + 2'(k))]) begin
         fetch_choice = 2'(fetch_last + 2'(k));
       end
-      if (write_valid[2'(write_last + 2'(k))]) begin
+      if (write_request[2'(write_last + 2'(k))]) begin
         write_choice = 2'(write_last + 2'(k));
       end
     end
   end
 
   // Fetches win unless a write has waited eight cycles
-  assign write_turn = (|write_valid) && ((write_wait == 4'd8) || !(|fetch_valid));
-
-  always_comb begin
-    fetch_grant = '0;
-    write_grant = '0;
-    if (write_turn) begin
-      write_grant[write_choice] = 1'b1;
-    end else if (|fetch_valid) begin
-      fetch_grant[fetch_choice] = 1'b1;
-    end
-  end
+  assign write_turn = (|write_request) && ((write_wait == 4'd8) || !(|fetch_request));
+  assign fetch_turn = (|fetch_request) && !write_turn;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_last <= '0;
-      write_last <= '0;
-      write_wait <= '0;
+      fetch_grant <= '0;
+      write_grant <= '0;
+      fetch_last  <= '0;
+      write_last  <= '0;
+      write_wait  <= '0;
     end else begin
-      if (|fetch_grant) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        fetch_grant[e] <= fetch_turn && (fetch_choice == 2'(e));
+        write_grant[e] <= write_turn && (write_choice == 2'(e));
+      end
+      if (fetch_turn) begin
         fetch_last <= fetch_choice;
       end
       if (write_turn) begin
         write_last <= write_choice;
         write_wait <= '0;
-      end else if (|write_valid) begin
+      end else if (|write_request) begin
         write_wait <= write_wait + 4'd1;
       end else begin
         write_wait <= '0;
@@ -91,9 +98,9 @@ module dcmp_history_arbiter
   logic        request_write;
   logic [8:0]  request_address;
   logic [1:0]  request_engine;
+  logic        write_access;
   logic [63:0] request_data;
   logic [7:0]  request_mask;
-  logic        write_access;
   logic        data_clk;
 
   // A commit takes its grant but no SRAM cycle
@@ -106,7 +113,7 @@ module dcmp_history_arbiter
       request_address <= '0;
       request_engine  <= '0;
     end else begin
-      request_valid   <= write_access || (|fetch_grant);
+      request_valid   <= write_access || fetch_turn;
       request_write   <= write_access;
       request_address <= write_access ? write_address[write_choice] : fetch_address[fetch_choice];
       request_engine  <= fetch_choice;

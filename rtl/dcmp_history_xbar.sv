@@ -33,7 +33,6 @@ module dcmp_history_xbar
   input  logic [ENGINES-1:0]          commit_ready
 );
 
-  // Checks start one cycle after reset
   // Assertions wait one cycle after reset
   logic checking;
 
@@ -48,16 +47,15 @@ module dcmp_history_xbar
   localparam int FETCH_WIDTH = 12;
   localparam int WRITE_WIDTH = 85;
 
-  // Requests at the queue heads, per engine
+  // Head registers, per engine
   logic [ENGINES-1:0]                     fetch_valid;
-  logic [ENGINES-1:0][3:0]                fetch_flow;
-  logic [ENGINES-1:0][7:0]                fetch_row;
-  logic [ENGINES-1:0]                     fetch_taken;
+  logic [ENGINES-1:0][FETCH_WIDTH-1:0]    fetch_head;
+  logic [ENGINES-1:0]                     fetch_release;
   logic [ENGINES-1:0]                     write_valid;
   logic [ENGINES-1:0][WRITE_WIDTH-1:0]    write_head;
-  logic [ENGINES-1:0]                     write_taken;
+  logic [ENGINES-1:0]                     write_release;
 
-  // Grants, per bank
+  // Grant registers and read data, per bank
   logic [ENGINES-1:0]                     fetch_grant [HISTORY_BANKS];
   logic [ENGINES-1:0]                     write_grant [HISTORY_BANKS];
   logic [ENGINES-1:0]                     read_target [HISTORY_BANKS];
@@ -69,47 +67,87 @@ module dcmp_history_xbar
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
 
-    // Fetch queue, written straight from the engine port
+    // A head register is released by the grant register of the bank that
+    // granted it, one cycle after the grant. The banks see only the head
+    // registers and the release only reaches back to the queue, so neither
+    // path crosses the die twice.
+    always_comb begin
+      fetch_release[e] = 1'b0;
+      write_release[e] = 1'b0;
+      for (int b = 0; b < HISTORY_BANKS; b++) begin
+        fetch_release[e] = fetch_release[e] || fetch_grant[b][e];
+        write_release[e] = write_release[e] || write_grant[b][e];
+      end
+    end
+
+    // Fetch queue and head register; the 7 entries and the head hold the
+    // engine's 8 fetch credits
     logic                   fetch_queued;
-    logic [FETCH_WIDTH-1:0] fetch_head;
+    logic [FETCH_WIDTH-1:0] fetch_queue_head;
     logic [3:0]             fetch_count;
+    logic [FETCH_WIDTH-1:0] fetch_in;
+    logic                   fetch_free;
+    logic                   fetch_bypass;
+    logic                   fetch_load;
+    logic                   fetch_head_valid;
+    logic [FETCH_WIDTH-1:0] fetch_register;
+    logic                   fetch_clk;
+
+    assign fetch_in     = {hreq_flow[e], hreq_row[e]};
+    assign fetch_free   = !fetch_head_valid || fetch_release[e];
+    assign fetch_bypass = hreq_valid[e] && !fetch_queued && fetch_free;
+    assign fetch_load   = fetch_bypass || (fetch_queued && fetch_free);
 
     dcmp_fifo #(
       .WIDTH (FETCH_WIDTH),
-      .DEPTH (FETCH_CREDITS)
+      .DEPTH (FETCH_CREDITS - 1)
     ) u_fetch_queue (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
-      .push       (hreq_valid[e]),
-      .push_data  ({hreq_flow[e], hreq_row[e]}),
-      .pop        (fetch_taken[e]),
+      .push       (hreq_valid[e] && !fetch_bypass),
+      .push_data  (fetch_in),
+      .pop        (fetch_queued && fetch_free),
       .head_valid (fetch_queued),
-      .head_data  (fetch_head),
+      .head_data  (fetch_queue_head),
       .count      (fetch_count)
     );
 
-    assign fetch_valid[e] = fetch_queued;
-    assign fetch_flow[e]  = fetch_head[11:8];
-    assign fetch_row[e]   = fetch_head[7:0];
-
-    always_comb begin
-      fetch_taken[e] = 1'b0;
-      write_taken[e] = 1'b0;
-      for (int b = 0; b < HISTORY_BANKS; b++) begin
-        fetch_taken[e] = fetch_taken[e] || fetch_grant[b][e];
-        write_taken[e] = write_taken[e] || write_grant[b][e];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fetch_head_valid <= 1'b0;
+      end else begin
+        fetch_head_valid <= fetch_load || (fetch_head_valid && !fetch_release[e]);
       end
     end
 
-    // Write queue; a commit carries its bytes and error in the data field
+    dcmp_clock_gate u_fetch_gate (
+      .clk         (clk),
+      .enable      (fetch_load),
+      .test_enable (scan_en),
+      .gated_clk   (fetch_clk)
+    );
+
+    always_ff @(posedge fetch_clk) begin
+      fetch_register <= fetch_queued ? fetch_queue_head : fetch_in;
+    end
+
+    assign fetch_valid[e] = fetch_head_valid;
+    assign fetch_head[e]  = fetch_register;
+
+    // Write queue and head register; a commit carries its bytes and error in
+    // the data field. A write always passes through the queue, because the
+    // bypass would cost an 85-bit multiplexer per engine for one cycle of
+    // write latency, which the workload does not see.
     logic                   write_queued;
     logic [WRITE_WIDTH-1:0] write_queue_head;
     logic [3:0]             write_count;
-    logic                   head_valid;
-    logic [WRITE_WIDTH-1:0] head;
-    logic                   head_load;
-    logic                   head_clk;
+    logic                   write_load;
+    logic                   write_head_valid;
+    logic [WRITE_WIDTH-1:0] write_register;
+    logic                   write_clk;
+
+    assign write_load = write_queued && (!write_head_valid || write_release[e]);
 
     dcmp_fifo #(
       .WIDTH (WRITE_WIDTH),
@@ -121,42 +159,41 @@ module dcmp_history_xbar
       .push       (hwr_valid[e]),
       .push_data  ({hwr_commit[e], hwr_flow[e], hwr_row[e], hwr_mask[e],
                     hwr_commit[e] ? {46'd0, hwr_error[e], hwr_bytes[e]} : hwr_data[e]}),
-      .pop        (head_load),
+      .pop        (write_load),
       .head_valid (write_queued),
       .head_data  (write_queue_head),
       .count      (write_count)
     );
 
-    // The arbiter bids from a head register, so the queue's read mux stays
-    // off the grant path. The head register is the eighth entry.
-    assign head_load = write_queued && (!head_valid || write_taken[e]);
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        head_valid <= 1'b0;
+        write_head_valid <= 1'b0;
       end else begin
-        head_valid <= head_load || (head_valid && !write_taken[e]);
+        write_head_valid <= write_load || (write_head_valid && !write_release[e]);
       end
     end
 
-    dcmp_clock_gate u_head_gate (
+    dcmp_clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (head_load),
+      .enable      (write_load),
       .test_enable (scan_en),
-      .gated_clk   (head_clk)
+      .gated_clk   (write_clk)
     );
 
-    always_ff @(posedge head_clk) begin
-      head <= write_queue_head;
+    always_ff @(posedge write_clk) begin
+      write_register <= write_queue_head;
     end
+
+    assign write_head[e] = write_register;
 
     // A commit waits until the flow table has room for it
     logic commit_slot;
 
-    assign write_valid[e] = head_valid && !(head[84] && !commit_slot);
-    assign write_head[e]  = head;
+    assign write_valid[e] = write_head_valid && !(write_head[e][84] && !commit_slot);
 
-    // Credit and commit return
+    // Credit and commit return, from the head that the release frees, so a
+    // commit goes back only after every earlier write of the engine has had
+    // its SRAM cycle
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         hwr_credit[e]   <= 1'b0;
@@ -166,12 +203,12 @@ module dcmp_history_xbar
         commit_bytes[e] <= '0;
         commit_error[e] <= '0;
       end else begin
-        hwr_credit[e]   <= write_taken[e];
-        commit_valid[e] <= write_taken[e] && write_head[e][84];
+        hwr_credit[e]   <= write_release[e];
+        commit_valid[e] <= write_release[e] && write_head[e][84];
         commit_flow[e]  <= write_head[e][83:80];
         commit_bytes[e] <= write_head[e][14:0];
         commit_error[e] <= write_head[e][17:15];
-        if (write_taken[e] && write_head[e][84]) begin
+        if (write_release[e] && write_head[e][84]) begin
           commit_slot <= 1'b0;
         end else if (commit_ready[e]) begin
           commit_slot <= 1'b1;
@@ -179,11 +216,15 @@ module dcmp_history_xbar
       end
     end
 
-    // The engine keeps to its credits
-    assert property (@(posedge clk) !checking || (fetch_count <= 4'(FETCH_CREDITS)))
+    // The engine keeps to its credits, and a head is granted by one bank
+    assert property (@(posedge clk) !checking || ((fetch_count + 4'(fetch_head_valid)) <= 4'(FETCH_CREDITS)))
       else $error("%m: fetch queue overrun");
-    assert property (@(posedge clk) !checking || ((write_count + 4'(head_valid)) <= 4'(WRITE_CREDITS)))
+    assert property (@(posedge clk) !checking || ((write_count + 4'(write_head_valid)) <= 4'(WRITE_CREDITS)))
       else $error("%m: write queue overrun");
+    assert property (@(posedge clk) !checking || !fetch_release[e] || fetch_head_valid)
+      else $error("%m: fetch release with no head");
+    assert property (@(posedge clk) !checking || !write_release[e] || write_head_valid)
+      else $error("%m: write release with no head");
   end
 
   // --------------------------------------------------------------------------
@@ -191,18 +232,18 @@ module dcmp_history_xbar
   // --------------------------------------------------------------------------
 
   for (genvar b = 0; b < HISTORY_BANKS; b++) begin : g_bank
-    logic [ENGINES-1:0]      bank_fetch;
-    logic [ENGINES-1:0][8:0] bank_fetch_address;
-    logic [ENGINES-1:0]      bank_write;
-    logic [ENGINES-1:0]      bank_commit;
-    logic [ENGINES-1:0][8:0] bank_write_address;
+    logic [ENGINES-1:0]       bank_fetch;
+    logic [ENGINES-1:0][8:0]  bank_fetch_address;
+    logic [ENGINES-1:0]       bank_write;
+    logic [ENGINES-1:0]       bank_commit;
+    logic [ENGINES-1:0][8:0]  bank_write_address;
     logic [ENGINES-1:0][63:0] bank_write_data;
-    logic [ENGINES-1:0][7:0] bank_write_mask;
+    logic [ENGINES-1:0][7:0]  bank_write_mask;
 
     // Flow f lives in bank f[2:0], row {f[3], ring row}
     for (genvar e = 0; e < ENGINES; e++) begin : g_request
-      assign bank_fetch[e]         = fetch_valid[e] && (fetch_flow[e][2:0] == 3'(b));
-      assign bank_fetch_address[e] = {fetch_flow[e][3], fetch_row[e]};
+      assign bank_fetch[e]         = fetch_valid[e] && (fetch_head[e][10:8] == 3'(b));
+      assign bank_fetch_address[e] = {fetch_head[e][11], fetch_head[e][7:0]};
       assign bank_write[e]         = write_valid[e] && (write_head[e][82:80] == 3'(b));
       assign bank_commit[e]        = write_head[e][84];
       assign bank_write_address[e] = {write_head[e][83], write_head[e][79:72]};
@@ -229,46 +270,68 @@ module dcmp_history_xbar
   end
 
   // --------------------------------------------------------------------------
-  // Return select and response register
+  // Return registers, one per strip, and the select between them
   // --------------------------------------------------------------------------
 
-  for (genvar e = 0; e < ENGINES; e++) begin : g_return
-    logic [HISTORY_BANKS-1:0] hit;
-    logic [63:0]              selected;
-    logic                     return_clk;
-    logic [63:0]              response;
+  localparam int STRIP_BANKS = HISTORY_BANKS / 2;
 
-    // At most one bank answers an engine in a cycle
-    always_comb begin
-      selected = '0;
-      for (int b = 0; b < HISTORY_BANKS; b++) begin
-        hit[b] = read_target[b][e];
-        if (hit[b]) begin
-          selected = selected | read_data[b];
+  for (genvar e = 0; e < ENGINES; e++) begin : g_return
+    logic [1:0]       strip_valid;
+    logic [1:0][63:0] strip_data;
+    logic [HISTORY_BANKS-1:0] hit;
+
+    // Strip 0 is banks 0 to 3 (north), strip 1 banks 4 to 7 (south). Each
+    // register selects only among the banks of its own strip.
+    for (genvar s = 0; s < 2; s++) begin : g_strip
+      logic [STRIP_BANKS-1:0] strip_hit;
+      logic [63:0]            selected;
+      logic                   response_valid;
+      logic                   response_clk;
+      logic [63:0]            response;
+
+      assign strip_hit = hit[STRIP_BANKS*s +: STRIP_BANKS];
+
+      // At most one bank of the strip answers
+      always_comb begin
+        selected = '0;
+        for (int k = 0; k < STRIP_BANKS; k++) begin
+          if (strip_hit[k]) begin
+            selected = selected | read_data[STRIP_BANKS*s + k];
+          end
         end
       end
-    end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        hrsp_valid[e] <= 1'b0;
-      end else begin
-        hrsp_valid[e] <= |hit;
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          response_valid <= 1'b0;
+        end else begin
+          response_valid <= |strip_hit;
+        end
       end
+
+      dcmp_clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (|strip_hit),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+      );
+
+      always_ff @(posedge response_clk) begin
+        response <= selected;
+      end
+
+      assign strip_valid[s] = response_valid;
+      assign strip_data[s]  = response;
     end
 
-    dcmp_clock_gate u_return_gate (
-      .clk         (clk),
-      .enable      (|hit),
-      .test_enable (scan_en),
-      .gated_clk   (return_clk)
-    );
-
-    always_ff @(posedge return_clk) begin
-      response <= selected;
+    for (genvar b = 0; b < HISTORY_BANKS; b++) begin : g_hit
+      assign hit[b] = read_target[b][e];
     end
 
-    assign hrsp_data[e] = response;
+    // The engine's input register follows this select, so it is the seventh
+    // stage of the fetch
+    assign hrsp_valid[e] = strip_valid[0] || strip_valid[1];
+    assign hrsp_data[e]  = strip_valid[1] ? strip_data[1] : strip_data[0];
 
     // A response only for an engine with a fetch outstanding
     logic [3:0] outstanding;
@@ -285,6 +348,8 @@ module dcmp_history_xbar
       else $error("%m: bank response with no fetch outstanding");
     assert property (@(posedge clk) !checking || $onehot0(hit))
       else $error("%m: two bank responses in one cycle");
+    assert property (@(posedge clk) !checking || !(strip_valid[0] && strip_valid[1]))
+      else $error("%m: both strips answer in one cycle");
     assert property (@(posedge clk) !checking || outstanding <= 4'(FETCH_CREDITS))
       else $error("%m: more fetches outstanding than credits");
   end

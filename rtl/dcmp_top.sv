@@ -106,8 +106,8 @@ module dcmp_top
   logic [ENGINES-1:0][14:0]       commit_bytes;
   logic [ENGINES-1:0][2:0]        commit_error;
   logic [ENGINES-1:0]             commit_ready;
+  logic                           order_push;
   logic                           order_pop;
-  logic                           order_valid;
   logic [1:0]                     order_engine;
   logic [3:0]                     order_flow;
   logic                           order_control;
@@ -138,11 +138,11 @@ module dcmp_top
     .commit_bytes    (commit_bytes),
     .commit_error    (commit_error),
     .commit_ready    (commit_ready),
-    .order_pop       (order_pop),
-    .order_valid     (order_valid),
+    .order_push      (order_push),
     .order_engine    (order_engine),
     .order_flow      (order_flow),
-    .order_control   (order_control)
+    .order_control   (order_control),
+    .order_pop       (order_pop)
   );
 
   // --------------------------------------------------------------------------
@@ -383,7 +383,7 @@ module dcmp_top
     .clk           (clk_core),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .order_valid   (order_valid),
+    .order_push    (order_push),
     .order_engine  (order_engine),
     .order_flow    (order_flow),
     .order_control (order_control),
