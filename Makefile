@@ -47,7 +47,11 @@ reset-x:
 # Flow, one level at a time
 # ----------------------------------------------------------------------------
 
-FLOW = $(MAKE) --no-print-directory -f flow/flow.mk
+FLOW = $(MAKE) --no-print-directory -f flow/flow.mk ENGINE_VIEWS=$(ENGINE_VIEWS)
+
+# The top reads the engine's views: routed ones by default, placed ones in CI
+ENGINE_SOURCE ?= 6_final
+ENGINE_VIEWS   = $(CURDIR)/build/dcmp_engine/$(if $(filter 6_%,$(ENGINE_SOURCE)),abstract,abstract_$(ENGINE_SOURCE))
 
 .PHONY: tech synth-% place-% route-% finish-% abstract-% ci-place-% early-% early-synth-%
 tech:
@@ -66,7 +70,7 @@ finish-%:
 	$(FLOW) LEVEL=$* flow-finish
 
 abstract-%:
-	$(FLOW) LEVEL=$* abstract
+	$(FLOW) LEVEL=$* abstract ABSTRACT_SOURCE=$(ENGINE_SOURCE)
 
 ci-place-%:
 	$(FLOW) LEVEL=$* ci-place
@@ -78,8 +82,7 @@ early-%:
 early-synth-%: synth-%
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/results/1_2_yosys.v -j $(JOBS)
 
-# The top reads the engine's views
-synth-dcmp_top place-dcmp_top ci-place-dcmp_top early-dcmp_top: abstract-dcmp_engine
+synth-dcmp_top place-dcmp_top route-dcmp_top finish-dcmp_top ci-place-dcmp_top early-dcmp_top: abstract-dcmp_engine
 
 .PHONY: place
 place: place-dcmp_engine place-dcmp_top
@@ -94,16 +97,80 @@ ci: model-test
 	$(MAKE) bench-dcmp_engine bench-dcmp_top
 	$(MAKE) reset-x
 	$(MAKE) ci-place-dcmp_engine early-dcmp_engine
-	$(MAKE) early-synth-dcmp_top
+	$(MAKE) early-synth-dcmp_top ENGINE_SOURCE=3_place
+
+# ----------------------------------------------------------------------------
+# Own checks on the final layouts
+# ----------------------------------------------------------------------------
+
+# What signoff leaves out: scan shift through every chain, flat timing across
+# the engine boundary, clock-tree slew and SRAM clock advance, TopMetal2
+# spacing, the layer-RC correlation, the stage margins and the floorplan
+# figures. Each target fails on a miss.
+CHECKS      := build/checks
+KIT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+MODES       := func shift
+ENGINE_OUT  := build/signoff/dcmp_engine
+TOP_OUT     := build/signoff/dcmp_top
+
+# Sign-off's extracted parasitics of a level and corner (slow, typ, fast)
+SPEF = $$(ls build/signoff/$(1)/parasitics/$(2)_*.spef)
+
+.PHONY: checks check-scan check-flat check-slew check-tm2 check-rc-% check-margins-% check-clock-%
+checks: check-scan check-flat check-slew check-tm2 reset-x \
+  check-rc-dcmp_engine check-rc-dcmp_top check-margins-dcmp_engine check-margins-dcmp_top \
+  check-clock-dcmp_engine check-clock-dcmp_top
+
+check-scan:
+	$(PYTHON) scripts/scan_shift.py build/dcmp_engine/results/6_final.odb \
+	  build/dcmp_engine/reports/scan_chains.txt --work $(CHECKS)/scan/dcmp_engine
+	$(PYTHON) scripts/scan_shift.py build/dcmp_top/results/6_final.odb \
+	  build/dcmp_top/reports/scan_chains.txt --work $(CHECKS)/scan/dcmp_top \
+	  --block build/dcmp_engine/abstract/dcmp_engine_typ.lib build/dcmp_engine/reports/scan_chains.txt
+
+check-flat:
+	@set -e; for corner in slow fast; do for mode in $(MODES); do \
+	  CORNER=$$corner MODE=$$mode \
+	  TOP_NETLIST=$(TOP_OUT)/layout/final.v TOP_SPEF=$(call SPEF,dcmp_top,$${corner}) \
+	  ENGINE_NETLIST=$(ENGINE_OUT)/layout/final.v ENGINE_SPEF=$(call SPEF,dcmp_engine,$${corner}) \
+	  sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl; done; done
+
+check-slew:
+	@set -e; for corner in slow typ fast; do for mode in $(MODES); do \
+	  name=$$(echo $$corner | sed s/typ/typical/); \
+	  CORNER=$$name MODE=$$mode ODB=build/dcmp_engine/results/6_final.odb \
+	  SPEF=$(call SPEF,dcmp_engine,$${corner}) SDC=flow/dcmp_engine/dcmp_engine.sdc \
+	  REPORT_DIR=$(CHECKS)/slew/dcmp_engine \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_slew.tcl; \
+	  CORNER=$$name MODE=$$mode ODB=build/dcmp_top/results/6_final.odb \
+	  SPEF=$(call SPEF,dcmp_top,$${corner}) SDC=flow/dcmp_top/dcmp_top.sdc \
+	  MACRO_LIBS=build/dcmp_engine/abstract/dcmp_engine_$$corner.lib REPORT_DIR=$(CHECKS)/slew/dcmp_top \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_slew.tcl; done; done
+
+check-tm2:
+	$(KIT_PYTHON) scripts/check_tm2_spacing.py --gds build/dcmp_top/results/6_final.gds --top dcmp_top
+
+check-rc-%:
+	$(PYTHON) scripts/rc_correlation.py --environment build/$*/stamps/orfs.env \
+	  --odb build/$*/results/6_final.odb --spef $(call SPEF,$*,slow) --out $(CHECKS)/rc/$*
+
+check-margins-%:
+	$(PYTHON) scripts/stage_margins.py --environment build/$*/stamps/orfs.env --results build/$*/results \
+	  --spef $(call SPEF,$*,slow) --margins flow/common/stage_margins.tsv --out $(CHECKS)/margins/$*
+
+check-clock-%:
+	CHECK_ENVIRONMENT=build/$*/stamps/orfs.env CHECK_ODB=build/$*/results/6_final.odb \
+	  CHECK_SPEF=$(call SPEF,$*,slow) CHECK_OUT=$(CHECKS)/clock/$* \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/clock_floorplan_report.tcl
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff
-signoff: finish-dcmp_engine
-	$(MAKE) abstract-dcmp_engine ABSTRACT_SOURCE=6_final
-	$(MAKE) finish-dcmp_top
-	$(SIGNOFF) run signoff/dcmp_engine.toml -j $(JOBS)
-	$(SIGNOFF) run signoff/dcmp_top.toml -j $(JOBS)
-	$(MAKE) reset-x
+signoff: finish-dcmp_top
+	@status=0; \
+	$(SIGNOFF) run signoff/dcmp_engine.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/dcmp_top.toml -j $(JOBS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status

@@ -33,7 +33,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 # ----------------------------------------------------------------------------
 
 TECH_INPUTS = $(PROJECT_ROOT)/flow/common/make_tech.py $(PROJECT_ROOT)/flow/common/cells.tsv \
-  $(PROJECT_ROOT)/flow/common/layers.tsv $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk \
+  $(PROJECT_ROOT)/flow/common/layers.tsv $(wildcard $(PROJECT_ROOT)/flow/common/layer_rc.tsv) \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_*_slow_*.lib)
 
@@ -96,7 +97,7 @@ $(eval $(call stage_run,floorplan,synth,2_floorplan.odb,do-floorplan))
 $(eval $(call stage_run,place,floorplan,3_place.odb,do-place))
 $(eval $(call stage_run,cts,place,4_cts.odb,do-cts))
 $(eval $(call stage_run,route,cts,5_route.odb,do-route))
-$(eval $(call stage_run,finish,route,6_final.odb,do-finish))
+$(eval $(call stage_run,finish,route,6_final.gds,do-finish do-gds))
 
 # Remove one stage's stamp, so that it and every later stage run again
 .PHONY: flow-rerun-%
@@ -131,7 +132,7 @@ ci-early: $(STAMPS)/place.done
 # Abstract for the level above: LEF and one Liberty view per corner, each
 # written in a session of its own so that corners do not mix
 ABSTRACT_SOURCE ?= 3_place
-ABSTRACT_DIR    := $(LEVEL_DIR)/abstract
+ABSTRACT_DIR    := $(LEVEL_DIR)/$(if $(filter 6_%,$(ABSTRACT_SOURCE)),abstract,abstract_$(ABSTRACT_SOURCE))
 
 .PHONY: abstract
 abstract: $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(LEVEL)_$(corner).lib)

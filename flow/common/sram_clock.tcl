@@ -11,6 +11,7 @@
 set ::sram_clock_offset      0.9
 set ::sram_clock_buffer      sg13g2_buf_8
 set ::sram_clock_reach       250
+set ::sram_clock_radius      1e9
 set ::sram_clock_pin_names   {CLK A_CLK B_CLK}
 
 proc sram_clock_macros {} {
@@ -181,6 +182,9 @@ proc sram_clock_attach {} {
 
       # Buffer delay plus about 0.1 ns per millimetre of clock wire
       set distance [expr {(abs($from_x - $pin_x) + abs($from_y - $pin_y)) / double($dbu)}]
+      if {$distance > $::sram_clock_radius} {
+        continue
+      }
       set estimate [expr {$arrival + 0.20 + 1e-4 * $distance}]
       set error [expr {abs($estimate - $target)}]
       if {$error < $best_error} {

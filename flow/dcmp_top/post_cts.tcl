@@ -4,6 +4,10 @@
 
 source $::env(SRAM_CLOCK_TCL)
 
+# Across the top a branch from a distant tree net would be slow and ragged,
+# so only tree nets driven within 400 um of the macro are taken
+set ::sram_clock_radius 400
+
 # Port delays count from the mean clock arrival, which exists only now
 set ::clock_tree_built 1
 read_sdc $::env(DCMP_TOP_SDC)
