@@ -521,7 +521,7 @@ module dcmp_dispatch
     end
   end
 
-  assert property (@(posedge clk) !checking || (order_credit <= 5'd16))
+  assert property (@(posedge clk) disable iff (!rst_n) !checking || (order_credit <= 5'd16))
     else $error("%m: order credit returned twice");
 
   // Commits of a flow return in ticket order
@@ -529,12 +529,12 @@ module dcmp_dispatch
 
   assign taken_read = held_read[commit_engine];
 
-  assert property (@(posedge clk) !checking || !commit_take || (packets[commit_engine] != 2'd0))
+  assert property (@(posedge clk) disable iff (!rst_n) !checking || !commit_take || (packets[commit_engine] != 2'd0))
     else $error("%m: commit with no packet held");
-  assert property (@(posedge clk) !checking || !commit_take
+  assert property (@(posedge clk) disable iff (!rst_n) !checking || !commit_take
                    || (held_flow[commit_engine][taken_read] == taken_flow))
     else $error("%m: commit of another flow than the engine's oldest packet");
-  assert property (@(posedge clk) !checking || !commit_take
+  assert property (@(posedge clk) disable iff (!rst_n) !checking || !commit_take
                    || (held_ticket[commit_engine][taken_read] == flow_commit[taken_flow]))
     else $error("%m: commit out of ticket order");
 

@@ -339,9 +339,9 @@ module dcmp_drain
     end
   end
 
-  assert property (@(posedge clk) !checking || !launch || (available <= 10'd512))
+  assert property (@(posedge clk) disable iff (!rst_n) !checking || !launch || (available <= 10'd512))
     else $error("%m: drain read ahead of the written words");
-  assert property (@(posedge clk) !checking ||
+  assert property (@(posedge clk) disable iff (!rst_n) !checking ||
                    (queue_count + 3'(tag_valid[0]) + 3'(tag_valid[1]) + 3'(tag_valid[2])
                     + beat_credit) == 3'd4)
     else $error("%m: beat queue credit lost");

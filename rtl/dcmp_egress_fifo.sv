@@ -190,9 +190,9 @@ module dcmp_egress_fifo (
     end
   end
 
-  assert property (@(posedge clk_core) !core_checking || !write || write_ready)
+  assert property (@(posedge clk_core) disable iff (!core_rst_n) !core_checking || !write || write_ready)
     else $error("%m: write into a full or blocked FIFO");
-  assert property (@(posedge clk_egress) !egress_checking || !read || read_valid)
+  assert property (@(posedge clk_egress) disable iff (!egress_rst_n) !egress_checking || !read || read_valid)
     else $error("%m: read from an empty or blocked FIFO");
 
 endmodule

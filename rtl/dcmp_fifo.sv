@@ -75,10 +75,10 @@ module dcmp_fifo #(
   assign head_data  = entry[read_index];
 
   // Overflow and underflow
-  assert property (@(posedge clk) !checking ||
+  assert property (@(posedge clk) disable iff (!rst_n) !checking ||
                    !(push && !pop && (count == (INDEX+1)'(DEPTH))))
     else $error("%m: push into a full queue");
-  assert property (@(posedge clk) !checking || !(pop && !head_valid))
+  assert property (@(posedge clk) disable iff (!rst_n) !checking || !(pop && !head_valid))
     else $error("%m: pop from an empty queue");
 
 endmodule

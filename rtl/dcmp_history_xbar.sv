@@ -217,13 +217,13 @@ module dcmp_history_xbar
     end
 
     // The engine keeps to its credits, and a head is granted by one bank
-    assert property (@(posedge clk) !checking || ((fetch_count + 4'(fetch_head_valid)) <= 4'(FETCH_CREDITS)))
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || ((fetch_count + 4'(fetch_head_valid)) <= 4'(FETCH_CREDITS)))
       else $error("%m: fetch queue overrun");
-    assert property (@(posedge clk) !checking || ((write_count + 4'(write_head_valid)) <= 4'(WRITE_CREDITS)))
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || ((write_count + 4'(write_head_valid)) <= 4'(WRITE_CREDITS)))
       else $error("%m: write queue overrun");
-    assert property (@(posedge clk) !checking || !fetch_release[e] || fetch_head_valid)
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || !fetch_release[e] || fetch_head_valid)
       else $error("%m: fetch release with no head");
-    assert property (@(posedge clk) !checking || !write_release[e] || write_head_valid)
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || !write_release[e] || write_head_valid)
       else $error("%m: write release with no head");
   end
 
@@ -344,13 +344,13 @@ module dcmp_history_xbar
       end
     end
 
-    assert property (@(posedge clk) !checking || !(|hit) || (outstanding != 4'd0))
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || !(|hit) || (outstanding != 4'd0))
       else $error("%m: bank response with no fetch outstanding");
-    assert property (@(posedge clk) !checking || $onehot0(hit))
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || $onehot0(hit))
       else $error("%m: two bank responses in one cycle");
-    assert property (@(posedge clk) !checking || !(strip_valid[0] && strip_valid[1]))
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || !(strip_valid[0] && strip_valid[1]))
       else $error("%m: both strips answer in one cycle");
-    assert property (@(posedge clk) !checking || outstanding <= 4'(FETCH_CREDITS))
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || outstanding <= 4'(FETCH_CREDITS))
       else $error("%m: more fetches outstanding than credits");
   end
 

@@ -159,9 +159,9 @@ module dcmp_reorder
     assign record_bytes[e] = record[11:9];
     assign record_error[e] = record[14:12];
 
-    assert property (@(posedge clk) !checking || (stage_count <= 4'(ROB_CREDITS)))
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || (stage_count <= 4'(ROB_CREDITS)))
       else $error("%m: staging queue overrun");
-    assert property (@(posedge clk) !checking || used <= 10'd512)
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || used <= 10'd512)
       else $error("%m: reorder ring overrun");
   end
 
@@ -233,7 +233,7 @@ module dcmp_reorder
     assign read_data[b] = captured_word;
 
     // The drain and an engine write never meet on one address
-    assert property (@(posedge clk) !checking ||
+    assert property (@(posedge clk) disable iff (!rst_n) !checking ||
                      !(write_enable && bank_read && (write_address == bank_read_address)))
       else $error("%m: reorder write and drain read on one address");
   end
