@@ -53,7 +53,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk ENGINE_VIEWS=$(ENGINE_VIEWS)
 ENGINE_SOURCE ?= 6_final
 ENGINE_VIEWS   = $(CURDIR)/build/dcmp_engine/$(if $(filter 6_%,$(ENGINE_SOURCE)),abstract,abstract_$(ENGINE_SOURCE))
 
-.PHONY: tech synth-% place-% route-% finish-% abstract-% ci-place-% early-% early-synth-%
+.PHONY: tech synth-% place-% route-% finish-% eco-% abstract-% ci-place-% early-% early-synth-%
 tech:
 	$(FLOW) tech
 
@@ -69,6 +69,9 @@ route-%:
 finish-%:
 	$(FLOW) LEVEL=$* flow-finish
 
+eco-%:
+	$(FLOW) LEVEL=$* flow-eco
+
 abstract-%:
 	$(FLOW) LEVEL=$* abstract ABSTRACT_SOURCE=$(ENGINE_SOURCE)
 
@@ -82,7 +85,10 @@ early-%:
 early-synth-%: synth-%
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/results/1_2_yosys.v -j $(JOBS)
 
-synth-dcmp_top place-dcmp_top route-dcmp_top finish-dcmp_top ci-place-dcmp_top early-dcmp_top: abstract-dcmp_engine
+synth-dcmp_top place-dcmp_top route-dcmp_top finish-dcmp_top eco-dcmp_top ci-place-dcmp_top early-dcmp_top: abstract-dcmp_engine
+
+# The top's GDS takes the engine's
+finish-dcmp_top: finish-dcmp_engine
 
 .PHONY: place
 place: place-dcmp_engine place-dcmp_top

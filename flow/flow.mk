@@ -99,6 +99,27 @@ $(eval $(call stage_run,cts,place,4_cts.odb,do-cts))
 $(eval $(call stage_run,route,cts,5_route.odb,do-route))
 $(eval $(call stage_run,finish,route,6_final.gds,do-finish do-gds))
 
+# ECO: repair with extracted wires on the routed database, then the flow's
+# final report and GDS on the result, in the level's eco folder
+ECO_DIR      := $(LEVEL_DIR)/eco
+ECO_SDC      ?= $(PROJECT_ROOT)/flow/$(LEVEL)/$(LEVEL).sdc
+ECO_INPUTS    = $(PROJECT_ROOT)/flow/common/eco.tcl $(ECO_SDC)
+
+$(STAMPS)/eco.key: $(STAMPS)/finish.key $(ECO_INPUTS) FORCE
+	@cat $(STAMPS)/finish.key $(ECO_INPUTS) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/finish.done $(if $(wildcard $(ECO_DIR)/results/6_final.gds),,FORCE)
+	$(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco \
+	  ECO_RESULTS=$(ECO_DIR)/results ECO_SDC=$(ECO_SDC) ECO_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl
+	$(ORFS) RESULTS_DIR=$(ECO_DIR)/results LOG_DIR=$(ECO_DIR)/logs REPORTS_DIR=$(ECO_DIR)/reports \
+	  do-6_report do-gds
+	@test -f $(ECO_DIR)/results/6_final.gds
+	@touch $@
+
+.PHONY: flow-eco
+flow-eco: $(STAMPS)/eco.done
+
 # Remove one stage's stamp, so that it and every later stage run again
 .PHONY: flow-rerun-%
 flow-rerun-%:

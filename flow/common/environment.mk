@@ -13,3 +13,13 @@ flow-abstract:
 	mkdir -p $(LOG_DIR)
 	ABSTRACT_CORNER=$(ABSTRACT_CORNER) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	  $(OPENROAD_CMD) -no_splash $(ABSTRACT_TCL) 2>&1 | tee $(LOG_DIR)/abstract_$(ABSTRACT_CORNER).log
+
+# Repair on the routed database, written as the fill stage of the ECO results
+.PHONY: flow-eco
+flow-eco:
+	mkdir -p $(ECO_RESULTS) $(LOG_DIR)
+	ECO_RESULTS=$(ECO_RESULTS) ECO_SDC=$(ECO_SDC) \
+	  $(OPENROAD_CMD) -no_splash $(ECO_TCL) 2>&1 | tee $(LOG_DIR)/7_eco.log
+	@grep -q "FLW-0940" $(LOG_DIR)/7_eco.log
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc

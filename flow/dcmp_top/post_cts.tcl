@@ -18,6 +18,7 @@ sram_clock_trim
 detailed_placement
 global_connect
 sram_clock_report
+source $::env(PROJECT_ROOT)/flow/common/sram_outputs.tcl
 
 estimate_parasitics -placement
 repair_timing_helper
