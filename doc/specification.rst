@@ -75,7 +75,32 @@ clock pin is clocked 0.8 to 1.0 ns ahead of the registers that drive and
 capture it, with a clock slew under 0.2 ns. The clock-cell list has fanout 8
 at most, because the kit's Liberty limits fanout to 8.
 
-2.2 Resets
+2.2 Clock trees
+---------------
+
+Each level's tree is built by the flow's clock-tree synthesis with clusters
+of at most 8 sinks, after the SRAM clock pins have been taken off the clock
+net. Once the tree exists, every SRAM gets a clock buffer of its own, fed from
+the tree net whose arrival lies nearest to 0.9 ns before the mean arrival of
+the registers that drive and capture the macro, with a second buffer at the
+pins where the branch is longer than 250 um. At the top only tree nets driven
+within 400 um of the macro are taken. The engine's tree came out as listed
+below (run engine-route-1, slow corner, extracted wires).
+
+==============================  =============================================
+Figure                          Engine
+==============================  =============================================
+register insertion delay        1.548 to 1.783 ns, mean 1.711 ns
+register skew                   0.235 ns
+SRAM clock lead                 0.83 to 0.86 ns, slew under 0.05 ns
+hold buffers after the tree     175
+==============================  =============================================
+
+The engine's timing views carry its clock tree path (0.46 ns minimum,
+1.30 ns maximum at the slow corner, including the SRAM branches), and the
+top's tree balances the engine clock pins against it.
+
+2.3 Resets
 ----------
 
 Each reset is asserted asynchronously and released through a two-stage
@@ -376,6 +401,10 @@ Level               Estimate     First synthesis (COPY_LANES = 4)
 dcmp_engine         17,000       24,823 cells, about 22,300 without ABC buffers
 dcmp_top, own       14,000       33,800 cells without ABC buffers
 ==================  ===========  ===========================================
+
+The bank-local arbitration of section 3.2 (commit 810e0d3) changed the top
+to 38,928 synthesized cells, 32,800 without buffers, with 10,366
+flip-flops. The engine's netlist was not changed by it.
 
 COPY_LANES stays at its planned 4. Two lanes would save the copy unit's
 widest multiplexers but the cycle model gives only 4,694 bytes per 1,000

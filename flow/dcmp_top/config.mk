@@ -86,7 +86,7 @@ export SCAN_EXCLUDE          = u_egress_fifo.*stage??0??$$*
 # Clock tree
 # ----------------------------------------------------------------------------
 
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 600
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_TCL         = $(COMMON_DIR)/sram_clock.tcl
 export PRE_CTS_TCL            = $(TOP_DIR)/pre_cts.tcl
@@ -98,3 +98,7 @@ export HOLD_SLACK_MARGIN      = 0.05
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/engine_antennas.tcl
+
+# Global routing's repair is skipped while the flow table's commit path
+# misses by over 6 ns, which no repair closes (run top-route-1)
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -20,8 +20,13 @@ global_connect
 sram_clock_report
 source $::env(PROJECT_ROOT)/flow/common/sram_outputs.tcl
 
+# Setup repair is bounded to 300 iterations. On the first trees it stalled
+# between -6.6 and -7.2 ns on the flow table's commit update
+# (u_dispatch.flow_length), which needs a pipeline stage, not repair (run
+# top-route-1). Hold is repaired in full.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing -setup -setup_margin 0 -repair_tns 20 -max_iterations 300 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 detailed_placement
 global_connect
 check_placement -verbose
