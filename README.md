@@ -12,11 +12,15 @@ banks and the asynchronous egress FIFO, 20 SRAM macros in all.
 
 The picture shows the placed top of run top-place-4 (flow/dcmp_top/picture.py):
 engines in the middle, history banks in the north and south strips, reorder
-banks on the east edge and the fuse keep-out at the north-east corner.
+banks on the east edge and the fuse keep-out at the north-east corner. The
+routed engine is in runs/pictures/dcmp_engine_routed.png.
 
-The design is **not signed off**. Both levels have been taken through
-placement. Clock trees, routing, GDS and the whole sign-off run are still to
-come.
+The design is **not signed off**. The engine has been routed to GDS and its
+whole sign-off run passes every check but one (four SRAM output
+capacitances, listed in signoff/pending). The top is on its first pass to
+GDS and misses clk_core by over 6 ns on the flow table's commit update, which
+needs a pipeline stage. RTL freeze has not been declared, because that
+change is still to be made.
 
 ## Targets and results
 
@@ -25,36 +29,47 @@ measurement, with the run that made it (records in runs/).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, workload | 6,000 bytes per 1,000 clk_core cycles | 6,708 (RTL) | bench workload, a6b2b29 |
+| Throughput, workload | 6,000 bytes per 1,000 clk_core cycles | 6,337 (RTL) | bench workload, 810e0d3 |
 | COPY_LANES | 4 planned, 2 to 4 accepted | 4 | |
-| Engine cells | 17,000 (ceiling 34,000) | 24,823 synthesized, 22,300 without ABC buffers | engine-place-1, a005f03 |
-| Top cells, own logic | 14,000 (ceiling 28,000) | 33,800 after ABC buffer removal (over) | top-place-4, a6b2b29 |
+| Engine cells | 17,000 (ceiling 34,000) | 24,821 synthesized, 22,300 without ABC buffers | engine-route-1, 810e0d3 |
+| Top cells, own logic | 14,000 (ceiling 28,000) | 32,800 without buffers, 38,928 synthesized (over) | top-route-1, 810e0d3 |
+| Engine sign-off | SIGNOFF PASS | FAIL on electrical only (4 SRAM output pins at up to 84.6 fF against 64 fF); OPEN with the pending list | engine-route-1, 750bbc2 |
+| Engine setup and hold, all modes and corners | 0 or better | +0.068 ns and +0.069 ns (extracted) | engine-route-1 |
+| Engine DRC, LVS | clean | 0 and clean (KLayout decks of the kit) | engine-route-1 |
+| Engine IR drop | 1.5% share of 3% | 0.04% (fed at its TopMetal1 pins) | engine-route-1 |
+| Engine power, workload | | 36.4 mW | engine-route-1 |
 | Engine placed setup WNS, slow corner | -0.43 ns or better | +0.59 ns (ideal clocks) | engine-place-1, a005f03 |
-| Top placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | -0.36 ns and +0.82 ns after a timing repair run by hand on the placed database (ideal clocks, estimate); -3.25 ns and +0.84 ns from the flow's own placement | top-place-4, a6b2b29 |
-| Engine starting utilization | 54% | 54.6% | engine-place-1 |
+| Top placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | -6.47 ns clk_core from the flow's placement (ideal clocks) | top-route-1, 810e0d3 |
+| SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.795 to 0.864 ns, slew under 0.05 ns | engine-route-1 |
+| Engine tree | fanout 8 | insertion 1.55 to 1.78 ns, skew 0.235 ns | engine-route-1 |
+| Engine starting utilization | 54% | 54.6% (58.7% routed) | engine-place-1, engine-route-1 |
 | Top outline, keep-out | about 1.6:1, a fifth of the height | 4,336.32 x 2,710.26 um, 542.40 um square | top-place-4 |
 | Channels between engines | 40 um at most | 39.84 and 37.80 um | top-place-4 |
 | Engine outline | about 1,300 x 780 um | 1,344.96 x 808.92 um | engine-place-1 |
-| History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | top unit run |
-| Coverage, lines and branches | 90% | 99.8% and 99.8% | signoff function, a6b2b29 |
-| Mutants, all and control | 26 of 30, 14 of 20 | top 26 and 16, engine 29 and 19 | signoff function |
-| Clocks, routing, IR drop, DRC, LVS | specification | not run yet | |
+| History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
+| Coverage, lines and branches | 90% | 99.6% and 99.7% | engine-route-1 |
+| Mutants, all and control | 26 of 30, 14 of 20 | top 26 and 17, engine 29 and 19 | 810e0d3, engine-route-1 |
+| Layer RC against OpenRCX | 3% mean, 10% worst | engine 4.67% and 29.6% (placement estimate) | engine-route-1 |
+| Stage margins | every endpoint that meets a stage with its margin passes | engine: holds with 2.40, 0.85 and 0.90 ns | engine-route-1 |
+| Top routing, IR drop, DRC, LVS | specification | first pass in progress | top-route-1 |
 
 ## Closed and open
 
 Closed: the specification, interface and review table (doc/), the reference
 model and cases, the Murphi protocol models (`make model`), the full RTL of
-both levels, the testbench (12 runs, all passing in about 20 s, with coverage and mutants
-passing at both levels), the
-technology set-up, constraints by mode, and both levels' floorplans through
-placement.
+both levels, the testbench (12 runs, all passing, coverage and mutants
+in CI), the technology set-up, constraints by mode, both floorplans, the
+engine's clock tree with early SRAM clocks, its routing, GDS and whole
+sign-off run, and the project's own checks (scripts/).
 
-Open, each listed in signoff/pending with its figure: the top's cell count (33,800 against the 28,000 of its limits
-file). The top's placed clk_core timing meets the placement target only
-after a timing repair run by hand, on paths that cross the die in one cycle (runs/top-place-3.rst);
-those paths need the pipeline registers that the plan gives them. Not yet run: clock-tree synthesis, routing, GDS and the whole
-sign-off at both levels, the layer-RC correlation, the stage margins, flat
-timing across the hierarchy and the scan shift simulation.
+Open, each listed in signoff/pending with its figure: the engine's four SRAM
+output capacitances, the top's cell count, the SRAM clock lead of the input
+FIFO's write port (0.795 ns), and the layer-RC correlation. The top misses
+clk_core by over 6 ns on the flow table's commit update in the dispatcher,
+which needs a pipeline stage, and its tree has about 5 ns of insertion delay
+(runs/top-route-1.rst). The ECO stage (flow/common/eco.tcl) cannot yet
+reroute a routed database (runs/engine-eco-1.rst). RTL freeze is not
+declared.
 
 ## Use
 
@@ -65,12 +80,13 @@ Verilog and OpenROAD, and `signoff`, the project's sign-off command. Only a
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, lock, design, bench, coverage and mutants at both levels, the four-state reset check, the engine through placement with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist |
+| `make ci` | the test command: model tests, case check, lock, design, bench, coverage and mutants at both levels, the four-state reset check, the engine through placement with its constraint, macro, supply, floorplan and scan checks, and `signoff run --early` on the placed engine and on the top's synthesized netlist (about 16 minutes) |
 | `make ci-place-dcmp_top` | the top through placement with the same checks (about 40 minutes, outside CI) |
 | `make cases` | regenerates tests/cases from model/gen_cases.py |
 | `make model` | runs the Murphi models (installs rumur if it is missing) |
 | `make place` | both levels through detailed placement |
-| `make signoff` | both levels to GDS and the whole sign-off |
+| `make signoff` | both levels to GDS, the whole sign-off of each and the project's own checks (`make checks`) |
+| `make eco-LEVEL` | the ECO stage on a routed level (does not converge yet) |
 
 `build/` may be a link to a folder outside the checkout. Stages of the flow
 run again only when the content of their inputs changes.
@@ -86,4 +102,5 @@ run again only when the content of their inputs changes.
 | flow/ | technology set-up, constraints and ORFS hooks for each level |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | doc/ | specification, interface and design review |
-| runs/ | the run table and run records |
+| runs/ | the run table, run records, pictures and runs/signoff.csv (written by `signoff run --record`) |
+| scripts/ | the project's own checks beside sign-off |
