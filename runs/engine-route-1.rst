@@ -126,3 +126,17 @@ floorplan figures passed (section 2). scripts/clock_slew.tcl found every
 clock pin under its slew target but measured the FIFO SRAM's A_CLK 0.795 ns
 ahead of the registers on its port, just under the 0.8 ns floor, which stands
 in signoff/pending.
+
+The layer-RC correlation (make check-rc-dcmp_engine) failed as below, and the
+stage margins of flow/common/stage_margins.tsv held (make
+check-margins-dcmp_engine, 0 endpoints failing after any stage). Its clock-tree
+and global-route databases are those of the repeated clock-tree stage of
+section 1 and the global route that followed it before the run was stopped,
+not the ones that led to the routed database.
+
+::
+
+  Estimate             mean  mean abs    worst  over 10%
+  placement          -4.28%     4.67%  +29.60%        56
+  global_routing     +2.08%     4.66%  -31.96%        73
+  rc_correlation: FAIL

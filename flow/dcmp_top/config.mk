@@ -99,6 +99,12 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/engine_antennas.tcl
 
+# The first global route still overflowed by one track at the engines' port
+# edges after 25 of its 30 extra passes, at about 1.5 minutes each. Ten
+# passes are run and the rest is left to the detailed router (run
+# top-route-1).
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 # Global routing's repair is skipped while the flow table's commit path
 # misses by over 6 ns, which no repair closes (run top-route-1)
 export SKIP_INCREMENTAL_REPAIR = 1
