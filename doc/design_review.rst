@@ -41,13 +41,16 @@ requirement or not work, and medium where a requirement or budget was at risk.
        keep-out, joined to TopMetal2, to the Metal5 bank straps and to the
        Metal1 followpins.
      - CI placement run (unconnected-supply check); sign-off grid and ir
+       (engine passed in engine-route-1, top not yet run)
    * - 3
      - The history crossbar needs about 760 wires across each channel's
        middle cut, against 625 to 714 horizontal tracks in 150 um.
      - high
      - Channels of about 320 um, top about 4,240 x 2,650 um, recomputed from
        the first synthesis.
-     - first top global route and its congestion map
+     - first top global route and its congestion map (run top-route-1:
+       the overflow lies at the engines' port edges, not at the channels'
+       middle cut)
    * - 4
      - rst_egress_n falls just before a clk_core edge during a FIFO write.
        The write pointer and full flag change inside the drain's setup
@@ -91,8 +94,10 @@ requirement or not work, and medium where a requirement or budget was at risk.
      - medium
      - Every SRAM clock pin is clocked 0.8 to 1.0 ns ahead of its registers,
        with a clock slew under 0.2 ns, at both levels.
-     - clock-tree report of SRAM clock arrivals; sign-off hold at both
-       corners (not yet run)
+     - flow/common/sram_clock.tcl and scripts/clock_slew.tcl; run
+       engine-route-1 (SRAM leads 0.795 to 0.864 ns, 175 hold buffers, sign-off
+       hold +0.069 ns at both corners); the top's leads are open
+       (top-route-1)
    * - 10
      - An egress reset empties the FIFO in mid-packet and the tail leaves as
        a good packet.
