@@ -306,6 +306,8 @@ module dcmp_dispatch
   logic [3:0]         taken_flow;
   logic [14:0]        taken_bytes;
   logic [2:0]         taken_error;
+  logic [11:0]        taken_length;
+  logic [10:0]        taken_head;
   logic [15:0]        length_sum;
   logic [10:0]        head_next;
   logic [11:0]        length_next;
@@ -330,6 +332,8 @@ module dcmp_dispatch
       taken_flow    <= '0;
       taken_bytes   <= '0;
       taken_error   <= '0;
+      taken_length  <= '0;
+      taken_head    <= '0;
       for (int e = 0; e < ENGINES; e++) begin
         pending_flow[e]  <= '0;
         pending_bytes[e] <= '0;
@@ -352,6 +356,8 @@ module dcmp_dispatch
       taken_flow    <= pending_flow[pick_engine];
       taken_bytes   <= pending_bytes[pick_engine];
       taken_error   <= pending_error[pick_engine];
+      taken_length  <= flow_length[pending_flow[pick_engine]];
+      taken_head    <= flow_head[pending_flow[pick_engine]];
     end
   end
 
@@ -360,8 +366,8 @@ module dcmp_dispatch
     commit_done[commit_engine] = commit_take;
   end
 
-  assign length_sum  = 16'(flow_length[taken_flow]) + 16'(taken_bytes);
-  assign head_next   = flow_head[taken_flow] + taken_bytes[10:0];
+  assign length_sum  = 16'(taken_length) + 16'(taken_bytes);
+  assign head_next   = taken_head + taken_bytes[10:0];
 
   always_comb begin
     if (taken_error != ERR_NONE) begin
@@ -370,6 +376,29 @@ module dcmp_dispatch
       length_next = 12'd2048;
     end else begin
       length_next = length_sum[11:0];
+    end
+  end
+
+  // The entry is read when the commit is taken and written back one cycle
+  // later, so the read, the sum and the write to the sixteen entries each
+  // get a cycle of their own. A flow's next commit is a whole packet away,
+  // and flow_commit moves with the write, so no start reads a stale entry.
+  logic        update_take;
+  logic [3:0]  update_flow;
+  logic [10:0] update_head;
+  logic [11:0] update_length;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_take   <= 1'b0;
+      update_flow   <= '0;
+      update_head   <= '0;
+      update_length <= '0;
+    end else begin
+      update_take   <= commit_take;
+      update_flow   <= taken_flow;
+      update_head   <= head_next;
+      update_length <= length_next;
     end
   end
 
@@ -390,10 +419,10 @@ module dcmp_dispatch
           flow_engine[f] <= start_engine;
         end
         flow_busy[f] <= (flow_ticket[f] + 3'(start && (start_flow == 4'(f))))
-                     != (flow_commit[f] + 3'(commit_take && (taken_flow == 4'(f))));
-        if (commit_take && (taken_flow == 4'(f))) begin
-          flow_head[f]   <= head_next;
-          flow_length[f] <= length_next;
+                     != (flow_commit[f] + 3'(update_take && (update_flow == 4'(f))));
+        if (update_take && (update_flow == 4'(f))) begin
+          flow_head[f]   <= update_head;
+          flow_length[f] <= update_length;
           flow_commit[f] <= flow_commit[f] + 3'd1;
         end
       end
