@@ -153,17 +153,18 @@ ci-early: $(STAMPS)/place.done
 # Abstract for the level above: LEF and one Liberty view per corner, each
 # written in a session of its own so that corners do not mix
 ABSTRACT_SOURCE ?= 3_place
-ABSTRACT_DIR    := $(LEVEL_DIR)/$(if $(filter 6_%,$(ABSTRACT_SOURCE)),abstract,abstract_$(ABSTRACT_SOURCE))
+ABSTRACT_DIR    := $(LEVEL_DIR)/$(if $(filter 6_% eco,$(ABSTRACT_SOURCE)),abstract,abstract_$(ABSTRACT_SOURCE))
+ABSTRACT_ODB     = $(if $(filter eco,$(ABSTRACT_SOURCE)),$(LEVEL_DIR)/eco/results/6_final.odb,$(RESULTS)/$(ABSTRACT_SOURCE).odb)
 
 .PHONY: abstract
 abstract: $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(LEVEL)_$(corner).lib)
 
-ABSTRACT_STAGE  = $(if $(filter 6_%,$(ABSTRACT_SOURCE)),finish,$(if $(filter 4_%,$(ABSTRACT_SOURCE)),cts,place))
+ABSTRACT_STAGE  = $(if $(filter eco,$(ABSTRACT_SOURCE)),eco,$(if $(filter 6_%,$(ABSTRACT_SOURCE)),finish,$(if $(filter 4_%,$(ABSTRACT_SOURCE)),cts,place)))
 
 $(ABSTRACT_DIR)/$(LEVEL)_%.lib: $(STAMPS)/$(ABSTRACT_STAGE).done $(PROJECT_ROOT)/flow/common/abstract.tcl
 	@mkdir -p $(@D)
 	$(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-abstract \
-	  ABSTRACT_CORNER=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	  ABSTRACT_CORNER=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_ODB=$(ABSTRACT_ODB) ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	  ABSTRACT_TCL=$(PROJECT_ROOT)/flow/common/abstract.tcl
 
 .PHONY: FORCE

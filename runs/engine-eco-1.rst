@@ -29,5 +29,5 @@ from 5_2_route.odb                  208,895 violations at 90% of the first pass
 
 The wires that the router rejects are the ones it reads back from the
 database at macro pins and ports. The cause was not found in this run, and
-the runs were stopped. Sign-off still reads the finish stage's database, and
-the capacitance misses stay listed in signoff/pending.
+the runs were stopped. The stage was changed to route every signal net again
+from a fresh global route, which converged (engine-eco-2).

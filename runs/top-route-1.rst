@@ -77,7 +77,23 @@ still removing overflow after 25 of its 30 extra passes, at about 1.5 minutes
 a pass. The overflow lay at the engines' port edges, where the edge cells of
 the abstract have no horizontal capacity (``capacity:0 usage:1``), and in
 the channel beside the south engines' ports. It was stopped and run again
-with ten passes and the rest left to the detailed router.
+with ten passes and congestion allowed, and ended as below.
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal2          916847        315164           34.37%             0 /  3 / 25092
+  Metal3         1132843        449950           39.72%             8 /  0 / 61
+  Metal4          922240        206664           22.41%             0 /  2 / 13664
+  Metal5         1126690        231353           20.53%             2 /  0 /  6
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+The stage then stopped in the flow's incremental global route after the
+power recovery step, which does not allow congestion. The overflow of 38,823
+is on the vertical layers, at 34% and 22% average use, so it is local: the
+engines' port edges, whose pins all enter on Metal4, and the 1,688 diodes
+beside them. Detailed routing was not started, and the top has no routed
+database or GDS from this run.
 
 5. Fixes for the next run
 =========================
@@ -89,4 +105,5 @@ with ten passes and the rest left to the detailed router.
 - Build the top's tree with a trunk of its own from the west edge, rather
   than from the tree builder's latency balancing, and a buffer distance
   between 100 and 600 um.
-- Keep a routing halo along the engines' port edges.
+- Keep a routing halo along the engines' port edges, spread the engine pins
+  over more of the edge, and place the boundary diodes away from the pins.

@@ -11,12 +11,12 @@ set out    $::env(ABSTRACT_DIR)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+read_db $::env(ABSTRACT_ODB)
 
 # The flow's constraints, with the scan controls free so that the view keeps
 # the scan arcs, and without a driver on the clock port
 set ::env(ABSTRACT_VIEW) 1
-set routed [string match 6_* $::env(ABSTRACT_SOURCE)]
+set routed [expr {[string match 6_* $::env(ABSTRACT_SOURCE)] || $::env(ABSTRACT_SOURCE) eq "eco"}]
 if {$routed} {
   set ::clock_tree_built 1
 }

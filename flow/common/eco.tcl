@@ -4,8 +4,7 @@
 
 # The flow's last repair ran on global-route estimates. Here the routed
 # wires are extracted, the remaining electrical and timing misses are
-# repaired, and only the nets whose cells were added, resized or moved are
-# routed again.
+# repaired on the placed cells, and the signal nets are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_route.sdc
@@ -15,12 +14,7 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Cells as routed
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
 
 # Extracted wires, as sign-off sees them
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -28,9 +22,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-source $::env(FASTROUTE_TCL)
 remove_fillers
-global_route -start_incremental
 
 # A driver over its capacitance or slew limit gets a buffer at its pin,
 # which takes the whole net
@@ -89,47 +81,23 @@ repair_timing -hold -hold_margin 0.0 -verbose
 detailed_placement
 check_placement -verbose
 
-# Nets whose cells changed lose their wires
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+# Every signal net is routed again from a fresh global route. Rerouting only
+# the touched nets on the database read back did not converge (run
+# engine-eco-1), while the placement of the untouched cells is kept.
+set count 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-# Wires into macro pins and ports come back from the database with
-# off-grid jogs that the router rejects (DRT-1010), so they are routed again
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-    dict set touched [$net getName] $net
-  }
-}
-foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr count
   }
 }
-utl::info FLW 940 "ECO reroutes [dict size $touched] nets."
+utl::info FLW 940 "ECO reroutes $count nets."
 
-global_route -end_incremental -allow_congestion
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30 -verbose
 
 # The router's settings as the flow's detailed routing stage gives them
 set route_args {-droute_end_iter 64 -verbose 1}

@@ -11,7 +11,7 @@ flow-environment:
 .PHONY: flow-abstract
 flow-abstract:
 	mkdir -p $(LOG_DIR)
-	ABSTRACT_CORNER=$(ABSTRACT_CORNER) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	ABSTRACT_CORNER=$(ABSTRACT_CORNER) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_ODB=$(ABSTRACT_ODB) ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	  $(OPENROAD_CMD) -no_splash $(ABSTRACT_TCL) 2>&1 | tee $(LOG_DIR)/abstract_$(ABSTRACT_CORNER).log
 
 # Repair on the routed database, written as the fill stage of the ECO results
