@@ -49,10 +49,10 @@ reset-x:
 
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk ENGINE_VIEWS=$(ENGINE_VIEWS)
 
-# The top reads the engine's views: those of its ECO stage by default,
-# placed ones in CI
-ENGINE_SOURCE ?= eco
-ENGINE_VIEWS   = $(CURDIR)/build/dcmp_engine/$(if $(filter 6_% eco,$(ENGINE_SOURCE)),abstract,abstract_$(ENGINE_SOURCE))
+# The top reads the engine's views: routed ones by default, placed ones in
+# CI, and those of the ECO stage with ENGINE_SOURCE = eco
+ENGINE_SOURCE ?= 6_final
+ENGINE_VIEWS   = $(CURDIR)/build/dcmp_engine/$(if $(filter 6_%,$(ENGINE_SOURCE)),abstract,abstract_$(ENGINE_SOURCE))
 
 .PHONY: tech synth-% place-% route-% finish-% eco-% abstract-% ci-place-% early-% early-synth-%
 tech:
@@ -88,8 +88,8 @@ early-synth-%: synth-%
 
 synth-dcmp_top place-dcmp_top route-dcmp_top finish-dcmp_top eco-dcmp_top ci-place-dcmp_top early-dcmp_top: abstract-dcmp_engine
 
-# The top's GDS takes the engine's after its ECO
-finish-dcmp_top: eco-dcmp_engine
+# The top's GDS takes the engine's
+finish-dcmp_top: finish-dcmp_engine
 
 .PHONY: place
 place: place-dcmp_engine place-dcmp_top

@@ -153,7 +153,7 @@ ci-early: $(STAMPS)/place.done
 # Abstract for the level above: LEF and one Liberty view per corner, each
 # written in a session of its own so that corners do not mix
 ABSTRACT_SOURCE ?= 3_place
-ABSTRACT_DIR    := $(LEVEL_DIR)/$(if $(filter 6_% eco,$(ABSTRACT_SOURCE)),abstract,abstract_$(ABSTRACT_SOURCE))
+ABSTRACT_DIR    := $(LEVEL_DIR)/$(if $(filter 6_%,$(ABSTRACT_SOURCE)),abstract,abstract_$(ABSTRACT_SOURCE))
 ABSTRACT_ODB     = $(if $(filter eco,$(ABSTRACT_SOURCE)),$(LEVEL_DIR)/eco/results/6_final.odb,$(RESULTS)/$(ABSTRACT_SOURCE).odb)
 
 .PHONY: abstract

@@ -8,8 +8,8 @@ design  = "designs/dcmp_engine.json"
 # Files
 [files]
 synth = "build/dcmp_engine/results/1_2_yosys.v"
-odb   = "build/dcmp_engine/eco/results/6_final.odb"
-gds   = "build/dcmp_engine/eco/results/6_final.gds"
+odb   = "build/dcmp_engine/results/6_final.odb"
+gds   = "build/dcmp_engine/results/6_final.gds"
 
 # Modes
 [[mode]]

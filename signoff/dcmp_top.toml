@@ -41,7 +41,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "dcmp_engine"
 lef  = "build/dcmp_engine/abstract/dcmp_engine.lef"
-gds  = "build/dcmp_engine/eco/results/6_final.gds"
+gds  = "build/dcmp_engine/results/6_final.gds"
 lib  = { slow = "build/dcmp_engine/abstract/dcmp_engine_slow.lib", typical = "build/dcmp_engine/abstract/dcmp_engine_typ.lib", fast = "build/dcmp_engine/abstract/dcmp_engine_fast.lib" }
 
 # Port budgets that the specification leaves to the implementation: scan in

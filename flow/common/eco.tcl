@@ -97,6 +97,7 @@ foreach net [$block getNets] {
 utl::info FLW 940 "ECO reroutes $count nets."
 
 source $::env(FASTROUTE_TCL)
+pin_access
 global_route -congestion_iterations 30 -verbose
 
 # The router's settings as the flow's detailed routing stage gives them

@@ -40,7 +40,7 @@ export SYNTH_HIERARCHICAL     = 0
 export ADDITIONAL_LEFS      = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lef/$(sram).lef) \
                               $(ENGINE_VIEWS)/dcmp_engine.lef
 export ADDITIONAL_GDS       = $(foreach sram,$(SRAMS),$(SRAM_HOME)/gds/$(sram).gds) \
-                              $(PROJECT_ROOT)/build/dcmp_engine/eco/results/6_final.gds
+                              $(PROJECT_ROOT)/build/dcmp_engine/results/6_final.gds
 export ADDITIONAL_TYP_LIBS  = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_typ_1p20V_25C.lib) \
                               $(ENGINE_VIEWS)/dcmp_engine_typ.lib
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_HOME)/lib/$(sram)_slow_1p08V_125C.lib) \
