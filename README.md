@@ -15,12 +15,15 @@ engines in the middle, history banks in the north and south strips, reorder
 banks on the east edge and the fuse keep-out at the north-east corner. The
 routed engine is in runs/pictures/dcmp_engine_routed.png.
 
-The design is **not signed off**. The engine has been routed to GDS and its
-whole sign-off run passes every check but one (four SRAM output
-capacitances, listed in signoff/pending). The top is on its first pass to
-GDS and misses clk_core by over 6 ns on the flow table's commit update, which
-needs a pipeline stage. RTL freeze has not been declared, because that
-change is still to be made.
+The design is **not signed off**. The engine has been routed to GDS, and its
+whole sign-off run passes every check but one, the capacitance of four SRAM
+outputs (signoff/pending). An ECO stage removes those misses but its
+rerouting breaks minimum-area rules, so it is not yet used. The top has been
+placed and given a clock tree, but its global route overflowed at the
+engines' port edges and it has no routed database or GDS yet. Its placed
+clk_core slack is -2.74 ns, on the history crossbar's request to the far
+strip. RTL freeze has not been declared, because that path still needs an
+RTL change.
 
 ## Targets and results
 
@@ -29,17 +32,17 @@ measurement, with the run that made it (records in runs/).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, workload | 6,000 bytes per 1,000 clk_core cycles | 6,337 (RTL) | bench workload, 810e0d3 |
+| Throughput, workload | 6,000 bytes per 1,000 clk_core cycles | 6,434 (RTL) | bench workload, 89a7340 |
 | COPY_LANES | 4 planned, 2 to 4 accepted | 4 | |
 | Engine cells | 17,000 (ceiling 34,000) | 24,821 synthesized, 22,300 without ABC buffers | engine-route-1, 810e0d3 |
 | Top cells, own logic | 14,000 (ceiling 28,000) | 32,800 without buffers, 38,928 synthesized (over) | top-route-1, 810e0d3 |
-| Engine sign-off | SIGNOFF PASS | FAIL on electrical only (4 SRAM output pins at up to 84.6 fF against 64 fF); OPEN with the pending list | engine-route-1, 750bbc2 |
+| Engine sign-off | SIGNOFF PASS | FAIL on electrical only (4 SRAM output pins at up to 84.6 fF against 64 fF); OPEN with the pending list | engine-route-1, see below for the run on 13b1d13 |
 | Engine setup and hold, all modes and corners | 0 or better | +0.068 ns and +0.069 ns (extracted) | engine-route-1 |
 | Engine DRC, LVS | clean | 0 and clean (KLayout decks of the kit) | engine-route-1 |
 | Engine IR drop | 1.5% share of 3% | 0.04% (fed at its TopMetal1 pins) | engine-route-1 |
 | Engine power, workload | | 36.4 mW | engine-route-1 |
 | Engine placed setup WNS, slow corner | -0.43 ns or better | +0.59 ns (ideal clocks) | engine-place-1, a005f03 |
-| Top placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | -6.47 ns clk_core from the flow's placement (ideal clocks) | top-route-1, 810e0d3 |
+| Top placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | -2.74 ns clk_core, TNS -14.7 ns (ideal clocks); -6.47 ns before the dispatcher pipeline | top-place-5, 89a7340; top-route-1, 810e0d3 |
 | SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.795 to 0.864 ns, slew under 0.05 ns | engine-route-1 |
 | Engine tree | fanout 8 | insertion 1.55 to 1.78 ns, skew 0.235 ns | engine-route-1 |
 | Engine starting utilization | 54% | 54.6% (58.7% routed) | engine-place-1, engine-route-1 |
@@ -48,28 +51,35 @@ measurement, with the run that made it (records in runs/).
 | Engine outline | about 1,300 x 780 um | 1,344.96 x 808.92 um | engine-place-1 |
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
 | Coverage, lines and branches | 90% | 99.6% and 99.7% | engine-route-1 |
-| Mutants, all and control | 26 of 30, 14 of 20 | top 26 and 17, engine 29 and 19 | 810e0d3, engine-route-1 |
+| Mutants, all and control | 26 of 30, 14 of 20 | top 26 and 17, engine 29 and 19 | 89a7340, engine-route-1 |
 | Layer RC against OpenRCX | 3% mean, 10% worst | engine 4.67% and 29.6% (placement estimate) | engine-route-1 |
 | Stage margins | every endpoint that meets a stage with its margin passes | engine: holds with 2.40, 0.85 and 0.90 ns | engine-route-1 |
-| Top routing, IR drop, DRC, LVS | specification | first pass in progress | top-route-1 |
+| Top routing, IR drop, DRC, LVS | specification | not reached: global route overflow of 38,823 on Metal2 and Metal4 at the engines' port edges | top-route-1 |
 
 ## Closed and open
 
 Closed: the specification, interface and review table (doc/), the reference
 model and cases, the Murphi protocol models (`make model`), the full RTL of
-both levels, the testbench (12 runs, all passing, coverage and mutants
+both levels, the testbench (12 runs, all passing, with coverage and mutants
 in CI), the technology set-up, constraints by mode, both floorplans, the
-engine's clock tree with early SRAM clocks, its routing, GDS and whole
-sign-off run, and the project's own checks (scripts/).
+engine's clock tree with early SRAM clocks, its routing, GDS, views and whole
+sign-off run, and the project's own checks (scripts/, `make checks`).
 
 Open, each listed in signoff/pending with its figure: the engine's four SRAM
 output capacitances, the top's cell count, the SRAM clock lead of the input
-FIFO's write port (0.795 ns), and the layer-RC correlation. The top misses
-clk_core by over 6 ns on the flow table's commit update in the dispatcher,
-which needs a pipeline stage, and its tree has about 5 ns of insertion delay
-(runs/top-route-1.rst). The ECO stage (flow/common/eco.tcl) cannot yet
-reroute a routed database (runs/engine-eco-1.rst). RTL freeze is not
-declared.
+FIFO's write port (0.795 ns), and the layer-RC correlation. Also open, with
+their records in runs/:
+
+- the top's placed timing, now led by the crossbar's request from an engine's
+  head register to a bank in the far strip (top-place-5);
+- the top's clock tree, with about 5 ns of insertion delay, fifteen balancing
+  buffers at its root and 4.8 ns of skew (top-route-1);
+- the top's global route, which overflows at the engines' port edges, so the
+  top has no routed database, GDS or whole sign-off run yet, and flat timing,
+  the top's scan shift, TopMetal2 spacing and the top's clock figures could
+  not run;
+- the ECO stage's minimum-area faults (engine-eco-2);
+- RTL freeze.
 
 ## Use
 
