@@ -140,3 +140,15 @@ not the ones that led to the routed database.
   placement          -4.28%     4.67%  +29.60%        56
   global_routing     +2.08%     4.66%  -31.96%        73
   rc_correlation: FAIL
+
+6. Sign-off on the final RTL
+============================
+
+After the dispatcher change (commit 89a7340), which the engine's bench runs
+around it, the whole sign-off was run once more on the same database, on
+commit 13b1d13 with ``--record``. It ended as below, with the same slack and
+37.8 mW on the workload, whose figure is now 6,434 bytes per 1,000 cycles.
+
+::
+
+  SIGNOFF OPEN dcmp_engine (not signed off): 27 passed; open: electrical; not applicable: frozen, rebuilt, levels, goals, faults, record

@@ -36,11 +36,11 @@ measurement, with the run that made it (records in runs/).
 | COPY_LANES | 4 planned, 2 to 4 accepted | 4 | |
 | Engine cells | 17,000 (ceiling 34,000) | 24,821 synthesized, 22,300 without ABC buffers | engine-route-1, 810e0d3 |
 | Top cells, own logic | 14,000 (ceiling 28,000) | 32,800 without buffers, 38,928 synthesized (over) | top-route-1, 810e0d3 |
-| Engine sign-off | SIGNOFF PASS | FAIL on electrical only (4 SRAM output pins at up to 84.6 fF against 64 fF); OPEN with the pending list | engine-route-1, see below for the run on 13b1d13 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, electrical open (4 SRAM output pins at up to 84.6 fF against 64 fF, in signoff/pending) | engine-route-1, sign-off run on 13b1d13 |
 | Engine setup and hold, all modes and corners | 0 or better | +0.068 ns and +0.069 ns (extracted) | engine-route-1 |
 | Engine DRC, LVS | clean | 0 and clean (KLayout decks of the kit) | engine-route-1 |
 | Engine IR drop | 1.5% share of 3% | 0.04% (fed at its TopMetal1 pins) | engine-route-1 |
-| Engine power, workload | | 36.4 mW | engine-route-1 |
+| Engine power, workload | | 37.8 mW | engine-route-1, sign-off run on 13b1d13 |
 | Engine placed setup WNS, slow corner | -0.43 ns or better | +0.59 ns (ideal clocks) | engine-place-1, a005f03 |
 | Top placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | -2.74 ns clk_core, TNS -14.7 ns (ideal clocks); -6.47 ns before the dispatcher pipeline | top-place-5, 89a7340; top-route-1, 810e0d3 |
 | SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.795 to 0.864 ns, slew under 0.05 ns | engine-route-1 |
@@ -52,7 +52,7 @@ measurement, with the run that made it (records in runs/).
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
 | Coverage, lines and branches | 90% | 99.6% and 99.7% | engine-route-1 |
 | Mutants, all and control | 26 of 30, 14 of 20 | top 26 and 17, engine 29 and 19 | 89a7340, engine-route-1 |
-| Layer RC against OpenRCX | 3% mean, 10% worst | engine 4.67% and 29.6% (placement estimate) | engine-route-1 |
+| Layer RC against OpenRCX | 3% mean, 10% worst | engine 4.67% and 29.6% with the platform's table (placement estimate); 1.81% and 32.2% with the fitted table of f329041, in-sample | engine-route-1 |
 | Stage margins | every endpoint that meets a stage with its margin passes | engine: holds with 2.40, 0.85 and 0.90 ns | engine-route-1 |
 | Top routing, IR drop, DRC, LVS | specification | not reached: global route overflow of 38,823 on Metal2 and Metal4 at the engines' port edges | top-route-1 |
 
