@@ -234,6 +234,13 @@ starts only after the commit of its flow's previous packet has been performed,
 whichever engines they run on, and two packets of one flow never run at once.
 A flow-reset control packet takes a ticket like a data packet of its flow.
 
+A commit updates the flow table in three cycles. The flow's entry is read
+when the commit is taken, the new head and saturated length are registered,
+and the entry and the flow's commit count are written in the third cycle, so
+the flow's next packet can get its go in the cycle after that write. Two
+commits of one flow are always a whole packet apart, so no read meets a
+pending write of the same entry.
+
 4.3 Reorder and drain
 ---------------------
 
@@ -404,7 +411,9 @@ dcmp_top, own       14,000       33,800 cells without ABC buffers
 
 The bank-local arbitration of section 3.2 (commit 810e0d3) changed the top
 to 38,928 synthesized cells, 32,800 without buffers, with 10,366
-flip-flops. The engine's netlist was not changed by it.
+flip-flops, and the three-cycle flow table update of section 4.2 (commit
+89a7340) to 39,126, 33,000 and 10,409. The engine's netlist was not changed
+by either.
 
 COPY_LANES stays at its planned 4. Two lanes would save the copy unit's
 widest multiplexers but the cycle model gives only 4,694 bytes per 1,000

@@ -35,7 +35,7 @@ measurement, with the run that made it (records in runs/).
 | Throughput, workload | 6,000 bytes per 1,000 clk_core cycles | 6,434 (RTL) | bench workload, 89a7340 |
 | COPY_LANES | 4 planned, 2 to 4 accepted | 4 | |
 | Engine cells | 17,000 (ceiling 34,000) | 24,821 synthesized, 22,300 without ABC buffers | engine-route-1, 810e0d3 |
-| Top cells, own logic | 14,000 (ceiling 28,000) | 32,800 without buffers, 38,928 synthesized (over) | top-route-1, 810e0d3 |
+| Top cells, own logic | 14,000 (ceiling 28,000) | 33,000 without buffers, 39,126 synthesized, 10,409 flip-flops (over) | top-place-5, 89a7340 |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, electrical open (4 SRAM output pins at up to 84.6 fF against 64 fF, in signoff/pending) | engine-route-1, sign-off run on 13b1d13 |
 | Engine setup and hold, all modes and corners | 0 or better | +0.068 ns and +0.069 ns (extracted) | engine-route-1 |
 | Engine DRC, LVS | clean | 0 and clean (KLayout decks of the kit) | engine-route-1 |
