@@ -108,17 +108,17 @@ is the capacitance of the four FIFO SRAM outputs, which stands in
 signoff/pending, so a run with the pending list gives SIGNOFF OPEN. The
 figures of the run are listed below.
 
-=================================  ==========================================
-Figure                             Value
-=================================  ==========================================
-setup slack, all modes and corners +0.068 ns
-hold slack, all modes and corners  +0.069 ns
-DRC, LVS                           clean (KLayout decks of the kit)
-IR drop                            within the engine's 1.5% share
-power on the workload              36.4 mW
-cell area                          482,986 um2
-wire length                        1.39 m
-=================================  ==========================================
+====================================  =======================================
+Figure                                Value
+====================================  =======================================
+setup slack, all modes and corners    +0.068 ns
+hold slack, all modes and corners     +0.069 ns
+DRC, LVS                              clean (KLayout decks of the kit)
+IR drop                               within the engine's 1.5% share
+power on the workload                 36.4 mW
+cell area                             482,986 um2
+wire length                           1.39 m
+====================================  =======================================
 
 The project's own checks on this database gave the following results. The
 scan shift passed through both chains of 1,826 flip-flops. The clock and
