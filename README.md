@@ -10,7 +10,7 @@ banks and the asynchronous egress FIFO, 20 SRAM macros in all.
 
 ![Placed top](runs/pictures/dcmp_top_placed.png)
 
-The picture shows the placed top of run top-place-4 (flow/dcmp_top/picture.py):
+The picture shows the placed top of run top-place-5 (flow/dcmp_top/picture.py):
 engines in the middle, history banks in the north and south strips, reorder
 banks on the east edge and the fuse keep-out at the north-east corner. The
 routed engine is in runs/pictures/dcmp_engine_routed.png.
