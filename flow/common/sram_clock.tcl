@@ -6,9 +6,11 @@
 # the slow corner, so each SRAM clock pin is fed 0.8 to 1.0 ns ahead of the
 # registers around it. The pins are taken off the clock before the tree is
 # built and joined afterwards through a buffer of their own, hung on the tree
-# net whose arrival comes closest to that offset.
+# net whose arrival comes closest to that offset. The hook lands 0.05 to
+# 0.1 ns short of its aim (0.795 to 0.864 ns for an aim of 0.9 ns on the
+# engine, run engine-route-1), so it aims at 0.95 ns.
 
-set ::sram_clock_offset      0.9
+set ::sram_clock_offset      0.95
 set ::sram_clock_buffer      sg13g2_buf_8
 set ::sram_clock_reach       250
 set ::sram_clock_radius      1e9

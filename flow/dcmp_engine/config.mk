@@ -69,7 +69,7 @@ export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
 export SCAN_CHAINS           = clk_core:scan_in[0]:scan_out[0] clk_core:scan_in[1]:scan_out[1]
-export STAGE_VARIABLES       = place:SCAN_CHAINS cts:DCMP_ENGINE_SDC cts:SRAM_CLOCK_TCL
+export STAGE_VARIABLES       = place:SCAN_CHAINS cts:DCMP_ENGINE_SDC cts:SRAM_CLOCK_TCL cts:SRAM_OUTPUTS_TCL
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -79,6 +79,7 @@ export CTS_BUF_DISTANCE      = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export DCMP_ENGINE_SDC        = $(ENGINE_DIR)/dcmp_engine.sdc
 export SRAM_CLOCK_TCL         = $(COMMON_DIR)/sram_clock.tcl
+export SRAM_OUTPUTS_TCL       = $(COMMON_DIR)/sram_outputs.tcl
 export PRE_CTS_TCL            = $(ENGINE_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(ENGINE_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05

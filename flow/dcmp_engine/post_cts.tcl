@@ -15,6 +15,10 @@ detailed_placement
 global_connect
 sram_clock_report
 
+# The four input FIFO outputs drove up to 84.6 fF of routed wire against
+# 64 fF (run engine-route-1): distant capture flops get a buffer at the pin
+source $::env(SRAM_OUTPUTS_TCL)
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

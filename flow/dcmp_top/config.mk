@@ -77,7 +77,7 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
 export SCAN_CHAINS           = clk_core:scan_in[8]:scan_out[8] clk_core:scan_in[9]:scan_out[9] \
                                clk_egress:scan_in[10]:scan_out[10]
-export STAGE_VARIABLES       = place:SCAN_CHAINS cts:DCMP_TOP_SDC cts:SRAM_CLOCK_TCL
+export STAGE_VARIABLES       = place:SCAN_CHAINS cts:DCMP_TOP_SDC cts:SRAM_CLOCK_TCL cts:SRAM_OUTPUTS_TCL
 
 # The first stages of the clock-crossing synchronizers stay out of the chains
 export SCAN_EXCLUDE          = u_egress_fifo.*stage??0??$$*
@@ -89,6 +89,7 @@ export SCAN_EXCLUDE          = u_egress_fifo.*stage??0??$$*
 export CTS_BUF_DISTANCE       = 600
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_TCL         = $(COMMON_DIR)/sram_clock.tcl
+export SRAM_OUTPUTS_TCL       = $(COMMON_DIR)/sram_outputs.tcl
 export PRE_CTS_TCL            = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05

@@ -18,7 +18,7 @@ sram_clock_trim
 detailed_placement
 global_connect
 sram_clock_report
-source $::env(PROJECT_ROOT)/flow/common/sram_outputs.tcl
+source $::env(SRAM_OUTPUTS_TCL)
 
 # Setup repair is bounded to 300 iterations. On the first trees it stalled
 # between -6.6 and -7.2 ns on the flow table's commit update
