@@ -161,11 +161,25 @@ Cycle  Stage
 =====  ================================================================
 
 Each engine has a fetch queue and a write queue at the top, and each queue
-feeds a head register. The queue and the head register together hold the
-engine's 8 credits of the channel. A fetch goes straight into an empty fetch
-head register, so the queue adds no cycle without contention. A write always
-passes through its queue, which costs one cycle of write latency and saves
-an 85-bit multiplexer per engine.
+feeds two head registers, one for each history strip. The queue and the head
+registers together hold the engine's 8 credits of the channel. A request is
+loaded into the head register of its bank's strip (bit 2 of the flow), and
+only when neither head of the queue holds a request or the one that does is
+being released, so at most one of an engine's two fetch heads, and one of its
+two write heads, holds a request at a time. Requests therefore leave in
+order, and the cycle timing is that of a single head. A fetch goes straight
+into an empty fetch head register, so the queue adds no cycle without
+contention. A write always passes through its queue, which costs one cycle of
+write latency and saves an 85-bit multiplexer per engine.
+
+The heads for the far strip and the return register from it lie where the
+engine's far-strip wires must run, since the engines block Metal1 to Metal5:
+in the west column for u_engine0 and u_engine2, and in the east vertical
+channel for u_engine1 and u_engine3. Placement regions hold them there
+(flow/dcmp_top/fences.tcl). With one head per engine, the placer put the
+head beside the engine's port edge, and the far strip's request crossed
+about 5 mm over the engines, where no buffer can stand (runs/top-place-5.rst,
+runs/top-route-1.rst).
 
 The arbiter beside each bank sees every engine's two head registers and
 grants at most one of them per cycle. It registers the grant, together with
@@ -190,7 +204,7 @@ crosses the die more than once in a cycle.
 =====================  ==================  =============================================
 Register               Count               Paths across the die
 =====================  ==================  =============================================
-fetch and write head   2 per engine        to the arbiter and request register of a bank
+fetch and write head   2 x 2 per engine    to the arbiter and request register of a bank
 grant                  2 x 4 per bank      back to the head registers and the queues
 commit return, credit  1 each per engine   from the grant registers
 bank data              1 per bank          to the strip return registers of its strip

@@ -46,14 +46,16 @@ module dcmp_history_xbar
 
   localparam int FETCH_WIDTH = 12;
   localparam int WRITE_WIDTH = 85;
+  localparam int STRIP_BANKS = HISTORY_BANKS / 2;
 
-  // Head registers, per engine
-  logic [ENGINES-1:0]                     fetch_valid;
-  logic [ENGINES-1:0][FETCH_WIDTH-1:0]    fetch_head;
-  logic [ENGINES-1:0]                     fetch_release;
-  logic [ENGINES-1:0]                     write_valid;
-  logic [ENGINES-1:0][WRITE_WIDTH-1:0]    write_head;
-  logic [ENGINES-1:0]                     write_release;
+  // Head registers, per engine and strip. Strip 0 is banks 0 to 3 (north),
+  // strip 1 banks 4 to 7 (south); a request's strip is bit 2 of its flow.
+  logic [ENGINES-1:0][1:0]                     fetch_valid;
+  logic [ENGINES-1:0][1:0][FETCH_WIDTH-1:0]    fetch_head;
+  logic [ENGINES-1:0][1:0]                     fetch_release;
+  logic [ENGINES-1:0][1:0]                     write_valid;
+  logic [ENGINES-1:0][1:0][WRITE_WIDTH-1:0]    write_head;
+  logic [ENGINES-1:0][1:0]                     write_release;
 
   // Grant registers and read data, per bank
   logic [ENGINES-1:0]                     fetch_grant [HISTORY_BANKS];
@@ -68,35 +70,35 @@ module dcmp_history_xbar
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
 
     // A head register is released by the grant register of the bank that
-    // granted it, one cycle after the grant. The banks see only the head
-    // registers and the release only reaches back to the queue, so neither
-    // path crosses the die twice.
+    // granted it, one cycle after the grant. Each strip has a head register
+    // of its own, so that the one for the far strip can sit at the end of
+    // that strip's channel; at most one of the two is loaded at a time, which
+    // keeps the engine's requests in order.
     always_comb begin
-      fetch_release[e] = 1'b0;
-      write_release[e] = 1'b0;
+      fetch_release[e] = '0;
+      write_release[e] = '0;
       for (int b = 0; b < HISTORY_BANKS; b++) begin
-        fetch_release[e] = fetch_release[e] || fetch_grant[b][e];
-        write_release[e] = write_release[e] || write_grant[b][e];
+        fetch_release[e][b / STRIP_BANKS] = fetch_release[e][b / STRIP_BANKS] || fetch_grant[b][e];
+        write_release[e][b / STRIP_BANKS] = write_release[e][b / STRIP_BANKS] || write_grant[b][e];
       end
     end
 
-    // Fetch queue and head register; the 7 entries and the head hold the
-    // engine's 8 fetch credits
+    // Fetch queue; the 7 entries and the head hold the engine's 8 fetch
+    // credits
     logic                   fetch_queued;
     logic [FETCH_WIDTH-1:0] fetch_queue_head;
     logic [3:0]             fetch_count;
     logic [FETCH_WIDTH-1:0] fetch_in;
+    logic [FETCH_WIDTH-1:0] fetch_next;
     logic                   fetch_free;
     logic                   fetch_bypass;
     logic                   fetch_load;
-    logic                   fetch_head_valid;
-    logic [FETCH_WIDTH-1:0] fetch_register;
-    logic                   fetch_clk;
 
     assign fetch_in     = {hreq_flow[e], hreq_row[e]};
-    assign fetch_free   = !fetch_head_valid || fetch_release[e];
+    assign fetch_free   = !(|fetch_valid[e]) || (|fetch_release[e]);
     assign fetch_bypass = hreq_valid[e] && !fetch_queued && fetch_free;
     assign fetch_load   = fetch_bypass || (fetch_queued && fetch_free);
+    assign fetch_next   = fetch_queued ? fetch_queue_head : fetch_in;
 
     dcmp_fifo #(
       .WIDTH (FETCH_WIDTH),
@@ -113,41 +115,19 @@ module dcmp_history_xbar
       .count      (fetch_count)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        fetch_head_valid <= 1'b0;
-      end else begin
-        fetch_head_valid <= fetch_load || (fetch_head_valid && !fetch_release[e]);
-      end
-    end
-
-    dcmp_clock_gate u_fetch_gate (
-      .clk         (clk),
-      .enable      (fetch_load),
-      .test_enable (scan_en),
-      .gated_clk   (fetch_clk)
-    );
-
-    always_ff @(posedge fetch_clk) begin
-      fetch_register <= fetch_queued ? fetch_queue_head : fetch_in;
-    end
-
-    assign fetch_valid[e] = fetch_head_valid;
-    assign fetch_head[e]  = fetch_register;
-
-    // Write queue and head register; a commit carries its bytes and error in
-    // the data field. A write always passes through the queue, because the
-    // bypass would cost an 85-bit multiplexer per engine for one cycle of
-    // write latency, which the workload does not see.
+    // Write queue; a commit carries its bytes and error in the data field. A
+    // write always passes through the queue, because the bypass would cost an
+    // 85-bit multiplexer per engine for one cycle of write latency, which the
+    // workload does not see.
     logic                   write_queued;
     logic [WRITE_WIDTH-1:0] write_queue_head;
     logic [3:0]             write_count;
+    logic [1:0]             write_valid_held;
+    logic                   write_head_valid_any;
     logic                   write_load;
-    logic                   write_head_valid;
-    logic [WRITE_WIDTH-1:0] write_register;
-    logic                   write_clk;
 
-    assign write_load = write_queued && (!write_head_valid || write_release[e]);
+    assign write_head_valid_any = |write_valid_held;
+    assign write_load           = write_queued && (!write_head_valid_any || (|write_release[e]));
 
     dcmp_fifo #(
       .WIDTH (WRITE_WIDTH),
@@ -165,31 +145,65 @@ module dcmp_history_xbar
       .count      (write_count)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        write_head_valid <= 1'b0;
-      end else begin
-        write_head_valid <= write_load || (write_head_valid && !write_release[e]);
-      end
-    end
-
-    dcmp_clock_gate u_write_gate (
-      .clk         (clk),
-      .enable      (write_load),
-      .test_enable (scan_en),
-      .gated_clk   (write_clk)
-    );
-
-    always_ff @(posedge write_clk) begin
-      write_register <= write_queue_head;
-    end
-
-    assign write_head[e] = write_register;
-
     // A commit waits until the flow table has room for it
     logic commit_slot;
 
-    assign write_valid[e] = write_head_valid && !(write_head[e][84] && !commit_slot);
+    for (genvar s = 0; s < 2; s++) begin : g_head
+      logic                   fetch_take;
+      logic                   fetch_head_valid;
+      logic [FETCH_WIDTH-1:0] fetch_register;
+      logic                   fetch_clk;
+      logic                   write_take;
+      logic                   write_head_valid;
+      logic [WRITE_WIDTH-1:0] write_register;
+      logic                   write_clk;
+
+      assign fetch_take = fetch_load && (fetch_next[10] == 1'(s));
+      assign write_take = write_load && (write_queue_head[82] == 1'(s));
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          fetch_head_valid <= 1'b0;
+          write_head_valid <= 1'b0;
+        end else begin
+          fetch_head_valid <= fetch_take || (fetch_head_valid && !fetch_release[e][s]);
+          write_head_valid <= write_take || (write_head_valid && !write_release[e][s]);
+        end
+      end
+
+      dcmp_clock_gate u_fetch_gate (
+        .clk         (clk),
+        .enable      (fetch_take),
+        .test_enable (scan_en),
+        .gated_clk   (fetch_clk)
+      );
+
+      always_ff @(posedge fetch_clk) begin
+        fetch_register <= fetch_next;
+      end
+
+      dcmp_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_take),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+      );
+
+      always_ff @(posedge write_clk) begin
+        write_register <= write_queue_head;
+      end
+
+      assign fetch_valid[e][s]   = fetch_head_valid;
+      assign fetch_head[e][s]    = fetch_register;
+      assign write_valid_held[s] = write_head_valid;
+      assign write_head[e][s]    = write_register;
+      assign write_valid[e][s]   = write_head_valid && !(write_register[84] && !commit_slot);
+    end
+
+    // The head that the release frees, for the credit and commit return
+    logic [WRITE_WIDTH-1:0] write_freed;
+
+    assign write_freed = write_release[e][1] ? write_head[e][1] : write_head[e][0];
 
     // Credit and commit return, from the head that the release frees, so a
     // commit goes back only after every earlier write of the engine has had
@@ -203,12 +217,12 @@ module dcmp_history_xbar
         commit_bytes[e] <= '0;
         commit_error[e] <= '0;
       end else begin
-        hwr_credit[e]   <= write_release[e];
-        commit_valid[e] <= write_release[e] && write_head[e][84];
-        commit_flow[e]  <= write_head[e][83:80];
-        commit_bytes[e] <= write_head[e][14:0];
-        commit_error[e] <= write_head[e][17:15];
-        if (write_release[e] && write_head[e][84]) begin
+        hwr_credit[e]   <= |write_release[e];
+        commit_valid[e] <= (|write_release[e]) && write_freed[84];
+        commit_flow[e]  <= write_freed[83:80];
+        commit_bytes[e] <= write_freed[14:0];
+        commit_error[e] <= write_freed[17:15];
+        if ((|write_release[e]) && write_freed[84]) begin
           commit_slot <= 1'b0;
         end else if (commit_ready[e]) begin
           commit_slot <= 1'b1;
@@ -216,15 +230,20 @@ module dcmp_history_xbar
       end
     end
 
-    // The engine keeps to its credits, and a head is granted by one bank
-    assert property (@(posedge clk) disable iff (!rst_n) !checking || ((fetch_count + 4'(fetch_head_valid)) <= 4'(FETCH_CREDITS)))
+    // The engine keeps to its credits, a head is granted by one bank, and at
+    // most one head of an engine holds a request
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || ((fetch_count + 4'(|fetch_valid[e])) <= 4'(FETCH_CREDITS)))
       else $error("%m: fetch queue overrun");
-    assert property (@(posedge clk) disable iff (!rst_n) !checking || ((write_count + 4'(write_head_valid)) <= 4'(WRITE_CREDITS)))
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || ((write_count + 4'(write_head_valid_any)) <= 4'(WRITE_CREDITS)))
       else $error("%m: write queue overrun");
-    assert property (@(posedge clk) disable iff (!rst_n) !checking || !fetch_release[e] || fetch_head_valid)
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || ((fetch_release[e] & ~fetch_valid[e]) == 2'b00))
       else $error("%m: fetch release with no head");
-    assert property (@(posedge clk) disable iff (!rst_n) !checking || !write_release[e] || write_head_valid)
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || ((write_release[e] & ~write_valid_held) == 2'b00))
       else $error("%m: write release with no head");
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || !(&fetch_valid[e]))
+      else $error("%m: both fetch heads loaded");
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || !(&write_valid_held))
+      else $error("%m: both write heads loaded");
   end
 
   // --------------------------------------------------------------------------
@@ -242,13 +261,15 @@ module dcmp_history_xbar
 
     // Flow f lives in bank f[2:0], row {f[3], ring row}
     for (genvar e = 0; e < ENGINES; e++) begin : g_request
-      assign bank_fetch[e]         = fetch_valid[e] && (fetch_head[e][10:8] == 3'(b));
-      assign bank_fetch_address[e] = {fetch_head[e][11], fetch_head[e][7:0]};
-      assign bank_write[e]         = write_valid[e] && (write_head[e][82:80] == 3'(b));
-      assign bank_commit[e]        = write_head[e][84];
-      assign bank_write_address[e] = {write_head[e][83], write_head[e][79:72]};
-      assign bank_write_mask[e]    = write_head[e][71:64];
-      assign bank_write_data[e]    = write_head[e][63:0];
+      localparam int S = b / STRIP_BANKS;
+
+      assign bank_fetch[e]         = fetch_valid[e][S] && (fetch_head[e][S][9:8] == 2'(b % STRIP_BANKS));
+      assign bank_fetch_address[e] = {fetch_head[e][S][11], fetch_head[e][S][7:0]};
+      assign bank_write[e]         = write_valid[e][S] && (write_head[e][S][81:80] == 2'(b % STRIP_BANKS));
+      assign bank_commit[e]        = write_head[e][S][84];
+      assign bank_write_address[e] = {write_head[e][S][83], write_head[e][S][79:72]};
+      assign bank_write_mask[e]    = write_head[e][S][71:64];
+      assign bank_write_data[e]    = write_head[e][S][63:0];
     end
 
     dcmp_history_arbiter u_arbiter (
@@ -272,8 +293,6 @@ module dcmp_history_xbar
   // --------------------------------------------------------------------------
   // Return registers, one per strip, and the select between them
   // --------------------------------------------------------------------------
-
-  localparam int STRIP_BANKS = HISTORY_BANKS / 2;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_return
     logic [1:0]       strip_valid;

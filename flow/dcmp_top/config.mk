@@ -72,6 +72,7 @@ export POST_PDN_TCL         = $(TOP_DIR)/pdn_cleanup.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/fences.tcl
 export TNS_END_PERCENT       = 100
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
