@@ -175,10 +175,12 @@ write latency and saves an 85-bit multiplexer per engine.
 The heads for the far strip and the return register from it lie where the
 engine's far-strip wires must run, since the engines block Metal1 to Metal5:
 in the west column for u_engine0 and u_engine2, and in the east vertical
-channel for u_engine1 and u_engine3. Placement regions hold them there
-(flow/dcmp_top/fences.tcl). With one head per engine, the placer put the
-head beside the engine's port edge, and the far strip's request crossed
-about 5 mm over the engines, where no buffer can stand (runs/top-place-5.rst,
+channel for u_engine1 and u_engine3, at the end of the far strip's channel.
+The placement hook flow/dcmp_top/far_registers.tcl moves them there after
+global placement, so that the placement's repair buffers their wires along
+the channels. With one head per engine, the placer put the head beside the
+engine's port edge, and the far strip's request crossed about 5 mm over the
+engines, where no buffer can stand (runs/top-place-5.rst,
 runs/top-route-1.rst).
 
 The arbiter beside each bank sees every engine's two head registers and

@@ -72,13 +72,14 @@ export POST_PDN_TCL         = $(TOP_DIR)/pdn_cleanup.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/fences.tcl
 export TNS_END_PERCENT       = 100
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
+export FAR_REGISTERS_TCL     = $(TOP_DIR)/far_registers.tcl
+export SCAN_STITCH_TCL       = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
 export SCAN_CHAINS           = clk_core:scan_in[8]:scan_out[8] clk_core:scan_in[9]:scan_out[9] \
                                clk_egress:scan_in[10]:scan_out[10]
-export STAGE_VARIABLES       = place:SCAN_CHAINS cts:DCMP_TOP_SDC cts:SRAM_CLOCK_TCL cts:SRAM_OUTPUTS_TCL
+export STAGE_VARIABLES       = place:SCAN_CHAINS place:FAR_REGISTERS_TCL place:SCAN_STITCH_TCL cts:DCMP_TOP_SDC cts:SRAM_CLOCK_TCL cts:SRAM_OUTPUTS_TCL cts:CLOCK_TRUNK_TCL
 
 # The first stages of the clock-crossing synchronizers stay out of the chains
 export SCAN_EXCLUDE          = u_egress_fifo.*stage??0??$$*
@@ -87,7 +88,11 @@ export SCAN_EXCLUDE          = u_egress_fifo.*stage??0??$$*
 # Clock tree
 # ----------------------------------------------------------------------------
 
-export CTS_BUF_DISTANCE       = 600
+# The trunk around the engine cluster is the project's own (clock_trunk.tcl);
+# the tree builder builds below its taps, inside one channel each, with
+# buffers every 200 um
+export CTS_BUF_DISTANCE       = 200
+export CLOCK_TRUNK_TCL        = $(TOP_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_TCL         = $(COMMON_DIR)/sram_clock.tcl
 export SRAM_OUTPUTS_TCL       = $(COMMON_DIR)/sram_outputs.tcl
@@ -99,13 +104,13 @@ export HOLD_SLACK_MARGIN      = 0.05
 # Routing
 # ----------------------------------------------------------------------------
 
-export PRE_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/engine_antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/pre_global_route.tcl
 
-# The first global route still overflowed by one track at the engines' port
-# edges after 25 of its 30 extra passes, at about 1.5 minutes each. Ten
-# passes are run and the rest is left to the detailed router (run
-# top-route-1).
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The first global route overflowed at the engines' port edges, where the
+# far-strip wires crossed the engines (run top-route-1); those wires now run
+# in the channels. Thirty extra passes are allowed, and a remainder is left
+# to the detailed router.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 # Global routing's repair is skipped while the flow table's commit path
 # misses by over 6 ns, which no repair closes (run top-route-1)

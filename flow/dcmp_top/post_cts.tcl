@@ -13,6 +13,12 @@ set ::clock_tree_built 1
 read_sdc $::env(DCMP_TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# Every channel's registers, and each engine's through its view, to the
+# latest group's mean arrival
+clock_trunk_balance
+detailed_placement
+global_connect
+
 sram_clock_attach
 sram_clock_trim
 detailed_placement

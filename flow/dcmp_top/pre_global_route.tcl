@@ -1,6 +1,16 @@
 # ============================================================================
-# engine_antennas.tcl : diodes at the engine boundary
+# pre_global_route.tcl : layer capacity for the top, diodes at the engines
 # ============================================================================
+
+# Detailed routing is most of a top's run, and a crowded Metal2 slows it.
+# The top keeps more of Metal2 and Metal3 free for pin access and the
+# channels' local wiring, and lets the long wires take Metal4 and Metal5,
+# which used 22% and 21% of their tracks on the first global route (run
+# top-route-1). This replaces the technology set-up's flat 0.3.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 
 # The engine abstract carries no antenna areas, so the router cannot see the
 # gates behind an engine input, nor count the engine's drivers. Each engine

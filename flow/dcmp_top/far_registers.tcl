@@ -1,0 +1,97 @@
+# ============================================================================
+# far_registers.tcl : far-strip head and return registers at the channel ends
+# ============================================================================
+
+# Each engine reaches the history strip on its far side around the engine
+# cluster, through the west column (u_engine0 and 2) or the east vertical
+# channel (u_engine1 and 3), since the engines block Metal1 to Metal5. After
+# global placement, the engine's head registers for that strip and its
+# return register from it are moved to the end of the far strip's channel in
+# that column, so that the placement's repair buffers their wires along the
+# channels. Left where global placement put them, beside the engines' port
+# edges, their wires crossed about 5 mm over the engines, where no buffer can
+# stand (runs top-place-5 and top-route-1). Placement regions were tried
+# first: global placement and detailed placement kept every other cell out
+# of an inclusive region, so a region over a column emptied it (DPL-0036).
+
+set block [ord::get_db_block]
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+proc dbu {um} { return [ord::microns_to_dbu $um] }
+
+# Engine cluster and the history strips
+set engine_box {}
+set strip_y {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set box    [$inst getBBox]
+  if {$master eq "dcmp_engine"} {
+    lappend engine_x0 [$box xMin]
+    lappend engine_x1 [$box xMax]
+    lappend engine_y0 [$box yMin]
+    lappend engine_y1 [$box yMax]
+  } elseif {$master eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    lappend strip_y [list [$box yMin] [$box yMax]]
+  }
+}
+if {![info exists engine_x0] || [llength $engine_x0] != 4 || [llength $strip_y] != 8} {
+  utl::error FLW 930 "far_registers.tcl: expected 4 engines and 8 history banks."
+}
+set core [$block getCoreArea]
+set cluster_x0 [um [tcl::mathfunc::min {*}$engine_x0]]
+set cluster_x1 [um [tcl::mathfunc::max {*}$engine_x1]]
+set cluster_y0 [um [tcl::mathfunc::min {*}$engine_y0]]
+set cluster_y1 [um [tcl::mathfunc::max {*}$engine_y1]]
+set south_top  [um [tcl::mathfunc::min {*}[lmap s $strip_y {lindex $s 1}]]]
+set north_low  [um [tcl::mathfunc::max {*}[lmap s $strip_y {lindex $s 0}]]]
+
+# Column centres, and the middle of each channel's height
+set west_x  [expr {([um [$core xMin]] + $cluster_x0) / 2.0}]
+set east_x  [expr {$cluster_x1 + 300.0}]
+set south_y [expr {($south_top + $cluster_y0) / 2.0}]
+set north_y [expr {($cluster_y1 + $north_low) / 2.0}]
+
+# Engine, far strip (0 north, 1 south) and the point of its registers
+set plan [list \
+  [list 0 1 $west_x $south_y] \
+  [list 1 1 $east_x $south_y] \
+  [list 2 0 $west_x $north_y] \
+  [list 3 0 $east_x $north_y]]
+
+# The cells of a group are set out on a grid of 10 um by two rows around
+# their point; detailed placement legalizes them there
+set pitch_x 10.0
+set pitch_y 7.56
+foreach entry $plan {
+  lassign $entry engine strip px py
+  set prefixes [list \
+    "u_history.g_engine\[$engine\].g_head\[$strip\]." \
+    "u_history.g_return\[$engine\].g_strip\[$strip\]."]
+  set cells {}
+  foreach inst [$block getInsts] {
+    # Instance names keep the netlist's escapes before brackets
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $inst_name] == 0} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  set count [llength $cells]
+  if {$count < 100} {
+    utl::error FLW 931 "far_registers.tcl: engine $engine has only $count far-strip cells."
+  }
+  set columns [expr {int(ceil(sqrt($count * $pitch_y / $pitch_x)))}]
+  set rows    [expr {int(ceil($count / double($columns)))}]
+  set x0 [expr {$px - $columns * $pitch_x / 2.0}]
+  set y0 [expr {$py - $rows * $pitch_y / 2.0}]
+  set index 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $cells] {
+    set x [expr {$x0 + ($index % $columns) * $pitch_x}]
+    set y [expr {$y0 + ($index / $columns) * $pitch_y}]
+    $inst setLocation [dbu $x] [dbu $y]
+    incr index
+  }
+  utl::info FLW 932 [format "Engine %d: %d far-strip cells moved to (%.1f %.1f), %d by %d" \
+    $engine $count $px $py $columns $rows]
+}
