@@ -47,6 +47,12 @@ reset-x:
 # Flow, one level at a time
 # ----------------------------------------------------------------------------
 
+# Placement, tree and routing results depend on the thread count, so each
+# level runs at a fixed one: the engine at 6 threads, the top at 8, beside
+# each other on the 15 cores
+THREADS_dcmp_engine := 6
+THREADS_dcmp_top    := 8
+
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk ENGINE_VIEWS=$(ENGINE_VIEWS)
 
 # The top reads the engine's views: routed ones by default, placed ones in
@@ -59,28 +65,28 @@ tech:
 	$(FLOW) tech
 
 synth-%:
-	$(FLOW) LEVEL=$* flow-synth
+	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) flow-synth
 
 place-%:
-	$(FLOW) LEVEL=$* flow-place
+	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) flow-place
 
 route-%:
-	$(FLOW) LEVEL=$* flow-route
+	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) flow-route
 
 finish-%:
-	$(FLOW) LEVEL=$* flow-finish
+	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) flow-finish
 
 eco-%:
-	$(FLOW) LEVEL=$* flow-eco
+	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) flow-eco
 
 abstract-%:
-	$(FLOW) LEVEL=$* abstract ABSTRACT_SOURCE=$(ENGINE_SOURCE)
+	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) abstract ABSTRACT_SOURCE=$(ENGINE_SOURCE)
 
 ci-place-%:
-	$(FLOW) LEVEL=$* ci-place
+	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) ci-place
 
 early-%:
-	$(FLOW) LEVEL=$* ci-early
+	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) ci-early
 
 # Early checks on the synthesized netlist, for a level that CI does not place
 early-synth-%: synth-%

@@ -169,6 +169,11 @@ proc sram_clock_attach {} {
         if {![string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
           continue
         }
+        # Not from another macro's own branch: hung there, the engine's
+        # window clock came 0.2 ns later than its aim (run engine-route-2)
+        if {[string match sram_clock_* [$driver_inst getName]]} {
+          continue
+        }
         set pin [get_pins -quiet [$driver_inst getName]/X]
         if {$pin eq ""} {
           continue

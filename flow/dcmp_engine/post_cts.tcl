@@ -19,6 +19,14 @@ sram_clock_report
 # 64 fF (run engine-route-1): distant capture flops get a buffer at the pin
 source $::env(SRAM_OUTPUTS_TCL)
 
+# Slew and capacitance repair with a margin: the estimates before routing
+# run short, and one FIFO address pin read 0.600 ns against its 0.5952 ns
+# limit once extracted (run engine-route-2)
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_connect
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
