@@ -200,9 +200,11 @@ proc clock_trunk_build {} {
     }
   }
   lappend nets clk_egress
+  # The tree builder reads the names as one string split at spaces, with the
+  # netlist's escapes kept; a Tcl list's braces make it miss them (CTS-0056)
   set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -buf_list $::env(CTS_BUF_LIST) -clk_nets [lsort -unique $nets]]
+    -buf_list $::env(CTS_BUF_LIST) -clk_nets [join [lsort -unique $nets] " "]]
   utl::info FLW 944 "Clock tree nets: [llength [lsort -unique $nets]]."
 }
 
