@@ -10,22 +10,29 @@
 # top-route-1).
 #
 # Here the sinks are split by channel (west column, north and south channels
-# in two halves each, east side) and, within a channel, into registers and
-# clock gates. Each group gets a tap buffer at its centroid, and each engine
-# clock pin a tap of its own. A trunk of repeaters from the clk_core port
+# and east side, the last three in two halves each) and, within a channel,
+# into registers and clock gates. Each group gets a tap buffer at its
+# centroid, and each engine and each SRAM macro a tap of its own. A trunk of repeaters from the clk_core port
 # runs up and down the west column and along the north and south channels,
 # and each tap hangs on its nearest repeater. The tree builder then builds a
 # tree below every tap and every clock gate (-clk_nets), which stays inside
 # its channel. After the tree, clock_trunk_balance pads each tap's input with
 # buffers until every group's mean register arrival meets the latest one, an
-# engine counting its clock pin plus the insertion delay of its timing view.
+# engine counting its clock pin plus the insertion delay of its timing view,
+# and an SRAM its clock pins plus the planned lead of 0.9 ns (0.8 to 1.0 ns
+# ahead of the registers, finding 9). The SRAM clock hook's own attachment
+# is not used at the top: with register arrivals spread around a macro, it
+# left leads between -0.8 and +0.86 ns (top-route-1), and with the trunk it
+# found no net early enough within reach of the reorder banks.
 
 set ::clock_trunk_clock     clk_core
 set ::clock_trunk_buffer    sg13g2_buf_16
 set ::clock_trunk_pad       sg13g2_buf_8
-set ::clock_trunk_step      300.0
+set ::clock_trunk_step      600.0
 set ::clock_trunk_tolerance 0.06
-set ::clock_trunk_rounds    40
+set ::clock_trunk_rounds    12
+set ::clock_trunk_pad_delay 0.10
+set ::clock_trunk_sram_lead 0.9
 
 proc clock_trunk_um {dbu} { return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 proc clock_trunk_dbu {um} { return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}] }
@@ -92,11 +99,14 @@ proc clock_trunk_build {} {
     set y [clock_trunk_um $py]
     if {$master_name eq "dcmp_engine"} {
       set group engine_[$inst getName]
+    } elseif {[string match RM_IHPSG13_* $master_name]} {
+      set group sram_[regsub -all {[^A-Za-z0-9]+} [string map {\\ {}} [$inst getName]] _]
+      set ::clock_trunk_sram($group) [$inst getName]
     } else {
       if {$x < $cx0} {
         set side west
       } elseif {$x > $cx1} {
-        set side east
+        set side [expr {$y < ($cy0 + $cy1) / 2.0 ? "east_a" : "east_b"}]
       } elseif {$y > $cy1} {
         set side [expr {$x < $cmid ? "north_a" : "north_b"}]
       } elseif {$y < $cy0} {
@@ -124,9 +134,10 @@ proc clock_trunk_build {} {
   set trunk_root [clock_trunk_buffer $master clock_trunk_root $root $column_x $port_y]
   set repeaters [list [list $column_x $port_y [lindex $trunk_root 1]]]
   set paths [list \
-    [list north [list $column_x $port_y] [list $column_x $north_y] [list $east_x $north_y]] \
+    [list north [list $column_x $port_y] [list $column_x $north_y] [list $east_x $north_y] \
+      [list $east_x [expr {$cy1 - ($cy1 - $cy0) / 4.0}]]] \
     [list south [list $column_x $port_y] [list $column_x $south_y] [list $east_x $south_y] \
-      [list $east_x [expr {($cy0 + $cy1) / 2.0}]]]]
+      [list $east_x [expr {$cy0 + ($cy1 - $cy0) / 4.0}]]]]
   set count 0
   foreach path $paths {
     set name [lindex $path 0]
@@ -184,10 +195,14 @@ proc clock_trunk_build {} {
   }
   utl::info FLW 943 "Clock trunk: $count repeaters, [llength $::clock_trunk_taps] taps."
 
-  # The tree builder builds below each tap, each clock gate, and clk_egress
+  # The tree builder builds below each channel's tap, each clock gate, and
+  # clk_egress.
+  # An engine's or an SRAM's tap drives its pins alone and needs no tree.
   set nets {}
   foreach tap $::clock_trunk_taps {
-    lappend nets [lindex $tap 2]
+    if {![string match engine_* [lindex $tap 0]] && ![string match sram_* [lindex $tap 0]]} {
+      lappend nets [lindex $tap 2]
+    }
   }
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match *clk* [$net getName]]} {
@@ -289,17 +304,29 @@ proc clock_trunk_balance {} {
       set engine [string range $group 7 end]
       set pins($group) [list $engine/clk_core]
       set offset($group) $insertion
+    } elseif {[string match sram_* $group]} {
+      # An SRAM's clock pins lead its registers by the planned offset
+      set pins($group) {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend pins($group) "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      set offset($group) $::clock_trunk_sram_lead
     } else {
       set pins($group) [clock_trunk_leaves $net]
       set offset($group) 0.0
     }
   }
 
+  # The target is the latest group's mean before any pad. It stays fixed:
+  # a target that followed the latest group after each round ratcheted up
+  # by each pad's overshoot, to 5.5 ns in 40 rounds (trial on top-place-6).
   set added 0
+  set target ""
   for {set round 0} {$round < $::clock_trunk_rounds} {incr round} {
     estimate_parasitics -placement
     array unset mean
-    set latest -1e9
     foreach tap $::clock_trunk_taps {
       set group [lindex $tap 0]
       set value [clock_trunk_mean $pins($group)]
@@ -307,17 +334,22 @@ proc clock_trunk_balance {} {
         utl::error FLW 946 "clock_trunk: no clock arrival for group $group."
       }
       set mean($group) [expr {$value + $offset($group)}]
-      set latest [expr {max($latest, $mean($group))}]
+      if {$round == 0} {
+        utl::info FLW 949 [format "Clock group %-20s before pads %.3f ns" $group $mean($group)]
+      }
+    }
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[lmap {group value} [array get mean] {set value}]]
     }
     set padded 0
     foreach tap $::clock_trunk_taps {
       lassign $tap group inst_name net_name
-      if {$latest - $mean($group) <= $::clock_trunk_tolerance} {
+      set gap [expr {$target - $mean($group)}]
+      set count [expr {int(floor($gap / $::clock_trunk_pad_delay + 0.5))}]
+      if {$gap <= $::clock_trunk_tolerance || $count < 1} {
         continue
       }
-      # Buffers between the tap and its source, a little under the gap at
-      # the pad's delay of about 0.1 ns
-      set count [expr {max(1, int(($latest - $mean($group)) / 0.12))}]
+      # Buffers between the tap and its source, to the nearest whole pad
       set tap_inst [$block findInst $inst_name]
       set input [$tap_inst findITerm A]
       lassign [$tap_inst getLocation] x y
@@ -345,5 +377,5 @@ proc clock_trunk_balance {} {
     set group [lindex $tap 0]
     utl::info FLW 947 [format "Clock group %-20s mean %.3f ns (%d pins)" $group $mean($group) [llength $pins($group)]]
   }
-  utl::info FLW 948 [format "Clock balance: %d pad buffers in %d rounds, latest group %.3f ns." $added $round $latest]
+  utl::info FLW 948 [format "Clock balance: %d pad buffers in %d rounds, target %.3f ns." $added $round $target]
 }

@@ -4,23 +4,14 @@
 
 source $::env(SRAM_CLOCK_TCL)
 
-# Across the top a branch from a distant tree net would be slow and ragged,
-# so only tree nets driven within 400 um of the macro are taken
-set ::sram_clock_radius 400
-
 # Port delays count from the mean clock arrival, which exists only now
 set ::clock_tree_built 1
 read_sdc $::env(DCMP_TOP_SDC)
 set_propagated_clock [all_clocks]
 
-# Every channel's registers, and each engine's through its view, to the
-# latest group's mean arrival
+# Every channel's registers, each engine's through its view and each SRAM's
+# lead, to the latest group's mean arrival
 clock_trunk_balance
-detailed_placement
-global_connect
-
-sram_clock_attach
-sram_clock_trim
 detailed_placement
 global_connect
 sram_clock_report

@@ -1,10 +1,8 @@
 # ============================================================================
-# pre_cts.tcl : SRAM clock pins off the tree, then the clk_core trunk
+# pre_cts.tcl : the clk_core trunk, its taps and the tree builder's nets
 # ============================================================================
 
-source $::env(SRAM_CLOCK_TCL)
-sram_clock_detach
-
-# The trunk around the engine cluster, its taps, and the tree builder's nets
+# The SRAM clock pins stay on clk_core and get taps of their own from the
+# trunk, balanced to lead their registers (clock_trunk.tcl)
 source $::env(CLOCK_TRUNK_TCL)
 clock_trunk_build
