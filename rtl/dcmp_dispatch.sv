@@ -306,8 +306,6 @@ module dcmp_dispatch
   logic [3:0]         taken_flow;
   logic [14:0]        taken_bytes;
   logic [2:0]         taken_error;
-  logic [11:0]        taken_length;
-  logic [10:0]        taken_head;
   logic [15:0]        length_sum;
   logic [10:0]        head_next;
   logic [11:0]        length_next;
@@ -332,8 +330,6 @@ module dcmp_dispatch
       taken_flow    <= '0;
       taken_bytes   <= '0;
       taken_error   <= '0;
-      taken_length  <= '0;
-      taken_head    <= '0;
       for (int e = 0; e < ENGINES; e++) begin
         pending_flow[e]  <= '0;
         pending_bytes[e] <= '0;
@@ -356,8 +352,34 @@ module dcmp_dispatch
       taken_flow    <= pending_flow[pick_engine];
       taken_bytes   <= pending_bytes[pick_engine];
       taken_error   <= pending_error[pick_engine];
-      taken_length  <= flow_length[pending_flow[pick_engine]];
-      taken_head    <= flow_head[pending_flow[pick_engine]];
+    end
+  end
+
+  // The flow's entry is read in the cycle after the commit is taken, from the
+  // registered flow number: the pick, its flow select and the sixteen-entry
+  // read in one cycle missed by 1.37 ns at placement (run top-place-7)
+  logic        read_take;
+  logic [3:0]  read_flow;
+  logic [14:0] read_bytes;
+  logic [2:0]  read_error;
+  logic [11:0] read_length;
+  logic [10:0] read_head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_take    <= 1'b0;
+      read_flow    <= '0;
+      read_bytes   <= '0;
+      read_error   <= '0;
+      read_length  <= '0;
+      read_head    <= '0;
+    end else begin
+      read_take    <= commit_take;
+      read_flow    <= taken_flow;
+      read_bytes   <= taken_bytes;
+      read_error   <= taken_error;
+      read_length  <= flow_length[taken_flow];
+      read_head    <= flow_head[taken_flow];
     end
   end
 
@@ -366,11 +388,11 @@ module dcmp_dispatch
     commit_done[commit_engine] = commit_take;
   end
 
-  assign length_sum  = 16'(taken_length) + 16'(taken_bytes);
-  assign head_next   = taken_head + taken_bytes[10:0];
+  assign length_sum  = 16'(read_length) + 16'(read_bytes);
+  assign head_next   = read_head + read_bytes[10:0];
 
   always_comb begin
-    if (taken_error != ERR_NONE) begin
+    if (read_error != ERR_NONE) begin
       length_next = '0;
     end else if (length_sum > 16'd2048) begin
       length_next = 12'd2048;
@@ -379,10 +401,11 @@ module dcmp_dispatch
     end
   end
 
-  // The entry is read when the commit is taken and written back one cycle
-  // later, so the read, the sum and the write to the sixteen entries each
-  // get a cycle of their own. A flow's next commit is a whole packet away,
-  // and flow_commit moves with the write, so no start reads a stale entry.
+  // The entry is read one cycle after the commit is taken and written back
+  // one cycle after the read, so the pick, the read, the sum and the write to
+  // the sixteen entries each get a cycle of their own. A flow's next commit
+  // is a whole packet away, and flow_commit moves with the write, so no start
+  // reads a stale entry.
   logic        update_take;
   logic [3:0]  update_flow;
   logic [10:0] update_head;
@@ -395,8 +418,8 @@ module dcmp_dispatch
       update_head   <= '0;
       update_length <= '0;
     end else begin
-      update_take   <= commit_take;
-      update_flow   <= taken_flow;
+      update_take   <= read_take;
+      update_flow   <= read_flow;
       update_head   <= head_next;
       update_length <= length_next;
     end
