@@ -250,10 +250,13 @@ starts only after the commit of its flow's previous packet has been performed,
 whichever engines they run on, and two packets of one flow never run at once.
 A flow-reset control packet takes a ticket like a data packet of its flow.
 
-A commit updates the flow table in three cycles. The flow's entry is read
-when the commit is taken, the new head and saturated length are registered,
-and the entry and the flow's commit count are written in the third cycle, so
-the flow's next packet can get its go in the cycle after that write. Two
+A commit updates the flow table in four cycles. The commit is taken and its
+flow number registered, the flow's entry is read from that register in the
+next cycle, the new head and saturated length are registered, and the entry
+and the flow's commit count are written in the fourth cycle, so the flow's
+next packet can get its go in the cycle after that write. With the read in
+the cycle of the pick, the placed top missed by 1.37 ns on it
+(runs/top-place-7.rst). Two
 commits of one flow are always a whole packet apart, so no read meets a
 pending write of the same entry.
 

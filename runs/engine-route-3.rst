@@ -10,7 +10,7 @@ its placed database of engine-route-2 with ``make abstract-dcmp_engine`` on
 six threads: the clock-tree stage and everything after it, and the three
 timing views, one session a corner. ``signoff run signoff/dcmp_engine.toml
 --record`` was then run whole on the result, in both modes at every corner.
-The flow took 24 minutes and the sign-off run 40.
+The flow took 23 minutes and the sign-off run 26.
 
 2. Changes against engine-route-2
 =================================
