@@ -329,17 +329,31 @@ proc clock_trunk_balance {} {
     array unset mean
     foreach tap $::clock_trunk_taps {
       set group [lindex $tap 0]
+      if {[string match sram_* $group]} {
+        continue
+      }
       set value [clock_trunk_mean $pins($group)]
       if {$value eq ""} {
         utl::error FLW 946 "clock_trunk: no clock arrival for group $group."
       }
       set mean($group) [expr {$value + $offset($group)}]
-      if {$round == 0} {
-        utl::info FLW 949 [format "Clock group %-20s before pads %.3f ns" $group $mean($group)]
-      }
     }
     if {$target eq ""} {
       set target [tcl::mathfunc::max {*}[lmap {group value} [array get mean] {set value}]]
+    }
+    # An SRAM is judged against the registers that drive and capture it
+    # (sram_clock_offset): it stands at the target when it leads them by the
+    # planned lead. Against the target alone, two reorder banks led their
+    # own registers by only 0.75 and 0.79 ns (trial on top-place-7).
+    foreach tap $::clock_trunk_taps {
+      set group [lindex $tap 0]
+      if {[string match sram_* $group]} {
+        set lead [sram_clock_offset $::clock_trunk_sram($group)]
+        set mean($group) [expr {$target - ($lead - $::clock_trunk_sram_lead)}]
+      }
+      if {$round == 0} {
+        utl::info FLW 949 [format "Clock group %-20s before pads %.3f ns" $group $mean($group)]
+      }
     }
     set padded 0
     foreach tap $::clock_trunk_taps {
