@@ -17,12 +17,13 @@ global_connect
 sram_clock_report
 source $::env(SRAM_OUTPUTS_TCL)
 
-# Setup repair is bounded to 300 iterations. On the first trees it stalled
-# between -6.6 and -7.2 ns on the flow table's commit update
-# (u_dispatch.flow_length), which needs a pipeline stage, not repair (run
-# top-route-1). Hold is repaired in full.
+# Setup repair is bounded to 1,000 iterations. On the first trees it stalled
+# between -6.6 and -7.2 ns on the flow table's commit update, which took a
+# pipeline stage instead (runs top-route-1 and top-place-7); bounded to 300
+# iterations and 20% of the endpoints, it left 36 endpoints at up to -0.39 ns
+# (run top-cts-b's last trial). Hold is repaired in full.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 20 -max_iterations 300 -verbose
+repair_timing -setup -setup_margin 0 -max_iterations 1000 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 detailed_placement
 global_connect
