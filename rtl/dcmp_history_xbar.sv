@@ -94,6 +94,17 @@ module dcmp_history_xbar
     logic                   fetch_bypass;
     logic                   fetch_load;
 
+    // The near strip is the one beside the engine's port edge: banks 0 to 3
+    // for u_engine0 and 1 (north), 4 to 7 for u_engine2 and 3 (south). Only
+    // a write released by the near strip lets the write queue load a head in
+    // the same cycle; after a far-strip release it waits one cycle, so that
+    // no path runs from a far bank's grant to the queue and back to the far
+    // head in one cycle (-3.32 ns at placement, run top-place-8). The fetch
+    // heads keep the same-cycle load from both strips: they met timing there
+    // (+0.54 ns), and the rule cost the workload 6,432 -> 5,945 bytes per
+    // 1,000 cycles on fetches, against 6,432 -> 6,312 on writes.
+    localparam int NEAR = (e < ENGINES / 2) ? 0 : 1;
+
     assign fetch_in     = {hreq_flow[e], hreq_row[e]};
     assign fetch_free   = !(|fetch_valid[e]) || (|fetch_release[e]);
     assign fetch_bypass = hreq_valid[e] && !fetch_queued && fetch_free;
@@ -127,7 +138,7 @@ module dcmp_history_xbar
     logic                   write_load;
 
     assign write_head_valid_any = |write_valid_held;
-    assign write_load           = write_queued && (!write_head_valid_any || (|write_release[e]));
+    assign write_load           = write_queued && (!write_head_valid_any || write_release[e][NEAR]);
 
     dcmp_fifo #(
       .WIDTH (WRITE_WIDTH),

@@ -321,7 +321,7 @@ proc clock_trunk_balance {} {
 
   # The target is the latest group's mean before any pad. It stays fixed:
   # a target that followed the latest group after each round ratcheted up
-  # by each pad's overshoot, to 5.5 ns in 40 rounds (trial on top-place-6).
+  # by each pad's overshoot, to 5.5 ns in 40 rounds (run top-cts-b).
   set added 0
   set target ""
   for {set round 0} {$round < $::clock_trunk_rounds} {incr round} {

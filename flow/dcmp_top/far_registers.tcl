@@ -95,3 +95,73 @@ foreach entry $plan {
   utl::info FLW 932 [format "Engine %d: %d far-strip cells moved to (%.1f %.1f), %d by %d" \
     $engine $count $px $py $columns $rows]
 }
+
+# ----------------------------------------------------------------------------
+# Buses to the engines of both rows
+# ----------------------------------------------------------------------------
+
+# The dispatcher's data and go registers drive all four engines, whose ports
+# face the north and the south channel, so each such net's tree crossed the
+# cluster (disp_go_head[8] of u_engine3 in the trial on top-place-7). Each
+# net is split where the west column meets the two channels: its driver
+# moves to the middle of the column, and a buffer at each corner drives the
+# engines of one row. Nets that also have more than four other loads, such
+# as the resets and the scan controls, are left to the repair.
+set north_engines {u_engine0 u_engine1}
+set south_engines {u_engine2 u_engine3}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set mid_y [expr {($cluster_y0 + $cluster_y1) / 2.0}]
+set split_y [list north [expr {$cluster_y1 + 40.0}] south [expr {$cluster_y0 - 40.0}]]
+set split 0
+set done {}
+foreach engine [concat $north_engines $south_engines] {
+  foreach iterm [[$block findInst $engine] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[dict exists $done [$net getName]]} {
+      continue
+    }
+    dict set done [$net getName] 1
+    set loads [dict create north {} south {}]
+    set others 0
+    set driver ""
+    foreach load [$net getITerms] {
+      set name [[$load getInst] getName]
+      if {[$load isOutputSignal]} {
+        set driver $load
+      } elseif {$name in $north_engines} {
+        dict lappend loads north $load
+      } elseif {$name in $south_engines} {
+        dict lappend loads south $load
+      } else {
+        incr others
+      }
+    }
+    if {![llength [dict get $loads north]] || ![llength [dict get $loads south]] || $others > 4 || $driver eq ""} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {[[$driver_inst getMaster] getType] eq "CORE" && [$driver_inst getPlacementStatus] eq "PLACED"} {
+      $driver_inst setLocation [dbu [expr {$west_x + 20.0 * (($split % 5) - 2)}]] \
+        [dbu [expr {$mid_y + 7.56 * (($split / 5) % 20 - 10)}]]
+    }
+    foreach {side y} $split_y {
+      set buffer [odb::dbInst_create $block $buffer_master "row_split_${side}_$split"]
+      set row_net [odb::dbNet_create $block "row_split_${side}_${split}_net"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $row_net
+      foreach load [dict get $loads $side] {
+        $load disconnect
+        $load connect $row_net
+      }
+      $buffer setLocation [dbu [expr {$west_x + 10.0 * (($split % 10) - 5)}]] \
+        [dbu [expr {$y + 7.56 * ((($split / 10) % 6) - 3)}]]
+      $buffer setPlacementStatus PLACED
+    }
+    incr split
+  }
+}
+global_connect
+utl::info FLW 933 "Split $split engine buses between the two rows of engines."
