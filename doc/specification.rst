@@ -166,7 +166,11 @@ registers together hold the engine's 8 credits of the channel. A request is
 loaded into the head register of its bank's strip (bit 2 of the flow), and
 only when neither head of the queue holds a request or the one that does is
 being released, so at most one of an engine's two fetch heads, and one of its
-two write heads, holds a request at a time. Requests therefore leave in
+two write heads, holds a request at a time. A write head freed by the far
+strip's release is reloaded one cycle later, since the path from a far
+bank's grant register to the queue and back to the far head missed by
+3.32 ns at placement (runs/top-place-8.rst); a fetch head is reloaded in the
+cycle of either strip's release. Requests therefore leave in
 order, and the cycle timing is that of a single head. A fetch goes straight
 into an empty fetch head register, so the queue adds no cycle without
 contention. A write always passes through its queue, which costs one cycle of
@@ -317,7 +321,9 @@ The testbench prints FIGURE egress_bytes_per_kcycle N with
 N = 1000 (B - B16) / (T - T16). B is the output byte count of all packets and
 B16 that of the warm-up packets (85,873 and 13,132). T is the clk_core cycle
 in which the last beat of the last packet leaves the egress and T16 the cycle
-of the last beat of packet 16.
+of the last beat of packet 16. The RTL gives 6,312 on the workload (bench of
+commit cce7017); the one-cycle wait after a far-strip write release of
+section 3.2 took it from 6,432.
 
 The two budgets follow from the reference model. An engine needs 1.5 output
 bytes per cycle for 6 bytes per cycle at the egress. The cycle model charges
