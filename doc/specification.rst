@@ -322,7 +322,7 @@ N = 1000 (B - B16) / (T - T16). B is the output byte count of all packets and
 B16 that of the warm-up packets (85,873 and 13,132). T is the clk_core cycle
 in which the last beat of the last packet leaves the egress and T16 the cycle
 of the last beat of packet 16. The RTL gives 6,312 on the workload (bench of
-commit cce7017); the one-cycle wait after a far-strip write release of
+commit d4f7fc7); the one-cycle wait after a far-strip write release of
 section 3.2 took it from 6,432.
 
 The two budgets follow from the reference model. An engine needs 1.5 output
