@@ -334,7 +334,11 @@ With the engine's request register this is the seven-stage history fetch of
 the specification. Responses come in request order and are never stalled, so
 the engine must take one in any cycle. The top grants an engine's fetches at
 most once every two cycles, and likewise its writes and commits, so a run of
-back-to-back requests is answered or credited at one every two cycles.
+back-to-back requests is answered or credited at one every two cycles. A
+write or commit to the far strip (banks 4 to 7 for u_engine0 and 1, banks 0
+to 3 for u_engine2 and 3) frees the engine's write queue one cycle later
+than one to the near strip, so a run of far-strip writes is credited at one
+every three cycles.
 
 6.4 Top side
 ------------

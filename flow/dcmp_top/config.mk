@@ -79,6 +79,13 @@ export PLACE_DENSITY         = 0.60
 # moved to their columns (the trial route on top-place-7 overflowed there).
 # The placement's repair buffers the nets from legal positions instead.
 export GPL_KEEP_OVERFLOW     = 0
+
+# Without kept buffers, each of timing-driven placement's two virtual repairs
+# ran single-threaded for over 20 minutes on this netlist, and global
+# placement had not ended after 55 minutes; without timing weights it takes
+# two. The top's critical wires are set by the far-strip registers' columns
+# and the split buses, and repaired after legalization.
+export GPL_TIMING_DRIVEN     = 0
 export TNS_END_PERCENT       = 100
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export FAR_REGISTERS_TCL     = $(TOP_DIR)/far_registers.tcl
