@@ -73,19 +73,13 @@ export POST_PDN_TCL         = $(TOP_DIR)/pdn_cleanup.tcl
 
 export PLACE_DENSITY         = 0.60
 
-# Timing-driven placement weighs nets by a virtual repair and keeps none of
-# its buffers: the buffers that it kept lay along the far-strip registers'
-# first positions and still crossed the engine cluster once the registers had
-# moved to their columns (the trial route on top-place-7 overflowed there).
-# The placement's repair buffers the nets from legal positions instead.
-export GPL_KEEP_OVERFLOW     = 0
-
-# Without kept buffers, each of timing-driven placement's two virtual repairs
-# ran single-threaded for over 20 minutes on this netlist, and global
-# placement had not ended after 55 minutes; without timing weights it takes
-# two. The top's critical wires are set by the far-strip registers' columns
-# and the split buses, and repaired after legalization.
-export GPL_TIMING_DRIVEN     = 0
+# Timing-driven placement keeps the buffers of its repair; those on the nets
+# of the far-strip registers and of the engine buses are taken out before
+# the registers move and the buses split (far_registers.tcl). Keeping none
+# (GPL_KEEP_OVERFLOW = 0) made each virtual repair run single-threaded for
+# over 20 minutes, and without timing weights the placed top missed by
+# 7.33 ns (dispatcher go registers), against 3.32 ns with them
+# (top-place-9 trials).
 export TNS_END_PERCENT       = 100
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export FAR_REGISTERS_TCL     = $(TOP_DIR)/far_registers.tcl
@@ -93,7 +87,7 @@ export SCAN_STITCH_TCL       = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
 export SCAN_CHAINS           = clk_core:scan_in[8]:scan_out[8] clk_core:scan_in[9]:scan_out[9] \
                                clk_egress:scan_in[10]:scan_out[10]
-export STAGE_VARIABLES       = place:SCAN_CHAINS place:GPL_KEEP_OVERFLOW place:FAR_REGISTERS_TCL place:SCAN_STITCH_TCL cts:DCMP_TOP_SDC cts:SRAM_CLOCK_TCL cts:SRAM_OUTPUTS_TCL cts:CLOCK_TRUNK_TCL
+export STAGE_VARIABLES       = place:SCAN_CHAINS place:FAR_REGISTERS_TCL place:SCAN_STITCH_TCL cts:DCMP_TOP_SDC cts:SRAM_CLOCK_TCL cts:SRAM_OUTPUTS_TCL cts:CLOCK_TRUNK_TCL
 
 # The first stages of the clock-crossing synchronizers stay out of the chains
 export SCAN_EXCLUDE          = u_egress_fifo.*stage??0??$$*

@@ -18,6 +18,69 @@ set block [ord::get_db_block]
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 proc dbu {um} { return [ord::microns_to_dbu $um] }
 
+# Buffers that timing-driven global placement kept on a net stand where the
+# net's pins were during placement, so they are taken out before the pins
+# move, and the placement's repair buffers the nets again from the new
+# positions (the trial route on top-place-7 overflowed on such chains).
+proc is_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+# The net above a chain of buffers
+proc root_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+# Buffers below a net, and the count of other loads that they reach
+proc buffer_tree {net} {
+  set buffers {}
+  set leaves 0
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend buffers [$inst getName]
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      } else {
+        incr leaves
+      }
+    }
+  }
+  return [list $buffers $leaves]
+}
+set ::far_removed {}
+proc take_out_tree {net limit} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    return
+  }
+  lassign [buffer_tree [root_net $net]] buffers leaves
+  if {[llength $buffers] && $leaves <= $limit} {
+    lappend ::far_removed {*}$buffers
+  }
+}
+
 # Engine cluster and the history strips
 set engine_box {}
 set strip_y {}
@@ -77,6 +140,13 @@ foreach entry $plan {
       }
     }
   }
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ([$iterm isOutputSignal] || [$iterm isInputSignal])} {
+        take_out_tree [$iterm getNet] 64
+      }
+    }
+  }
   set count [llength $cells]
   if {$count < 100} {
     utl::error FLW 931 "far_registers.tcl: engine $engine has only $count far-strip cells."
@@ -112,6 +182,21 @@ set south_engines {u_engine2 u_engine3}
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set mid_y [expr {($cluster_y0 + $cluster_y1) / 2.0}]
 set split_y [list north [expr {$cluster_y1 + 40.0}] south [expr {$cluster_y0 - 40.0}]]
+# The buses' own buffer trees come out first, so that each driver's net
+# reaches the engine pins directly
+foreach engine [concat $north_engines $south_engines] {
+  foreach iterm [[$block findInst $engine] getITerms] {
+    if {[$iterm isInputSignal]} {
+      take_out_tree [$iterm getNet] 16
+    }
+  }
+}
+set ::far_removed [lsort -unique $::far_removed]
+if {[llength $::far_removed]} {
+  remove_buffers {*}$::far_removed
+}
+utl::info FLW 934 "Took out [llength $::far_removed] buffers of global placement on moved and split nets."
+
 set split 0
 set done {}
 foreach engine [concat $north_engines $south_engines] {
