@@ -79,7 +79,7 @@ export PLACE_DENSITY         = 0.60
 # (GPL_KEEP_OVERFLOW = 0) made each virtual repair run single-threaded for
 # over 20 minutes, and without timing weights the placed top missed by
 # 7.33 ns (dispatcher go registers), against 3.32 ns with them
-# (top-place-9 trials).
+# (top-place-9).
 export TNS_END_PERCENT       = 100
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export FAR_REGISTERS_TCL     = $(TOP_DIR)/far_registers.tcl
