@@ -437,8 +437,11 @@ dcmp_top, own       14,000       33,800 cells without ABC buffers
 The bank-local arbitration of section 3.2 (commit 810e0d3) changed the top
 to 38,928 synthesized cells, 32,800 without buffers, with 10,366
 flip-flops, and the three-cycle flow table update of section 4.2 (commit
-89a7340) to 39,126, 33,000 and 10,409. The engine's netlist was not changed
-by either.
+89a7340) to 39,126, 33,000 and 10,409. The head registers per strip of
+section 3.2 (commit e837e64) gave 39,939 synthesized cells, and the
+four-cycle flow table update with the write heads' reload rule (commit
+d4f7fc7) 40,109, of which 6,556 are buffers and 10,820 flip-flops. The
+engine's netlist was not changed by any of them.
 
 COPY_LANES stays at its planned 4. Two lanes would save the copy unit's
 widest multiplexers but the cycle model gives only 4,694 bytes per 1,000
