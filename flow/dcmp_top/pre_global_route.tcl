@@ -3,12 +3,14 @@
 # ============================================================================
 
 # Detailed routing is most of a top's run, and a crowded Metal2 slows it.
-# The top keeps more of Metal2 and Metal3 free for pin access and the
-# channels' local wiring, and lets the long wires take Metal4 and Metal5,
-# which used 22% and 21% of their tracks on the first global route (run
-# top-route-1). This replaces the technology set-up's flat 0.3.
+# The top keeps more of Metal2 free for pin access, and lets the long wires
+# take Metal4 and Metal5, which used 22% and 21% of their tracks on the
+# first global route (run top-route-1). This replaces the technology
+# set-up's flat 0.3. Metal3 stays at 0.3: the channels' east-west wires
+# need it, and at 0.5 the channels' middle overflowed by 9,900 horizontal
+# tracks after ten passes, against 1,600 at 0.3 (run top-route-2).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
