@@ -182,7 +182,11 @@ in the west column for u_engine0 and u_engine2, and in the east vertical
 channel for u_engine1 and u_engine3, at the end of the far strip's channel.
 The placement hook flow/dcmp_top/far_registers.tcl moves them there after
 global placement, so that the placement's repair buffers their wires along
-the channels. With one head per engine, the placer put the head beside the
+the channels. The same hook takes out the buffers that timing-driven global
+placement kept on their nets, and splits each of the dispatcher's 64 data
+and go bus bits, which drive all four engines, into one buffer for each row
+of engines where the west column meets the north and south channels
+(runs/top-place-8.rst to top-place-10.rst). With one head per engine, the placer put the head beside the
 engine's port edge, and the far strip's request crossed about 5 mm over the
 engines, where no buffer can stand (runs/top-place-5.rst,
 runs/top-route-1.rst).
