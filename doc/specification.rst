@@ -186,10 +186,21 @@ the channels. The same hook takes out the buffers that timing-driven global
 placement kept on their nets, and splits each of the dispatcher's 64 data
 and go bus bits, which drive all four engines, into one buffer for each row
 of engines where the west column meets the north and south channels
-(runs/top-place-8.rst to top-place-10.rst). With one head per engine, the placer put the head beside the
-engine's port edge, and the far strip's request crossed about 5 mm over the
-engines, where no buffer can stand (runs/top-place-5.rst,
-runs/top-route-1.rst).
+(runs/top-place-8.rst to top-place-10.rst). With one head per engine, the
+placer put the head beside the engine's port edge, and the far strip's
+request crossed about 5 mm over the engines, where no buffer can stand
+(runs/top-place-5.rst, runs/top-route-1.rst).
+
+Every other net with pins above and below the cluster's middle and a pin
+over the cluster's width is then led round the cluster by
+flow/dcmp_top/detours.tcl. It gets a buffer at the corner of each half that
+it reaches, in the west column or the east vertical channel, whichever is
+nearer the middle of its pins, and the buffers of global placement on it are
+taken out first. Without them, the placement's repair buffered such nets in
+a straight line across the engines, and the global route of top-place-10
+overflowed by 9,300 gcells of no capacity over the engines
+(runs/top-route-2.rst). About 940 nets are led round, half of them each
+way.
 
 The arbiter beside each bank sees every engine's two head registers and
 grants at most one of them per cycle. It registers the grant, together with
@@ -472,8 +483,14 @@ pins.
 
 The top's height follows from its rows: two history strips of 191.34 um, two
 channels of about 320 um, two engine rows of 808.92 um and the 40 um channel
-between them come to 2,680.5 um, so with margins the die is
-4,336.32 x 2,710.26 um (1.6:1). The fuse keep-out is a square of a fifth of
+between them come to 2,680.5 um. Its width follows from its columns: the
+west column of 409.92 um, two engine columns with the 39.84 um channel
+between them (2,729.76 um), the east vertical channel of 590.88 um and the
+reorder banks of 685.92 um come to 4,416.48 um. With margins the die is
+4,436.64 x 2,710.26 um (1.64:1). The west column was 259.92 um wide until the
+global route of top-route-2, which overflowed there at mid-height, where the
+column carries the far-strip wires of u_engine0 and u_engine2 (about 370),
+the dispatcher and its split buses. The fuse keep-out is a square of a fifth of
 the height, 542.40 um, at the north-east corner, with placement and routing
 blockages on every layer and no strap. The channel heights (328.86 um north,
 318.96 um south) are still to be confirmed by the first global-route

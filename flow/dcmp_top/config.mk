@@ -54,11 +54,11 @@ export CORNERS              = slow fast
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 1.6:1 outline from the engine abstract (1344.96 x 808.92 um), the history
-# banks and 320 um channels; the derivation is in the specification. The core
-# lies on the 0.48 um site and 3.78 um row grid.
-export DIE_AREA             = 0 0 4336.32 2710.26
-export CORE_AREA            = 10.08 11.34 4326.24 2698.92
+# 1.64:1 outline from the engine abstract (1344.96 x 808.92 um), the history
+# banks, 320 um channels and a 400 um west column; the derivation is in the
+# specification. The core lies on the 0.48 um site and 3.78 um row grid.
+export DIE_AREA             = 0 0 4436.64 2710.26
+export CORE_AREA            = 10.08 11.34 4426.56 2698.92
 export MACRO_PLACE_HALO     = 10 10
 export POST_FLOORPLAN_TCL   = $(TOP_DIR)/floorplan.tcl
 export IO_CONSTRAINTS       = $(TOP_DIR)/pins.tcl
@@ -82,12 +82,14 @@ export PLACE_DENSITY         = 0.60
 # (top-place-9).
 export TNS_END_PERCENT       = 100
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
+export CLUSTER_TCL           = $(TOP_DIR)/cluster.tcl
 export FAR_REGISTERS_TCL     = $(TOP_DIR)/far_registers.tcl
+export DETOURS_TCL           = $(TOP_DIR)/detours.tcl
 export SCAN_STITCH_TCL       = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
 export SCAN_CHAINS           = clk_core:scan_in[8]:scan_out[8] clk_core:scan_in[9]:scan_out[9] \
                                clk_egress:scan_in[10]:scan_out[10]
-export STAGE_VARIABLES       = place:SCAN_CHAINS place:FAR_REGISTERS_TCL place:SCAN_STITCH_TCL cts:DCMP_TOP_SDC cts:SRAM_CLOCK_TCL cts:SRAM_OUTPUTS_TCL cts:CLOCK_TRUNK_TCL
+export STAGE_VARIABLES       = place:SCAN_CHAINS place:CLUSTER_TCL place:FAR_REGISTERS_TCL place:DETOURS_TCL place:SCAN_STITCH_TCL cts:DCMP_TOP_SDC cts:SRAM_CLOCK_TCL cts:SRAM_OUTPUTS_TCL cts:CLOCK_TRUNK_TCL
 
 # The first stages of the clock-crossing synchronizers stay out of the chains
 export SCAN_EXCLUDE          = u_egress_fifo.*stage??0??$$*
@@ -114,12 +116,9 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_DIR)/pre_global_route.tcl
 
-# The first global route overflowed at the engines' port edges, where the
-# far-strip wires crossed the engines (run top-route-1); those wires now run
-# in the channels. Thirty extra passes are allowed, and a remainder is left
-# to the detailed router.
+# The first global routes overflowed where nets crossed the engines (runs
+# top-route-1 and top-route-2); those nets now run in the channels. Thirty
+# extra passes are allowed, and an overflow is let through so that its
+# congestion map is written, but the incremental routes of the repair after
+# global routing stop on any overflow.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
-
-# Global routing's repair is skipped while the flow table's commit path
-# misses by over 6 ns, which no repair closes (run top-route-1)
-export SKIP_INCREMENTAL_REPAIR = 1

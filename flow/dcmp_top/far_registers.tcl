@@ -14,104 +14,7 @@
 # first: global placement and detailed placement kept every other cell out
 # of an inclusive region, so a region over a column emptied it (DPL-0036).
 
-set block [ord::get_db_block]
-proc um {dbu} { return [ord::dbu_to_microns $dbu] }
-proc dbu {um} { return [ord::microns_to_dbu $um] }
-
-# Buffers that timing-driven global placement kept on a net stand where the
-# net's pins were during placement, so they are taken out before the pins
-# move, and the placement's repair buffers the nets again from the new
-# positions (the trial route on top-place-7 overflowed on such chains).
-proc is_buffer {inst} {
-  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
-}
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-# The net above a chain of buffers
-proc root_net {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $net
-}
-# Buffers below a net, and the count of other loads that they reach
-proc buffer_tree {net} {
-  set buffers {}
-  set leaves 0
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
-        lappend buffers [$inst getName]
-        set out [[$inst findITerm X] getNet]
-        if {$out ne "NULL"} {
-          lappend queue $out
-        }
-      } else {
-        incr leaves
-      }
-    }
-  }
-  return [list $buffers $leaves]
-}
-set ::far_removed {}
-proc take_out_tree {net limit} {
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-    return
-  }
-  lassign [buffer_tree [root_net $net]] buffers leaves
-  if {[llength $buffers] && $leaves <= $limit} {
-    lappend ::far_removed {*}$buffers
-  }
-}
-
-# Engine cluster and the history strips
-set engine_box {}
-set strip_y {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set box    [$inst getBBox]
-  if {$master eq "dcmp_engine"} {
-    lappend engine_x0 [$box xMin]
-    lappend engine_x1 [$box xMax]
-    lappend engine_y0 [$box yMin]
-    lappend engine_y1 [$box yMax]
-  } elseif {$master eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
-    lappend strip_y [list [$box yMin] [$box yMax]]
-  }
-}
-if {![info exists engine_x0] || [llength $engine_x0] != 4 || [llength $strip_y] != 8} {
-  utl::error FLW 930 "far_registers.tcl: expected 4 engines and 8 history banks."
-}
-set core [$block getCoreArea]
-set cluster_x0 [um [tcl::mathfunc::min {*}$engine_x0]]
-set cluster_x1 [um [tcl::mathfunc::max {*}$engine_x1]]
-set cluster_y0 [um [tcl::mathfunc::min {*}$engine_y0]]
-set cluster_y1 [um [tcl::mathfunc::max {*}$engine_y1]]
-set south_top  [um [tcl::mathfunc::min {*}[lmap s $strip_y {lindex $s 1}]]]
-set north_low  [um [tcl::mathfunc::max {*}[lmap s $strip_y {lindex $s 0}]]]
-
-# Column centres, and the middle of each channel's height
-set west_x  [expr {([um [$core xMin]] + $cluster_x0) / 2.0}]
-set east_x  [expr {$cluster_x1 + 300.0}]
-set south_y [expr {($south_top + $cluster_y0) / 2.0}]
-set north_y [expr {($cluster_y1 + $north_low) / 2.0}]
+source $::env(CLUSTER_TCL)
 
 # Engine, far strip (0 north, 1 south) and the point of its registers
 set plan [list \
@@ -174,8 +77,8 @@ foreach entry $plan {
 # face the north and the south channel, so each such net's tree crossed the
 # cluster (disp_go_head[8] of u_engine3 in the trial on top-place-7). Each
 # net is split where the west column meets the two channels: its driver
-# moves to the middle of the column, and a buffer at each corner drives the
-# engines of one row. Nets that also have more than four other loads, such
+# stays in the column, and a buffer at each corner drives the engines of
+# one row. Nets that also have more than four other loads, such
 # as the resets and the scan controls, are left to the repair.
 set north_engines {u_engine0 u_engine1}
 set south_engines {u_engine2 u_engine3}
@@ -227,10 +130,15 @@ foreach engine [concat $north_engines $south_engines] {
     if {![llength [dict get $loads north]] || ![llength [dict get $loads south]] || $others > 4 || $driver eq ""} {
       continue
     }
+    # A driver that global placement left outside the column joins it at
+    # its own height. Moved to the column's middle, the drivers led the
+    # placed timing of top-place-10 by 1.94 ns through their inputs.
     set driver_inst [$driver getInst]
-    if {[[$driver_inst getMaster] getType] eq "CORE" && [$driver_inst getPlacementStatus] eq "PLACED"} {
-      $driver_inst setLocation [dbu [expr {$west_x + 20.0 * (($split % 5) - 2)}]] \
-        [dbu [expr {$mid_y + 7.56 * (($split / 5) % 20 - 10)}]]
+    set driver_box  [$driver_inst getBBox]
+    if {[[$driver_inst getMaster] getType] eq "CORE" && [$driver_inst getPlacementStatus] eq "PLACED"
+        && [um [$driver_box xMin]] > $cluster_x0 - 20.0} {
+      set y [expr {min(max([um [$driver_box yMin]], $south_y), $north_y)}]
+      $driver_inst setLocation [dbu [expr {$cluster_x0 - 40.0}]] [dbu $y]
     }
     foreach {side y} $split_y {
       set buffer [odb::dbInst_create $block $buffer_master "row_split_${side}_$split"]
