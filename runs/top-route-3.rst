@@ -104,6 +104,26 @@ The SRAM clock leads are 0.822 to 0.918 ns (16 macros), within 0.8 to
 The overflow was 218 after ten passes (186 in gcells of no capacity over the
 reorder banks at the east edge) and none after nineteen.
 
+The repair after global routing (now on for the top) then ran on the
+global route's parasitics, with the flow's own constraints:
+
+::
+
+  [INFO RSZ-0094] Found 1177 endpoints with setup violations.
+      final |      41 |     311 |       50 |      0 |    39 |    +0.0% |   -0.620 |       -0.6 |       -0.6 |      2 | u_egress_fifo.u_egress_reset_copy.stage\[0\]$_DFF_PN0_/D
+      final |       0 |       0 |            0 |    +0.0% |  -0.007 |  -0.007 | u_history.g_return[1].g_strip[0].response[35]$_DFF_P_/SCD
+  [INFO GRT-0015] Inserted 452 diodes.
+  global route report_wns
+  wns max -0.97
+
+The worst paths left start at scan_mode and rst_egress_n, which the flow's
+constraints time as data so that the shift paths get hold repair. In both
+sign-off modes scan_mode is a constant, and the reset synchronizers' own
+paths meet (u_core_reset.stage[1] to the far write head's reset pin of
+u_engine3, +2.97 ns). Timing the scan controls for setup in the flow only
+steers the repair toward paths that sign-off does not have, so the flow's
+constraints should drop their setup checks.
+
 =============================  ====================  ====================
 Figure                         top-route-2           top-route-3
 =============================  ====================  ====================
