@@ -132,6 +132,12 @@ if {$mode eq "flow"} {
   # Both controls change only between test phases, with the clocks stopped, so
   # their clk_egress loads have no timing relation to clk_core in the flow.
   set_false_path -from $scan_controls -to [get_clocks clk_egress]
+  # Both sign-off modes hold the controls constant by case analysis, so no
+  # setup path starts at them there. Timed for setup in the flow, they steered
+  # the repair after global routing toward paths that sign-off does not have
+  # (-0.97 ns from scan_mode, run top-route-3). Hold stays timed, for the
+  # shift paths' repair.
+  set_false_path -setup -from $scan_controls
 }
 
 # ----------------------------------------------------------------------------
