@@ -53,6 +53,11 @@ reset-x:
 THREADS_dcmp_engine := 6
 THREADS_dcmp_top    := 8
 
+# The top's routing stage runs alone once the engine is done, and its
+# detailed routing is most of the top's run: 14 threads, one core left over
+ROUTE_THREADS_dcmp_engine := 6
+ROUTE_THREADS_dcmp_top    := 14
+
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk ENGINE_VIEWS=$(ENGINE_VIEWS)
 
 # The top reads the engine's views: routed ones by default, placed ones in
@@ -60,7 +65,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk ENGINE_VIEWS=$(ENGINE_VIEWS)
 ENGINE_SOURCE ?= 6_final
 ENGINE_VIEWS   = $(CURDIR)/build/dcmp_engine/$(if $(filter 6_%,$(ENGINE_SOURCE)),abstract,abstract_$(ENGINE_SOURCE))
 
-.PHONY: tech synth-% place-% route-% finish-% eco-% abstract-% ci-place-% early-% early-synth-%
+.PHONY: tech synth-% place-% cts-% route-% finish-% eco-% abstract-% ci-place-% early-% early-synth-%
 tech:
 	$(FLOW) tech
 
@@ -70,10 +75,13 @@ synth-%:
 place-%:
 	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) flow-place
 
-route-%:
-	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) flow-route
+cts-%: place-%
+	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) flow-cts
 
-finish-%:
+route-%: cts-%
+	$(FLOW) LEVEL=$* NUM_CORES=$(ROUTE_THREADS_$*) flow-route
+
+finish-%: route-%
 	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) flow-finish
 
 eco-%:
@@ -92,7 +100,7 @@ early-%:
 early-synth-%: synth-%
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/results/1_2_yosys.v -j $(JOBS)
 
-synth-dcmp_top place-dcmp_top route-dcmp_top finish-dcmp_top eco-dcmp_top ci-place-dcmp_top early-dcmp_top: abstract-dcmp_engine
+synth-dcmp_top place-dcmp_top cts-dcmp_top route-dcmp_top finish-dcmp_top eco-dcmp_top ci-place-dcmp_top early-dcmp_top: abstract-dcmp_engine
 
 # The top's GDS takes the engine's
 finish-dcmp_top: finish-dcmp_engine
