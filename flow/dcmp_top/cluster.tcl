@@ -2,6 +2,11 @@
 # cluster.tcl : engine cluster geometry and buffer trees of the top
 # ============================================================================
 
+# ORFS sources hooks inside a procedure, so the values that the procedures
+# of the hooks read are declared global here, ahead of any hook's own setting
+global block cluster_x0 cluster_x1 cluster_y0 cluster_y1 west_x east_x south_y north_y
+global mid_x mid_y detour_x corner_y max_loads buffer_master placed
+
 set block [ord::get_db_block]
 proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 proc dbu {um} { return [ord::microns_to_dbu $um] }
