@@ -1,5 +1,5 @@
 name,figure,value
-dcmp_engine,bench_egress_bytes_per_kcycle,6434
+dcmp_engine,bench_egress_bytes_per_kcycle,6312
 dcmp_engine,cell_area_um2,485221
 dcmp_engine,core_area_um2,1.0701e+06
 dcmp_engine,die_area_um2,1.08797e+06
@@ -8,7 +8,7 @@ dcmp_engine,exceptions,6
 dcmp_engine,hold_slack_ns,0.039331
 dcmp_engine,max_delays_ns,48.51
 dcmp_engine,period_ns,8.51
-dcmp_engine,power_mw,37.7371
+dcmp_engine,power_mw,35.7023
 dcmp_engine,setup_slack_ns,0.217959
 dcmp_engine,synth_cells,24821
 dcmp_engine,timed_endpoints,16371
