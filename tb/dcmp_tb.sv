@@ -285,8 +285,9 @@ module dcmp_tb;
   // Packets built by the bench: near-history loads at every head alignment on
   // every engine, past-start copies at every alignment, literal streams
   // longer than an engine's input FIFO, end markers followed by long trailers,
-  // and probes whose match reads one byte before the packet start.
-  // A token with offset 0 is a literal.
+  // packets that wait behind a near-history load, the output limit reached
+  // exactly on every engine, and probes whose match reads one byte before the
+  // packet start. A token with offset 0 is a literal.
   byte unsigned build_bytes   [$];
   logic [7:0]   build_shift;
   int           build_bits;
@@ -294,6 +295,7 @@ module dcmp_tb;
   int           token_length  [$];
   byte unsigned token_value   [$];
   byte unsigned flow_history  [FLOWS][$];
+  int           flow_head     [FLOWS];
 
   // Loop bounds set at run time, so that the builder's loops are not unrolled
   int           build_flows;
@@ -419,6 +421,7 @@ module dcmp_tb;
         void'(flow_history[flow].pop_front());
       end
     end
+    flow_head[flow] = (flow_head[flow] + output_bytes.size()) % 2048;
 
     // Ingress beats
     packet = case_packets[BUILT];
@@ -503,6 +506,7 @@ module dcmp_tb;
   // The aligned patterns draw from their own generator, so the rest of the
   // stress case stays as the seed gives it.
   int           single_packets = 0;
+  int           group_first [$];
   int           single_head;
   logic [31:0]  single_random = 32'h2545_F491;
 
@@ -556,6 +560,39 @@ module dcmp_tb;
     single_packets = case_packets[BUILT];
   endtask
 
+  // Literals that bring the flow's head to the given slot mod 8
+  task automatic build_align(int flow, int alignment, int minimum);
+    build_literals(flow, minimum + (((alignment - flow_head[flow] - minimum) % 8) + 8) % 8, 1'b1, 0);
+  endtask
+
+  // Four packets that copy their whole near history take the four idle
+  // engines, and four packets of other flows follow, which can only wait
+  // behind them. Flows 0 to 3 and 4 to 7 have their heads at different slots
+  // mod 8, and flows 8 to 11 an empty history, so a waiting packet that took
+  // the near-history buffer early would spoil the running packet's copy.
+  task automatic build_waiting(bit empty_history);
+    for (int flow = 0; flow < 4; flow++) begin
+      add_match(32, 32);
+      build_tokens(flow, 1'b1, 0);
+    end
+    for (int flow = 4; flow < 8; flow++) begin
+      if (empty_history) begin
+        build_literals(flow + 4, 3, 1'b0, 0);
+      end else begin
+        add_match(32, 32);
+        build_tokens(flow, 1'b1, 0);
+      end
+    end
+  endtask
+
+  // Exactly 16,384 bytes, then a match, which must end the packet with code 3
+  task automatic build_limit(int flow);
+    add_literal(8'($urandom_range(255)));
+    add_match(1, MAX_OUTPUT - 1);
+    add_match(1, 2);
+    build_tokens(flow, 1'b1, 0);
+  endtask
+
   task automatic build_stress();
     build_start("stress");
     build_single(SINGLE_FLOW);
@@ -583,6 +620,26 @@ module dcmp_tb;
     for (int flow = 0; flow < build_flows; flow++) begin
       build_past_start(flow);
     end
+
+    // Packets waiting behind a near-history load, each group sent alone
+    for (int flow = 0; flow < 8; flow++) begin
+      build_align(flow, flow < 4 ? 3 : 5, 40);
+    end
+    for (int flow = 8; flow < 12; flow++) begin
+      build_literals(flow, 5, 1'b0, 0);
+    end
+    for (int round = 0; round < build_rounds; round++) begin
+      group_first.push_back(case_packets[BUILT]);
+      build_waiting(round % 2 == 1);
+    end
+
+    // The output limit on four engines at once
+    group_first.push_back(case_packets[BUILT]);
+    for (int flow = 12; flow < 16; flow++) begin
+      build_limit(flow);
+    end
+    group_first.push_back(case_packets[BUILT]);
+
     $display("CASE stress: %0d packets (%0d sent one at a time), %0d ingress beats, %0d egress beats",
              case_packets[BUILT], single_packets, in_start[BUILT][case_packets[BUILT]] - 1, out_start[BUILT][case_packets[BUILT]] - 1);
   endtask
@@ -1396,8 +1453,14 @@ module dcmp_tb;
       wait_done(20000);
     end
 
-    queue_case(BUILT, single_packets, case_packets[BUILT] - single_packets);
+    queue_case(BUILT, single_packets, group_first[0] - single_packets);
     wait_done(400000);
+
+    // Groups that need every engine idle at their start
+    for (int group = 0; group + 1 < group_first.size(); group++) begin
+      queue_case(BUILT, group_first[group], group_first[group + 1] - group_first[group]);
+      wait_done(100000);
+    end
   endtask
 
   // Both resets together at the minimum length under random ingress
