@@ -91,3 +91,20 @@ scheme = "reset"
 from   = ["rst_core_n", "rst_egress_n"]
 modes  = ["func"]
 reason = "asynchronous reset ports into the reset synchronizers of their own domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress_fifo.write_gray", "u_egress_fifo.read_gray", "u_egress_fifo.read_bin[4]"]
+stages = 4
+reason = "Gray pointers of the egress FIFO, four stages each way; read_bin[4] is the register that synthesis shares with read_gray[4], which equals it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage[1]", "u_egress_reset.stage[1]"]
+reason = "each domain's synchronized reset into its two-stage reset copy in the other domain, which blocks FIFO access until it is released"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_egress_fifo.g_entry[*].value"]
+to     = ["u_egress.egress_tdata", "u_egress.egress_tkeep", "u_egress.egress_tlast", "u_egress.egress_tuser"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written, and held until the read pointer passes them"

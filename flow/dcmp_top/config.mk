@@ -91,8 +91,11 @@ export SCAN_CHAINS           = clk_core:scan_in[8]:scan_out[8] clk_core:scan_in[
                                clk_egress:scan_in[10]:scan_out[10]
 export STAGE_VARIABLES       = place:SCAN_CHAINS place:CLUSTER_TCL place:FAR_REGISTERS_TCL place:DETOURS_TCL place:SCAN_STITCH_TCL cts:DCMP_TOP_SDC cts:SRAM_CLOCK_TCL cts:SRAM_OUTPUTS_TCL cts:CLOCK_TRUNK_TCL
 
-# The first stages of the clock-crossing synchronizers stay out of the chains
-export SCAN_EXCLUDE          = u_egress_fifo.*stage??0??$$*
+# Every synchronizer stage but the last stays out of the chains. A middle
+# stage in a chain fed its chain neighbour besides its next stage, and chain
+# 2 of top-route-4 ended on one, which the crossings check failed.
+export SCAN_EXCLUDE          = u_egress_fifo.g_pointer_sync*stage??[012]??$$* \
+                               u_egress_fifo.*reset_copy.stage??0??$$*
 
 # ----------------------------------------------------------------------------
 # Clock tree

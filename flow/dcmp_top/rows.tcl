@@ -49,9 +49,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set halo_dbu [ord::microns_to_dbu [lindex $::env(MACRO_PLACE_HALO) 0]]
+
+# The TopMetal1 straps stop short of the engines' obstruction, so the first
+# rail past the halo on the north and south sides had no via and was fed
+# from its ends only, across the 2.7 mm of the cluster (61 mV of VSS drop along the engine rows'
+# outer edges, run top-route-4). One more row is cut on those sides.
+set row_dbu [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
 set cluster_rows [remove_rows_in \
-  [expr {[tcl::mathfunc::min {*}$cluster_x0] - $halo_dbu}] [expr {[tcl::mathfunc::min {*}$cluster_y0] - $halo_dbu}] \
-  [expr {[tcl::mathfunc::max {*}$cluster_x1] + $halo_dbu}] [expr {[tcl::mathfunc::max {*}$cluster_y1] + $halo_dbu}]]
+  [expr {[tcl::mathfunc::min {*}$cluster_x0] - $halo_dbu}] \
+  [expr {[tcl::mathfunc::min {*}$cluster_y0] - $halo_dbu - $row_dbu}] \
+  [expr {[tcl::mathfunc::max {*}$cluster_x1] + $halo_dbu}] \
+  [expr {[tcl::mathfunc::max {*}$cluster_y1] + $halo_dbu + $row_dbu}]]
 
 # No rows in the fuse keep-out, the only placement blockage so far
 set keepout_rows 0
