@@ -41,7 +41,9 @@ requirement or not work, and medium where a requirement or budget was at risk.
        keep-out, joined to TopMetal2, to the Metal5 bank straps and to the
        Metal1 followpins.
      - CI placement run (unconnected-supply check); sign-off grid and ir
-       (engine passed in engine-route-1, top not yet run)
+       (engine passed in engine-route-4; the top's grid passed in
+       top-route-4, its VSS drop of 2.51% came from a rail beside the
+       engines with no via, whose row is cut from top-route-5 on)
    * - 3
      - The history crossbar needs about 760 wires across each channel's
        middle cut, against 625 to 714 horizontal tracks in 150 um.
@@ -50,7 +52,8 @@ requirement or not work, and medium where a requirement or budget was at risk.
        the first synthesis.
      - first top global route and its congestion map (run top-route-1:
        the overflow lies at the engines' port edges, not at the channels'
-       middle cut)
+       middle cut); top-route-3 and top-route-4 route with no overflow and
+       41% of Metal3's tracks used
    * - 4
      - rst_egress_n falls just before a clk_core edge during a FIFO write.
        The write pointer and full flag change inside the drain's setup
@@ -96,8 +99,9 @@ requirement or not work, and medium where a requirement or budget was at risk.
        with a clock slew under 0.2 ns, at both levels.
      - flow/common/sram_clock.tcl and scripts/clock_slew.tcl; run
        engine-route-1 (SRAM leads 0.795 to 0.864 ns, 175 hold buffers, sign-off
-       hold +0.069 ns at both corners); the top's leads are open
-       (top-route-1)
+       hold +0.069 ns at both corners); the top's leads are 0.837 to
+       0.955 ns with a slew of 0.038 ns at most by the tree hook's own
+       report (top-route-4), and sign-off hold passed at every corner
    * - 10
      - An egress reset empties the FIFO in mid-packet and the tail leaves as
        a good packet.

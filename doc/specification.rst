@@ -493,11 +493,27 @@ column carries the far-strip wires of u_engine0 and u_engine2 (about 370),
 the dispatcher and its split buses. The fuse keep-out is a square of a fifth of
 the height, 542.40 um, at the north-east corner, with placement and routing
 blockages on every layer and no strap. The channel heights (328.86 um north,
-318.96 um south) are still to be confirmed by the first global-route
-congestion map. The channels between the engines are 39.84 um (between
+318.96 um south) were kept after the global routes of top-route-3 and
+top-route-4, which ended with no overflow and used 41% of Metal3 and 29%
+of Metal4. The channels between the engines are 39.84 um (between
 columns) and 37.80 um (between rows).
 
 The top's grid has TopMetal2 straps of 6 um at a pitch of 50 um across the
 engines and banks, joined to the engines' TopMetal1, and vertical TopMetal1
 straps outside the engines and the keep-out. Their spacing meets the kit's
 TM2.bR rule (scripts/check_tm2_spacing.py).
+
+7.4 RTL freeze
+--------------
+
+The RTL is frozen at commit d4f7fc7. From there on, an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit. The measured outlines of the frozen design, read from each level's
+routed database, are given below.
+
+============  ========================  ==================================
+Level         Die (um)                  Core (um)
+============  ========================  ==================================
+dcmp_engine   1,344.96 x 808.92         4.80, 3.78 to 1,340.16, 805.14
+dcmp_top      4,436.64 x 2,710.26       10.08, 11.34 to 4,426.56, 2,698.92
+============  ========================  ==================================

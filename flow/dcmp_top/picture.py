@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.py : small PNG of a placed dcmp_top DEF
+# picture.py : small PNG of a placed or routed dcmp_top DEF
 # ============================================================================
 #
 # klayout -zz -r flow/dcmp_top/picture.py -rd layout=X.def -rd lefs="a.lef b.lef" -rd png=X.png
