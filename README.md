@@ -8,85 +8,100 @@ arrival order on a 64-bit AXI4-Stream egress at 125 MHz. The engine
 (dcmp_top), which holds the dispatcher, eight history banks, four reorder
 banks and the asynchronous egress FIFO, 20 SRAM macros in all.
 
-![Placed top](runs/pictures/dcmp_top_placed.png)
+![Routed top](runs/pictures/dcmp_top_routed.png)
 
-The picture shows the placed top of run top-place-10 (flow/dcmp_top/picture.py):
-engines in the middle, history banks in the north and south strips, reorder
-banks on the east edge and the fuse keep-out at the north-east corner. The
-far-strip registers sit at the two ends of the west column and the east
-channel, and no cell stands in the engine cluster. The
-routed engine is in runs/pictures/dcmp_engine_routed.png.
+The picture shows the routed top of run top-route-4 without its fill cells
+(flow/dcmp_top/picture.py): engines in the middle, history banks in the north
+and south strips, reorder banks on the east edge and the fuse keep-out at the
+north-east corner. The placed top is in runs/pictures/dcmp_top_placed.png and
+the routed engine in runs/pictures/dcmp_engine_routed.png.
 
-The design is **not signed off**. The engine is signed off: its whole
-sign-off run on commit e837e64 (run engine-route-3) ends in SIGNOFF PASS with
-28 checks. The top is placed and has its clock tree (run top-place-10, commit
-657fda0): its own clk_core trunk balances every channel's registers, the
-engines through their views and the SRAMs within 0.06 ns of a 3.6 ns target,
-with 281 hold buffers, SRAM leads of 0.864 to 0.960 ns and -0.056 ns of
-setup after the tree's repair. Its global route still overflows (run
-top-route-2), so the top has no routed database, GDS or whole sign-off run.
-RTL freeze has not been declared.
+The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
+
+- The engine is signed off. Its whole sign-off run on the database rebuilt
+  from an empty build folder (run engine-route-4, flow of commit d494421)
+  ends in SIGNOFF PASS with 28 checks, and again with the testbench of
+  commit e251f94 (sign-off run on commit 4b00ba6).
+- The top is routed to GDS with no overflow and no router violation (run
+  top-route-4, flow of commit dcf5180). Its whole sign-off run ends in
+  SIGNOFF FAIL: crossings (the egress FIFO had no
+  entry in the configuration), electrical (1,019 slew misses, 12 clock
+  buffers with a fanout of 16), slack (setup -0.811 ns at the slow corner on
+  dispatcher paths) and ir (2.51% VSS drop on one rail). LVS, routing,
+  hold at every corner and the other checks passed. Its DRC had not ended
+  when the session stopped (4 of the deck's parts clean, the rest running),
+  so the run has no verdict line.
+- The fixes for those findings are committed (69e9355, eb5cce8) and were run
+  as top-route-5: routed with no overflow and no router
+  violation, 28 slew misses at global route against 91, and no rail without
+  a via. Its final stage, GDS and sign-off run are still to be made.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement, with the run that made it (records in runs/).
+measurement, with the run that made it (records in runs/). Sign-off figures
+are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, workload | 6,000 bytes per 1,000 clk_core cycles | 6,312 (RTL) | bench workload, d4f7fc7 |
+| Throughput, workload | 6,000 bytes per 1,000 clk_core cycles | 6,312 (bench on RTL and netlists) | engine-route-4, top-route-4; RTL d4f7fc7 |
 | COPY_LANES | 4 planned, 2 to 4 accepted | 4 | |
-| Engine cells | 17,000 (ceiling 34,000) | 24,821 synthesized, 22,300 without ABC buffers | engine-route-3, e837e64 |
-| Top cells, own logic | 14,000 (ceiling 28,000) | 40,109 synthesized, 33,550 without buffers, 10,820 flip-flops (over; signoff/pending row top_cells) | top-place-10, d4f7fc7 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | engine-route-3, e837e64 with flow df8f741 |
-| Engine setup and hold, all modes and corners | 0 or better | +0.218 ns and +0.039 ns (sign-off, extracted) | engine-route-3 |
-| Engine DRC, LVS | clean | 0 and clean (KLayout decks of the kit) | engine-route-3 |
-| Engine IR drop | 1.5% share of 3% | 0.108% VSS, 0.038% VDD (fed at its TopMetal1 pins) | engine-route-3 |
-| Engine power, workload | | 37.7 mW | engine-route-3 |
-| Engine placed setup WNS, slow corner | -0.43 ns or better | +0.59 ns (ideal clocks) | engine-place-1, a005f03 |
-| Top placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | -1.94 ns clk_core, TNS -37.8 ns, +0.59 ns clk_egress (ideal clocks); -0.056 ns clk_core after the tree's repair (flow estimate, propagated clocks) | top-place-10, RTL d4f7fc7, flow 657fda0 |
-| SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.926 to 0.940 ns by scripts/clock_slew.tcl, slew under 0.05 ns; top 0.864 to 0.960 ns (the trunk hook's own report) | engine-route-3; top-place-10 |
-| Engine tree | fanout 8 | insertion 1.487 / 1.679 / 1.765 ns, skew 0.278 ns, 131 hold buffers | engine-route-3 (scripts/clock_floorplan_report.tcl) |
-| Top tree | balanced to the engines' views | every group's mean within 0.06 ns of 3.595 ns, 320 pad buffers, 281 hold buffers | top-place-10 |
-| Engine starting utilization | 54% | 54.6% (58.9% routed) | engine-place-1, engine-route-3 |
-| Top outline, keep-out | about 1.6:1, a fifth of the height | 4,336.32 x 2,710.26 um, 542.40 um square | top-place-4 |
-| Channels between engines | 40 um at most | 39.84 and 37.80 um | top-place-4 |
-| Engine outline | about 1,300 x 780 um | 1,344.96 x 808.92 um | engine-place-1 |
+| Engine cells | 17,000 (ceiling 34,000) | 24,821 synthesized, 22,240 without ABC buffers | engine-route-4 |
+| Top cells, own logic | 14,000 (ceiling 28,000) | 40,109 synthesized, 33,550 without buffers, 10,820 flip-flops (over; signoff/pending row top_cells) | top-route-4, d4f7fc7 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | engine-route-4, flow d494421; again on 4b00ba6 with the testbench of e251f94 |
+| Engine setup, slow and fast | 0 or better | +0.218 and +2.942 ns | engine-route-4 |
+| Engine hold, slow and fast | 0 or better | +0.238 and +0.039 ns | engine-route-4 |
+| Engine DRC, LVS | clean | 0 and clean (KLayout decks of the kit) | engine-route-4 |
+| Engine IR drop | 1.5% share of 3% | 0.108% VSS, 0.038% VDD (fed at its TopMetal1 pins) | engine-route-4 |
+| Engine power, workload | | 35.7 mW | engine-route-4 |
+| Top sign-off | SIGNOFF PASS | not reached: crossings, electrical, slack and ir fail, DRC unfinished (no verdict line) | top-route-4, flow dcf5180 |
+| Top setup, slow and fast | 0 or better | -0.811 ns (405 endpoints, TNS -113.9 ns) and +2.450 ns | top-route-4 |
+| Top hold, slow and fast | 0 or better | +0.047 and +0.022 ns | top-route-4 |
+| Top DRC, LVS | clean | DRC unfinished (extra1, extra2, extra3 and extra5 parts 0 errors), LVS clean; router 0 violations | top-route-4 |
+| Top IR drop | 1.5% share of 3% | 2.51% VSS (a rail with no via, fixed in top-route-5), 0.07% VDD | top-route-4 |
+| Top power, workload | | not read: the run wrote no report before it was stopped | top-route-4 |
+| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.59 ns; top -1.90 ns clk_core (TNS -589 ns), +0.51 ns clk_egress, -0.051 ns after the tree's repair (ideal clocks before the tree, flow estimates) | engine-place-1; top-route-4 |
+| SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.926 to 0.940 ns by scripts/clock_slew.tcl, slew under 0.05 ns; top 0.837 to 0.955 ns, slew 0.038 ns (the tree hook's report) | engine-route-4; top-route-4 |
+| Engine tree | fanout 8 | insertion 1.487 / 1.679 / 1.765 ns, skew 0.278 ns, 131 hold buffers | engine-route-4 (scripts/clock_floorplan_report.tcl) |
+| Top tree | balanced to the engines' views | every group's mean within 0.06 ns of 3.681 ns, 331 pad buffers, 364 hold buffers; 12 gated roots with a fanout of 16 (sign-off electrical) | top-route-4 |
+| Engine starting utilization | 54% | 54.6% (58.9% routed) | engine-place-1, engine-route-4 |
+| Outlines | engine about 1,300 x 780 um, top about 1.6:1 | engine 1,344.96 x 808.92 um, top 4,436.64 x 2,710.26 um (1.64:1), keep-out 542.40 um square | engine-route-4, top-route-4 |
+| Channels between engines | 40 um at most | 39.84 and 37.80 um | top-route-4 |
+| Top routing | no overflow, no violation | global route 0 after 28 passes (33% of tracks), detailed route 0 violations, 10.23 m | top-route-4 |
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
-| Coverage, lines and branches | 90% | 99.6% and 99.7% at the engine | engine-route-3 |
-| Mutants, all and control | 26 of 30, 14 of 20 | top 26 and 17, engine 29 and 19 | d4f7fc7, engine-route-3 |
-| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top not measured | engine-route-3 (scripts/rc_correlation.py) |
-| Stage margins | every endpoint that meets a stage with its margin passes | engine: held with 2.40, 0.85 and 0.90 ns; top not measured | engine-route-3 (scripts/stage_margins.py) |
-| Top routing, IR drop, DRC, LVS | specification | not reached: global route overflow of 14,016 after ten passes, not converging, mostly at the west column's middle | top-route-2 |
+| Coverage, lines and branches | 90% | 100% and 100% at the engine; the top's coverage check passed (90% at least; its figures were not read) | engine-route-4, top-route-4 |
+| Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | function-2 |
+| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top not measured (run stopped unfinished) | engine-route-4, top-route-4 (scripts/rc_correlation.py) |
+| Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top not run | engine-route-4, top-route-4 (scripts/stage_margins.py) |
 
 ## Closed and open
 
 Closed: the specification, interface and review table (doc/), the reference
 model and cases, the Murphi protocol models (`make model`), the full RTL of
-both levels, the testbench (12 runs, all passing, with coverage and mutants
-in CI), the technology set-up, constraints by mode, both floorplans, the
-engine's clock tree with early SRAM clocks (leads 0.926 to 0.940 ns by
-scripts/clock_slew.tcl on engine-route-3), its routing, GDS, views and whole
-sign-off run (SIGNOFF PASS), and the project's own checks (scripts/,
-`make checks`).
+both levels (frozen), the testbench (12 runs, all passing, with coverage and
+mutants in CI), the technology set-up, constraints by mode, both
+floorplans, the engine to GDS with its whole sign-off run (SIGNOFF PASS),
+the top to GDS with its first whole sign-off run, and the project's own
+checks (scripts/, `make checks`), run on both levels.
 
-Open, each listed in signoff/pending with its figure: the top's cell count
-and the layer-RC correlation (engine: the mean is met, 16 and 17 short port
-paths are over 10%). Also open, with their records in runs/:
+Open, each listed in signoff/pending with its figure:
 
-- the top's global route, which does not converge (top-route-2): the west
-  column is full at mid-height, and the commit fields selected between an
-  engine's two write heads cross the cluster. Until the top routes, it has
-  no GDS or whole sign-off run, and flat timing, the top's scan shift,
-  TopMetal2 spacing, the top's RC correlation, stage margins and clock
-  figures cannot run;
-- the top's placed timing (-1.94 ns on the dispatcher's go registers after
-  the bus split moved them, top-place-10), although the tree's repair
-  brought the flow's estimate to -0.056 ns;
-- the ECO stage's minimum-area faults (engine-eco-2);
-- RTL freeze.
+- dcmp_top:slack, the top's setup: the dispatcher's cells that placement
+  leaves in the north channel give paths round the engine cluster
+  (top-route-4); keeping them in the west column is the next placement fix;
+- dcmp_top:electrical, dcmp_top:ir and dcmp_top:crossings: fixed in the flow
+  and configuration (top-route-5, routed), to be confirmed by its sign-off
+  run;
+- the top's DRC, whose run did not end in this session;
+- flat_timing: -0.976 ns setup at the slow corner and -0.019 ns hold at the
+  fast corner, both inside the top;
+- top_cells, the top's cell count, and layer_rc, the correlation of layer RC
+  (engine: 16 and 17 short port paths over 10%; top not measured);
+- top_checks: the top's stage margins, clock report and clock slew check;
+- the ECO stage's minimum-area faults (engine-eco-2).
 
 ## Use
+
 
 The project needs the tools of the machine image: OpenROAD-flow-scripts in
 `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys, Verilator, Icarus
