@@ -23,14 +23,14 @@ The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
   ends in SIGNOFF PASS with 28 checks, and again with the testbench of
   commit e251f94 (sign-off run on commit 4b00ba6).
 - The top is routed to GDS with no overflow and no router violation (run
-  top-route-4, flow of commit dcf5180). Its whole sign-off run ends in
-  SIGNOFF FAIL: crossings (the egress FIFO had no
+  top-route-4, flow of commit dcf5180). Its whole sign-off run failed
+  crossings (the egress FIFO had no
   entry in the configuration), electrical (1,019 slew misses, 12 clock
   buffers with a fanout of 16), slack (setup -0.811 ns at the slow corner on
   dispatcher paths) and ir (2.51% VSS drop on one rail). LVS, routing,
-  hold at every corner and the other checks passed. Its DRC had not ended
-  when the session stopped (4 of the deck's parts clean, the rest running),
-  so the run has no verdict line.
+  hold at every corner and every other check that ended passed. Its DRC had
+  not ended when the session stopped (4 of the deck's parts clean, the rest
+  running), so the run has no verdict line.
 - The fixes for those findings are committed (69e9355, eb5cce8) and were run
   as top-route-5: routed with no overflow and no router
   violation, 28 slew misses at global route against 91, and no rail without
