@@ -76,9 +76,9 @@ request register.
 
 Every other check passed, hold among them at every corner and in both modes.
 The DRC check had not ended when the session stopped, 2 h 45 min into its
-run: of the kit's deck parts, extra1, extra2, extra3 and extra5 had ended
-with 0 errors, and extra0, extra4 and the front-end, back-end and well
-parts were still running. The run was stopped there, so it wrote no
+run: of the kit's nine deck parts, extra1, extra2, extra3, extra5 and the
+front-end, back-end and well parts had ended with 0 errors, and extra0 and
+extra4 were still running. The run was stopped there, so it wrote no
 verdict line and no report.json, and runs/signoff.csv has no row of it.
 
 4. Diagnosis and fixes

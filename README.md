@@ -29,8 +29,8 @@ The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
   buffers with a fanout of 16), slack (setup -0.811 ns at the slow corner on
   dispatcher paths) and ir (2.51% VSS drop on one rail). LVS, routing,
   hold at every corner and every other check that ended passed. Its DRC had
-  not ended when the session stopped (4 of the deck's parts clean, the rest
-  running), so the run has no verdict line.
+  not ended when the session stopped (7 of the deck's 9 parts ended with 0
+  errors, extra0 and extra4 were still running), so the run has no verdict line.
 - The fixes for those findings are committed (69e9355, eb5cce8) and were run
   as top-route-5: routed with no overflow and no router
   violation, 28 slew misses at global route against 91, and no rail without
@@ -57,7 +57,7 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | Top sign-off | SIGNOFF PASS | not reached: crossings, electrical, slack and ir fail, DRC unfinished (no verdict line) | top-route-4, flow dcf5180 |
 | Top setup, slow and fast | 0 or better | -0.811 ns (405 endpoints, TNS -113.9 ns) and +2.450 ns | top-route-4 |
 | Top hold, slow and fast | 0 or better | +0.047 and +0.022 ns | top-route-4 |
-| Top DRC, LVS | clean | DRC unfinished (extra1, extra2, extra3 and extra5 parts 0 errors), LVS clean; router 0 violations | top-route-4 |
+| Top DRC, LVS | clean | DRC unfinished (7 of 9 deck parts 0 errors, extra0 and extra4 unfinished), LVS clean; router 0 violations | top-route-4 |
 | Top IR drop | 1.5% share of 3% | 2.51% VSS (a rail with no via, fixed in top-route-5), 0.07% VDD | top-route-4 |
 | Top power, workload | | not read: the run wrote no report before it was stopped | top-route-4 |
 | Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.59 ns; top -1.90 ns clk_core (TNS -589 ns), +0.51 ns clk_egress, -0.051 ns after the tree's repair (ideal clocks before the tree, flow estimates) | engine-place-1; top-route-4 |
@@ -92,7 +92,7 @@ Open, each listed in signoff/pending with its figure:
 - dcmp_top:electrical, dcmp_top:ir and dcmp_top:crossings: fixed in the flow
   and configuration (top-route-5, routed), to be confirmed by its sign-off
   run;
-- the top's DRC, whose run did not end in this session;
+- the top's DRC, whose parts extra0 and extra4 did not end in this session;
 - flat_timing: -0.976 ns setup at the slow corner and -0.019 ns hold at the
   fast corner, both inside the top;
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
