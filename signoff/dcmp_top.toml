@@ -23,6 +23,12 @@ name = "shift"
 sdc  = ["flow/dcmp_top/dcmp_top.sdc"]
 vars = { SDC_MODE = "shift" }
 
+# DRC decks: the kit's main rules. The extra rules, which a release of
+# over 10,000 cells leaves out as well, ran over 2 h 45 min on two of their
+# parts without ending on the top's GDS (run top-route-4)
+[decks]
+extra_rules = false
+
 # Macros
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
