@@ -23,18 +23,21 @@ The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
   ends in SIGNOFF PASS with 28 checks, and again with the testbench of
   commit e251f94 (sign-off run on commit 4b00ba6).
 - The top is routed to GDS with no overflow and no router violation (run
-  top-route-4, flow of commit dcf5180). Its whole sign-off run failed
-  crossings (the egress FIFO had no
-  entry in the configuration), electrical (1,019 slew misses, 12 clock
-  buffers with a fanout of 16), slack (setup -0.811 ns at the slow corner on
-  dispatcher paths) and ir (2.51% VSS drop on one rail). LVS, routing,
-  hold at every corner and every other check that ended passed. Its DRC had
-  not ended when the session stopped (7 of the deck's 9 parts ended with 0
-  errors, extra0 and extra4 were still running), so the run has no verdict line.
-- The fixes for those findings are committed (69e9355, eb5cce8) and were run
-  as top-route-5: routed with no overflow and no router
-  violation, 28 slew misses at global route against 91, and no rail without
-  a via. Its final stage, GDS and sign-off run are still to be made.
+  top-route-5, flow of commit eb5cce8). Its whole sign-off run (commit
+  1fc5d9b) ends in SIGNOFF FAIL: DRC (the kit's main rules, as at a
+  release) and IR drop pass, and so do crossings, routing, antennas,
+  power and every check of function and netlist; it fails setup at the
+  slow corner (-0.669 ns on the dispatcher's commit path), hold at the fast
+  corner (-0.069 ns at 4 endpoints behind one far clock leaf), clock slew
+  (411 ps at 12 register clock pins of that leaf, limit 150 ps), electrical
+  (96 slew misses at the slow corner, one scan input without a buffer),
+  and LVS and levels, which wanted the engine's own finished sign-off run.
+  With the engine signed off again (commit 6a18aa9), `--only lvs,levels`
+  on the same database passes both (LVS clean).
+- The fixes for those findings are committed (6a18aa9): the dispatcher's
+  commit registers and their fan-in cone join the flow table in the west
+  column, far clock loads get a chain of buffers, scan inputs a buffer at
+  the pin, and the slew margin is 50%.
 
 ## Targets and results
 
@@ -54,23 +57,23 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | Engine DRC, LVS | clean | 0 and clean (KLayout decks of the kit) | engine-route-4 |
 | Engine IR drop | 1.5% share of 3% | 0.108% VSS, 0.038% VDD (fed at its TopMetal1 pins) | engine-route-4 |
 | Engine power, workload | | 35.7 mW | engine-route-4 |
-| Top sign-off | SIGNOFF PASS | not reached: crossings, electrical, slack and ir fail, DRC unfinished (no verdict line) | top-route-4, flow dcf5180 |
-| Top setup, slow and fast | 0 or better | -0.811 ns (405 endpoints, TNS -113.9 ns) and +2.450 ns | top-route-4 |
-| Top hold, slow and fast | 0 or better | +0.047 and +0.022 ns | top-route-4 |
-| Top DRC, LVS | clean | DRC unfinished (7 of 9 deck parts 0 errors, extra0 and extra4 unfinished), LVS clean; router 0 violations | top-route-4 |
-| Top IR drop | 1.5% share of 3% | 2.51% VSS (a rail with no via, fixed in top-route-5), 0.07% VDD | top-route-4 |
-| Top power, workload | | not read: the run wrote no report before it was stopped | top-route-4 |
-| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.59 ns; top -1.90 ns clk_core (TNS -589 ns), +0.51 ns clk_egress, -0.051 ns after the tree's repair (ideal clocks before the tree, flow estimates) | engine-place-1; top-route-4 |
-| SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.926 to 0.940 ns by scripts/clock_slew.tcl, slew under 0.05 ns; top 0.837 to 0.955 ns, slew 0.038 ns (the tree hook's report) | engine-route-4; top-route-4 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical and clocks fail; lvs and levels wanted the engine's run, and pass on a run of the two alone once it was made | top-route-5, flow eb5cce8; sign-off on 1fc5d9b, lvs and levels on 6a18aa9 |
+| Top setup, slow and fast | 0 or better | -0.669 ns (490 endpoints, TNS -129.3 ns) and +2.427 ns | top-route-5 |
+| Top hold, slow and fast | 0 or better | +0.102 and -0.069 ns (4 endpoints) | top-route-5 |
+| Top DRC, LVS | clean | DRC 0 (the kit's main rules, as at a release; extra rules and density not run), LVS clean; router 0 violations | top-route-5 |
+| Top IR drop | 1.5% share of 3% | 0.092% VSS, 0.076% VDD (static, fed at the TopMetal2 pins; engines' power only from their views) | top-route-5 |
+| Top power, workload | | 87.3 mW (clock 26.7 mW, SRAM macros 25.2 mW; engines only as their views state) | top-route-5 |
+| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.59 ns; top -2.60 ns clk_core (TNS -206 ns), -0.246 ns after the tree's repair (ideal clocks before the tree, flow estimates) | engine-place-1; top-route-5 |
+| SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.926 to 0.940 ns by scripts/clock_slew.tcl, slew under 0.05 ns; top 0.825 to 1.127 ns with sign-off's parasitics, three history banks over 1.0 ns, slew under 0.04 ns | engine-route-4; top-route-5 (scripts/clock_floorplan_report.tcl) |
 | Engine tree | fanout 8 | insertion 1.487 / 1.679 / 1.765 ns, skew 0.278 ns, 131 hold buffers | engine-route-4 (scripts/clock_floorplan_report.tcl) |
-| Top tree | balanced to the engines' views | every group's mean within 0.06 ns of 3.681 ns, 331 pad buffers, 364 hold buffers; 12 gated roots with a fanout of 16 (sign-off electrical) | top-route-4 |
+| Top tree | balanced to the engines' views | target 3.630 ns, 324 pad buffers, 292 hold buffers; sign-off reads 3.75 ns of clk_core latency, 0.94 ns of skew and 411 ps of slew at 12 clock pins behind one far leaf buffer | top-route-5 |
 | Engine starting utilization | 54% | 54.6% (58.9% routed) | engine-place-1, engine-route-4 |
 | Outlines | engine about 1,300 x 780 um, top about 1.6:1 | engine 1,344.96 x 808.92 um, top 4,436.64 x 2,710.26 um (1.64:1), keep-out 542.40 um square | engine-route-4, top-route-4 |
 | Channels between engines | 40 um at most | 39.84 and 37.80 um | top-route-4 |
-| Top routing | no overflow, no violation | global route 0 after 28 passes (33% of tracks), detailed route 0 violations, 10.23 m | top-route-4 |
+| Top routing | no overflow, no violation | global route 0 (33% of tracks), detailed route 0 violations, 10.38 m | top-route-5 |
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
-| Coverage, lines and branches | 90% | 100% and 100% at the engine; the top's coverage check passed (90% at least; its figures were not read) | engine-route-4, top-route-4 |
-| Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | function-2 |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4, top-route-5 (sign-off's coverage check) |
+| Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | function-2; the top's draw again in top-route-5 |
 | Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top not measured (run stopped unfinished) | engine-route-4, top-route-4 (scripts/rc_correlation.py) |
 | Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top not run | engine-route-4, top-route-4 (scripts/stage_margins.py) |
 
@@ -86,19 +89,23 @@ checks (scripts/, `make checks`), run on both levels.
 
 Open, each listed in signoff/pending with its figure:
 
-- dcmp_top:slack, the top's setup: the dispatcher's cells that placement
-  leaves in the north channel give paths round the engine cluster
-  (top-route-4); keeping them in the west column is the next placement fix;
-- dcmp_top:electrical, dcmp_top:ir and dcmp_top:crossings: fixed in the flow
-  and configuration (top-route-5, routed), to be confirmed by its sign-off
-  run;
-- the top's DRC, whose parts extra0 and extra4 did not end in this session;
+- dcmp_top:slack, the top's setup (-0.669 ns on the dispatcher's commit
+  path) and hold (-0.069 ns at the fast corner behind one far clock leaf)
+  in top-route-5;
+- dcmp_top:electrical, 96 slew misses at the slow corner and one scan input
+  without a buffer (top-route-5);
+- dcmp_top:clocks, 411 ps of clock slew at 12 register clock pins (limit
+  150 ps) behind the same far leaf;
 - flat_timing: -0.976 ns setup at the slow corner and -0.019 ns hold at the
-  fast corner, both inside the top;
+  fast corner, both inside the top (top-route-4; not run on top-route-5);
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
-  (engine: 16 and 17 short port paths over 10%; top not measured);
-- top_checks: the top's stage margins, clock report and clock slew check;
+  (engine: 16 and 17 short port paths over 10%);
+- top_checks: the top's stage margins (one endpoint), SRAM clock leads (three
+  history banks over 1.0 ns) and clock slew at the slow corner (top-route-5);
 - the ECO stage's minimum-area faults (engine-eco-2).
+
+The fixes of commit 6a18aa9 for the first three are in the flow; the run
+that routes them is in runs/ with what it reached.
 
 ## Use
 
