@@ -113,13 +113,15 @@ export PRE_CTS_TCL            = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
-# Repair of slew and capacitance with margins of 50% and 20%. With none,
+# Repair of slew and capacitance with margins of 30% and 20%. With none,
 # the repair after global routing left 91 pins over the 0.75 ns limit, the
 # routed database 506 and sign-off's extraction 1,019, most on the long
-# nets to the corner buffers and engine inputs (top-route-4). With a slew
-# margin of 30%, sign-off's extraction still found 96 at the slow corner,
-# up to 2.03 ns, on long nets and the engines' antenna diodes (top-route-5).
-export SLEW_MARGIN            = 50
+# nets to the corner buffers and engine inputs (top-route-4). With 30%,
+# sign-off's extraction still found 96 at the slow corner (top-route-5);
+# with 50%, placement added 23,371 buffers against 14,344 and global
+# routing did not clear its overflow in 90 passes (top-route-7), so the
+# rest is left to a repair on the routed database.
+export SLEW_MARGIN            = 30
 export CAP_MARGIN             = 20
 
 # ----------------------------------------------------------------------------
