@@ -84,12 +84,19 @@ export TNS_END_PERCENT       = 100
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export CLUSTER_TCL           = $(TOP_DIR)/cluster.tcl
 export FAR_REGISTERS_TCL     = $(TOP_DIR)/far_registers.tcl
+# The dispatcher's commit path in the west column (far_registers.tcl), a
+# buffer at each scan input and chains to far clock loads (post_cts.tcl):
+# written for the findings of top-route-5 and off, since the runs that took
+# them (top-route-7 and 8) did not clear global routing's overflow
+export DISPATCH_TO_COLUMN    = 0
+export SCAN_PORT_BUFFERS     = 0
+export CLOCK_REACH_UM        = 0
 export DETOURS_TCL           = $(TOP_DIR)/detours.tcl
 export SCAN_STITCH_TCL       = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
 export SCAN_CHAINS           = clk_core:scan_in[8]:scan_out[8] clk_core:scan_in[9]:scan_out[9] \
                                clk_egress:scan_in[10]:scan_out[10]
-export STAGE_VARIABLES       = place:SCAN_CHAINS place:CLUSTER_TCL place:FAR_REGISTERS_TCL place:DETOURS_TCL place:SCAN_STITCH_TCL cts:DCMP_TOP_SDC cts:SRAM_CLOCK_TCL cts:SRAM_OUTPUTS_TCL cts:CLOCK_TRUNK_TCL
+export STAGE_VARIABLES       = place:SCAN_CHAINS place:CLUSTER_TCL place:FAR_REGISTERS_TCL place:DETOURS_TCL place:SCAN_STITCH_TCL place:DISPATCH_TO_COLUMN cts:DCMP_TOP_SDC cts:SRAM_CLOCK_TCL cts:SRAM_OUTPUTS_TCL cts:CLOCK_TRUNK_TCL cts:SCAN_PORT_BUFFERS cts:CLOCK_REACH_UM
 
 # Every synchronizer stage but the last stays out of the chains. A middle
 # stage in a chain fed its chain neighbour besides its next stage, and chain

@@ -83,107 +83,112 @@ foreach entry $plan {
 # the dispatcher's flow table in the west column; the engines' commit
 # outputs, which are registered, then have the whole cycle to reach them.
 # The order registers (u_dispatch.order_*) feed the reorder on the east side
-# and stay where they are.
-proc is_register {inst} {
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] eq "CLOCK"} {
-      return 1
+# and stay where they are. DISPATCH_TO_COLUMN = 1 turns the move on; it is
+# off, since the commit nets and the moved cells then crowded the west
+# column's middle, and global routing kept its overflow there and in the
+# south channel (run top-route-8).
+if {$::env(DISPATCH_TO_COLUMN)} {
+  proc is_register {inst} {
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] eq "CLOCK"} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set table_x 0.0
+  set table_y 0.0
+  set table_count 0
+  set commit_registers {}
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {![string match u_dispatch.* $inst_name]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[string match u_dispatch.flow_* $inst_name]} {
+      set table_x [expr {$table_x + [um [$box xMin]]}]
+      set table_y [expr {$table_y + [um [$box yMin]]}]
+      incr table_count
+    } elseif {![string match u_dispatch.order_* $inst_name] && [um [$box xMin]] > $cluster_x0 - 20.0} {
+      lappend commit_registers $inst
     }
   }
-  return 0
-}
-set table_x 0.0
-set table_y 0.0
-set table_count 0
-set commit_registers {}
-foreach inst [$block getInsts] {
-  set inst_name [string map {\\ {}} [$inst getName]]
-  if {![string match u_dispatch.* $inst_name]} {
-    continue
+  if {$table_count < 100} {
+    utl::error FLW 953 "far_registers.tcl: only $table_count flow-table cells in u_dispatch."
   }
-  set box [$inst getBBox]
-  if {[string match u_dispatch.flow_* $inst_name]} {
-    set table_x [expr {$table_x + [um [$box xMin]]}]
-    set table_y [expr {$table_y + [um [$box yMin]]}]
-    incr table_count
-  } elseif {![string match u_dispatch.order_* $inst_name] && [um [$box xMin]] > $cluster_x0 - 20.0} {
-    lappend commit_registers $inst
-  }
-}
-if {$table_count < 100} {
-  utl::error FLW 953 "far_registers.tcl: only $table_count flow-table cells in u_dispatch."
-}
-set table_x [expr {$table_x / $table_count}]
-set table_y [expr {$table_y / $table_count}]
+  set table_x [expr {$table_x / $table_count}]
+  set table_y [expr {$table_y / $table_count}]
 
-# The gates between the moved registers: their whole fan-in cone back to
-# registers, ports and macros, through global placement's buffers, where it
-# lies outside the column. The buffers are taken out with the bus trees
-# below. A first version that took a gate only when all its loads moved
-# left the pick's select gates east of the cluster, since the select also
-# clears the pending registers, and made the commit path worse (-1.21 ns
-# after the tree's repair, against -0.25 ns).
-set moving [dict create]
-foreach inst $commit_registers {
-  dict set moving [$inst getName] $inst
-}
-# Rounds over every moved cell until none joins
-for {set round 0} {$round < 24} {incr round} {
-  set joined 0
-  foreach inst [dict values $moving] {
+  # The gates between the moved registers: their whole fan-in cone back to
+  # registers, ports and macros, through global placement's buffers, where it
+  # lies outside the column. The buffers are taken out with the bus trees
+  # below. A first version that took a gate only when all its loads moved
+  # left the pick's select gates east of the cluster, since the select also
+  # clears the pending registers, and made the commit path worse (-1.21 ns
+  # after the tree's repair, against -0.25 ns).
+  set moving [dict create]
+  foreach inst $commit_registers {
+    dict set moving [$inst getName] $inst
+  }
+  # Rounds over every moved cell until none joins
+  for {set round 0} {$round < 24} {incr round} {
+    set joined 0
+    foreach inst [dict values $moving] {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        set net    [root_net $net]
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+          continue
+        }
+        set gate [$driver getInst]
+        if {[dict exists $moving [$gate getName]] || [[$gate getMaster] getType] ne "CORE"
+            || [is_buffer $gate] || [is_register $gate]
+            || [um [[$gate getBBox] xMin]] <= $cluster_x0 - 20.0} {
+          continue
+        }
+        dict set moving [$gate getName] $gate
+        incr joined
+      }
+    }
+    if {!$joined} {
+      break
+    }
+  }
+  set commit_cells [dict values $moving]
+  foreach inst $commit_cells {
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        continue
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ([$iterm isOutputSignal] || [$iterm isInputSignal])} {
+        take_out_tree [$iterm getNet] 64
       }
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-        continue
-      }
-      set net    [root_net $net]
-      set driver [net_driver $net]
-      if {$driver eq ""} {
-        continue
-      }
-      set gate [$driver getInst]
-      if {[dict exists $moving [$gate getName]] || [[$gate getMaster] getType] ne "CORE"
-          || [is_buffer $gate] || [is_register $gate]
-          || [um [[$gate getBBox] xMin]] <= $cluster_x0 - 20.0} {
-        continue
-      }
-      dict set moving [$gate getName] $gate
-      incr joined
     }
   }
-  if {!$joined} {
-    break
-  }
-}
-set commit_cells [dict values $moving]
-foreach inst $commit_cells {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ([$iterm isOutputSignal] || [$iterm isInputSignal])} {
-      take_out_tree [$iterm getNet] 64
+  # Set out between the flow table and the cluster, at the table's height
+  set count [llength $commit_cells]
+  if {$count} {
+    set px [expr {($table_x + $cluster_x0) / 2.0}]
+    set columns [expr {int(ceil(sqrt($count * $pitch_y / $pitch_x)))}]
+    set rows    [expr {int(ceil($count / double($columns)))}]
+    set x0 [expr {$px - $columns * $pitch_x / 2.0}]
+    set y0 [expr {$table_y - $rows * $pitch_y / 2.0}]
+    set index 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $commit_cells] {
+      $inst setLocation [dbu [expr {$x0 + ($index % $columns) * $pitch_x}]] \
+        [dbu [expr {$y0 + ($index / $columns) * $pitch_y}]]
+      incr index
     }
   }
+  utl::info FLW 954 [format "Dispatcher: %d registers and %d gates moved to (%.1f %.1f), beside the flow table" \
+    [llength $commit_registers] [expr {$count - [llength $commit_registers]}] \
+    [expr {($table_x + $cluster_x0) / 2.0}] $table_y]
 }
-# Set out between the flow table and the cluster, at the table's height
-set count [llength $commit_cells]
-if {$count} {
-  set px [expr {($table_x + $cluster_x0) / 2.0}]
-  set columns [expr {int(ceil(sqrt($count * $pitch_y / $pitch_x)))}]
-  set rows    [expr {int(ceil($count / double($columns)))}]
-  set x0 [expr {$px - $columns * $pitch_x / 2.0}]
-  set y0 [expr {$table_y - $rows * $pitch_y / 2.0}]
-  set index 0
-  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $commit_cells] {
-    $inst setLocation [dbu [expr {$x0 + ($index % $columns) * $pitch_x}]] \
-      [dbu [expr {$y0 + ($index / $columns) * $pitch_y}]]
-    incr index
-  }
-}
-utl::info FLW 954 [format "Dispatcher: %d registers and %d gates moved to (%.1f %.1f), beside the flow table" \
-  [llength $commit_registers] [expr {$count - [llength $commit_registers]}] \
-  [expr {($table_x + $cluster_x0) / 2.0}] $table_y]
 
 # ----------------------------------------------------------------------------
 # Buses to the engines of both rows

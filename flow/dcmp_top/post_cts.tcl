@@ -66,104 +66,111 @@ utl::info FLW 952 "Split the loads of $split_roots clock buffers over a fanout o
 # The chains are stitched after placement, so a scan input whose first
 # flip-flop stands near its pin gets no buffer from the repair: sign-off's
 # electrical check failed scan_in[4] of top-route-5 for a port that meets
-# logic directly. Each such input gets a buffer at its pin.
-set port_buffers 0
-set port_master [[ord::get_db] findMaster sg13g2_buf_4]
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
-    continue
-  }
-  set net [$bterm getNet]
-  set direct {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      lappend direct $iterm
+# logic directly. Each such input gets a buffer at its pin, with
+# SCAN_PORT_BUFFERS = 1 (off until a routed run has taken it).
+if {$::env(SCAN_PORT_BUFFERS)} {
+  set port_buffers 0
+  set port_master [[ord::get_db] findMaster sg13g2_buf_4]
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
     }
+    set net [$bterm getNet]
+    set direct {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend direct $iterm
+      }
+    }
+    if {![llength $direct]} {
+      continue
+    }
+    set box  [[lindex [$bterm getBPins] 0] getBBox]
+    set name "scan_port_buffer_$port_buffers"
+    set buffer [odb::dbInst_create $block $port_master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm $direct {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
   }
-  if {![llength $direct]} {
-    continue
-  }
-  set box  [[lindex [$bterm getBPins] 0] getBBox]
-  set name "scan_port_buffer_$port_buffers"
-  set buffer [odb::dbInst_create $block $port_master $name]
-  set output [odb::dbNet_create $block "${name}_net"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  foreach iterm $direct {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  set core [$block getCoreArea]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr port_buffers
+  utl::info FLW 956 "Buffered $port_buffers scan inputs at their pins."
 }
-utl::info FLW 956 "Buffered $port_buffers scan inputs at their pins."
 
 # Far leaves
 # The tree builder left some leaf buffers up to 1.5 mm from their registers
 # where one gated clock's registers spread along a strip (the data clock of
 # u_history.g_bank[4]'s arbiter in top-route-5): sign-off read 411 ps of
 # clock slew there at the typical corner (limit 150 ps) and a hold miss of
-# 68 ps on the late clock. The loads of a tree buffer that lie over 500 um
-# from it are moved behind a chain of buffers of its size, one every 400 um
-# on the way to their centre, ahead of the balancing below.
-set far_chains 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+# 68 ps on the late clock. The loads of a tree buffer that lie over
+# CLOCK_REACH_UM from it are moved behind a chain of buffers of its size, one
+# every 400 um on the way to their centre, ahead of the balancing below. It
+# is off (0): at 500 um the repair after the tree added 869 hold buffers
+# against 292, and global routing did not converge (run top-route-8).
+if {$::env(CLOCK_REACH_UM) > 0} {
+  set far_chains 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
     }
-  }
-  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
-    continue
-  }
-  lassign [$driver getAvgXY] found dx dy
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      if {abs($x - $dx) + abs($y - $dy) > [clock_trunk_dbu 500.0]} {
-        lappend far [list $x $y $iterm]
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
       }
     }
+    if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $dx) + abs($y - $dy) > [clock_trunk_dbu $::env(CLOCK_REACH_UM)]} {
+          lappend far [list $x $y $iterm]
+        }
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set cx [expr {round([tcl::mathop::+ {*}[lmap f $far {lindex $f 0}]] / double([llength $far]))}]
+    set cy [expr {round([tcl::mathop::+ {*}[lmap f $far {lindex $f 1}]] / double([llength $far]))}]
+    set length [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    set steps  [expr {max(1, int(ceil($length / double([clock_trunk_dbu 400.0]))))}]
+    set master [[$driver getInst] getMaster]
+    set feed   $net
+    for {set step 1} {$step <= $steps} {incr step} {
+      set name   "clock_reach_${far_chains}_$step"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm X] connect $output
+      set fraction [expr {$step / double($steps)}]
+      $buffer setLocation [expr {round($dx + ($cx - $dx) * $fraction)}] [expr {round($dy + ($cy - $dy) * $fraction)}]
+      $buffer setPlacementStatus PLACED
+      set feed $output
+    }
+    foreach member $far {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    incr far_chains
   }
-  if {![llength $far]} {
-    continue
-  }
-  set cx [expr {round([tcl::mathop::+ {*}[lmap f $far {lindex $f 0}]] / double([llength $far]))}]
-  set cy [expr {round([tcl::mathop::+ {*}[lmap f $far {lindex $f 1}]] / double([llength $far]))}]
-  set length [expr {abs($cx - $dx) + abs($cy - $dy)}]
-  set steps  [expr {max(1, int(ceil($length / double([clock_trunk_dbu 400.0]))))}]
-  set master [[$driver getInst] getMaster]
-  set feed   $net
-  for {set step 1} {$step <= $steps} {incr step} {
-    set name   "clock_reach_${far_chains}_$step"
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block "${name}_net"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm X] connect $output
-    set fraction [expr {$step / double($steps)}]
-    $buffer setLocation [expr {round($dx + ($cx - $dx) * $fraction)}] [expr {round($dy + ($cy - $dy) * $fraction)}]
-    $buffer setPlacementStatus PLACED
-    set feed $output
-  }
-  foreach member $far {
-    set iterm [lindex $member 2]
-    $iterm disconnect
-    $iterm connect $feed
-  }
-  incr far_chains
+  global_connect
+  utl::info FLW 955 "Led the far loads of $far_chains clock buffers through chains of buffers."
 }
-global_connect
-utl::info FLW 955 "Led the far loads of $far_chains clock buffers through chains of buffers."
 
 # Every channel's registers, each engine's through its view and each SRAM's
 # lead, to the latest group's mean arrival
