@@ -43,7 +43,8 @@ requirement or not work, and medium where a requirement or budget was at risk.
      - CI placement run (unconnected-supply check); sign-off grid and ir
        (engine passed in engine-route-4; the top's grid passed in
        top-route-4, its VSS drop of 2.51% came from a rail beside the
-       engines with no via, whose row is cut from top-route-5 on)
+       engines with no via, whose row is cut from top-route-5 on; the top's
+       grid and ir passed in top-route-5, VSS 0.092%, VDD 0.076%)
    * - 3
      - The history crossbar needs about 760 wires across each channel's
        middle cut, against 625 to 714 horizontal tracks in 150 um.
@@ -52,8 +53,8 @@ requirement or not work, and medium where a requirement or budget was at risk.
        the first synthesis.
      - first top global route and its congestion map (run top-route-1:
        the overflow lies at the engines' port edges, not at the channels'
-       middle cut); top-route-3 and top-route-4 route with no overflow and
-       41% of Metal3's tracks used
+       middle cut); top-route-3, top-route-4 and top-route-5 route with no
+       overflow, 41% of Metal3's tracks used in top-route-4
    * - 4
      - rst_egress_n falls just before a clk_core edge during a FIFO write.
        The write pointer and full flag change inside the drain's setup
@@ -101,7 +102,11 @@ requirement or not work, and medium where a requirement or budget was at risk.
        engine-route-1 (SRAM leads 0.795 to 0.864 ns, 175 hold buffers, sign-off
        hold +0.069 ns at both corners); the top's leads are 0.837 to
        0.955 ns with a slew of 0.038 ns at most by the tree hook's own
-       report (top-route-4), and sign-off hold passed at every corner
+       report (top-route-4), and sign-off hold passed at every corner;
+       measured with sign-off's parasitics on top-route-5 the top's leads
+       are 0.825 to 1.127 ns, three history banks over 1.0 ns
+       (scripts/clock_floorplan_report.tcl), and hold misses by 0.069 ns
+       at the fast corner on four history-arbiter inputs (open)
    * - 10
      - An egress reset empties the FIFO in mid-packet and the tail leaves as
        a good packet.

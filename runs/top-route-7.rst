@@ -45,13 +45,14 @@ global routing                     0 overflow, 21      overflow left after
 ============
 
 The dispatcher's paths left the worst endpoints: after the tree the worst
-is a far-strip return register, as in the runs before the dispatcher
-showed up. The slew margin of 50% added 9,000 buffers to the placement,
+is a far-strip return register. The slew margin of 50% added 9,000 buffers to the placement,
 most on the long nets in the channels, and the global router then could
 not clear its overflow: three rounds of 30 passes, the last two after
 it dropped the clock nets' non-default rules. The run was stopped there,
-since it did not converge. The 703 hold buffers against 292 come from the
-far clock chains, which move the latest arrivals of some groups.
+since it did not converge. The 703 hold buffers against 292 were not traced;
+the far clock chains, which change the arrivals of some groups, are the
+likely cause, since top-route-8, with the chains and a margin of 30%,
+needed 869.
 
 4. Fix
 ======

@@ -10,7 +10,7 @@ banks and the asynchronous egress FIFO, 20 SRAM macros in all.
 
 ![Routed top](runs/pictures/dcmp_top_routed.png)
 
-The picture shows the routed top of run top-route-4 without its fill cells
+The picture shows the routed top of run top-route-5 without its fill cells
 (flow/dcmp_top/picture.py): engines in the middle, history banks in the north
 and south strips, reorder banks on the east edge and the fuse keep-out at the
 north-east corner. The placed top is in runs/pictures/dcmp_top_placed.png and
@@ -34,10 +34,14 @@ The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
   and LVS and levels, which wanted the engine's own finished sign-off run.
   With the engine signed off again (commit 6a18aa9), `--only lvs,levels`
   on the same database passes both (LVS clean).
-- The fixes for those findings are committed (6a18aa9): the dispatcher's
-  commit registers and their fan-in cone join the flow table in the west
-  column, far clock loads get a chain of buffers, scan inputs a buffer at
-  the pin, and the slew margin is 50%.
+- Fixes for those findings were written (commit 6a18aa9) and run as
+  top-route-7 and top-route-8: the dispatcher's commit registers and their
+  fan-in cone beside the flow table in the west column, chains of buffers
+  to far clock loads, buffers at scan inputs. Setup after the tree's repair
+  came to -0.031 ns (against -0.246 ns), but global routing did not clear
+  its overflow in either run (west column's middle and south channel), so
+  both were stopped. The changes stay in the hooks behind switches that are
+  off (commit e02b7e9), and the default flow places as top-route-5 did.
 
 ## Targets and results
 
@@ -96,16 +100,17 @@ Open, each listed in signoff/pending with its figure:
   without a buffer (top-route-5);
 - dcmp_top:clocks, 411 ps of clock slew at 12 register clock pins (limit
   150 ps) behind the same far leaf;
-- flat_timing: -0.976 ns setup at the slow corner and -0.019 ns hold at the
-  fast corner, both inside the top (top-route-4; not run on top-route-5);
+- flat_timing: -0.798 ns setup at the slow corner and -0.098 ns hold at the
+  fast corner, both inside the top; across the engine boundary +0.552 ns
+  and +0.118 ns (top-route-5 with engine-route-4);
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
   (engine: 16 and 17 short port paths over 10%);
 - top_checks: the top's stage margins (one endpoint), SRAM clock leads (three
   history banks over 1.0 ns) and clock slew at the slow corner (top-route-5);
 - the ECO stage's minimum-area faults (engine-eco-2).
 
-The fixes of commit 6a18aa9 for the first three are in the flow; the run
-that routes them is in runs/ with what it reached.
+The fixes written for the first three are behind switches that are off
+(runs top-route-7 and top-route-8 did not clear global routing with them).
 
 ## Use
 
