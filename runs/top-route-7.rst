@@ -45,17 +45,19 @@ global routing                     0 overflow, 21      overflow left after
 ============
 
 The dispatcher's paths left the worst endpoints: after the tree the worst
-is a far-strip return register. The slew margin of 50% added 9,000 buffers to the placement,
-most on the long nets in the channels, and the global router then could
-not clear its overflow: three rounds of 30 passes, the last two after
-it dropped the clock nets' non-default rules. The run was stopped there,
-since it did not converge. The 703 hold buffers against 292 were not traced;
-the far clock chains, which change the arrivals of some groups, are the
-likely cause, since top-route-8, with the chains and a margin of 30%,
-needed 869.
+is a far-strip return register. The slew margin of 50% added 9,000 buffers
+to the placement, and the global router could not clear its overflow: three rounds of 30 passes, the last
+two after it dropped the clock nets' non-default rules. The run was
+stopped there, since it did not converge. The margin was first taken for
+the cause; top-route-8 (margin 30%) and top-route-9 (the dispatcher move
+alone) later showed the same overflow, which comes from the move.
+The 703 hold buffers against 292 come with the
+far clock chains: top-route-9, without them, needed 283, and top-route-8,
+with them, 869.
 
 4. Fix
 ======
 
-The slew margin goes back to 30% (the next run, top-route-8); the slew
-misses that it leaves are for a repair on the routed database.
+The slew margin went back to 30% for the next run, top-route-8, which did
+not converge either (see top-route-9 for the cause). The slew misses that
+30% leaves are for a repair on the routed database.

@@ -64,11 +64,10 @@ everywhere else                                427        .
 The first is where the dispatcher's 363 cells were set out, beside the
 flow table at (321, 1235): the commit nets of the four engines now come
 down the west column to its middle, beside the detours and the engine
-buses that already run there. The second is the south strip's channel,
-where the far clock chains of the data clocks of u_history.g_bank[4] and
-[5] stand, and where most of the 577 extra hold buffers would stand if
-they follow the head-to-arbiter paths, as the hold miss of top-route-5
-does; that was not counted here.
+buses that already run there. The second is the south strip's channel.
+top-route-9, with the dispatcher move alone, shows the same overflow in
+both places, so both come from the move; the far clock chains bring the
+extra hold buffers (283 there against 869 here).
 
 4. Outcome
 ==========
@@ -76,6 +75,7 @@ does; that was not counted here.
 Commit e02b7e9 keeps the three changes in the hooks behind switches, off
 (DISPATCH_TO_COLUMN, SCAN_PORT_BUFFERS, CLOCK_REACH_UM), so that the
 default flow places as top-route-5 did. The dispatcher move needs room in
-the west column, or a target nearer the channel that its nets come from,
-before it runs again; the far clock loads want a fix that adds no hold
-buffers, such as keeping each gated clock's registers together.
+the west column and another way for the south engines' commit nets
+before it runs again (top-route-9); the far clock loads want a fix that
+adds no hold buffers, such as keeping each gated clock's registers
+together.

@@ -124,10 +124,11 @@ export HOLD_SLACK_MARGIN      = 0.05
 # the repair after global routing left 91 pins over the 0.75 ns limit, the
 # routed database 506 and sign-off's extraction 1,019, most on the long
 # nets to the corner buffers and engine inputs (top-route-4). With 30%,
-# sign-off's extraction still found 96 at the slow corner (top-route-5);
-# with 50%, placement added 23,371 buffers against 14,344 and global
-# routing did not clear its overflow in 90 passes (top-route-7), so the
-# rest is left to a repair on the routed database.
+# sign-off's extraction still found 96 at the slow corner (top-route-5).
+# 50% added 23,371 placement buffers against 14,344 in top-route-7, whose
+# global routing did not converge; that run also had the dispatcher move,
+# which alone keeps global routing from converging (top-route-9), so 50%
+# was not judged by itself. 30% stays, as in the last routed run.
 export SLEW_MARGIN            = 30
 export CAP_MARGIN             = 20
 

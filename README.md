@@ -40,8 +40,12 @@ The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
   to far clock loads, buffers at scan inputs. Setup after the tree's repair
   came to -0.031 ns (against -0.246 ns), but global routing did not clear
   its overflow in either run (west column's middle and south channel), so
-  both were stopped. The changes stay in the hooks behind switches that are
-  off (commit e02b7e9), and the default flow places as top-route-5 did.
+  both were stopped. A third run with the dispatcher move alone
+  (top-route-9) met setup after the tree (+0.001 ns) and showed the same
+  overflow, so the move is what crowds the router, and the far clock chains
+  are what tripled the hold buffers. The changes stay in the hooks behind
+  switches that are off (commit e02b7e9), and the default flow places as
+  top-route-5 did.
 
 ## Targets and results
 
@@ -111,6 +115,22 @@ Open, each listed in signoff/pending with its figure:
 
 The fixes written for the first three are behind switches that are off
 (runs top-route-7 and top-route-8 did not clear global routing with them).
+
+Not checked, or checked only in part, at the top (top-route-5):
+
+- DRC ran the kit's main rules only (`[decks] extra_rules = false`, as a
+  release of over 10,000 cells does), and no density rules: the GDS has no
+  metal fill.
+- Antennas at the engines' inputs: the engine's abstract LEF carries no
+  ANTENNAGATEAREA, so sign-off's antenna check leaves those pins out; the
+  flow puts a diode beside each of them.
+- Clock slew at register clock pins: scripts/clock_slew.tcl holds clock pins
+  to a limit only where the SDC sets `set_max_transition -clock_path`, which
+  the constraints do not, so it judged only the SRAM clock pins and passed
+  the typical corner where sign-off's clocks check found 411 ps.
+- The layer-RC correlation of the top was started again on top-route-5 and
+  is slow (its own global route of the top and 2,000 path searches); its
+  figure is in runs/ only if it ended.
 
 ## Use
 
