@@ -20,8 +20,8 @@ The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
 
 - The engine is signed off. Its whole sign-off run on the database rebuilt
   from an empty build folder (run engine-route-4, flow of commit d494421)
-  ends in SIGNOFF PASS with 28 checks, and again with the testbench of
-  commit e251f94 (sign-off run on commit 4b00ba6).
+  ends in SIGNOFF PASS with 28 checks, again with the testbench of commit
+  e251f94 (sign-off run on commit 4b00ba6), and again on commit 6a18aa9.
 - The top is routed to GDS with no overflow and no router violation (run
   top-route-5, flow of commit eb5cce8). Its whole sign-off run (commit
   1fc5d9b) ends in SIGNOFF FAIL: DRC (the kit's main rules, as at a
@@ -38,7 +38,7 @@ The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
   top-route-7 and top-route-8: the dispatcher's commit registers and their
   fan-in cone beside the flow table in the west column, chains of buffers
   to far clock loads, buffers at scan inputs. Setup after the tree's repair
-  came to -0.031 ns (against -0.246 ns), but global routing did not clear
+  came to -0.031 ns in top-route-8 (against -0.246 ns in top-route-5), but global routing did not clear
   its overflow in either run (west column's middle and south channel), so
   both were stopped. A third run with the dispatcher move alone
   (top-route-9) met setup after the tree (+0.001 ns) and showed the same
@@ -83,7 +83,7 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4, top-route-5 (sign-off's coverage check) |
 | Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | function-2; the top's draw again in top-route-5 |
 | Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top not measured (run stopped unfinished) | engine-route-4, top-route-4 (scripts/rc_correlation.py) |
-| Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top not run | engine-route-4, top-route-4 (scripts/stage_margins.py) |
+| Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top held at placement (2.40 ns) and global route (0.90 ns), and one endpoint escaped the tree's 0.85 ns (u_dispatch.taken_bytes[9], +1.168 ns after the tree, -0.018 ns at sign-off) | engine-route-4, top-route-5 (scripts/stage_margins.py) |
 
 ## Closed and open
 
@@ -109,12 +109,12 @@ Open, each listed in signoff/pending with its figure:
   and +0.118 ns (top-route-5 with engine-route-4);
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
   (engine: 16 and 17 short port paths over 10%);
-- top_checks: the top's stage margins (one endpoint), SRAM clock leads (three
+- top_checks: the top's stage margins (one endpoint at the tree's stage), SRAM clock leads (three
   history banks over 1.0 ns) and clock slew at the slow corner (top-route-5);
 - the ECO stage's minimum-area faults (engine-eco-2).
 
 The fixes written for the first three are behind switches that are off
-(runs top-route-7 and top-route-8 did not clear global routing with them).
+(runs top-route-7, 8 and 9 did not clear global routing with them).
 
 Not checked, or checked only in part, at the top (top-route-5):
 
