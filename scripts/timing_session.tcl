@@ -100,6 +100,16 @@ proc estimate_global_routing {{fresh 0}} {
       $net clearGuides
     }
     source $::env(FASTROUTE_TCL)
+    # A level's own layer capacities, which its global-route hook sets
+    # after FASTROUTE_TCL (the top's Metal2 0.65 and Metal4 and 5 0.15):
+    # with the flat 0.3 alone, the routed top kept its overflow after 60
+    # passes in this session's global route (run top-route-5's check)
+    if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+      foreach entry $::env(GRT_LAYER_ADJUSTMENTS) {
+        lassign [split $entry :] layer adjustment
+        set_global_routing_layer_adjustment $layer $adjustment
+      }
+    }
     pin_access
     global_route {*}$::env(GLOBAL_ROUTE_ARGS)
   }

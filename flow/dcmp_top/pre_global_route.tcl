@@ -8,11 +8,13 @@
 # first global route (run top-route-1). This replaces the technology
 # set-up's flat 0.3. Metal3 stays at 0.3: the channels' east-west wires
 # need it, and at 0.5 the channels' middle overflowed by 9,900 horizontal
-# tracks after ten passes, against 1,600 at 0.3 (run top-route-2).
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# tracks after ten passes, against 1,600 at 0.3 (run top-route-2). The
+# values are GRT_LAYER_ADJUSTMENTS in config.mk, which the project's
+# timing checks read too.
+foreach entry $::env(GRT_LAYER_ADJUSTMENTS) {
+  lassign [split $entry :] layer adjustment
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # The engine abstract carries no antenna areas, so the router cannot see the
 # gates behind an engine input, nor count the engine's drivers. Each engine
