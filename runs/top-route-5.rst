@@ -145,3 +145,26 @@ A weakness of the own clock slew check shows here: it holds clock pins to
 a limit only where the SDC sets ``set_max_transition -clock_path``, and the
 constraints set none, so it judged only the SRAM clock pins and passed the
 typical corner where sign-off's clocks check read 411 ps against its 150 ps.
+
+The layer-RC correlation (scripts/rc_correlation.py) ran on this database
+with sign-off's slow-corner parasitics. Its first attempt ran its own
+global route of the top with the technology set-up's flat layer
+adjustment of 0.3 and not the top's (Metal2 0.65, Metal4 and Metal5 0.15),
+kept its overflow after 60 passes and was stopped after 2 h 40 min. With
+the top's adjustments read from GRT_LAYER_ADJUSTMENTS (commit 54e019e) it
+ended in 10 minutes:
+
+::
+
+  Paths: 2000 worst setup paths, data path delay at sign-off 1.493 to 8.292 ns
+  Estimate             mean  mean abs    worst  over 10%  slack mean  slack worst
+  placement          -7.19%     7.70%  -27.39%       709     +0.533      +2.023
+  global_routing     -4.34%     5.01%  -20.64%       168     +0.291      +1.201
+  FAIL  placement: mean path-delay error 7.70% is over 3.0%
+  FAIL  global_routing: mean path-delay error 5.01% is over 3.0%
+  rc_correlation: FAIL
+
+The worst path at both stages is u_history.g_bank[5].u_arbiter.fetch_grant[0]
+into u_engine0's head fetch gate (5.155 ns at sign-off, 3.743 and 4.091 ns
+estimated). The table fitted on the engine underestimates the top's long
+channel wires; the top needs its own fit, which was not made.

@@ -82,7 +82,7 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4, top-route-5 (sign-off's coverage check) |
 | Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | function-2; the top's draw again in top-route-5 |
-| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top not measured (run stopped unfinished) | engine-route-4, top-route-4 (scripts/rc_correlation.py) |
+| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top, same table: mean -7.19% and -4.34% (7.70% and 5.01% absolute), 709 and 168 paths over 10%, worst -27.39% and -20.64% | engine-route-4, top-route-5 (scripts/rc_correlation.py, commit 54e019e) |
 | Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top held at placement (2.40 ns) and global route (0.90 ns), and one endpoint escaped the tree's 0.85 ns (u_dispatch.taken_bytes[9], +1.168 ns after the tree, -0.018 ns at sign-off) | engine-route-4, top-route-5 (scripts/stage_margins.py) |
 
 ## Closed and open
@@ -108,7 +108,9 @@ Open, each listed in signoff/pending with its figure:
   fast corner, both inside the top; across the engine boundary +0.552 ns
   and +0.118 ns (top-route-5 with engine-route-4);
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
-  (engine: 16 and 17 short port paths over 10%);
+  (engine: 16 and 17 short port paths over 10%; top: mean errors of 7.70%
+  at placement and 5.01% at global route, estimates short on the long
+  channel wires);
 - top_checks: the top's stage margins (one endpoint at the tree's stage), SRAM clock leads (three
   history banks over 1.0 ns) and clock slew at the slow corner (top-route-5);
 - the ECO stage's minimum-area faults (engine-eco-2).
@@ -128,9 +130,6 @@ Not checked, or checked only in part, at the top (top-route-5):
   to a limit only where the SDC sets `set_max_transition -clock_path`, which
   the constraints do not, so it judged only the SRAM clock pins and passed
   the typical corner where sign-off's clocks check found 411 ps.
-- The layer-RC correlation of the top was started again on top-route-5 and
-  is slow (its own global route of the top and 2,000 path searches); its
-  figure is in runs/ only if it ended.
 
 ## Use
 
