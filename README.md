@@ -58,7 +58,7 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | Throughput, workload | 6,000 bytes per 1,000 clk_core cycles | 6,312 (bench on RTL and netlists) | engine-route-4, top-route-4; RTL d4f7fc7 |
 | COPY_LANES | 4 planned, 2 to 4 accepted | 4 | |
 | Engine cells | 17,000 (ceiling 34,000) | 24,821 synthesized, 22,240 without ABC buffers | engine-route-4 |
-| Top cells, own logic | 14,000 (ceiling 28,000) | 40,109 synthesized, 33,550 without buffers, 10,820 flip-flops (over; signoff/pending row top_cells) | top-route-4, d4f7fc7 |
+| Top cells, own logic | 14,000 (ceiling 28,000) | 40,093 synthesized, 33,535 without buffers, 10,820 flip-flops (sign-off's size figures; over, signoff/pending row top_cells) | top-route-5, d4f7fc7 |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | engine-route-4, flow d494421; again on 4b00ba6 with the testbench of e251f94 |
 | Engine setup, slow and fast | 0 or better | +0.218 and +2.942 ns | engine-route-4 |
 | Engine hold, slow and fast | 0 or better | +0.238 and +0.039 ns | engine-route-4 |
@@ -71,13 +71,13 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | Top DRC, LVS | clean | DRC 0 (the kit's main rules, as at a release; extra rules and density not run), LVS clean; router 0 violations | top-route-5 |
 | Top IR drop | 1.5% share of 3% | 0.092% VSS, 0.076% VDD (static, fed at the TopMetal2 pins; engines' power only from their views) | top-route-5 |
 | Top power, workload | | 87.3 mW (clock 26.7 mW, SRAM macros 25.2 mW; engines only as their views state) | top-route-5 |
-| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.59 ns; top -2.60 ns clk_core (TNS -206 ns), -0.246 ns after the tree's repair (ideal clocks before the tree, flow estimates) | engine-place-1; top-route-5 |
+| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.59 ns; top -2.60 ns clk_core (TNS -206 ns), -0.246 ns after the tree's repair (ideal clocks before the tree, flow estimates); with the dispatcher move (off by default) -1.51 ns placed and +0.001 ns after the tree, but global routing overflows | engine-place-1; top-route-5; top-route-9 |
 | SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.926 to 0.940 ns by scripts/clock_slew.tcl, slew under 0.05 ns; top 0.825 to 1.127 ns with sign-off's parasitics, three history banks over 1.0 ns, slew under 0.04 ns | engine-route-4; top-route-5 (scripts/clock_floorplan_report.tcl) |
 | Engine tree | fanout 8 | insertion 1.487 / 1.679 / 1.765 ns, skew 0.278 ns, 131 hold buffers | engine-route-4 (scripts/clock_floorplan_report.tcl) |
 | Top tree | balanced to the engines' views | target 3.630 ns, 324 pad buffers, 292 hold buffers; sign-off reads 3.75 ns of clk_core latency, 0.94 ns of skew and 411 ps of slew at 12 clock pins behind one far leaf buffer | top-route-5 |
 | Engine starting utilization | 54% | 54.6% (58.9% routed) | engine-place-1, engine-route-4 |
 | Outlines | engine about 1,300 x 780 um, top about 1.6:1 | engine 1,344.96 x 808.92 um, top 4,436.64 x 2,710.26 um (1.64:1), keep-out 542.40 um square | engine-route-4, top-route-4 |
-| Channels between engines | 40 um at most | 39.84 and 37.80 um | top-route-4 |
+| Channels between engines | 40 um at most | 39.84 and 37.80 um | top-route-5 (scripts/clock_floorplan_report.tcl) |
 | Top routing | no overflow, no violation | global route 0 (33% of tracks), detailed route 0 violations, 10.38 m | top-route-5 |
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4, top-route-5 (sign-off's coverage check) |
