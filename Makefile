@@ -103,7 +103,12 @@ early-synth-%: synth-%
 synth-dcmp_top place-dcmp_top cts-dcmp_top route-dcmp_top finish-dcmp_top eco-dcmp_top ci-place-dcmp_top early-dcmp_top: abstract-dcmp_engine
 
 # The top's GDS takes the engine's
-finish-dcmp_top: finish-dcmp_engine
+finish-dcmp_top eco-dcmp_top: finish-dcmp_engine
+
+# The final layout of each level: the engine's finish stage, and the top's
+# ECO stage, which repairs the routed top on its extracted wires
+FINAL_dcmp_engine := build/dcmp_engine/results
+FINAL_dcmp_top    := build/dcmp_top/eco/results
 
 .PHONY: place
 place: place-dcmp_engine place-dcmp_top
@@ -143,9 +148,9 @@ checks: check-scan check-flat check-slew check-tm2 reset-x \
   check-clock-dcmp_engine check-clock-dcmp_top
 
 check-scan:
-	$(PYTHON) scripts/scan_shift.py build/dcmp_engine/results/6_final.odb \
+	$(PYTHON) scripts/scan_shift.py $(FINAL_dcmp_engine)/6_final.odb \
 	  build/dcmp_engine/reports/scan_chains.txt --work $(CHECKS)/scan/dcmp_engine
-	$(PYTHON) scripts/scan_shift.py build/dcmp_top/results/6_final.odb \
+	$(PYTHON) scripts/scan_shift.py $(FINAL_dcmp_top)/6_final.odb \
 	  build/dcmp_top/reports/scan_chains.txt --work $(CHECKS)/scan/dcmp_top \
 	  --block build/dcmp_engine/abstract/dcmp_engine_typ.lib build/dcmp_engine/reports/scan_chains.txt
 
@@ -159,28 +164,28 @@ check-flat:
 check-slew:
 	@set -e; for corner in slow typ fast; do for mode in $(MODES); do \
 	  name=$$(echo $$corner | sed s/typ/typical/); \
-	  CORNER=$$name MODE=$$mode ODB=build/dcmp_engine/results/6_final.odb \
+	  CORNER=$$name MODE=$$mode ODB=$(FINAL_dcmp_engine)/6_final.odb \
 	  SPEF=$(call SPEF,dcmp_engine,$${corner}) SDC=flow/dcmp_engine/dcmp_engine.sdc \
 	  REPORT_DIR=$(CHECKS)/slew/dcmp_engine \
 	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_slew.tcl; \
-	  CORNER=$$name MODE=$$mode ODB=build/dcmp_top/results/6_final.odb \
+	  CORNER=$$name MODE=$$mode ODB=$(FINAL_dcmp_top)/6_final.odb \
 	  SPEF=$(call SPEF,dcmp_top,$${corner}) SDC=flow/dcmp_top/dcmp_top.sdc \
 	  MACRO_LIBS=build/dcmp_engine/abstract/dcmp_engine_$$corner.lib REPORT_DIR=$(CHECKS)/slew/dcmp_top \
 	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_slew.tcl; done; done
 
 check-tm2:
-	$(KIT_PYTHON) scripts/check_tm2_spacing.py --gds build/dcmp_top/results/6_final.gds --top dcmp_top
+	$(KIT_PYTHON) scripts/check_tm2_spacing.py --gds $(FINAL_dcmp_top)/6_final.gds --top dcmp_top
 
 check-rc-%:
 	$(PYTHON) scripts/rc_correlation.py --environment build/$*/stamps/orfs.env \
-	  --odb build/$*/results/6_final.odb --spef $(call SPEF,$*,slow) --out $(CHECKS)/rc/$*
+	  --odb $(FINAL_$*)/6_final.odb --spef $(call SPEF,$*,slow) --out $(CHECKS)/rc/$*
 
 check-margins-%:
 	$(PYTHON) scripts/stage_margins.py --environment build/$*/stamps/orfs.env --results build/$*/results \
 	  --spef $(call SPEF,$*,slow) --margins flow/common/stage_margins.tsv --out $(CHECKS)/margins/$*
 
 check-clock-%:
-	CHECK_ENVIRONMENT=build/$*/stamps/orfs.env CHECK_ODB=build/$*/results/6_final.odb \
+	CHECK_ENVIRONMENT=build/$*/stamps/orfs.env CHECK_ODB=$(FINAL_$*)/6_final.odb \
 	  CHECK_SPEF=$(call SPEF,$*,slow) CHECK_OUT=$(CHECKS)/clock/$* \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/clock_floorplan_report.tcl
 
@@ -189,7 +194,7 @@ check-clock-%:
 # ----------------------------------------------------------------------------
 
 .PHONY: signoff
-signoff: finish-dcmp_top
+signoff: eco-dcmp_top
 	@status=0; \
 	$(SIGNOFF) run signoff/dcmp_engine.toml -j $(JOBS) || status=1; \
 	$(SIGNOFF) run signoff/dcmp_top.toml -j $(JOBS) || status=1; \

@@ -100,20 +100,31 @@ $(eval $(call stage_run,route,cts,5_route.odb,do-route))
 $(eval $(call stage_run,finish,route,6_final.gds,do-finish do-gds))
 
 # ECO: repair with extracted wires on the routed database, then the flow's
-# final report and GDS on the result, in the level's eco folder
+# final report and GDS on the result, in the level's eco folder. With
+# ECO_ROUTE = flow (the top's setting) the stage leaves the detailed routing
+# of every signal net to the flow's own routing stage, run again in the eco
+# folder from the stage's global routes; with ECO_ROUTE = incremental it
+# routes the nets that it touched itself. ECO_CORNER_CAPACITANCE scales the
+# extracted capacitance for each corner as sign-off does (eco.tcl).
 ECO_DIR      := $(LEVEL_DIR)/eco
 ECO_SDC      ?= $(PROJECT_ROOT)/flow/$(LEVEL)/$(LEVEL).sdc
+ECO_ROUTE    ?= flow
+ECO_CORNER_CAPACITANCE ?= slow:1.12 fast:0.88
 ECO_INPUTS    = $(PROJECT_ROOT)/flow/common/eco.tcl $(ECO_SDC)
+ECO_ORFS      = $(ORFS) RESULTS_DIR=$(ECO_DIR)/results LOG_DIR=$(ECO_DIR)/logs \
+  REPORTS_DIR=$(ECO_DIR)/reports OBJECTS_DIR=$(ECO_DIR)/objects
 
 $(STAMPS)/eco.key: $(STAMPS)/finish.key $(ECO_INPUTS) FORCE
-	@cat $(STAMPS)/finish.key $(ECO_INPUTS) | sha256sum > $@.new
+	@(cat $(STAMPS)/finish.key $(ECO_INPUTS); echo "$(ECO_ROUTE) $(ECO_CORNER_CAPACITANCE)") | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/finish.done $(if $(wildcard $(ECO_DIR)/results/6_final.gds),,FORCE)
-	$(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco \
-	  ECO_RESULTS=$(ECO_DIR)/results ECO_SDC=$(ECO_SDC) ECO_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl
-	$(ORFS) RESULTS_DIR=$(ECO_DIR)/results LOG_DIR=$(ECO_DIR)/logs REPORTS_DIR=$(ECO_DIR)/reports \
-	  do-6_report do-gds
+	rm -rf $(ECO_DIR)/results
+	ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CAPACITANCE)" \
+	  $(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco \
+	  ECO_RESULTS=$(ECO_DIR)/results ECO_SDC=$(ECO_SDC) ECO_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl \
+	  LOG_DIR=$(ECO_DIR)/logs REPORTS_DIR=$(ECO_DIR)/reports
+	$(if $(filter flow,$(ECO_ROUTE)),$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,$(ECO_ORFS) do-6_report do-gds)
 	@test -f $(ECO_DIR)/results/6_final.gds
 	@touch $@
 

@@ -6,11 +6,11 @@ include = "signoff/dcmp_top.limits.toml"
 design  = "design.json"
 patience = 4
 
-# Files
+# Files: the routed top as its ECO stage repaired it (flow/common/eco.tcl)
 [files]
 synth = "build/dcmp_top/results/1_2_yosys.v"
-odb   = "build/dcmp_top/results/6_final.odb"
-gds   = "build/dcmp_top/results/6_final.gds"
+odb   = "build/dcmp_top/eco/results/6_final.odb"
+gds   = "build/dcmp_top/eco/results/6_final.gds"
 
 # Modes
 [[mode]]

@@ -2,129 +2,426 @@
 # eco.tcl : repair on the routed database with extracted wires
 # ============================================================================
 
-# The flow's last repair ran on global-route estimates. Here the routed
-# wires are extracted, the remaining electrical and timing misses are
-# repaired on the placed cells, and the signal nets are routed again.
+# The flow's last repair ran on global-route estimates, which run short on
+# the top's long channel wires (signoff/pending, layer_rc). Here the routed
+# database is extracted as sign-off extracts it (OpenRCX with the kit's
+# rules, read for each corner), the remaining misses are repaired, and the
+# nets that the repair touched are routed again:
+#
+#   1. clock nets whose far loads exceed the clock slew limit get a chain of
+#      buffers towards those loads;
+#   2. ports that meet logic directly get a buffer at the pin;
+#   3. slew and capacitance (repair_design), setup, then hold;
+#   4. the new and resized cells are legalized with every other cell locked;
+#   5. the touched nets are routed again globally; then with
+#      ECO_ROUTE = flow every signal wire is taken out and the result is
+#      written as the global routing stage's database, for the flow's own
+#      detailed routing stage (flow.mk); with ECO_ROUTE = incremental the
+#      touched nets are routed in detail in this session.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_route.sdc
+load_design 6_final.odb 6_final.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-set block [ord::get_db_block]
+set block    [ord::get_db_block]
+set results  $::env(ECO_RESULTS)
+set route    [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
+set corners  $::env(CORNERS)
 
-# Extracted wires, as sign-off sees them
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# Clock slew limit of sign-off's clocks check (150 ps at the typical
+# corner), held here at the slow corner, for register clock pins only
+set clock_slew_limit 0.15
+
+# Layers and capacities of the flow's global route
+source $::env(FASTROUTE_TCL)
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+  foreach entry $::env(GRT_LAYER_ADJUSTMENTS) {
+    lassign [split $entry :] layer adjustment
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Extraction and reports
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+
+# Sign-off times its slow corner with maximum RC and its fast corner with
+# minimum RC: on this kit the extracted capacitance times 1.12 and 0.88 (the
+# C_UNIT of its corner SPEF files). ECO_CORNER_CAPACITANCE gives the same
+# scale for each corner of the flow, as corner:scale. With the nominal
+# extraction at both corners, the first trial of this stage read -0.204 ns
+# of setup at the slow corner where sign-off read -0.669 ns.
+proc eco_extract {name} {
+  set spef [file join $::env(ECO_RESULTS) $name.spef]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach entry $::env(ECO_CORNER_CAPACITANCE) {
+    lassign [split $entry :] corner scale
+    set copy [file join $::env(ECO_RESULTS) ${name}_$corner.spef]
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $copy
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $copy} found] || $found != 1} {
+      utl::error FLW 943 "The capacitance unit of $copy was not set to $scale pF."
+    }
+    read_spef -corner $corner $copy
+  }
+}
+
+# Worst and total slack at every corner, slew and capacitance misses, and the
+# worst clock pin slew, as FLW-0945 lines that the run records quote
+proc eco_report {tag} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    utl::info FLW 945 [format "ECO %s %s: setup %.3f ns, hold %.3f ns" $tag $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  set file [file join $::env(ECO_RESULTS) eco_$tag.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  report_tns
+  utl::info FLW 946 "ECO $tag: [eco_clock_misses] clock pins over $::clock_slew_limit ns."
+}
+
+# Register and clock-tree input pins over the clock slew limit, at any corner
+proc eco_clock_misses {} {
+  set ::clock_slew_misses {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $::clock_slew_limit} {
+      lappend ::clock_slew_misses $pin
+    }
+  }
+  return [llength $::clock_slew_misses]
+}
+
+eco_extract 7_eco_before
+eco_report before
 
 remove_fillers
 
-# A driver over its capacitance or slew limit gets a buffer at its pin,
-# which takes the whole net
-set report [file join $::env(LOG_DIR) 7_eco_violators.rpt]
-report_check_types -max_slew -max_capacitance -violators > $report
-set drivers {}
-set file [open $report]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> name]} {
-    set pin [get_pins -quiet $name]
-    if {$pin ne "" && [get_property $pin direction] eq "output"} {
-      lappend drivers $name
-    }
+# ----------------------------------------------------------------------------
+# What the routing must redo: a signature of every net's pins and places
+# ----------------------------------------------------------------------------
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/$x/$y/[$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  dict set signatures [$net getName] [net_signature $net]
+}
+set placed [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict set placed [$inst getName] "[[$inst getMaster] getName] $x $y"
+}
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# 1. Far clock loads
+# ----------------------------------------------------------------------------
+
+# The tree builder left leaf buffers of one gated clock of the south strip up
+# to 1.5 mm from their registers (the data clock of u_history.g_bank[4]'s
+# arbiter, run top-route-5): sign-off read 411 ps of clock slew there and a
+# hold miss on the late clock. Here only the nets whose loads miss the clock
+# slew limit on the extracted wires are mended: their loads over 300 um from
+# the driver move behind a chain of buffers of the driver's size, one every
+# 400 um towards their centre. Chains on every clock net with a load over
+# 500 um (top-route-8) tripled the hold buffers.
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set chained 0
+set chain_buffers 0
+set nets {}
+foreach pin $::clock_slew_misses {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL"} {
+    lappend nets $net
   }
 }
-close $file
-
-# An SRAM output may drive 64 fF, which sign-off's maximum RC reaches on
-# about 300 um of wire, so a capture flop further than 150 um away gets a
-# buffer at the macro pin
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
+foreach net [lsort -unique $nets] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+  lassign [$driver getAvgXY] found dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) > [um 300.0]} {
+        lappend far [list $x $y $iterm]
+      }
+    }
+  }
+  if {![llength $far]} {
+    utl::warn FLW 947 "Clock net [$net getName] misses the slew limit with no load over 300 um."
+    continue
+  }
+  set cx [expr {round([tcl::mathop::+ {*}[lmap f $far {lindex $f 0}]] / double([llength $far]))}]
+  set cy [expr {round([tcl::mathop::+ {*}[lmap f $far {lindex $f 1}]] / double([llength $far]))}]
+  set length [expr {abs($cx - $dx) + abs($cy - $dy)}]
+  set steps  [expr {max(1, int(ceil($length / double([um 400.0]))))}]
+  set master [[$driver getInst] getMaster]
+  set source $net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set name "eco_clock_${chained}_$step"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $output
+    set x [expr {$dx + ($cx - $dx) * $step / $steps}]
+    set y [expr {$dy + ($cy - $dy) * $step / $steps}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source $output
+    incr chain_buffers
+  }
+  foreach entry $far {
+    set iterm [lindex $entry 2]
+    $iterm disconnect
+    $iterm connect $source
+  }
+  incr chained
+}
+global_connect
+utl::info FLW 948 "ECO chains $chained clock nets with $chain_buffers buffers."
+
+# ----------------------------------------------------------------------------
+# 2. Ports that meet logic
+# ----------------------------------------------------------------------------
+
+# Scan chains are stitched after placement, so a scan input whose first
+# flip-flop stands near its pin got no buffer (scan_in[4] of top-route-5).
+# A port may meet buffers and hold delay cells; any other load (a gate, a
+# flip-flop, an engine pin) moves behind a buffer at the pin, with the
+# antenna diodes beside it
+set port_master [[ord::get_db] findMaster sg13g2_buf_4]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set direct {}
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal] || [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       continue
     }
-    set box [$net getTermBBox]
-    if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] > 150.0} {
-      lappend drivers [$iterm getName]
+    lappend direct $iterm
+    if {$master ne "sg13g2_antennanp"} {
+      set logic 1
     }
   }
-}
-set index 0
-foreach name [lsort -unique $drivers] {
-  set iterm [$block findITerm $name]
-  set net [$iterm getNet]
-  set loads {}
-  foreach load [$net getITerms] {
-    if {$load ne $iterm && [$load isInputSignal]} {
-      lappend loads [get_pins [$load getName]]
-    }
-  }
-  lassign [$iterm getAvgXY] ok x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $loads \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name eco_buffer_$index -net_name eco_net_$index
-  incr index
-}
-utl::info FLW 941 "ECO buffers $index overloaded drivers."
-
-repair_timing -setup -setup_margin 0.0 -verbose
-repair_timing -hold -hold_margin 0.0 -verbose
-detailed_placement
-check_placement -verbose
-
-# Every signal net is routed again from a fresh global route. Rerouting only
-# the touched nets on the database read back did not converge (run
-# engine-eco-1), while the placement of the untouched cells is kept.
-set count 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+  if {!$logic} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr count
+  set box  [[lindex [$bterm getBPins] 0] getBBox]
+  set name "eco_port_buffer_$port_buffers"
+  set buffer [odb::dbInst_create $block $port_master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $direct {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+global_connect
+utl::info FLW 949 "ECO buffers $port_buffers input ports at their pins."
+
+# ----------------------------------------------------------------------------
+# 3. Electrical and timing repair
+# ----------------------------------------------------------------------------
+
+# Unchanged nets keep their extracted wires; the repair estimates the nets
+# that it makes (EST-0027)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# ----------------------------------------------------------------------------
+# 4. Legalization of the new and resized cells only
+# ----------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  if {[dict exists $placed $name] && [dict get $placed $name] eq "[[$inst getMaster] getName] $x $y"
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-utl::info FLW 940 "ECO reroutes $count nets."
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
-source $::env(FASTROUTE_TCL)
-pin_access
-global_route -congestion_iterations 30 -verbose
+# ----------------------------------------------------------------------------
+# 5. Routing
+# ----------------------------------------------------------------------------
 
-# The router's settings as the flow's detailed routing stage gives them
-set route_args {-droute_end_iter 64 -verbose 1}
+set route_args [list -output_drc [file join $::env(REPORTS_DIR) 7_eco_drc.rpt] -verbose 1]
 foreach {name flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
                      VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
-                     REPAIR_PDN_VIA_LAYER -repair_pdn_vias} {
+                     DISABLE_VIA_GEN -disable_via_gen REPAIR_PDN_VIA_LAYER -repair_pdn_vias
+                     DETAILED_ROUTE_END_ITERATION -droute_end_iter} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     lappend route_args $flag $::env($name)
   }
 }
-detailed_route {*}$route_args
+
+set count 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr count
+}
+utl::info FLW 940 "ECO reroutes $count nets."
+global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) 7_eco_congestion.rpt]
+
+# ECO_ROUTE = flow: every signal wire goes, the global routes stay, and the
+# result is written as the global routing stage's database, for the flow's
+# own detailed routing stage. Detailed routing of the touched nets alone,
+# among the wires that the router reads back, gave it over 500,000
+# violations in its first pass (trials of this stage on top-route-5), as in
+# run engine-eco-1.
+if {$route eq "flow"} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::info FLW 939 "ECO leaves the wires of $count nets to the flow's detailed routing."
+  orfs_write_db $results/5_1_grt.odb
+  orfs_write_sdc $results/5_1_grt.sdc
+  exit
+}
+
+# The router misreads wires that it wrote itself with an explicit end
+# extension (off-track pin access at SRAM, engine and port pins): it reports
+# them as non-orthogonal (DRT-1010) and stops. 78 such nets of 5,027 were
+# rejected in the first trial of this stage, a few dozen a time. Every net
+# with such a point therefore loses its wires here and is routed again from
+# its guide. Should the router still reject a net (DRT-1010, or DRT-1231 for
+# a pin without an access point), that net loses its wires and the routing
+# runs again, at most six times. The router's log of each attempt is
+# 7_eco_route_N.log in the reports.
+set decoder [odb::dbWireDecoder]
+set extended 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  $decoder begin $wire
+  while 1 {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $::odb::dbWireDecoder_POINT_EXT} {
+      odb::dbWire_destroy $wire
+      incr extended
+      break
+    }
+  }
+}
+utl::info FLW 942 "ECO routes $extended nets again whose wires have end extensions."
+
+set tries 0
+while 1 {
+  set log [file join $::env(REPORTS_DIR) 7_eco_route_$tries.log]
+  utl::redirectFileBegin $log
+  set failed [catch {detailed_route {*}$route_args} message]
+  utl::redirectFileEnd
+  if {!$failed} {
+    break
+  }
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {line name} [regexp -all -inline -line {DRT-(?:1010|1231)\].*\mnet (\S+)} $text] {
+    lappend names $name
+  }
+  set names [lsort -unique $names]
+  incr tries
+  if {$tries > 6 || ![llength $names]} {
+    error "$message (router log $log)"
+  }
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::warn FLW 944 "ECO routes [llength $names] nets again that the router rejected: [lrange $names 0 9]"
+}
+utl::info FLW 941 "ECO routing ended after [expr {$tries + 1}] attempts (router log $log)."
 
 # Antennas of the new wires
-if {[check_antennas] > 0} {
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
   repair_antennas
   detailed_route {*}$route_args
+  incr rounds
 }
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Result as the fill stage of the ECO's own results
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-orfs_write_db $::env(ECO_RESULTS)/6_1_fill.odb
-orfs_write_sdc $::env(ECO_RESULTS)/6_1_fill.sdc
+eco_extract 7_eco_after
+eco_report after
+orfs_write_db $results/6_1_fill.odb
+orfs_write_sdc $results/6_1_fill.sdc
