@@ -87,10 +87,16 @@ proc eco_report {tag} {
   utl::info FLW 946 "ECO $tag: [eco_clock_misses] clock pins over $::clock_slew_limit ns."
 }
 
-# Register and clock-tree input pins over the clock slew limit, at any corner
+# Register clock pins over the clock slew limit, at any corner; clock gates
+# (whose clock pin is CLK too) are left out, since a chain ahead of a gate
+# delays its whole branch: the trial that chained them missed hold by
+# 0.21 ns behind the gate of u_history.g_bank[4]'s data clock
 proc eco_clock_misses {} {
   set ::clock_slew_misses {}
   foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
     if {[get_property $pin slew_max] > $::clock_slew_limit} {
       lappend ::clock_slew_misses $pin
     }
@@ -171,7 +177,7 @@ foreach net [lsort -unique $nets] {
   lassign [$driver getAvgXY] found dx dy
   set far {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
       lassign [$iterm getAvgXY] found x y
       if {abs($x - $dx) + abs($y - $dy) > [um 300.0]} {
         lappend far [list $x $y $iterm]
@@ -221,7 +227,7 @@ utl::info FLW 948 "ECO chains $chained clock nets with $chain_buffers buffers."
 # A port may meet buffers and hold delay cells; any other load (a gate, a
 # flip-flop, an engine pin) moves behind a buffer at the pin, with the
 # antenna diodes beside it
-set port_master [[ord::get_db] findMaster sg13g2_buf_4]
+set port_master [[ord::get_db] findMaster sg13g2_buf_8]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -267,11 +273,96 @@ utl::info FLW 949 "ECO buffers $port_buffers input ports at their pins."
 # 3. Electrical and timing repair
 # ----------------------------------------------------------------------------
 
-# Unchanged nets keep their extracted wires; the repair estimates the nets
-# that it makes (EST-0027)
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+# The repair keeps the extracted wires valid: it resizes cells in place and
+# adds only hold buffers, whose nets are short. Nets that a repair makes get
+# no parasitics in a session that reads SPEF (EST-0027), and in the trial
+# that let repair_design buffer long wires, its buffers of size 1 on
+# unestimated wires cost the routed top up to 1.4 ns on one stage (the flow's
+# report read -4.37 ns of setup).
+#
+# Slew and capacitance: the driver of each net that misses its limit takes
+# the strongest cell of its kind up to four times its drive, in up to three
+# rounds. Macro and port drivers stay. The slew limit is held 20% under the
+# constraints' 0.75 ns here, since routing again moves the wires.
+proc eco_violators {} {
+  set report [file join $::env(ECO_RESULTS) eco_violators.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set pins {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
+
+proc eco_stronger {master} {
+  if {![regexp {^(.*)_(\d+)$} [$master getName] -> base drive]} {
+    return ""
+  }
+  set best ""
+  foreach size {2 4 8 16} {
+    if {$size <= $drive || $size > 4 * $drive} {
+      continue
+    }
+    set candidate [[ord::get_db] findMaster ${base}_$size]
+    set usable [expr {$candidate ne "NULL"}]
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern ${base}_$size]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+set block [ord::get_db_block]
+set upsized 0
+set_max_transition 0.6 [current_design]
+for {set round 0} {$round < 3} {incr round} {
+  set drivers {}
+  foreach name [eco_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      lappend drivers [get_property [get_cells -of_objects $driver] full_name]
+    }
+  }
+  set changed 0
+  foreach name [lsort -unique $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set master [eco_stronger [$inst getMaster]]
+    if {$master ne ""} {
+      $inst swapMaster $master
+      incr changed
+    }
+  }
+  incr upsized $changed
+  if {!$changed} {
+    break
+  }
+}
+utl::info FLW 938 "ECO upsizes $upsized drivers for slew and capacitance; [llength [eco_violators]] pins still over 0.6 ns."
+set_max_transition 0.75 [current_design]
+
+# Setup by cell sizes and pin swaps only, then hold
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
 
 # ----------------------------------------------------------------------------
 # 4. Legalization of the new and resized cells only
