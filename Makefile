@@ -182,6 +182,7 @@ check-rc-%:
 
 check-margins-%:
 	$(PYTHON) scripts/stage_margins.py --environment build/$*/stamps/orfs.env --results build/$*/results \
+	  --signoff $(FINAL_$*)/6_final.odb \
 	  --spef $(call SPEF,$*,slow) --margins flow/common/stage_margins.tsv --out $(CHECKS)/margins/$*
 
 check-clock-%:

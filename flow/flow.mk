@@ -110,17 +110,18 @@ ECO_DIR      := $(LEVEL_DIR)/eco
 ECO_SDC      ?= $(PROJECT_ROOT)/flow/$(LEVEL)/$(LEVEL).sdc
 ECO_ROUTE    ?= flow
 ECO_CORNER_CAPACITANCE ?= slow:1.12 fast:0.88
+ECO_SETUP_MARGIN ?= 0.3
 ECO_INPUTS    = $(PROJECT_ROOT)/flow/common/eco.tcl $(ECO_SDC)
 ECO_ORFS      = $(ORFS) RESULTS_DIR=$(ECO_DIR)/results LOG_DIR=$(ECO_DIR)/logs \
   REPORTS_DIR=$(ECO_DIR)/reports OBJECTS_DIR=$(ECO_DIR)/objects
 
 $(STAMPS)/eco.key: $(STAMPS)/finish.key $(ECO_INPUTS) FORCE
-	@(cat $(STAMPS)/finish.key $(ECO_INPUTS); echo "$(ECO_ROUTE) $(ECO_CORNER_CAPACITANCE)") | sha256sum > $@.new
+	@(cat $(STAMPS)/finish.key $(ECO_INPUTS); echo "$(ECO_ROUTE) $(ECO_CORNER_CAPACITANCE) $(ECO_SETUP_MARGIN)") | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/finish.done $(if $(wildcard $(ECO_DIR)/results/6_final.gds),,FORCE)
 	rm -rf $(ECO_DIR)/results
-	ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CAPACITANCE)" \
+	ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CAPACITANCE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  $(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco \
 	  ECO_RESULTS=$(ECO_DIR)/results ECO_SDC=$(ECO_SDC) ECO_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl \
 	  LOG_DIR=$(ECO_DIR)/logs REPORTS_DIR=$(ECO_DIR)/reports

@@ -274,8 +274,10 @@ if {$level eq "dcmp_top"} {
   set wire_clearance 1e9
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      set distance [box_distance [$wire getBBox] $x1 $y1 $x2 $y2]
+    # A wire with no shapes has no bounding box (an empty std::optional,
+    # seen on the ECO's routed top) and lies nowhere
+    if {$wire ne "NULL" && ![string match *optional* [set wire_box [$wire getBBox]]]} {
+      set distance [box_distance $wire_box $x1 $y1 $x2 $y2]
       if {$distance < 0} {
         set distance [wire_distance $wire $x1 $y1 $x2 $y2]
       }

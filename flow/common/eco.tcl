@@ -357,10 +357,64 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 utl::info FLW 938 "ECO upsizes $upsized drivers for slew and capacitance; [llength [eco_violators]] pins still over 0.6 ns."
+
+# A net that still misses gets a buffer of size 16 beside its driver, which
+# takes all its loads: a strong driver for the wire whatever its length,
+# which the session cannot estimate (a size 16 buffer drives about 2 mm of
+# the channels' wire within the limit). After upsizing
+# alone, sign-off still read 40 slew misses at the slow corner (top-eco-1),
+# up to 1.98 ns, behind drivers that were already at their largest size or
+# macro pins.
+set slew_master [[ord::get_db] findMaster sg13g2_buf_16]
+set slew_buffers 0
+set nets {}
+foreach name [eco_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      lappend nets [get_full_name $net]
+    }
+  }
+}
+foreach name [lsort -unique $nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {![llength $loads] || $driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  set buffer [odb::dbInst_create $block $slew_master "eco_slew_buffer_$slew_buffers"]
+  set output [odb::dbNet_create $block "eco_slew_buffer_${slew_buffers}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr slew_buffers
+}
+global_connect
+utl::info FLW 937 "ECO buffers $slew_buffers nets that still miss the slew limit beside their drivers."
 set_max_transition 0.75 [current_design]
 
-# Setup by cell sizes and pin swaps only, then hold
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+# Setup by cell sizes and pin swaps only, then hold. Routing every signal
+# net again cost the worst path 0.57 ns after the repair had met setup with
+# 0.038 ns to spare (top-eco-1), so the margin is ECO_SETUP_MARGIN.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
 
