@@ -100,32 +100,41 @@ $(eval $(call stage_run,route,cts,5_route.odb,do-route))
 $(eval $(call stage_run,finish,route,6_final.gds,do-finish do-gds))
 
 # ECO: repair with extracted wires on the routed database, then the flow's
-# final report and GDS on the result, in the level's eco folder. With
-# ECO_ROUTE = flow (the top's setting) the stage leaves the detailed routing
-# of every signal net to the flow's own routing stage, run again in the eco
-# folder from the stage's global routes; with ECO_ROUTE = incremental it
-# routes the nets that it touched itself. ECO_CORNER_CAPACITANCE scales the
-# extracted capacitance for each corner as sign-off does (eco.tcl).
+# final report and GDS on the result. ECO_ROUNDS rounds run one after the
+# other, each on the last one's result, in eco/roundN; eco/results names
+# the last. With ECO_ROUTE = flow (the top's setting) a round leaves the
+# detailed routing of every signal net to the flow's own routing stage, run
+# again in the round's folder from the round's global routes; with
+# ECO_ROUTE = incremental it routes the nets that it touched itself.
+# ECO_CORNER_CAPACITANCE scales the extracted capacitance for each corner as
+# sign-off does, and ECO_SETUP_MARGIN is the setup margin of the repair
+# (eco.tcl).
 ECO_DIR      := $(LEVEL_DIR)/eco
 ECO_SDC      ?= $(PROJECT_ROOT)/flow/$(LEVEL)/$(LEVEL).sdc
 ECO_ROUTE    ?= flow
+ECO_ROUNDS   ?= 2
 ECO_CORNER_CAPACITANCE ?= slow:1.12 fast:0.88
 ECO_SETUP_MARGIN ?= 0.3
 ECO_INPUTS    = $(PROJECT_ROOT)/flow/common/eco.tcl $(ECO_SDC)
-ECO_ORFS      = $(ORFS) RESULTS_DIR=$(ECO_DIR)/results LOG_DIR=$(ECO_DIR)/logs \
-  REPORTS_DIR=$(ECO_DIR)/reports OBJECTS_DIR=$(ECO_DIR)/objects
+ECO_STEPS     = $(if $(filter flow,$(ECO_ROUTE)),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,do-6_report do-gds)
 
 $(STAMPS)/eco.key: $(STAMPS)/finish.key $(ECO_INPUTS) FORCE
-	@(cat $(STAMPS)/finish.key $(ECO_INPUTS); echo "$(ECO_ROUTE) $(ECO_CORNER_CAPACITANCE) $(ECO_SETUP_MARGIN)") | sha256sum > $@.new
+	@(cat $(STAMPS)/finish.key $(ECO_INPUTS); echo "$(ECO_ROUTE) $(ECO_ROUNDS) $(ECO_CORNER_CAPACITANCE) $(ECO_SETUP_MARGIN)") | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/finish.done $(if $(wildcard $(ECO_DIR)/results/6_final.gds),,FORCE)
-	rm -rf $(ECO_DIR)/results
-	ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CAPACITANCE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  $(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco \
-	  ECO_RESULTS=$(ECO_DIR)/results ECO_SDC=$(ECO_SDC) ECO_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl \
-	  LOG_DIR=$(ECO_DIR)/logs REPORTS_DIR=$(ECO_DIR)/reports
-	$(if $(filter flow,$(ECO_ROUTE)),$(ECO_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,$(ECO_ORFS) do-6_report do-gds)
+	rm -rf $(ECO_DIR)
+	@set -e; input=$(RESULTS); for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  out=$(ECO_DIR)/round$$round; \
+	  ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CAPACITANCE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	    $(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco RESULTS_DIR=$$input \
+	    ECO_RESULTS=$$out/results ECO_SDC=$(ECO_SDC) ECO_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl \
+	    LOG_DIR=$$out/logs REPORTS_DIR=$$out/reports; \
+	  $(ORFS) RESULTS_DIR=$$out/results LOG_DIR=$$out/logs REPORTS_DIR=$$out/reports \
+	    OBJECTS_DIR=$$out/objects $(ECO_STEPS); \
+	  test -f $$out/results/6_final.gds; \
+	  input=$$out/results; \
+	done; ln -sfn round$(ECO_ROUNDS)/results $(ECO_DIR)/results
 	@test -f $(ECO_DIR)/results/6_final.gds
 	@touch $@
 

@@ -163,3 +163,5 @@ c. Hold: four endpoints at u_history.g_bank[4]'s arbiter, behind the clock
 d. Slew: the 40 pins left are on nets whose drivers were already at their
    largest size, or were upsized four times and still miss (the two worst,
    1.98 ns, on one net into _35554_ and _33202_).
+
+e. A second round of the stage on this result followed (top-eco-2).

@@ -10,7 +10,7 @@ banks and the asynchronous egress FIFO, 20 SRAM macros in all.
 
 ![Routed top](runs/pictures/dcmp_top_routed.png)
 
-The picture shows the routed top of run top-route-5 without its fill cells
+The picture shows the routed top of run top-eco-2 without its fill cells
 (flow/dcmp_top/picture.py): engines in the middle, history banks in the north
 and south strips, reorder banks on the east edge and the fuse keep-out at the
 north-east corner. The placed top is in runs/pictures/dcmp_top_placed.png and
@@ -22,28 +22,35 @@ The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
   from an empty build folder (run engine-route-4, flow of commit d494421)
   ends in SIGNOFF PASS with 28 checks, again with the testbench of commit
   e251f94 (sign-off run on commit 4b00ba6), and again on commit 6a18aa9.
-- The top is routed to GDS and repaired by its ECO stage (run top-eco-1:
-  the stage of commit 130c269 on the routed database of top-route-5, RTL
-  d4f7fc7, flow eb5cce8). The stage extracts the routed top as sign-off
-  does, with the capacitance scaled for each corner as sign-off's corners
-  scale it (1.12 at the slow corner, 0.88 at the fast), repairs by sizing
-  in place, chains far clock loads, buffers the scan input that met logic,
-  and has the flow's detailed routing route every signal net again. Its
-  whole sign-off run (33 minutes) ends in SIGNOFF FAIL with 27 checks
-  passed: DRC (the kit's main rules, as at a release), LVS, routing,
-  levels, IR drop, crossings, antennas, power, clocks and every check of
-  function and netlist pass; setup at the slow corner (-0.533 ns, 322
-  endpoints, against -0.669 ns and 490 in top-route-5), hold at the fast
-  corner (-0.036 ns at 4 endpoints) and slew (40 pins at the slow corner,
-  against 96) stay open; the clocks check failed only on its pending row,
-  which this landing removes, since the clock slew now passes.
-- The stage's repair met setup with 0.038 ns to spare before routing, and
-  routing every net again cost the worst path 0.57 ns. 311 of the 322
-  failing endpoints are on the history write path from the engines' write
-  heads to the bank arbiters, 5 on the dispatcher's commit path. A second
-  round of the stage with a setup margin of 0.3 ns and buffers at the
-  drivers that stay over the slew limit is the next step (section
-  "Closed and open").
+- The top is routed to GDS and repaired by its ECO stage in two rounds
+  (run top-eco-2: the first round by the stage of commit 130c269 on the
+  routed database of top-route-5, RTL d4f7fc7, flow eb5cce8, recorded as
+  top-eco-1; the second by the stage of commit bfcf6f4 on the first
+  round's result). Each round extracts the routed top as sign-off does,
+  with the capacitance scaled for each corner as sign-off's corners scale
+  it (1.12 at the slow corner, 0.88 at the fast), repairs by sizing in
+  place, buffers nets that stay over the slew limit, chains far clock
+  loads, and has the flow's detailed routing route every signal net again.
+  The whole sign-off run on the result (40 minutes) ends in SIGNOFF FAIL
+  with 28 checks passed: DRC (the kit's main rules, as at a release), LVS,
+  routing, levels, IR drop, crossings, antennas, power, clocks, hold and
+  every check of function and netlist pass; setup at the slow corner
+  (-0.567 ns) and slew (24 pins) stay open, and the record check failed
+  only because runs/signoff.csv holds top-eco-1's figures, since this run
+  was made without `--record`.
+- Against top-route-5 before the ECO, setup at the slow corner went from
+  -0.669 ns at 490 endpoints (TNS -129.3 ns) to -0.567 ns at 149 endpoints
+  (TNS -25.55 ns), hold at the fast corner from -0.069 ns to a pass, clock
+  slew from 411 ps at 12 pins to a pass, and slew misses at the slow corner
+  from 96 to 24. Each round's repair met setup on the wires that it read
+  (+0.038 ns, and +0.301 ns with the 0.3 ns margin of the second round),
+  and routing every net again cost the worst path 0.57 and 0.87 ns: the
+  long channel nets of the dispatcher's commit path do not come back on the
+  same routes.
+- The stage now runs two rounds (`ECO_ROUNDS = 2`, flow/flow.mk), each on
+  the last one's result, both with the stage as committed; a clean
+  `make signoff` therefore differs from top-eco-2 in its first round, and
+  has not been run in this form.
 - The dispatcher's commit path moved into the west column meets setup
   after the tree (top-route-9) but crowds global routing; that change
   stays in the hooks behind a switch that is off (commit e02b7e9).
@@ -66,25 +73,25 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | Engine DRC, LVS | clean | 0 and clean (KLayout decks of the kit) | engine-route-4 |
 | Engine IR drop | 1.5% share of 3% | 0.108% VSS, 0.038% VDD (fed at its TopMetal1 pins) | engine-route-4 |
 | Engine power, workload | | 35.7 mW | engine-route-4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed: slack and electrical open, clocks failed only on its pending row (removed) | top-eco-1 (ECO stage of 130c269 on top-route-5), sign-off on 130c269 |
-| Top setup, slow and fast | 0 or better | -0.533 ns (322 endpoints, TNS -55.75 ns) and +2.445 ns; top-route-5 before the ECO: -0.669 ns (490, -129.3 ns) | top-eco-1 |
-| Top hold, slow and fast | 0 or better | +0.176 and -0.036 ns (4 endpoints) | top-eco-1 |
-| Top DRC, LVS | clean | DRC 0 (the kit's main rules, as at a release; extra rules and density not run), LVS clean; router 0 violations | top-eco-1 |
-| Top IR drop | 1.5% share of 3% | 0.092% VSS, 0.075% VDD (static, fed at the TopMetal2 pins) | top-eco-1 |
-| Top power, workload | | 230.4 mW at the typical corner (clock 26.9 mW; macros 168.0 mW, each engine counted with the 35.7 mW of its own run) | top-eco-1 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed: slack and electrical open; record failed, since runs/signoff.csv holds top-eco-1's figures (4,938 excepted endpoints against 4,934) and this run was made without `--record` | top-eco-2, sign-off configuration of commit bfcf6f4 |
+| Top setup, slow and fast | 0 or better | -0.567 ns (149 endpoints, TNS -25.55 ns) and +2.446 ns; top-eco-1: -0.533 ns (322, -55.75 ns); top-route-5 before the ECO: -0.669 ns (490, -129.3 ns) | top-eco-2 |
+| Top hold, slow and fast | 0 or better | +0.165 and +0.063 ns | top-eco-2 |
+| Top DRC, LVS | clean | DRC 0 (the kit's main rules, as at a release; extra rules and density not run), LVS clean; router 0 violations | top-eco-2 |
+| Top IR drop | 1.5% share of 3% | 0.092% VSS, 0.076% VDD (static, fed at the TopMetal2 pins) | top-eco-2 |
+| Top power, workload | | 230.5 mW at the typical corner (clock 26.9 mW; macros 168.0 mW, each engine counted with the 35.7 mW of its own run) | top-eco-2 |
 | Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.59 ns; top -2.60 ns clk_core (TNS -206 ns), -0.246 ns after the tree's repair (ideal clocks before the tree, flow estimates); with the dispatcher move (off by default) -1.51 ns placed and +0.001 ns after the tree, but global routing overflows | engine-place-1; top-route-5; top-route-9 |
-| SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.926 to 0.940 ns by scripts/clock_slew.tcl, slew under 0.05 ns; top 0.822 to 1.138 ns with sign-off's parasitics, history banks 0, 4 and 5 over 1.0 ns (1.069, 1.138, 1.003), slew under 0.04 ns | engine-route-4; top-eco-1 (scripts/clock_floorplan_report.tcl) |
+| SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.926 to 0.940 ns by scripts/clock_slew.tcl, slew under 0.05 ns; top 0.809 to 1.134 ns with sign-off's parasitics, history banks 0, 4 and 5 over 1.0 ns (1.063, 1.134, 1.006), slew under 0.04 ns | engine-route-4; top-eco-2 (scripts/clock_floorplan_report.tcl) |
 | Engine tree | fanout 8 | insertion 1.487 / 1.679 / 1.765 ns, skew 0.278 ns, 131 hold buffers | engine-route-4 (scripts/clock_floorplan_report.tcl) |
-| Top tree | balanced to the engines' views | target 3.630 ns, 324 pad buffers, 292 hold buffers (top-route-5); the ECO chained 8 far leaf nets with 20 buffers; sign-off reads 3.77 ns of clk_core latency and no clock pin over 150 ps | top-route-5, top-eco-1 |
+| Top tree | balanced to the engines' views | target 3.630 ns, 324 pad buffers, 292 hold buffers (top-route-5); the ECO chained 8 far leaf nets with 20 buffers; sign-off reads 3.76 ns of clk_core latency and no clock pin over 150 ps | top-route-5, top-eco-1, top-eco-2 |
 | Engine starting utilization | 54% | 54.6% (58.9% routed) | engine-place-1, engine-route-4 |
 | Outlines | engine about 1,300 x 780 um, top about 1.6:1 | engine 1,344.96 x 808.92 um, top 4,436.64 x 2,710.26 um (1.64:1), keep-out 542.40 um square | engine-route-4, top-route-4 |
 | Channels between engines | 40 um at most | 39.84 and 37.80 um | top-route-5 (scripts/clock_floorplan_report.tcl) |
-| Top routing | no overflow, no violation | detailed route 0 violations, 10.38 m of wire, 564,440 vias | top-eco-1 |
+| Top routing | no overflow, no violation | detailed route 0 violations, 10.37 m of wire, 562,486 vias | top-eco-2 |
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4, top-route-5 (sign-off's coverage check) |
 | Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | function-2; the top's draw again in top-route-5 |
-| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top, same table: mean -7.19% and -4.34% (7.70% and 5.01% absolute), 709 and 168 paths over 10%, worst -27.39% and -20.64% | engine-route-4, top-route-5 (scripts/rc_correlation.py, commit 54e019e) |
-| Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top held at placement (2.40 ns), after the tree (0.85 ns) and at global route (0.90 ns), each stage's database against sign-off on the ECO's result | engine-route-4, top-eco-1 (scripts/stage_margins.py) |
+| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top, same table: mean -5.96% and -3.44% (6.53% and 4.21% absolute), 306 and 181 paths over 10%, worst -22.96% and -14.09% | engine-route-4, top-eco-1 (scripts/rc_correlation.py) |
+| Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top held at placement (2.40 ns), after the tree (0.85 ns) and at global route (0.90 ns), each stage's database against sign-off on the ECO's result | engine-route-4, top-eco-1 and top-eco-2 (scripts/stage_margins.py) |
 
 ## Closed and open
 
@@ -98,34 +105,33 @@ own checks (scripts/, `make checks`), run on both levels.
 
 Open, each listed in signoff/pending with its figure:
 
-- dcmp_top:slack, the top's setup at the slow corner (-0.533 ns, 322
-  endpoints: 311 on the history write path from the engines' write heads
-  to the bank arbiters, 5 on the dispatcher's commit path) and hold at the
-  fast corner (-0.036 ns at 4 endpoints of history bank 4's arbiter), in
-  top-eco-1;
-- dcmp_top:electrical, 40 slew misses at the slow corner on nets whose
-  drivers are at their largest size (top-eco-1);
-- flat_timing: -0.727 ns setup at the slow corner and -0.059 ns hold at
-  the fast corner, both inside the top; across the engine boundary
-  +0.580 ns and +0.157 ns (top-eco-1 with engine-route-4);
-- top_checks: SRAM clock leads of history banks 0, 4 and 5 (1.069, 1.138
-  and 1.003 ns, against 0.8 to 1.0) and the own clock slew check at the
-  slow corner on SRAM clock pins outside the lead (top-eco-1);
+- dcmp_top:slack, the top's setup at the slow corner (-0.567 ns, 149
+  endpoints, TNS -25.55 ns, the worst on the dispatcher's commit path;
+  in top-eco-1, 311 of 322 failing endpoints were on the history write
+  path from the engines' write heads to the bank arbiters), in top-eco-2;
+- dcmp_top:electrical, 24 slew misses at the slow corner (top-eco-2);
+- flat_timing: -0.703 ns setup at the slow corner inside the top; hold
+  passes (+0.020 ns at the fast corner); across the engine boundary
+  +0.520 ns setup and +0.159 ns hold (top-eco-2 with engine-route-4);
+- top_checks: SRAM clock leads of history banks 0, 4 and 5 (1.063, 1.134
+  and 1.006 ns, against 0.8 to 1.0) and the own clock slew check at the
+  slow corner on SRAM clock pins outside the lead (top-eco-2);
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
-  (engine: 16 and 17 short port paths over 10%; top: mean errors of 7.70%
-  at placement and 5.01% at global route, estimates short on the long
-  channel wires; top-route-5);
+  (engine: 16 and 17 short port paths over 10%; top: mean errors of 6.53%
+  at placement and 4.21% at global route, estimates short on the long
+  channel wires; top-eco-1);
 - issue 2's placed WNS of the top (-2.60 ns against -0.43 ns).
 
 The router's incremental mode cannot take a routed database back (run
 top-eco-1): the ECO stage therefore has the flow's detailed routing route
-every net again, which moved the worst path by 0.57 ns after the repair.
-A second round of the stage on its own result, with a setup margin of
-0.3 ns (ECO_SETUP_MARGIN) and a buffer beside each driver still over the
-slew limit, is written and was being run when this was written; its
-figures are not in the table.
+every net again, which moved the worst path by 0.57 and 0.87 ns after the
+repairs of the two rounds. The remaining setup miss is the dispatcher's
+commit path and the history write path, whose long channel nets need the
+placement change (the dispatcher's commit registers beside the flow table,
+top-route-9) with room for its routing, or the RTL's per-row pre-pick, not
+more sizing.
 
-Not checked, or checked only in part, at the top (top-eco-1):
+Not checked, or checked only in part, at the top (top-eco-2):
 
 - DRC ran the kit's main rules only (`[decks] extra_rules = false`, as a
   release of over 10,000 cells does), and no density rules: the GDS has no
@@ -137,11 +143,11 @@ Not checked, or checked only in part, at the top (top-eco-1):
   to a limit only where the SDC sets `set_max_transition -clock_path`, which
   the constraints do not, so it judges only the SRAM clock pins; on
   top-route-5 it passed the typical corner where sign-off's clocks check
-  found 411 ps. Sign-off's clocks check passes on top-eco-1.
+  found 411 ps. Sign-off's clocks check passes on top-eco-1 and top-eco-2.
 - The flow before the ECO stage times the slow corner with the nominal
   capacitance of its layer table and reads one nominal SPEF in its final
   report, while sign-off's slow corner takes 1.12 times the extracted
-  capacitance; only the ECO stage scales it (top-eco-1).
+  capacitance; only the ECO stage scales it (top-eco-1 on).
 
 ## Use
 
@@ -159,7 +165,7 @@ Verilog and OpenROAD, and `signoff`, the project's sign-off command. Only a
 | `make model` | runs the Murphi models (installs rumur if it is missing) |
 | `make place` | both levels through detailed placement |
 | `make signoff` | both levels to GDS, the whole sign-off of each and the project's own checks (`make checks`) |
-| `make eco-LEVEL` | the ECO stage on a routed level: extraction, repair by sizing, far clock chains, port buffers, then the flow's detailed routing again (the top's final layout; `make signoff` runs it) |
+| `make eco-LEVEL` | the ECO stage on a routed level, in two rounds: extraction, repair by sizing, slew buffers, far clock chains, port buffers, then the flow's detailed routing again (the top's final layout, in build/dcmp_top/eco/results; `make signoff` runs it) |
 
 `build/` may be a link to a folder outside the checkout. Stages of the flow
 run again only when the content of their inputs changes.
