@@ -81,7 +81,8 @@ corner; across the engine boundary +0.520 ns setup and +0.159 ns hold);
 floorplan report FAIL on the SRAM clock leads of history banks 0, 4 and 5
 (1.063, 1.134 and 1.006 ns), channels and keep-out PASS; clock slew FAIL
 at the slow corner on the SRAM clock pins outside the lead, PASS at the
-typical and fast corners.
+typical and fast corners; layer-RC correlation FAIL, mean error 5.88% at
+placement and 3.45% at global route (240 and 16 paths over 10%).
 
 4. Diagnosis
 ============

@@ -90,7 +90,7 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4, top-route-5 (sign-off's coverage check) |
 | Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | function-2; the top's draw again in top-route-5 |
-| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top, same table: mean -5.96% and -3.44% (6.53% and 4.21% absolute), 306 and 181 paths over 10%, worst -22.96% and -14.09% | engine-route-4, top-eco-1 (scripts/rc_correlation.py) |
+| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top, same table: mean -5.27% and -2.26% (5.88% and 3.45% absolute), 240 and 16 paths over 10%, worst -15.07% and -12.72% | engine-route-4, top-eco-2 (scripts/rc_correlation.py) |
 | Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top held at placement (2.40 ns), after the tree (0.85 ns) and at global route (0.90 ns), each stage's database against sign-off on the ECO's result | engine-route-4, top-eco-1 and top-eco-2 (scripts/stage_margins.py) |
 
 ## Closed and open
@@ -117,10 +117,14 @@ Open, each listed in signoff/pending with its figure:
   and 1.006 ns, against 0.8 to 1.0) and the own clock slew check at the
   slow corner on SRAM clock pins outside the lead (top-eco-2);
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
-  (engine: 16 and 17 short port paths over 10%; top: mean errors of 6.53%
-  at placement and 4.21% at global route, estimates short on the long
-  channel wires; top-eco-1);
-- issue 2's placed WNS of the top (-2.60 ns against -0.43 ns).
+  (engine: 16 and 17 short port paths over 10%; top: mean errors of 5.88%
+  at placement and 3.45% at global route, estimates short on the long
+  channel wires; top-eco-2);
+- the placed WNS of the top: -2.60 ns against -0.43 ns (top-route-5);
+- the engine's ECO stage has not been run in its present form; its last
+  run (engine-eco-2, an earlier form that routed every net again in its
+  own session) left minimum-area faults, and sign-off reads the engine's
+  finish stage.
 
 The router's incremental mode cannot take a routed database back (run
 top-eco-1): the ECO stage therefore has the flow's detailed routing route
@@ -144,10 +148,11 @@ Not checked, or checked only in part, at the top (top-eco-2):
   the constraints do not, so it judges only the SRAM clock pins; on
   top-route-5 it passed the typical corner where sign-off's clocks check
   found 411 ps. Sign-off's clocks check passes on top-eco-1 and top-eco-2.
-- The flow before the ECO stage times the slow corner with the nominal
-  capacitance of its layer table and reads one nominal SPEF in its final
-  report, while sign-off's slow corner takes 1.12 times the extracted
-  capacitance; only the ECO stage scales it (top-eco-1 on).
+- Corner RC in the flow: the layer table was fitted to sign-off's
+  slow-corner extraction (1.12 times the extracted capacitance) and serves
+  every corner, and the flow's final report reads one nominal SPEF for
+  both corners; only the ECO stage scales the extraction for each corner
+  as sign-off does (top-eco-1 on).
 
 ## Use
 
