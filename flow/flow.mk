@@ -108,26 +108,44 @@ $(eval $(call stage_run,finish,route,6_final.gds,do-finish do-gds))
 # ECO_ROUTE = incremental it routes the nets that it touched itself.
 # ECO_CORNER_CAPACITANCE scales the extracted capacitance for each corner as
 # sign-off does, and ECO_SETUP_MARGIN is the setup margin of the repair
-# (eco.tcl).
+# (eco.tcl). ECO_REPEATER_* set the repeaters on long routed nets and
+# ECO_SKEW_* the delays ahead of clock leaves, and ECO_SRAM_LEAD_MAX the
+# most that an SRAM's clock may lead its registers (eco_wires.tcl); a
+# length or a maximum of 0 turns each off.
 ECO_DIR      := $(LEVEL_DIR)/eco
 ECO_SDC      ?= $(PROJECT_ROOT)/flow/$(LEVEL)/$(LEVEL).sdc
 ECO_ROUTE    ?= flow
 ECO_ROUNDS   ?= 2
 ECO_CORNER_CAPACITANCE ?= slow:1.12 fast:0.88
 ECO_SETUP_MARGIN ?= 0.3
-ECO_INPUTS    = $(PROJECT_ROOT)/flow/common/eco.tcl $(ECO_SDC)
+ECO_REPEATER_LENGTH  ?= 1800
+ECO_REPEATER_SPACING ?= 1000
+ECO_REPEATER_MASTER  ?= sg13g2_buf_8
+ECO_SKEW_MAX         ?= 0.5
+ECO_SKEW_STEP        ?= 0.1
+ECO_SKEW_MARGIN      ?= 0.05
+ECO_SKEW_FAST_RATIO  ?= 0.6
+ECO_SKEW_MASTER      ?= sg13g2_buf_2
+ECO_SRAM_LEAD_MAX    ?= 0.95
+ECO_SETTINGS  = ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CAPACITANCE)" \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPEATER_LENGTH=$(ECO_REPEATER_LENGTH) \
+  ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING) ECO_REPEATER_MASTER=$(ECO_REPEATER_MASTER) \
+  ECO_SKEW_MAX=$(ECO_SKEW_MAX) ECO_SKEW_STEP=$(ECO_SKEW_STEP) ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) \
+  ECO_SKEW_FAST_RATIO=$(ECO_SKEW_FAST_RATIO) ECO_SKEW_MASTER=$(ECO_SKEW_MASTER) \
+  ECO_SRAM_LEAD_MAX=$(ECO_SRAM_LEAD_MAX)
+ECO_INPUTS    = $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/eco_wires.tcl \
+  $(PROJECT_ROOT)/flow/common/layer_rc.tsv $(ECO_SDC)
 ECO_STEPS     = $(if $(filter flow,$(ECO_ROUTE)),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,do-6_report do-gds)
 
 $(STAMPS)/eco.key: $(STAMPS)/finish.key $(ECO_INPUTS) FORCE
-	@(cat $(STAMPS)/finish.key $(ECO_INPUTS); echo "$(ECO_ROUTE) $(ECO_ROUNDS) $(ECO_CORNER_CAPACITANCE) $(ECO_SETUP_MARGIN)") | sha256sum > $@.new
+	@(cat $(STAMPS)/finish.key $(ECO_INPUTS); echo '$(ECO_ROUNDS) $(ECO_SETTINGS)') | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/finish.done $(if $(wildcard $(ECO_DIR)/results/6_final.gds),,FORCE)
 	rm -rf $(ECO_DIR)
 	@set -e; input=$(RESULTS); for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  out=$(ECO_DIR)/round$$round; \
-	  ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CAPACITANCE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	    $(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco RESULTS_DIR=$$input \
+	  $(ECO_SETTINGS) $(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco RESULTS_DIR=$$input \
 	    ECO_RESULTS=$$out/results ECO_SDC=$(ECO_SDC) ECO_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl \
 	    LOG_DIR=$$out/logs REPORTS_DIR=$$out/reports; \
 	  $(ORFS) RESULTS_DIR=$$out/results LOG_DIR=$$out/logs REPORTS_DIR=$$out/reports \

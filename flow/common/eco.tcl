@@ -32,6 +32,8 @@ set results  $::env(ECO_RESULTS)
 set route    [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
 set corners  $::env(CORNERS)
 
+source [file join [file dirname [info script]] eco_wires.tcl]
+
 # Clock slew limit of sign-off's clocks check (150 ps at the typical
 # corner), held here at the slow corner, for register clock pins only
 set clock_slew_limit 0.15
@@ -196,8 +198,7 @@ foreach net [lsort -unique $nets] {
   set source $net
   for {set step 1} {$step <= $steps} {incr step} {
     set name "eco_clock_${chained}_$step"
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block "${name}_net"]
+    lassign [eco_cell $master $name] buffer output
     $output setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $output
@@ -251,8 +252,7 @@ foreach bterm [$block getBTerms] {
   }
   set box  [[lindex [$bterm getBPins] 0] getBBox]
   set name "eco_port_buffer_$port_buffers"
-  set buffer [odb::dbInst_create $block $port_master $name]
-  set output [odb::dbNet_create $block "${name}_net"]
+  lassign [eco_cell $port_master $name] buffer output
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
   foreach iterm $direct {
@@ -324,6 +324,17 @@ proc eco_stronger {master} {
 set block [ord::get_db_block]
 set upsized 0
 set_max_transition 0.6 [current_design]
+
+# Long wires first, then the clock delays on the timing that they leave
+if {$::env(ECO_REPEATER_LENGTH) > 0} {
+  eco_repeaters [eco_critical_nets $::env(ECO_SETUP_MARGIN) [eco_violators]]
+}
+if {$::env(ECO_SKEW_MAX) > 0} {
+  eco_clock_delays
+}
+if {$::env(ECO_SRAM_LEAD_MAX) > 0} {
+  eco_sram_leads
+}
 for {set round 0} {$round < 3} {incr round} {
   set drivers {}
   foreach name [eco_violators] {
@@ -395,8 +406,7 @@ foreach name [lsort -unique $nets] {
     continue
   }
   lassign [$driver getAvgXY] found x y
-  set buffer [odb::dbInst_create $block $slew_master "eco_slew_buffer_$slew_buffers"]
-  set output [odb::dbNet_create $block "eco_slew_buffer_${slew_buffers}_net"]
+  lassign [eco_cell $slew_master "eco_slew_buffer_$slew_buffers"] buffer output
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
   foreach iterm $loads {
@@ -437,6 +447,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# ECO_ROUTE = none: the repairs only, reported and not written (a trial)
+if {$route eq "none"} {
+  eco_report planned
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # 5. Routing

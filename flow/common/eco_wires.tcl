@@ -1,0 +1,614 @@
+# ============================================================================
+# eco_wires.tcl : repeaters on long routed nets and clock delays (ECO stage)
+# ============================================================================
+
+# Sourced by eco.tcl once the routed database has been extracted. Two
+# repairs that sizing cannot make:
+#
+#   eco_repeaters    a net whose routed wire runs far from its driver gets
+#                    repeaters at points on that wire, so that each part
+#                    is short. On top-eco-2 the worst paths crossed two
+#                    such nets of 2.9 mm round the engine cluster, each
+#                    driven by a buffer of size 16 beside its driver: 0.9
+#                    and 1.1 ns on one stage, with 1.26 ns of slew at the
+#                    far pin. A stronger driver does not shorten a wire.
+#   eco_clock_delays a clock leaf whose registers miss setup, and whose
+#                    registers' own outputs and hold have room, gets a
+#                    delay ahead of its buffer (useful skew). On top-eco-2
+#                    the capture clock of the worst paths came 0.30 and
+#                    0.38 ns before the launch clock.
+#
+# The nets that these repairs make have no extracted parasitics in this
+# session (EST-0027), so each gets the wire capacitance of its part of the
+# old wire by set_load, from the layer table of the flow's estimates; the
+# wire resistance of those parts is not seen. Capacitance here is in fF and
+# the constraints' unit is pF.
+
+# ----------------------------------------------------------------------------
+# New cells
+# ----------------------------------------------------------------------------
+
+# A new cell and its output net, named NAME and NAME_net, or NAME_rN and
+# NAME_rN_net where an earlier round of the stage used the name. Returns the
+# instance and the net.
+proc eco_cell {master name} {
+  set block [ord::get_db_block]
+  set base $name
+  for {set round 2} {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {incr round} {
+    set name "${base}_r$round"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  if {$inst eq "NULL" || $net eq "NULL"} {
+    utl::error FLW 953 "ECO could not make cell $name."
+  }
+  return [list $inst $net]
+}
+
+# ----------------------------------------------------------------------------
+# Routed wire of a net as a graph
+# ----------------------------------------------------------------------------
+
+# The router writes each segment and each via as a path of its own, so
+# points are joined by position: a node is a point on one routing level, a
+# segment joins the points that lie on it in order, and a via joins its
+# point on its two levels. Returns a dict of node -> {neighbour length ...}
+# and of the level of each segment length, in database units.
+proc wire_graph {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set level 0
+  set previous {}
+  set segments {}
+  set vias {}
+  while 1 {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
+        || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
+      set level [[$decoder getLayer] getRoutingLevel]
+      set previous {}
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous] && $point ne $previous} {
+        lappend segments [list $level {*}$previous {*}$point]
+      }
+      set previous $point
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set bottom [[$via getBottomLayer] getRoutingLevel]
+      set top [[$via getTopLayer] getRoutingLevel]
+      if {[llength $previous]} {
+        lappend vias [list {*}$previous $bottom $top]
+      }
+      set level [expr {$level == $bottom ? $top : $bottom}]
+    }
+  }
+  set points [dict create]
+  foreach segment $segments {
+    lassign $segment level x1 y1 x2 y2
+    dict lappend points $level [list $x1 $y1] [list $x2 $y2]
+  }
+  foreach via $vias {
+    lassign $via x y bottom top
+    dict lappend points $bottom [list $x $y]
+    dict lappend points $top [list $x $y]
+  }
+  dict for {level list} $points {
+    dict set points $level [lsort -unique $list]
+  }
+  set adjacency [dict create]
+  set lengths [dict create]
+  foreach segment $segments {
+    lassign $segment level x1 y1 x2 y2
+    set on {}
+    foreach point [dict get $points $level] {
+      lassign $point x y
+      if {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)} {
+        lappend on [list [expr {abs($x - $x1) + abs($y - $y1)}] $x $y]
+      }
+    }
+    set on [lsort -integer -index 0 $on]
+    for {set i 1} {$i < [llength $on]} {incr i} {
+      lassign [lindex $on [expr {$i - 1}]] da xa ya
+      lassign [lindex $on $i] db xb yb
+      if {$db > $da} {
+        dict lappend adjacency "$level,$xa,$ya" "$level,$xb,$yb" [expr {$db - $da}]
+        dict lappend adjacency "$level,$xb,$yb" "$level,$xa,$ya" [expr {$db - $da}]
+      }
+    }
+    dict incr lengths $level [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  }
+  foreach via $vias {
+    lassign $via x y bottom top
+    dict lappend adjacency "$bottom,$x,$y" "$top,$x,$y" 0
+    dict lappend adjacency "$top,$x,$y" "$bottom,$x,$y" 0
+  }
+  return [dict create adjacency $adjacency lengths $lengths]
+}
+
+# A pin joins the wire through its own shapes: a wire may reach a cell's
+# pin at one end of it and leave it at the other. The pin becomes a node of
+# its own, joined to every node of the lowest level inside its box, or to
+# the nearest node where none lies inside. Returns the pin's node.
+proc wire_pin_node {graph_name iterm} {
+  upvar 1 $graph_name graph
+  set box [$iterm getBBox]
+  set inside {}
+  set level_inside 1000
+  set nearest {}
+  set nearest_key {}
+  foreach node [dict keys [dict get $graph adjacency]] {
+    lassign [split $node ,] level x y
+    if {$level eq "pin"} {
+      continue
+    }
+    set distance [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
+    if {$distance == 0} {
+      if {$level < $level_inside} {
+        set inside {}
+        set level_inside $level
+      }
+      if {$level == $level_inside} {
+        lappend inside $node
+      }
+    }
+    set key [list $distance $level]
+    if {$nearest eq "" || [lindex $key 0] < [lindex $nearest_key 0]
+        || ([lindex $key 0] == [lindex $nearest_key 0] && $level < [lindex $nearest_key 1])} {
+      set nearest $node
+      set nearest_key $key
+    }
+  }
+  if {![llength $inside]} {
+    set inside [list $nearest]
+  }
+  set pin "pin,[$iterm getId],0"
+  set adjacency [dict get $graph adjacency]
+  foreach node $inside {
+    dict lappend adjacency $pin $node 0
+    dict lappend adjacency $node $pin 0
+  }
+  dict set graph adjacency $adjacency
+  return $pin
+}
+
+# Distances and parents from one node (Dijkstra on a small graph)
+proc wire_distances {graph source} {
+  set adjacency [dict get $graph adjacency]
+  set distance [dict create $source 0]
+  set parent [dict create $source ""]
+  set open [dict create $source 0]
+  while {[dict size $open]} {
+    set node ""
+    set best 0
+    dict for {candidate value} $open {
+      if {$node eq "" || $value < $best} {
+        set node $candidate
+        set best $value
+      }
+    }
+    dict unset open $node
+    foreach {next length} [dict get $adjacency $node] {
+      set through [expr {$best + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        dict set distance $next $through
+        dict set parent $next $node
+        dict set open $next $through
+      }
+    }
+  }
+  return [list $distance $parent]
+}
+
+# ----------------------------------------------------------------------------
+# Repeaters
+# ----------------------------------------------------------------------------
+
+# Wire capacitance per micrometre of signal wire: the 'signal' row of the
+# layer table that the flow's estimates use (flow/common/layer_rc.tsv, fitted
+# to OpenRCX over Steiner length, so a little over the capacitance per
+# routed micrometre)
+set ::eco_layer_rc_table [file join [file dirname [info script]] layer_rc.tsv]
+proc wire_capacitance_per_um {} {
+  set file [open $::eco_layer_rc_table]
+  set value ""
+  foreach line [split [read $file] "\n"] {
+    lassign [split $line "\t"] name resistance capacitance
+    if {$name eq "signal"} {
+      set value $capacitance
+    }
+  }
+  close $file
+  if {![string is double -strict $value]} {
+    utl::error FLW 950 "No signal wire capacitance in $::eco_layer_rc_table."
+  }
+  return $value
+}
+
+# An STA object of a net by its database name, brackets taken literally
+proc eco_sta_net {name} {
+  return [get_nets [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+}
+
+# Nets on paths that miss the setup margin, and nets with a pin over the
+# slew limit of the repair
+proc eco_critical_nets {margin slew_pins} {
+  set nets [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          dict set nets [get_full_name $net] 1
+        }
+      }
+    }
+  }
+  foreach name $slew_pins {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Each critical net whose wire runs over ECO_REPEATER_LENGTH um from its
+# driver to its farthest load gets repeaters (ECO_REPEATER_MASTER) evenly
+# along the route to that load, about ECO_REPEATER_SPACING um apart. A load
+# moves behind the last repeater on its own route from the driver.
+proc eco_repeaters {nets} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_REPEATER_MASTER)]
+  set least [um $::env(ECO_REPEATER_LENGTH)]
+  set spacing [um $::env(ECO_REPEATER_SPACING)]
+  set micron [$block getDbUnitsPerMicron]
+  set per_um [wire_capacitance_per_um]
+  set ::eco_repeater_loads {}
+  set core [$block getCoreArea]
+  set repeated 0
+  set repeaters 0
+  set unjoined {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} {
+      continue
+    }
+    set graph [wire_graph $net]
+    if {![llength $graph]} {
+      continue
+    }
+    set root [wire_pin_node graph $driver]
+    set load_pins {}
+    foreach iterm $loads {
+      lappend load_pins $iterm [wire_pin_node graph $iterm]
+    }
+    lassign [wire_distances $graph $root] distance parent
+    set far ""
+    set far_length 0
+    set load_nodes {}
+    set joined 1
+    foreach {iterm node} $load_pins {
+      if {![dict exists $distance $node]} {
+        set joined 0
+        break
+      }
+      lappend load_nodes $iterm $node
+      if {[dict get $distance $node] > $far_length} {
+        set far $node
+        set far_length [dict get $distance $node]
+      }
+    }
+    if {!$joined} {
+      lappend unjoined $name
+      continue
+    }
+    if {$far_length < $least} {
+      continue
+    }
+    # Route from the driver to the farthest load, nearest first
+    set route {}
+    for {set node $far} {$node ne ""} {set node [dict get $parent $node]} {
+      set route [linsert $route 0 $node]
+    }
+    set count [expr {max(1, int(ceil($far_length / double($spacing))) - 1)}]
+    set splits {}
+    for {set k 1} {$k <= $count} {incr k} {
+      set at [expr {$far_length * $k / double($count + 1)}]
+      for {set i 1} {$i < [llength $route]} {incr i} {
+        set u [lindex $route [expr {$i - 1}]]
+        set v [lindex $route $i]
+        set du [dict get $distance $u]
+        set dv [dict get $distance $v]
+        if {$du <= $at && $at < $dv} {
+          lassign [split $u ,] level xu yu
+          lassign [split $v ,] level xv yv
+          set f [expr {($at - $du) / double($dv - $du)}]
+          lappend splits [list $v [expr {round($xu + ($xv - $xu) * $f)}] [expr {round($yu + ($yv - $yu) * $f)}]]
+          break
+        }
+      }
+    }
+    if {[llength $splits] != $count} {
+      continue
+    }
+    # Each load goes behind the deepest repeater on its route
+    set behind [dict create]
+    foreach {iterm node} $load_nodes {
+      set part 0
+      for {set n $node} {$n ne "" && !$part} {set n [dict get $parent $n]} {
+        for {set k $count} {$k >= 1} {incr k -1} {
+          if {[lindex $splits [expr {$k - 1}] 0] eq $n} {
+            set part $k
+            break
+          }
+        }
+      }
+      dict lappend behind $part $iterm
+    }
+    # Wire capacitance of each part by its length along the route, in fF
+    set per_unit [expr {$per_um / double($micron)}]
+    set source $net
+    set previous 0.0
+    for {set k 1} {$k <= $count} {incr k} {
+      lassign [lindex $splits [expr {$k - 1}]] node x y
+      lassign [eco_cell $master "eco_repeater_${repeated}_$k"] inst output
+      [$inst findITerm A] connect $source
+      [$inst findITerm X] connect $output
+      set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      if {[dict exists $behind $k]} {
+        foreach iterm [dict get $behind $k] {
+          $iterm disconnect
+          $iterm connect $output
+        }
+      }
+      set at [expr {$far_length * $k / double($count + 1)}]
+      lappend ::eco_repeater_loads [$source getName] [expr {$per_unit * ($at - $previous)}]
+      set previous $at
+      set source $output
+      incr repeaters
+    }
+    lappend ::eco_repeater_loads [$source getName] [expr {$per_unit * ($far_length - $previous)}]
+    incr repeated
+  }
+  global_connect
+  # Wire capacitance of the parts, in pF, as the repair's estimate
+  foreach {name value} $::eco_repeater_loads {
+    set_load [expr {$value * 1e-3}] [eco_sta_net $name]
+  }
+  utl::info FLW 951 "ECO repeats $repeated nets over $::env(ECO_REPEATER_LENGTH) um with $repeaters repeaters; [llength $unjoined] nets whose wire graph did not reach every load were left: [lrange $unjoined 0 19]"
+}
+
+# ----------------------------------------------------------------------------
+# Clock delays
+# ----------------------------------------------------------------------------
+
+# For each clock leaf buffer whose registers miss setup: the need is the
+# worst setup slack into its registers (plus ECO_SKEW_MARGIN), the room the
+# worst setup slack out of them (less the margin) and their worst hold
+# slack at the fast corner, where a buffer's delay is about
+# ECO_SKEW_FAST_RATIO of the slow corner's. The delay is a chain of
+# ECO_SKEW_MASTER ahead of the leaf buffer, one for each ECO_SKEW_STEP ns,
+# at most ECO_SKEW_MAX ns in all. A leaf that also drives a clock gate or
+# a macro is left.
+proc eco_clock_delays {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_SKEW_MASTER)]
+  set margin $::env(ECO_SKEW_MARGIN)
+  set leaves [dict create]
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= 0 || abs($slack) > 1e6} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set clock [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
+    if {$clock eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $clock]
+    if {$net eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    dict set leaves [get_full_name $driver] 1
+  }
+  set delayed 0
+  set buffers 0
+  foreach name [dict keys $leaves] {
+    set driver [get_pins $name]
+    set leaf [get_cells -of_objects $driver]
+    set input [get_pins -quiet -of_objects $leaf -filter "direction==input"]
+    if {[llength $input] != 1} {
+      continue
+    }
+    set need -1e30
+    set room 1e30
+    set hold 1e30
+    set usable 1
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      if {![get_property $load is_register_clock] || [string match *lgcp* [get_property $cell ref_name]]} {
+        set usable 0
+        break
+      }
+      foreach pin [get_pins -of_objects $cell] {
+        if {$pin eq $load} {
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        set early [get_property $pin slack_min]
+        if {[get_property $pin direction] eq "input"} {
+          if {[string is double -strict $setup] && abs($setup) < 1e6} {
+            set need [expr {max($need, $margin - $setup)}]
+          }
+          if {[string is double -strict $early] && abs($early) < 1e6} {
+            set hold [expr {min($hold, $early)}]
+          }
+        } elseif {[string is double -strict $setup] && abs($setup) < 1e6} {
+          set room [expr {min($room, $setup - $margin)}]
+        }
+      }
+    }
+    if {!$usable} {
+      continue
+    }
+    set delay [expr {min($need, $room, ($hold - $margin) / $::env(ECO_SKEW_FAST_RATIO), $::env(ECO_SKEW_MAX))}]
+    set steps [expr {int(floor($delay / $::env(ECO_SKEW_STEP)))}]
+    if {$steps < 1} {
+      continue
+    }
+    set dbinput [sta::sta_to_db_pin $input]
+    set dbleaf [$dbinput getInst]
+    set source [$dbinput getNet]
+    lassign [$dbleaf getLocation] x y
+    $dbinput disconnect
+    for {set step 1} {$step <= $steps} {incr step} {
+      lassign [eco_cell $master "eco_skew_${delayed}_$step"] inst output
+      $output setSigType CLOCK
+      [$inst findITerm A] connect $source
+      [$inst findITerm X] connect $output
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set source $output
+      incr buffers
+    }
+    $dbinput connect $source
+    incr delayed
+  }
+  global_connect
+  utl::info FLW 952 "ECO delays $delayed clock leaves with $buffers buffers."
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock leads
+# ----------------------------------------------------------------------------
+
+# Registers that drive or capture a macro, and its clock pins: the same
+# registers as the floorplan report's SRAM lead (scripts/clock_floorplan_report.tcl)
+proc eco_sram_lead {name} {
+  set inputs  [get_pins -quiet $name/* -filter "direction == input"]
+  set outputs [get_pins -quiet $name/* -filter "direction == output"]
+  set arrivals {}
+  foreach cell [concat [get_fanin -to $inputs -flat -startpoints_only -only_cells] \
+                       [get_fanout -from $outputs -flat -endpoints_only -only_cells]] {
+    if {[get_full_name $cell] eq $name} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  set clocks {}
+  foreach pin [get_pins -quiet $name/* -filter "is_register_clock == 1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      lappend clocks $arrival
+    }
+  }
+  if {![llength $arrivals] || ![llength $clocks]} {
+    return ""
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [expr {$mean - [tcl::mathfunc::min {*}$clocks]}]
+}
+
+# A macro whose clock leads its registers by more than ECO_SRAM_LEAD_MAX ns
+# (the specification allows 0.8 to 1.0 ns) gets buffers of ECO_SKEW_MASTER
+# ahead of the buffer that drives its clock pins, one at a time, at most
+# four, until the lead is within it. On top-eco-2 history banks 0, 4 and 5
+# led by 1.063, 1.134 and 1.006 ns. The buffer at the pins stays the
+# driver, so the pins' slew does not change.
+proc eco_sram_leads {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(ECO_SKEW_MASTER)]
+  set limit $::env(ECO_SRAM_LEAD_MAX)
+  set trimmed 0
+  set buffers 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set lead [eco_sram_lead $name]
+    if {$lead eq "" || $lead <= $limit} {
+      continue
+    }
+    set first $lead
+    set clock_net ""
+    foreach pin {CLK A_CLK B_CLK} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set clock_net [$iterm getNet]
+      }
+    }
+    if {$clock_net eq ""} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set leaf [$driver getInst]
+    set input [$leaf findITerm A]
+    if {$input eq "NULL"} {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    for {set step 1} {$step <= 4 && $lead > $limit} {incr step} {
+      set source [$input getNet]
+      $input disconnect
+      lassign [eco_cell $master "eco_sram_lead_${trimmed}_$step"] buffer output
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm X] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $input connect $output
+      incr buffers
+      set lead [eco_sram_lead $name]
+    }
+    utl::info FLW 954 [format "ECO delays the clock of %s: lead %.3f ns, now %.3f ns." $name $first $lead]
+    incr trimmed
+  }
+  global_connect
+  utl::info FLW 955 "ECO delays $trimmed SRAM clocks with $buffers buffers."
+}
