@@ -325,9 +325,22 @@ set block [ord::get_db_block]
 set upsized 0
 set_max_transition 0.6 [current_design]
 
-# Long wires first, then the clock delays on the timing that they leave
-if {$::env(ECO_REPEATER_LENGTH) > 0} {
-  eco_repeaters [eco_critical_nets $::env(ECO_SETUP_MARGIN) [eco_violators]]
+# Long wires and buffer strings first, then the clock delays on the timing
+# that they leave. A string off the worst path to its endpoint is seen
+# once the worst one is gone, so the nets are found again, up to three
+# times, while the last pass changed something.
+for {set pass 0} {$pass < 3} {incr pass} {
+  set critical [eco_critical_nets $::env(ECO_SETUP_MARGIN) [eco_violators]]
+  set changes 0
+  if {$::env(ECO_REPEATER_LENGTH) > 0} {
+    incr changes [eco_repeaters $critical]
+  }
+  if {$::env(ECO_CHAIN_LENGTH) > 0} {
+    incr changes [eco_collapse_chains $critical]
+  }
+  if {!$changes} {
+    break
+  }
 }
 if {$::env(ECO_SKEW_MAX) > 0} {
   eco_clock_delays

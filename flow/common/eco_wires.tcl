@@ -404,6 +404,7 @@ proc eco_repeaters {nets} {
     set_load [expr {$value * 1e-3}] [eco_sta_net $name]
   }
   utl::info FLW 951 "ECO repeats $repeated nets over $::env(ECO_REPEATER_LENGTH) um with $repeaters repeaters; [llength $unjoined] nets whose wire graph did not reach every load were left: [lrange $unjoined 0 19]"
+  return $repeaters
 }
 
 # ----------------------------------------------------------------------------
@@ -611,4 +612,156 @@ proc eco_sram_leads {} {
   }
   global_connect
   utl::info FLW 955 "ECO delays $trimmed SRAM clocks with $buffers buffers."
+}
+
+# ----------------------------------------------------------------------------
+# Buffer chains
+# ----------------------------------------------------------------------------
+
+# The flow's repair left strings of small buffers a net apart on some long
+# nets: on top-eco-2 the dispatcher's commit path crossed 13 buffers of
+# size 2 and 4 over 1.2 mm of the north channel, 0.2 ns each, 2.5 ns in
+# all. A string of at least ECO_CHAIN_LENGTH buffers, each the only load of
+# the one before, on a critical net, becomes one net driven by its first
+# buffer, taken to ECO_REPEATER_MASTER where it is weaker; the others go.
+# Buffers that steer the routing round the engine cluster (detour_*,
+# row_split_*) end a string. The new net gets the wire capacitance of the
+# string's routed wires by set_load.
+proc eco_chain_buffer {inst} {
+  set name [$inst getName]
+  return [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+                && ![string match detour_* $name] && ![string match row_split_* $name]}]
+}
+
+# The next buffer of a string, or ""
+proc eco_chain_next {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set next [[lindex $loads 0] getInst]
+  if {![eco_chain_buffer $next]} {
+    return ""
+  }
+  return $next
+}
+
+proc eco_collapse_chains {nets} {
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster $::env(ECO_REPEATER_MASTER)]
+  set micron [$block getDbUnitsPerMicron]
+  set per_um [wire_capacitance_per_um]
+  set critical [dict create]
+  foreach name $nets {
+    dict set critical $name 1
+  }
+  set seen [dict create]
+  set chains 0
+  set removed 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![eco_chain_buffer $driver] || [dict exists $seen [$driver getName]]} {
+      continue
+    }
+    # Walk back to the string's first buffer, then forward to its last
+    set first $driver
+    while 1 {
+      set input [[$first findITerm A] getNet]
+      if {$input eq "NULL"} {
+        break
+      }
+      set before ""
+      foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set before [$iterm getInst]
+        }
+      }
+      if {$before eq "" || ![eco_chain_buffer $before] || [eco_chain_next $before] ne $first} {
+        break
+      }
+      set first $before
+    }
+    set chain [list $first]
+    for {set next [eco_chain_next $first]} {$next ne ""} {set next [eco_chain_next $next]} {
+      lappend chain $next
+    }
+    foreach inst $chain {
+      dict set seen [$inst getName] 1
+    }
+    if {[llength $chain] < $::env(ECO_CHAIN_LENGTH)} {
+      continue
+    }
+    # Wire length of the string's nets and the last one's loads
+    set length 0
+    foreach inst $chain {
+      set graph [wire_graph [[$inst findITerm X] getNet]]
+      if {[llength $graph]} {
+        dict for {level value} [dict get $graph lengths] {
+          incr length $value
+        }
+      }
+    }
+    set last_net [[[lindex $chain end] findITerm X] getNet]
+    set loads {}
+    foreach iterm [$last_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set nets_gone {}
+    foreach inst $chain {
+      lappend nets_gone [[$inst findITerm X] getNet]
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    [$first findITerm X] disconnect
+    foreach inst [lrange $chain 1 end] {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    foreach gone $nets_gone {
+      odb::dbNet_destroy $gone
+    }
+    lassign [eco_cell_net "eco_chain_$chains"] output
+    [$first findITerm X] connect $output
+    foreach iterm $loads {
+      $iterm connect $output
+    }
+    if {[[$first getMaster] getWidth] < [$strong getWidth]} {
+      $first swapMaster $strong
+    }
+    set_load [expr {$per_um * $length / double($micron) * 1e-3}] [eco_sta_net [$output getName]]
+    incr chains
+  }
+  utl::info FLW 956 "ECO makes $chains buffer strings of $::env(ECO_CHAIN_LENGTH) or more into single nets, removing $removed buffers."
+  return $chains
+}
+
+# A new net named NAME_net, or NAME_rN_net where an earlier round used it
+proc eco_cell_net {name} {
+  set block [ord::get_db_block]
+  set base $name
+  for {set round 2} {[$block findNet "${name}_net"] ne "NULL"} {incr round} {
+    set name "${base}_r$round"
+  }
+  return [list [odb::dbNet_create $block "${name}_net"]]
 }
