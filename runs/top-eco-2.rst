@@ -105,3 +105,38 @@ d. What closes setup is the commit path's placement (top-route-9 met setup
    after the tree with the dispatcher's commit registers beside the flow
    table, and crowded global routing), or the RTL pre-pick per row, not
    another round of sizing.
+
+5. Diagnosis read again
+=======================
+
+Reading the sign-off paths of this run (build/signoff/dcmp_top/timing,
+func, slow corner) against the round's own figures changes diagnosis a:
+
+- The worst path, u_dispatch.pending[0] to u_dispatch.taken_bytes[5],
+  crosses eco_slew_buffer_37, one of this round's size-16 buffers beside a
+  driver. Its net carries 654 fF of wire, 2.9 mm round the engine cluster
+  from the north-east corner to _31848_ in the south channel: 1.09 ns on
+  _31848_, with 1.26 ns of slew at its input. The round could not see that
+  wire: a net that a session makes after reading SPEF has no parasitics
+  (EST-0027), so it read the new net as its pin loads alone. A second new
+  net of the same kind (eco_slew_buffer_69, 274 fF) is on the same path.
+- The history write path that leads the other 147 failing endpoints
+  (u_history.g_engine[2].g_head[0].write_head_valid to
+  u_history.g_bank[1].u_arbiter.request_data[33], -0.459 ns) crosses
+  eco_slew_buffer_39 in the same way (625 fF, 0.74 ns on the next gate).
+- The same path shows the two other causes: 11 buffers of size 2, one net
+  apart, over 1.0 mm of the north channel (wire49992 to wire50002, 2.3 ns),
+  and a capture clock 0.38 ns earlier than the launch clock (east_a
+  against north_b registers).
+
+So most of the 0.87 ns that this round lost lies on nets that the round
+made and could not time, not on routes that changed, and a stronger
+driver beside a 2.9 mm wire does not shorten the wire. Endpoints failing,
+grouped by register (scratch analysis with sign-off's slow parasitics):
+117 request_data, 16 request_address and 12 request_mask registers of the
+bank arbiters (worst -0.459 ns), 2 taken_bytes registers (-0.567 ns), one
+fetch_head_valid (-0.170 ns) and one request_valid (-0.024 ns). Round 1's
+loss of 0.57 ns has not been taken apart in the same way; its new nets
+were the far clock chains, the port buffer and hold buffers.
+The fixes that follow are in the stage of commits 8b3f9e6 and 0828da9
+(run top-eco-3).
