@@ -19,8 +19,14 @@
 #      detailed routing stage (flow.mk); with ECO_ROUTE = incremental the
 #      touched nets are routed in detail in this session.
 
+source [file join [file dirname [info script]] eco_wires.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+
+# Wire loads that an earlier round set on its new nets stand in the
+# written constraints of the flow's later stages; they are taken off here,
+# since extraction now gives those nets their wires
+eco_clear_net_loads [file join $::env(RESULTS_DIR) 6_final.sdc]
 
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -31,8 +37,6 @@ set block    [ord::get_db_block]
 set results  $::env(ECO_RESULTS)
 set route    [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
 set corners  $::env(CORNERS)
-
-source [file join [file dirname [info script]] eco_wires.tcl]
 
 # Clock slew limit of sign-off's clocks check (150 ps at the typical
 # corner), held here at the slow corner, for register clock pins only
@@ -518,6 +522,7 @@ if {$route eq "flow"} {
   utl::info FLW 939 "ECO leaves the wires of $count nets to the flow's detailed routing."
   orfs_write_db $results/5_1_grt.odb
   orfs_write_sdc $results/5_1_grt.sdc
+  eco_drop_net_loads $results/5_1_grt.sdc
   exit
 }
 
@@ -599,3 +604,4 @@ eco_extract 7_eco_after
 eco_report after
 orfs_write_db $results/6_1_fill.odb
 orfs_write_sdc $results/6_1_fill.sdc
+eco_drop_net_loads $results/6_1_fill.sdc

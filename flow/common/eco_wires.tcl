@@ -25,6 +25,54 @@
 # the constraints' unit is pF.
 
 # ----------------------------------------------------------------------------
+# Wire loads of new nets in written constraints
+# ----------------------------------------------------------------------------
+
+# The set_load of a net, as write_sdc gives it
+set ::eco_net_load_line {^set_load\s+\S+\s+\[get_nets \{(.+)\}\]$}
+
+# Takes the wire loads that a constraints file sets on nets off the session
+proc eco_clear_net_loads {sdc} {
+  if {![file exists $sdc]} {
+    return
+  }
+  set file [open $sdc]
+  set count 0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp $::eco_net_load_line $line -> name]} {
+      set net [get_nets -quiet $name]
+      if {$net ne ""} {
+        set_load 0 $net
+        incr count
+      }
+    }
+  }
+  close $file
+  utl::info FLW 957 "ECO takes the wire loads of $count nets of [file tail $sdc] off."
+}
+
+# Drops the nets' wire loads from a written constraints file: they are this
+# session's estimates for nets without wires, not constraints
+proc eco_drop_net_loads {sdc} {
+  set file [open $sdc]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set dropped 0
+  foreach line $lines {
+    if {[regexp $::eco_net_load_line $line]} {
+      incr dropped
+    } else {
+      lappend kept $line
+    }
+  }
+  set file [open $sdc w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+  utl::info FLW 958 "ECO drops the wire loads of $dropped nets from [file tail $sdc]."
+}
+
+# ----------------------------------------------------------------------------
 # New cells
 # ----------------------------------------------------------------------------
 
