@@ -116,7 +116,7 @@ $(eval $(call stage_run,finish,route,6_final.gds,do-finish do-gds))
 ECO_DIR      := $(LEVEL_DIR)/eco
 ECO_SDC      ?= $(PROJECT_ROOT)/flow/$(LEVEL)/$(LEVEL).sdc
 ECO_ROUTE    ?= flow
-ECO_ROUNDS   ?= 2
+ECO_ROUNDS   ?= 4
 ECO_CORNER_CAPACITANCE ?= slow:1.12 fast:0.88
 ECO_SETUP_MARGIN ?= 0.3
 ECO_REPEATER_LENGTH  ?= 1800

@@ -21,12 +21,19 @@
 
 source [file join [file dirname [info script]] eco_wires.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
 
-# Wire loads that an earlier round set on its new nets stand in the
-# written constraints of the flow's later stages; they are taken off here,
-# since extraction now gives those nets their wires
-eco_clear_net_loads [file join $::env(RESULTS_DIR) 6_final.sdc]
+# The routed database is read with its constraints less any wire load on a
+# net: an earlier round's estimate for a net that had no wire then, which
+# would stand in place of the extracted wire (set_load on a net overrides
+# its parasitics: 0.96 ns of slew read as 0.034 ns under set_load 0)
+set input_dir $::env(RESULTS_DIR)
+file mkdir $::env(ECO_RESULTS)
+eco_sdc_without_net_loads [file join $input_dir 6_final.sdc] [file join $::env(ECO_RESULTS) 7_eco_input.sdc]
+file delete [file join $::env(ECO_RESULTS) 7_eco_input.odb]
+file link -symbolic [file join $::env(ECO_RESULTS) 7_eco_input.odb] [file join $input_dir 6_final.odb]
+set ::env(RESULTS_DIR) $::env(ECO_RESULTS)
+load_design 7_eco_input.odb 7_eco_input.sdc
+set ::env(RESULTS_DIR) $input_dir
 
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -522,7 +529,7 @@ if {$route eq "flow"} {
   utl::info FLW 939 "ECO leaves the wires of $count nets to the flow's detailed routing."
   orfs_write_db $results/5_1_grt.odb
   orfs_write_sdc $results/5_1_grt.sdc
-  eco_drop_net_loads $results/5_1_grt.sdc
+  eco_sdc_without_net_loads $results/5_1_grt.sdc $results/5_1_grt.sdc
   exit
 }
 
@@ -604,4 +611,4 @@ eco_extract 7_eco_after
 eco_report after
 orfs_write_db $results/6_1_fill.odb
 orfs_write_sdc $results/6_1_fill.sdc
-eco_drop_net_loads $results/6_1_fill.sdc
+eco_sdc_without_net_loads $results/6_1_fill.sdc $results/6_1_fill.sdc

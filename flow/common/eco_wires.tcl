@@ -31,30 +31,13 @@
 # The set_load of a net, as write_sdc gives it
 set ::eco_net_load_line {^set_load\s+\S+\s+\[get_nets \{(.+)\}\]$}
 
-# Takes the wire loads that a constraints file sets on nets off the session
-proc eco_clear_net_loads {sdc} {
-  if {![file exists $sdc]} {
-    return
+# Copies a constraints file without the wire loads that it sets on nets:
+# they are a session's estimates for nets without wires, not constraints
+proc eco_sdc_without_net_loads {source target} {
+  if {![file exists $source]} {
+    utl::error FLW 959 "No constraints file $source."
   }
-  set file [open $sdc]
-  set count 0
-  foreach line [split [read $file] "\n"] {
-    if {[regexp $::eco_net_load_line $line -> name]} {
-      set net [get_nets -quiet $name]
-      if {$net ne ""} {
-        set_load 0 $net
-        incr count
-      }
-    }
-  }
-  close $file
-  utl::info FLW 957 "ECO takes the wire loads of $count nets of [file tail $sdc] off."
-}
-
-# Drops the nets' wire loads from a written constraints file: they are this
-# session's estimates for nets without wires, not constraints
-proc eco_drop_net_loads {sdc} {
-  set file [open $sdc]
+  set file [open $source]
   set lines [split [read $file] "\n"]
   close $file
   set kept {}
@@ -66,10 +49,10 @@ proc eco_drop_net_loads {sdc} {
       lappend kept $line
     }
   }
-  set file [open $sdc w]
+  set file [open $target w]
   puts -nonewline $file [join $kept "\n"]
   close $file
-  utl::info FLW 958 "ECO drops the wire loads of $dropped nets from [file tail $sdc]."
+  utl::info FLW 958 "ECO leaves the wire loads of $dropped nets out of [file tail $target]."
 }
 
 # ----------------------------------------------------------------------------
@@ -264,6 +247,9 @@ proc wire_distances {graph source} {
 # to OpenRCX over Steiner length, so a little over the capacitance per
 # routed micrometre)
 set ::eco_layer_rc_table [file join [file dirname [info script]] layer_rc.tsv]
+
+# Nets that this session gave a wire load by set_load
+set ::eco_loaded_nets [dict create]
 proc wire_capacitance_per_um {} {
   set file [open $::eco_layer_rc_table]
   set value ""
@@ -450,6 +436,7 @@ proc eco_repeaters {nets} {
   # Wire capacitance of the parts, in pF, as the repair's estimate
   foreach {name value} $::eco_repeater_loads {
     set_load [expr {$value * 1e-3}] [eco_sta_net $name]
+    dict set ::eco_loaded_nets $name 1
   }
   utl::info FLW 951 "ECO repeats $repeated nets over $::env(ECO_REPEATER_LENGTH) um with $repeaters repeaters; [llength $unjoined] nets whose wire graph did not reach every load were left: [lrange $unjoined 0 19]"
   return $repeaters
@@ -669,9 +656,10 @@ proc eco_sram_leads {} {
 # The flow's repair left strings of small buffers a net apart on some long
 # nets: on top-eco-2 the dispatcher's commit path crossed 13 buffers of
 # size 2 and 4 over 1.2 mm of the north channel, 0.2 ns each, 2.5 ns in
-# all. A string of at least ECO_CHAIN_LENGTH buffers, each the only load of
-# the one before, on a critical net, becomes one net driven by its first
-# buffer, taken to ECO_REPEATER_MASTER where it is weaker; the others go.
+# all. In a string of at least ECO_CHAIN_LENGTH buffers, each the only load
+# of the one before, on a critical net, only the first buffer and those
+# about ECO_REPEATER_SPACING of wire apart stay, taken to
+# ECO_REPEATER_MASTER where they are weaker; the others go.
 # Buffers that steer the routing round the engine cluster (detour_*,
 # row_split_*) end a string. The new net gets the wire capacitance of the
 # string's routed wires by set_load.
@@ -706,6 +694,7 @@ proc eco_chain_next {inst} {
 proc eco_collapse_chains {nets} {
   set block [ord::get_db_block]
   set strong [[ord::get_db] findMaster $::env(ECO_REPEATER_MASTER)]
+  set spacing [um $::env(ECO_REPEATER_SPACING)]
   set micron [$block getDbUnitsPerMicron]
   set per_um [wire_capacitance_per_um]
   set critical [dict create]
@@ -757,16 +746,44 @@ proc eco_collapse_chains {nets} {
     if {[llength $chain] < $::env(ECO_CHAIN_LENGTH)} {
       continue
     }
-    # Wire length of the string's nets and the last one's loads
-    set length 0
+    # Nets that this session gave a wire load stay: the constraints hold
+    # them, and destroying such a net left write_sdc a dangling pin (a
+    # trial round on top-eco-4 stopped there with signal 11)
+    set loaded 0
     foreach inst $chain {
+      if {[dict exists $::eco_loaded_nets [[[$inst findITerm X] getNet] getName]]} {
+        set loaded 1
+      }
+    }
+    if {$loaded} {
+      continue
+    }
+    # Routed length of each buffer's output net; the first buffer stays,
+    # and of the rest the one that ends about ECO_REPEATER_SPACING of wire
+    # from the last kept one stays too, so that no new net is much longer
+    # than that (top-eco-4 made one string of 3.3 mm into one net, 630 fF
+    # with 0.96 ns of slew at its end)
+    set lengths {}
+    foreach inst $chain {
+      set length 0
       set graph [wire_graph [[$inst findITerm X] getNet]]
       if {[llength $graph]} {
         dict for {level value} [dict get $graph lengths] {
           incr length $value
         }
       }
+      lappend lengths $length
     }
+    set kept [list [list $first 0]]
+    set run 0
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+      incr run [lindex $lengths [expr {$i - 1}]]
+      if {$run >= $spacing} {
+        lappend kept [list [lindex $chain $i] $run]
+        set run 0
+      }
+    }
+    incr run [lindex $lengths end]
     set last_net [[[lindex $chain end] findITerm X] getNet]
     set loads {}
     foreach iterm [$last_net getITerms] {
@@ -774,6 +791,7 @@ proc eco_collapse_chains {nets} {
         lappend loads $iterm
       }
     }
+    set keep_names [lmap entry $kept {[lindex $entry 0] getName}]
     set nets_gone {}
     foreach inst $chain {
       lappend nets_gone [[$inst findITerm X] getNet]
@@ -781,23 +799,43 @@ proc eco_collapse_chains {nets} {
     foreach iterm $loads {
       $iterm disconnect
     }
-    [$first findITerm X] disconnect
+    foreach entry $kept {
+      set inst [lindex $entry 0]
+      [$inst findITerm X] disconnect
+      if {$inst ne $first} {
+        [$inst findITerm A] disconnect
+      }
+    }
     foreach inst [lrange $chain 1 end] {
-      odb::dbInst_destroy $inst
-      incr removed
+      if {[$inst getName] ni $keep_names} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
     }
     foreach gone $nets_gone {
       odb::dbNet_destroy $gone
     }
-    lassign [eco_cell_net "eco_chain_$chains"] output
-    [$first findITerm X] connect $output
-    foreach iterm $loads {
-      $iterm connect $output
+    # Kept buffers in a row, the last driving the string's loads; each new
+    # net carries its share of the old wire
+    for {set k 0} {$k < [llength $kept]} {incr k} {
+      set inst [lindex $kept $k 0]
+      lassign [eco_cell_net "eco_chain_${chains}_$k"] output
+      [$inst findITerm X] connect $output
+      if {$k + 1 < [llength $kept]} {
+        [[lindex $kept [expr {$k + 1}] 0] findITerm A] connect $output
+        set share [lindex $kept [expr {$k + 1}] 1]
+      } else {
+        foreach iterm $loads {
+          $iterm connect $output
+        }
+        set share $run
+      }
+      if {[[$inst getMaster] getWidth] < [$strong getWidth]} {
+        $inst swapMaster $strong
+      }
+      set_load [expr {$per_um * $share / double($micron) * 1e-3}] [eco_sta_net [$output getName]]
+      dict set ::eco_loaded_nets [$output getName] 1
     }
-    if {[[$first getMaster] getWidth] < [$strong getWidth]} {
-      $first swapMaster $strong
-    }
-    set_load [expr {$per_um * $length / double($micron) * 1e-3}] [eco_sta_net [$output getName]]
     incr chains
   }
   utl::info FLW 956 "ECO makes $chains buffer strings of $::env(ECO_CHAIN_LENGTH) or more into single nets, removing $removed buffers."
