@@ -103,13 +103,17 @@ requirement or not work, and medium where a requirement or budget was at risk.
        hold +0.069 ns at both corners); the top's leads are 0.837 to
        0.955 ns with a slew of 0.038 ns at most by the tree hook's own
        report (top-route-4), and sign-off hold passed at every corner;
-measured with sign-off's parasitics on top-route-5 the top's leads
+       measured with sign-off's parasitics on top-route-5 the top's leads
        are 0.825 to 1.127 ns, three history banks over 1.0 ns
        (scripts/clock_floorplan_report.tcl), and hold misses by 0.069 ns
        at the fast corner on four history-arbiter inputs; after the ECO
        stage (run top-eco-2) sign-off hold passes at every corner
        (+0.063 ns at the fast corner), and the leads of history banks 0,
-       4 and 5 are still 1.063, 1.134 and 1.006 ns (open)
+       4 and 5 are still 1.063, 1.134 and 1.006 ns; the ECO stage's lead
+       trim (run top-eco-3) brings every macro's lead over all its
+       registers to 0.801 to 0.932 ns (top-eco-4), but
+       scripts/clock_slew.tcl, which takes each SRAM port's own registers,
+       reads five ports at 0.754 to 0.783 ns at the slow corner (open)
    * - 10
      - An egress reset empties the FIFO in mid-packet and the tail leaves as
        a good packet.
