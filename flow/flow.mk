@@ -108,11 +108,11 @@ $(eval $(call stage_run,finish,route,6_final.gds,do-finish do-gds))
 # ECO_ROUTE = incremental it routes the nets that it touched itself.
 # ECO_CORNER_CAPACITANCE scales the extracted capacitance for each corner as
 # sign-off does, and ECO_SETUP_MARGIN is the setup margin of the repair
-# (eco.tcl). ECO_REPEATER_* set the repeaters on long routed nets and
-# ECO_SKEW_* the delays ahead of clock leaves, ECO_SRAM_LEAD_MAX the most
-# that an SRAM's clock may lead its registers, and ECO_CHAIN_LENGTH the
-# shortest string of buffers that becomes one net (eco_wires.tcl); a
-# length or a maximum of 0 turns each off.
+# (eco.tcl). ECO_REPEATER_* set the repeaters on long routed nets,
+# ECO_SKEW_* the delays ahead of clock leaves, ECO_SRAM_LEAD_MIN and _MAX
+# the band by which an SRAM's clock should lead its registers, and
+# ECO_CHAIN_LENGTH the shortest string of buffers that the stage thins out
+# (eco_wires.tcl); a length or a maximum of 0 turns each off.
 ECO_DIR      := $(LEVEL_DIR)/eco
 ECO_SDC      ?= $(PROJECT_ROOT)/flow/$(LEVEL)/$(LEVEL).sdc
 ECO_ROUTE    ?= flow
@@ -127,14 +127,16 @@ ECO_SKEW_STEP        ?= 0.1
 ECO_SKEW_MARGIN      ?= 0.05
 ECO_SKEW_FAST_RATIO  ?= 0.6
 ECO_SKEW_MASTER      ?= sg13g2_buf_2
-ECO_SRAM_LEAD_MAX    ?= 0.95
+ECO_SRAM_LEAD_MAX    ?= 0.97
+ECO_SRAM_LEAD_MIN    ?= 0.83
 ECO_CHAIN_LENGTH     ?= 4
 ECO_SETTINGS  = ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CAPACITANCE)" \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPEATER_LENGTH=$(ECO_REPEATER_LENGTH) \
   ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING) ECO_REPEATER_MASTER=$(ECO_REPEATER_MASTER) \
   ECO_SKEW_MAX=$(ECO_SKEW_MAX) ECO_SKEW_STEP=$(ECO_SKEW_STEP) ECO_SKEW_MARGIN=$(ECO_SKEW_MARGIN) \
   ECO_SKEW_FAST_RATIO=$(ECO_SKEW_FAST_RATIO) ECO_SKEW_MASTER=$(ECO_SKEW_MASTER) \
-  ECO_SRAM_LEAD_MAX=$(ECO_SRAM_LEAD_MAX) ECO_CHAIN_LENGTH=$(ECO_CHAIN_LENGTH)
+  ECO_SRAM_LEAD_MAX=$(ECO_SRAM_LEAD_MAX) ECO_SRAM_LEAD_MIN=$(ECO_SRAM_LEAD_MIN) \
+  ECO_CHAIN_LENGTH=$(ECO_CHAIN_LENGTH)
 ECO_INPUTS    = $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/eco_wires.tcl \
   $(PROJECT_ROOT)/flow/common/layer_rc.tsv $(ECO_SDC)
 ECO_STEPS     = $(if $(filter flow,$(ECO_ROUTE)),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,do-6_report do-gds)

@@ -11,7 +11,9 @@
 #   1. clock nets whose far loads exceed the clock slew limit get a chain of
 #      buffers towards those loads;
 #   2. ports that meet logic directly get a buffer at the pin;
-#   3. slew and capacitance (repair_design), setup, then hold;
+#   3. repeaters on long routed nets, strings of small buffers thinned out,
+#      delays ahead of clock leaves and SRAM clocks (eco_wires.tcl); then
+#      slew and capacitance by sizing, setup by sizing, then hold;
 #   4. the new and resized cells are legalized with every other cell locked;
 #   5. the touched nets are routed again globally; then with
 #      ECO_ROUTE = flow every signal wire is taken out and the result is

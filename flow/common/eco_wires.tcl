@@ -2,8 +2,12 @@
 # eco_wires.tcl : repeaters on long routed nets and clock delays (ECO stage)
 # ============================================================================
 
-# Sourced by eco.tcl once the routed database has been extracted. Two
-# repairs that sizing cannot make:
+# Sourced by eco.tcl. Repairs that sizing cannot make: repeaters along long
+# routed nets, fewer and stronger buffers on strings of small buffers
+# (eco_collapse_chains), delays ahead of clock leaves and the SRAM clock
+# trim (eco_sram_leads); and the copy of a routed database's constraints
+# without the wire loads that an earlier round set on its new nets. The
+# first two:
 #
 #   eco_repeaters    a net whose routed wire runs far from its driver gets
 #                    repeaters at points on that wire, so that each part
@@ -550,103 +554,174 @@ proc eco_clock_delays {} {
 # SRAM clock leads
 # ----------------------------------------------------------------------------
 
-# Registers that drive or capture a macro, and its clock pins: the same
-# registers as the floorplan report's SRAM lead (scripts/clock_floorplan_report.tcl)
-proc eco_sram_lead {name} {
-  set inputs  [get_pins -quiet $name/* -filter "direction == input"]
-  set outputs [get_pins -quiet $name/* -filter "direction == output"]
-  set arrivals {}
-  foreach cell [concat [get_fanin -to $inputs -flat -startpoints_only -only_cells] \
-                       [get_fanout -from $outputs -flat -endpoints_only -only_cells]] {
-    if {[get_full_name $cell] eq $name} {
+# Lead of each clock port of a macro over the registers that launch into
+# that port's inputs and capture its outputs, as scripts/clock_slew.tcl
+# measures it. The session's late arrivals carry the constraints' 5% late
+# derate, which the check's mean of early and late arrivals at one corner
+# leaves out, so they are divided by 1.05. Returns a list of leads.
+proc eco_sram_port_leads {name} {
+  set leads {}
+  foreach clock_pin [get_pins -quiet $name/*CLK] {
+    set port [get_property $clock_pin lib_pin_name]
+    if {[string match *BIST* $port] || [get_nets -quiet -of_objects $clock_pin] eq ""} {
       continue
     }
-    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
-      set arrival [get_property $pin arrival_max_rise]
-      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-        lappend arrivals $arrival
+    set prefix [string range $port 0 end-3]
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -quiet $name/${prefix}*] {
+      set pin_name [get_property $pin lib_pin_name]
+      if {[string match *BIST* $pin_name] || $pin_name eq $port} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs $pin
+      } else {
+        lappend outputs $pin
+      }
+    }
+    set cells {}
+    if {[llength $inputs]} {
+      lappend cells {*}[get_fanin -to $inputs -flat -startpoints_only -only_cells]
+    }
+    if {[llength $outputs]} {
+      lappend cells {*}[get_fanout -from $outputs -flat -endpoints_only -only_cells]
+    }
+    set arrivals {}
+    foreach cell $cells {
+      if {[get_full_name $cell] eq $name || [string match dcmp_engine [get_property $cell ref_name]]} {
+        continue
+      }
+      foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+          lappend arrivals $arrival
+        }
+      }
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {![llength $arrivals] || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend leads [expr {($mean - $arrival) / 1.05}]
+  }
+  return $leads
+}
+
+# The buffer that drives a macro's clock pins, or ""
+proc eco_sram_clock_driver {inst} {
+  foreach pin {CLK A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getType] eq "CORE"} {
+          return [$other getInst]
+        }
       }
     }
   }
-  set clocks {}
-  foreach pin [get_pins -quiet $name/* -filter "is_register_clock == 1"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-      lappend clocks $arrival
-    }
-  }
-  if {![llength $arrivals] || ![llength $clocks]} {
-    return ""
-  }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  return [expr {$mean - [tcl::mathfunc::min {*}$clocks]}]
+  return ""
 }
 
-# A macro whose clock leads its registers by more than ECO_SRAM_LEAD_MAX ns
-# (the specification allows 0.8 to 1.0 ns) gets buffers of ECO_SKEW_MASTER
-# ahead of the buffer that drives its clock pins, one at a time, at most
-# four, until the lead is within it. On top-eco-2 history banks 0, 4 and 5
-# led by 1.063, 1.134 and 1.006 ns. The buffer at the pins stays the
-# driver, so the pins' slew does not change.
+# A macro whose clock ports lead their registers by more than
+# ECO_SRAM_LEAD_MAX ns gets buffers of ECO_SKEW_MASTER ahead of the buffer
+# that drives its clock pins, one at a time, at most four, while no port
+# falls under ECO_SRAM_LEAD_MIN; one whose port leads by less than
+# ECO_SRAM_LEAD_MIN loses such a buffer that an earlier round put there,
+# while no port rises over ECO_SRAM_LEAD_MAX. The specification allows 0.8
+# to 1.0 ns. On top-eco-2 history banks 0, 4 and 5 led by over 1.0 ns; the
+# trim of top-eco-3, one buffer a time against the macro's registers as a
+# whole and with no lower bound, left banks 0 to 2 at 0.776 to 0.783 ns
+# by their ports' own registers (top-eco-4). The buffer at the pins stays
+# the driver, so the pins' slew does not change.
 proc eco_sram_leads {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(ECO_SKEW_MASTER)]
-  set limit $::env(ECO_SRAM_LEAD_MAX)
-  set trimmed 0
-  set buffers 0
+  set high $::env(ECO_SRAM_LEAD_MAX)
+  set low $::env(ECO_SRAM_LEAD_MIN)
+  set changed 0
+  set added 0
+  set removed 0
   foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
       continue
     }
     set name [$inst getName]
-    set lead [eco_sram_lead $name]
-    if {$lead eq "" || $lead <= $limit} {
+    set leads [eco_sram_port_leads $name]
+    if {![llength $leads]} {
       continue
     }
-    set first $lead
-    set clock_net ""
-    foreach pin {CLK A_CLK B_CLK} {
-      set iterm [$inst findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        set clock_net [$iterm getNet]
-      }
-    }
-    if {$clock_net eq ""} {
+    set first [format "%.3f to %.3f" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+    set leaf [eco_sram_clock_driver $inst]
+    if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} {
       continue
     }
-    set driver ""
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || [[[$driver getInst] getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set leaf [$driver getInst]
     set input [$leaf findITerm A]
-    if {$input eq "NULL"} {
-      continue
-    }
-    lassign [$leaf getLocation] x y
-    for {set step 1} {$step <= 4 && $lead > $limit} {incr step} {
+    set touched 0
+    # Later: one buffer more ahead of the driver
+    for {set step 1} {$step <= 4 && [tcl::mathfunc::max {*}$leads] > $high} {incr step} {
       set source [$input getNet]
+      lassign [$leaf getLocation] x y
       $input disconnect
-      lassign [eco_cell $master "eco_sram_lead_${trimmed}_$step"] buffer output
+      lassign [eco_cell $master "eco_sram_lead_${changed}_$step"] buffer output
       $output setSigType CLOCK
       [$buffer findITerm A] connect $source
       [$buffer findITerm X] connect $output
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       $input connect $output
-      incr buffers
-      set lead [eco_sram_lead $name]
+      set next [eco_sram_port_leads $name]
+      if {[tcl::mathfunc::min {*}$next] < $low} {
+        $input disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        $input connect $source
+        break
+      }
+      set leads $next
+      set touched 1
+      incr added
     }
-    utl::info FLW 954 [format "ECO delays the clock of %s: lead %.3f ns, now %.3f ns." $name $first $lead]
-    incr trimmed
+    # Earlier: the last lead buffer of an earlier round goes
+    while {[tcl::mathfunc::min {*}$leads] < $low} {
+      set source [$input getNet]
+      set before ""
+      foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set before [$iterm getInst]
+        }
+      }
+      if {$before eq "" || ![string match eco_sram_lead_* [$before getName]]} {
+        break
+      }
+      set upstream [[$before findITerm A] getNet]
+      $input disconnect
+      $input connect $upstream
+      set next [eco_sram_port_leads $name]
+      if {[tcl::mathfunc::max {*}$next] > $high} {
+        $input disconnect
+        $input connect $source
+        break
+      }
+      odb::dbInst_destroy $before
+      odb::dbNet_destroy $source
+      set leads $next
+      set touched 1
+      incr removed
+    }
+    if {$touched} {
+      utl::info FLW 954 [format "ECO moves the clock of %s: port leads %s ns, now %.3f to %.3f ns." $name $first \
+        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+      incr changed
+    }
+    if {[tcl::mathfunc::min {*}$leads] < $low || [tcl::mathfunc::max {*}$leads] > $high} {
+      utl::warn FLW 960 [format "ECO leaves the clock of %s with port leads %.3f to %.3f ns, outside %.2f to %.2f ns." \
+        $name [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $low $high]
+    }
   }
   global_connect
-  utl::info FLW 955 "ECO delays $trimmed SRAM clocks with $buffers buffers."
+  utl::info FLW 955 "ECO moves $changed SRAM clocks, adding $added buffers and removing $removed."
 }
 
 # ----------------------------------------------------------------------------
