@@ -160,4 +160,15 @@ e. Own checks on this run's parasitics: the floorplan report's SRAM
    ports under 0.8 ns at the slow corner (history banks 0, 1, 2 and 7 at
    0.767 to 0.783 ns, u_reorder bank 3 port B at 0.754 ns): the third
    round's trim, one size-2 buffer at a time by the floorplan report's
-   measure, went past the window on banks 0 to 2.
+   measure, went past the window on banks 0 to 2. The stage of commit
+   7d1d28c measures each port as that check does (0.776, 0.782 and
+   0.774 ns on this database against the check's 0.776, 0.783 and
+   0.778 ns) and holds the lead in 0.83 to 0.97 ns; its trial on this
+   database takes banks 0, 1 and 2 to 0.914, 0.956 and 0.931 ns by taking
+   off one lead buffer of the third round each. History bank 7 and
+   u_reorder bank 3 port B have no such buffer and stay under 0.8 ns.
+f. Trial of the stage of commit ae7ddf1 with that trim (ECO_ROUTE = none,
+   on this database): before -0.034 ns, as sign-off; 18 repeaters on 11
+   nets, 11 buffer strings thinned (94 buffers removed), 6 clock leaves
+   delayed, 4 SRAM clocks moved; planned +0.303 ns of setup and +0.081 ns
+   of hold at the fast corner. Not routed.

@@ -48,8 +48,9 @@ The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
   written into the flow's constraints, where the next round's session
   read them in place of the extracted wires. The stage of commit ae7ddf1
   leaves those loads out when it reads a routed database, and keeps a
-  strong buffer about every 1,000 um of a buffer string; a trial of it on
-  top-eco-4 reads -0.034 ns as sign-off does and plans +0.303 ns. That
+  strong buffer about every 1,000 um of a buffer string; the stage of
+  commit 7d1d28c also measures SRAM clock leads per port. A trial of it
+  on top-eco-4 reads -0.034 ns as sign-off does and plans +0.303 ns. That
   round has not been routed.
 - `make signoff` runs four rounds of the present stage from the flow's
   routed top (`ECO_ROUNDS = 4`); rounds 1 to 4 above were each made by the
@@ -91,7 +92,7 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4, top-route-5 (sign-off's coverage check) |
 | Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | function-2; the top's draw again in top-route-5 |
-| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top, same table: mean -5.27% and -2.26% (5.88% and 3.45% absolute), 240 and 16 paths over 10%, worst -15.07% and -12.72% | engine-route-4, top-eco-2 (scripts/rc_correlation.py) |
+| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top, same table: mean -4.27% and -2.70% (4.79% and 3.37% absolute), 61 and 10 paths over 10%, worst -14.58% and -11.33% | engine-route-4, top-eco-4 (scripts/rc_correlation.py) |
 | Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top held at placement (2.40 ns), after the tree (0.85 ns) and at global route (0.90 ns), each stage's database against sign-off on the ECO's result | engine-route-4, top-eco-1 to top-eco-4 (scripts/stage_margins.py) |
 
 ## Closed and open
@@ -123,9 +124,9 @@ Open, each listed in signoff/pending with its figure:
   report, over all of a macro's registers, reads 0.801 to 0.932 ns
   (top-eco-4);
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
-  (engine: 16 and 17 short port paths over 10%; top: mean errors of 5.88%
-  at placement and 3.45% at global route, estimates short on the long
-  channel wires; top-eco-2);
+  (engine: 16 and 17 short port paths over 10%; top: mean errors of 4.79%
+  at placement and 3.37% at global route, estimates short on the long
+  channel wires; top-eco-4);
 - the placed WNS of the top: -2.60 ns against -0.43 ns (top-route-5);
 - the engine's ECO stage has not been run in its present form; its last
   run (engine-eco-2, an earlier form that routed every net again in its
@@ -134,9 +135,11 @@ Open, each listed in signoff/pending with its figure:
 
 The router's incremental mode cannot take a routed database back (run
 top-eco-1): each ECO round therefore has the flow's detailed routing route
-every net again. The next step is a fifth round with the stage of commit
-ae7ddf1 on top-eco-4 (planned +0.303 ns with every net timed on its
-extracted wire), and the reset fix for the gate-level simulation.
+every net again. The next step is a fifth round with the present stage
+(commit 7d1d28c) on top-eco-4: its trial plans +0.303 ns of setup with
+every net timed on its extracted wire, and takes the SRAM leads of history
+banks 0 to 2 back into the window; then the reset fix for the gate-level
+simulation.
 
 Not checked, or checked only in part, at the top (top-eco-4):
 
