@@ -33,8 +33,11 @@ The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
   routed nets, delays ahead of clock leaves whose registers miss setup,
   trimmed SRAM clock leads, and (round 4) fewer buffers on strings of
   small buffers.
-- The whole sign-off run on top-eco-4 (`--record`) ends in SIGNOFF FAIL with 27 checks passed: gatesim failed, slack and electrical are open (DRC 0 with the kit's main rules, LVS clean, clocks, hold, IR drop, power, routing, antennas, crossings, equivalence and every check of function and netlist pass).
-  Setup at the slow corner is -0.034 ns at 3 endpoints (TNS -0.046 ns),
+- The whole sign-off run on top-eco-4 (`--record`) ends in SIGNOFF FAIL
+  with 27 checks passed: gatesim failed, slack and electrical are open.
+  DRC 0 (the kit's main rules), LVS clean, clocks, hold, IR drop, power,
+  routing, antennas, crossings, equivalence and the other checks of
+  function and netlist pass. Setup at the slow corner is -0.034 ns at 3 endpoints (TNS -0.046 ns),
   against -0.567 ns at 149 endpoints in top-eco-2 and -0.669 ns at 490
   before the ECO; hold passes at every corner; 7 pins at the slow corner
   and 1 at the typical corner are over the 0.75 ns slew limit. The
