@@ -171,4 +171,8 @@ f. Trial of the stage of commit ae7ddf1 with that trim (ECO_ROUTE = none,
    on this database): before -0.034 ns, as sign-off; 18 repeaters on 11
    nets, 11 buffer strings thinned (94 buffers removed), 6 clock leaves
    delayed, 4 SRAM clocks moved; planned +0.303 ns of setup and +0.081 ns
-   of hold at the fast corner. Not routed.
+   of hold at the fast corner. The same stage was then run with
+   ECO_ROUTE = flow up to the database that it writes for the flow's
+   detailed routing (287 nets to route again, the wire loads of 51 nets
+   left out of the written constraints, write_sdc whole); the detailed
+   routing of that fifth round has not been run.
