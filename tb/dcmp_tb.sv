@@ -1516,6 +1516,13 @@ module dcmp_tb;
     end
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
+
+    // Assertions start once the power-on reset has acted. From a random start
+    // state, a flip-flop model takes its asynchronous reset on the falling edge
+    // alone: an engine's synchronizer that starts released, behind the top's
+    // synchronizer that starts asserted, sees no edge and is cleared only by
+    // the first clk_core edge, where assertions would sample its old value.
+    $assertoff(0);
     #0.5;
 
     // Power-on reset of both domains
@@ -1523,7 +1530,9 @@ module dcmp_tb;
     rst_egress_n = 1'b0;
     #0.01;
     reset_length = 4.0 * core_period;
-    #(10.0 * core_period);
+    #(6.0 * core_period);
+    $asserton(0);
+    #(4.0 * core_period);
     rst_egress_n = 1'b1;
     #(3.3);
     rst_core_n = 1'b1;
