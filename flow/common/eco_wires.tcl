@@ -628,8 +628,11 @@ proc eco_sram_clock_driver {inst} {
 # ECO_SRAM_LEAD_MAX ns gets buffers of ECO_SKEW_MASTER ahead of the buffer
 # that drives its clock pins, one at a time, at most four, while no port
 # falls under ECO_SRAM_LEAD_MIN; one whose port leads by less than
-# ECO_SRAM_LEAD_MIN loses such a buffer that an earlier round put there,
-# while no port rises over ECO_SRAM_LEAD_MAX. The specification allows 0.8
+# ECO_SRAM_LEAD_MIN loses such a buffer that an earlier round put there, or
+# else one of the clock trunk's pad buffers (clock_pad_*, about 0.1 ns each
+# at the slow corner) in its branch, while no port rises over
+# ECO_SRAM_LEAD_MAX. On top-eco-4 history bank 7 and reorder bank 3 had no
+# lead buffer to lose, and their branches held seven and four pads. The specification allows 0.8
 # to 1.0 ns. On top-eco-2 history banks 0, 4 and 5 led by over 1.0 ns; the
 # trim of top-eco-3, one buffer a time against the macro's registers as a
 # whole and with no lower bound, left banks 0 to 2 at 0.776 to 0.783 ns
@@ -683,7 +686,8 @@ proc eco_sram_leads {} {
       set touched 1
       incr added
     }
-    # Earlier: the last lead buffer of an earlier round goes
+    # Earlier: the last lead buffer of an earlier round goes, else the pad
+    # buffer ahead of the driver, if the driver is its only load
     while {[tcl::mathfunc::min {*}$leads] < $low} {
       set source [$input getNet]
       set before ""
@@ -692,7 +696,10 @@ proc eco_sram_leads {} {
           set before [$iterm getInst]
         }
       }
-      if {$before eq "" || ![string match eco_sram_lead_* [$before getName]]} {
+      if {$before eq "" || [llength [$source getITerms]] != 2 || [llength [$source getBTerms]] != 0} {
+        break
+      }
+      if {![string match eco_sram_lead_* [$before getName]] && ![string match clock_pad_* [$before getName]]} {
         break
       }
       set upstream [[$before findITerm A] getNet]
