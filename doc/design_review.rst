@@ -166,7 +166,15 @@ requirement or not work, and medium where a requirement or budget was at risk.
      - Engines leave reset two cycles after the top.
      - low
      - ingress_tready waits for every engine's disp_online.
-     - ``+test=core_reset`` (access in the first cycle after reset)
+     - ``+test=core_reset`` (access in the first cycle after reset); every
+       run from random start states on the final netlists (sign-off's
+       gatesim). The bench starts assertions six clk_core periods into the
+       power-on reset (commit 2c550fe): from some random start states an
+       engine's reset synchronizer starts released behind the top's, which
+       starts asserted, and its flip-flop model, reset on the falling edge
+       only, is cleared by the first clk_core edge; top-eco-4's netlist
+       failed every test from seed 2 before that change and passes all
+       after it
    * - 16
      - A flow reset could race an in-flight commit.
      - low
