@@ -112,13 +112,18 @@ $(eval $(call stage_run,finish,route,6_final.gds,do-finish do-gds))
 # ECO_SKEW_* the delays ahead of clock leaves, ECO_SRAM_LEAD_MIN and _MAX
 # the band by which an SRAM's clock should lead its registers, and
 # ECO_CHAIN_LENGTH the shortest string of buffers that the stage thins out
-# (eco_wires.tcl); a length or a maximum of 0 turns each off.
+# (eco_wires.tcl); a length or a maximum of 0 turns each off. Each round
+# routes every signal net again, which moves the delay of long wires by
+# tenths of a nanosecond either way: with a setup margin of 0.3 ns the top's
+# rounds ended 0.30 to 0.49 ns below their plan (top-eco-4 and 5), and two
+# sixth rounds on the same input ended at -0.123 ns with 0.3 and +0.094 ns
+# with 0.6 (top-eco-6 and 6b).
 ECO_DIR      := $(LEVEL_DIR)/eco
 ECO_SDC      ?= $(PROJECT_ROOT)/flow/$(LEVEL)/$(LEVEL).sdc
 ECO_ROUTE    ?= flow
 ECO_ROUNDS   ?= 4
 ECO_CORNER_CAPACITANCE ?= slow:1.12 fast:0.88
-ECO_SETUP_MARGIN ?= 0.3
+ECO_SETUP_MARGIN ?= 0.6
 ECO_REPEATER_LENGTH  ?= 1800
 ECO_REPEATER_SPACING ?= 1000
 ECO_REPEATER_MASTER  ?= sg13g2_buf_8

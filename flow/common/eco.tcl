@@ -378,7 +378,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   set changed 0
   foreach name [lsort -unique $drivers] {
-    set inst [$block findInst $name]
+    set inst [eco_find_inst $name]
     if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
       continue
     }
@@ -415,7 +415,7 @@ foreach name [eco_violators] {
   }
 }
 foreach name [lsort -unique $nets] {
-  set net [$block findNet $name]
+  set net [eco_find_net $name]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} {
     continue
   }

@@ -60,6 +60,39 @@ proc eco_sdc_without_net_loads {source target} {
 }
 
 # ----------------------------------------------------------------------------
+# Names
+# ----------------------------------------------------------------------------
+
+# The timer writes names with plain brackets; the database keeps the
+# brackets of bus bits and of generate blocks escaped (hrsp_data\[82\],
+# u_history.g_bank\[3\]...). Looked up by the timer's name alone, such a net
+# or cell is not found, and the repairs skipped every net and driver with
+# a bracket in its name up to top-eco-6, among them the engines' history
+# response inputs (u_engine1/hrsp_data[18] at 0.754 ns there) and their
+# drivers. These find a net or cell by either form.
+proc eco_db_name {name} {
+  return [string map [list "\\\[" "\\\[" "\\\]" "\\\]" "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
+proc eco_find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [eco_db_name $name]]
+  }
+  return $net
+}
+
+proc eco_find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [eco_db_name $name]]
+  }
+  return $inst
+}
+
+# ----------------------------------------------------------------------------
 # New cells
 # ----------------------------------------------------------------------------
 
@@ -320,7 +353,7 @@ proc eco_repeaters {nets} {
   set repeaters 0
   set unjoined {}
   foreach name $nets {
-    set net [$block findNet $name]
+    set net [eco_find_net $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} {
       continue
     }
@@ -787,7 +820,7 @@ proc eco_collapse_chains {nets} {
   set chains 0
   set removed 0
   foreach name $nets {
-    set net [$block findNet $name]
+    set net [eco_find_net $name]
     if {$net eq "NULL"} {
       continue
     }
