@@ -10,7 +10,7 @@ banks and the asynchronous egress FIFO, 20 SRAM macros in all.
 
 ![Routed top](runs/pictures/dcmp_top_routed.png)
 
-The picture shows the routed top of run top-eco-4 without its fill cells
+The picture shows the routed top of run top-eco-6b without its fill cells
 (flow/dcmp_top/picture.py): engines in the middle, history banks in the north
 and south strips, reorder banks on the east edge and the fuse keep-out at the
 north-east corner. The placed top is in runs/pictures/dcmp_top_placed.png and
@@ -20,45 +20,51 @@ The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
 
 - The engine is signed off. Its whole sign-off run on the database rebuilt
   from an empty build folder (run engine-route-4, flow of commit d494421)
-  ends in SIGNOFF PASS with 28 checks, again with the testbench of commit
-  e251f94 (sign-off run on commit 4b00ba6), and again on commit 6a18aa9.
-- The top is routed to GDS and repaired by its ECO stage in four rounds on
-  the routed database of top-route-5 (RTL d4f7fc7, flow eb5cce8): rounds 1
-  and 2 by the stage of commits 130c269 and bfcf6f4 (top-eco-1 and 2),
-  round 3 by that of 8b3f9e6 (top-eco-3), round 4 by that of 0828da9
-  (top-eco-4). Each round extracts the routed top as sign-off does, with
-  the capacitance scaled for each corner as sign-off's corners scale it
-  (1.12 slow, 0.88 fast), repairs, and has the flow's detailed routing
-  route every signal net again. Rounds 3 and 4 added repeaters along long
-  routed nets, delays ahead of clock leaves whose registers miss setup,
-  trimmed SRAM clock leads, and (round 4) fewer buffers on strings of
-  small buffers.
-- The whole sign-off run on top-eco-4 (`--record`) ends in SIGNOFF FAIL
-  with 27 checks passed: gatesim failed, slack and electrical are open.
-  DRC 0 (the kit's main rules), LVS clean, clocks, hold, IR drop, power,
-  routing, antennas, crossings, equivalence and the other checks of
-  function and netlist pass. Setup at the slow corner is -0.034 ns at 3 endpoints (TNS -0.046 ns),
-  against -0.567 ns at 149 endpoints in top-eco-2 and -0.669 ns at 490
-  before the ECO; hold passes at every corner; 7 pins at the slow corner
-  and 1 at the typical corner are over the 0.75 ns slew limit. The
-  gate-level simulation fails every test from the random start state of
-  seed 2, before the reset ends: a reset synchronizer of the engine that
-  starts released sees no falling edge (runs/top-eco-4.rst). Top-eco-3's
-  netlist fails the same way from seed 11, and equivalence passes.
-- What the ECO sessions of rounds 2 to 4 read differed from sign-off on
-  their own new nets: a session cannot time nets that it makes after
-  reading SPEF (EST-0027), and the wire loads that stood in for them were
-  written into the flow's constraints, where the next round's session
-  read them in place of the extracted wires. The stage of commit ae7ddf1
-  leaves those loads out when it reads a routed database, and keeps a
-  strong buffer about every 1,000 um of a buffer string; the stage of
-  commit 7d1d28c also measures SRAM clock leads per port. A trial of it
-  on top-eco-4 reads -0.034 ns as sign-off does and plans +0.303 ns. That
-  round has not been routed.
+  ends in SIGNOFF PASS with 28 checks, last on commit 2c550fe with the
+  present testbench (mutants 30 of 30 and 20 of 20, coverage 100% and
+  100%).
+- The top is routed to GDS and repaired by its ECO stage on the routed
+  database of top-route-5 (RTL d4f7fc7, flow eb5cce8) in six rounds, each
+  made by the stage as it stood then: top-eco-1 to 4 (commits 130c269,
+  bfcf6f4, 8b3f9e6 and 0828da9), top-eco-5 (7d1d28c) and top-eco-6b
+  (9c07a4a with a setup margin of 0.6 ns). Each round extracts the routed
+  top as sign-off does, with the capacitance scaled for each corner as
+  sign-off's corners scale it (1.12 slow, 0.88 fast), adds repeaters on
+  long routed nets, thins strings of small buffers, delays clock leaves
+  whose registers miss setup, trims SRAM clock leads, repairs by sizing,
+  and has the flow's detailed routing route every signal net again.
+- The whole sign-off run on top-eco-6b (`--record`, repository at commit
+  5dc113c) ends in SIGNOFF FAIL with 28 checks passed. Setup passes at
+  every corner (+0.094 ns at the slow corner), hold passes (+0.064 ns at
+  the fast corner), and the
+  gate-level simulation passes all 24 runs. DRC 0 (the kit's main rules),
+  LVS clean, clocks, IR drop, power, routing, antennas, crossings,
+  equivalence and the other checks pass. Open: 4 pins at the slow corner
+  are 0.006 ns over the 0.75 ns slew limit, two history response
+  inputs of the engines (u_engine1/hrsp_data[18], u_engine3/hrsp_data[34])
+  and the diodes beside them. The slack check failed in that run only on
+  the pending row of the earlier setup miss, taken out after it.
+- Each round routes every signal net again, which moves long wires by
+  tenths of a nanosecond either way: with a setup margin of 0.3 ns the
+  rounds ended 0.30 to 0.49 ns under their plan (top-eco-5 read -0.184 ns,
+  top-eco-6 -0.123 ns); with 0.6 ns, top-eco-6b, from the same input as
+  top-eco-6, ends at +0.094 ns. The stage now repairs with 0.6 ns
+  (flow/flow.mk).
+- The gate-level simulation failed on top-eco-4 from one random start
+  state: an engine's reset synchronizer that starts released behind the
+  top's, which starts asserted, sees no falling edge, and the first
+  clk_core edge clears it. The testbench now starts its assertions six
+  clk_core periods into the power-on reset (commit 2c550fe), and every run
+  passes at both levels.
+- The stage skipped every net and driver with a bracket in its name, since
+  the database keeps those brackets escaped; commit 5dc113c finds them.
+  The four slew misses of top-eco-6b lie on such nets. A seventh round
+  with that fix (top-eco-7) was started on top-eco-6b; see the run table
+  for its outcome.
 - `make signoff` runs four rounds of the present stage from the flow's
-  routed top (`ECO_ROUNDS = 4`); rounds 1 to 4 above were each made by the
-  stage as it stood then, so a clean build differs from top-eco-4, and has
-  not been run in this form.
+  routed top (`ECO_ROUNDS = 4`); the rounds above were each made by the
+  stage as it stood then, so a clean build differs from top-eco-6b, and
+  has not been run in this form.
 
 ## Targets and results
 
@@ -72,31 +78,31 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | COPY_LANES | 4 planned, 2 to 4 accepted | 4 | |
 | Engine cells | 17,000 (ceiling 34,000) | 24,821 synthesized, 22,240 without ABC buffers | engine-route-4 |
 | Top cells, own logic | 14,000 (ceiling 28,000) | 40,093 synthesized, 33,535 without buffers, 10,820 flip-flops (sign-off's size figures; over, signoff/pending row top_cells) | top-route-5, d4f7fc7 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | engine-route-4, flow d494421; again on 4b00ba6 with the testbench of e251f94 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | engine-route-4, flow d494421; again on 2c550fe with the present testbench |
 | Engine setup, slow and fast | 0 or better | +0.218 and +2.942 ns | engine-route-4 |
 | Engine hold, slow and fast | 0 or better | +0.238 and +0.039 ns | engine-route-4 |
 | Engine DRC, LVS | clean | 0 and clean (KLayout decks of the kit) | engine-route-4 |
 | Engine IR drop | 1.5% share of 3% | 0.108% VSS, 0.038% VDD (fed at its TopMetal1 pins) | engine-route-4 |
 | Engine power, workload | | 35.7 mW | engine-route-4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks passed: gatesim failed (random start state of seed 2, before the reset ends), slack and electrical open | top-eco-4, sign-off run with `--record` (repository at commit 62f0b20) |
-| Top setup, slow and fast | 0 or better | -0.034 ns (3 endpoints, TNS -0.046 ns) and +2.429 ns; top-eco-3: -0.107 ns (13, -0.42 ns); top-eco-2: -0.567 ns (149, -25.55 ns); top-route-5 before the ECO: -0.669 ns (490, -129.3 ns) | top-eco-4 |
-| Top hold, slow and fast | 0 or better | +0.081 and +0.064 ns | top-eco-4 |
-| Top DRC, LVS | clean | DRC 0 (the kit's main rules, as at a release; extra rules and density not run), LVS clean; router 0 violations | top-eco-4 |
-| Top IR drop | 1.5% share of 3% | 0.093% VSS, 0.076% VDD (static, fed at the TopMetal2 pins) | top-eco-4 |
-| Top power, workload | | 230.6 mW at the typical corner (each engine counted with the 35.7 mW of its own run) | top-eco-4 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed: slack failed only on the pending row of the earlier setup miss (taken out after the run), electrical open (4 slew pins 0.006 ns over) | top-eco-6b, sign-off run with `--record` (repository at commit 5dc113c) |
+| Top setup, slow and fast | 0 or better | +0.094 ns and +2.538 ns (typical +1.820 ns); top-eco-6 (margin 0.3 ns): -0.123 ns (19 endpoints); top-eco-5: -0.184 ns (54); top-eco-4: -0.034 ns (3); top-route-5 before the ECO: -0.669 ns (490) | top-eco-6b |
+| Top hold, slow and fast | 0 or better | +0.078 and +0.064 ns | top-eco-6b |
+| Top DRC, LVS | clean | DRC 0 (the kit's main rules, as at a release; extra rules and density not run), LVS clean; router 0 violations | top-eco-6b |
+| Top IR drop | 1.5% share of 3% | 0.092% VSS, 0.076% VDD (static, fed at the TopMetal2 pins) | top-eco-6b |
+| Top power, workload | | 230.6 mW at the typical corner (each engine counted with the 35.7 mW of its own run) | top-eco-6b |
 | Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.59 ns; top -2.60 ns clk_core (TNS -206 ns), -0.246 ns after the tree's repair (ideal clocks before the tree, flow estimates); with the dispatcher move (off by default) -1.51 ns placed and +0.001 ns after the tree, but global routing overflows | engine-place-1; top-route-5; top-route-9 |
-| SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.926 to 0.940 ns by scripts/clock_slew.tcl, slew under 0.05 ns; top 0.801 to 0.932 ns over all of each macro's registers (scripts/clock_floorplan_report.tcl), but 0.754 to 0.977 ns by scripts/clock_slew.tcl's per-port registers, five ports under 0.8 ns (history banks 0, 1, 2 and 7, reorder bank 3 port B); slew under 0.04 ns | engine-route-4; top-eco-4 |
+| SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.926 to 0.940 ns by scripts/clock_slew.tcl, slew under 0.05 ns; top 0.805 to 1.008 ns by scripts/clock_slew.tcl's per-port registers, one port over 1.0 ns (reorder bank 0 port B, 1.008 ns); slew under 0.041 ns; the floorplan report's leads over all of each macro's registers pass | engine-route-4; top-eco-6b |
 | Engine tree | fanout 8 | insertion 1.487 / 1.679 / 1.765 ns, skew 0.278 ns, 131 hold buffers | engine-route-4 (scripts/clock_floorplan_report.tcl) |
-| Top tree | balanced to the engines' views | target 3.630 ns, 324 pad buffers, 292 hold buffers (top-route-5); the ECO chained 8 far leaf nets with 20 buffers (top-eco-1), delayed 23 leaves with 36 buffers and 5 SRAM clocks with 7 (top-eco-3); register insertion 3.603 to 4.987 ns, mean 3.962 ns; sign-off's clocks check passes | top-route-5, top-eco-1 to top-eco-4 |
+| Top tree | balanced to the engines' views | target 3.630 ns, 324 pad buffers, 292 hold buffers (top-route-5); the ECO chained 8 far leaf nets with 20 buffers (top-eco-1), delayed clock leaves whose registers miss setup (top-eco-3 to 6b) and trimmed SRAM clocks, by lead buffers and by taking out trunk pad buffers (top-eco-6b); clock slew at register pins 107 ps at most, port skew 0.275 ns; sign-off's clocks check passes | top-route-5, top-eco-1 to top-eco-6b |
 | Engine starting utilization | 54% | 54.6% (58.9% routed) | engine-place-1, engine-route-4 |
 | Outlines | engine about 1,300 x 780 um, top about 1.6:1 | engine 1,344.96 x 808.92 um, top 4,436.64 x 2,710.26 um (1.64:1), keep-out 542.40 um square | engine-route-4, top-route-4 |
 | Channels between engines | 40 um at most | 39.84 and 37.80 um | top-route-5 (scripts/clock_floorplan_report.tcl) |
-| Top routing | no overflow, no violation | detailed route 0 violations after four antenna rounds, 10.37 m of wire, 563,352 vias | top-eco-4 |
+| Top routing | no overflow, no violation | detailed route 0 violations after one antenna round, 10.37 m of wire, 558,561 vias | top-eco-6b |
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4, top-route-5 (sign-off's coverage check) |
-| Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | function-2; the top's draw again in top-route-5 |
-| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top, same table: mean -4.27% and -2.70% (4.79% and 3.37% absolute), 61 and 10 paths over 10%, worst -14.58% and -11.33% | engine-route-4, top-eco-4 (scripts/rc_correlation.py) |
-| Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top held at placement (2.40 ns), after the tree (0.85 ns) and at global route (0.90 ns), each stage's database against sign-off on the ECO's result | engine-route-4, top-eco-1 to top-eco-4 (scripts/stage_margins.py) |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4 (on 2c550fe), top-eco-6b (sign-off's coverage check) |
+| Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | engine-route-4 (on 2c550fe), top-eco-6b |
+| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top, same table: mean -4.29% and -2.69% (4.88% and 3.63% absolute), 362 and 75 paths over 10%, worst -14.00% and -11.47% | engine-route-4, top-eco-6b (scripts/rc_correlation.py) |
+| Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top held at placement (2.40 ns), after the tree (0.85 ns) and at global route (0.90 ns), each stage's database against sign-off on the ECO's result | engine-route-4, top-eco-1 to top-eco-6b (scripts/stage_margins.py) |
 
 ## Closed and open
 
@@ -110,26 +116,23 @@ own checks (scripts/, `make checks`), run on both levels.
 
 Open, each listed in signoff/pending with its figure:
 
-- dcmp_top:slack, the top's setup at the slow corner (-0.034 ns, 3
-  endpoints, TNS -0.046 ns, on history write paths from the engines'
-  write heads to the bank arbiters), in top-eco-4;
-- dcmp_top:electrical, 7 slew misses at the slow corner and 1 at the
-  typical corner (top-eco-4);
-- dcmp_top:gatesim, the gate-level simulation of the final netlist from
-  the random start state of seed 2 (top-eco-4): an engine's reset
-  synchronizer that starts released sees no falling edge before the first
-  clock; the fix is in the RTL or the bench and needs its own runs;
-- flat_timing: -0.214 ns setup at the slow corner inside the top; hold
-  passes (+0.020 ns at the fast corner); across the engine boundary
-  +0.561 ns setup (top-eco-4 with engine-route-4);
-- top_checks: scripts/clock_slew.tcl reads five SRAM ports under the
-  0.8 ns lead at the slow corner (0.754 to 0.783 ns), where the floorplan
-  report, over all of a macro's registers, reads 0.801 to 0.932 ns
-  (top-eco-4);
+- dcmp_top:electrical, 4 pins 0.006 ns over the 0.75 ns slew limit at the
+  slow corner: two history response inputs of the engines
+  (u_engine1/hrsp_data[18], u_engine3/hrsp_data[34]) and the diodes
+  beside them, nets that the ECO stage skipped up to top-eco-6b because
+  of the brackets in their names (fixed in commit 5dc113c, whose round
+  has not been signed off);
+- flat_timing: -0.074 ns setup at the slow corner inside the top, where
+  sign-off with the engines' views reads +0.094 ns; hold passes (+0.020 ns
+  at the fast corner); across the engine boundary +0.604 ns setup
+  (top-eco-6b with engine-route-4);
+- top_checks: scripts/clock_slew.tcl reads one SRAM port over the 1.0 ns
+  lead at the slow corner (reorder bank 0 port B, 1.008 ns); the other
+  ports lead by 0.805 to 0.988 ns (top-eco-6b);
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
-  (engine: 16 and 17 short port paths over 10%; top: mean errors of 4.79%
-  at placement and 3.37% at global route, estimates short on the long
-  channel wires; top-eco-4);
+  (engine: 16 and 17 short port paths over 10%; top: mean errors of 4.88%
+  at placement and 3.63% at global route, estimates short on the long
+  channel wires; top-eco-6b);
 - the placed WNS of the top: -2.60 ns against -0.43 ns (top-route-5);
 - the engine's ECO stage has not been run in its present form; its last
   run (engine-eco-2, an earlier form that routed every net again in its
@@ -138,13 +141,14 @@ Open, each listed in signoff/pending with its figure:
 
 The router's incremental mode cannot take a routed database back (run
 top-eco-1): each ECO round therefore has the flow's detailed routing route
-every net again. The next step is a fifth round with the present stage
-(commit 7d1d28c) on top-eco-4: its trial plans +0.303 ns of setup with
-every net timed on its extracted wire, and takes the SRAM leads of history
-banks 0 to 2 back into the window; then the reset fix for the gate-level
-simulation.
+every net again, and so moves long wires that it did not repair. A
+seventh round with the stage of commit 5dc113c (names with brackets found,
+setup margin 0.6 ns) was routed on top-eco-6b as top-eco-7 and has not
+been signed off (runs/top-eco-6.rst). Next: judge top-eco-7 against
+sign-off, and take the last slew pins and the one SRAM lead by a round or
+by an ECO on the routed database.
 
-Not checked, or checked only in part, at the top (top-eco-4):
+Not checked, or checked only in part, at the top (top-eco-6b):
 
 - DRC ran the kit's main rules only (`[decks] extra_rules = false`, as a
   release of over 10,000 cells does), and no density rules: the GDS has no
@@ -156,7 +160,7 @@ Not checked, or checked only in part, at the top (top-eco-4):
   to a limit only where the SDC sets `set_max_transition -clock_path`, which
   the constraints do not, so it judges only the SRAM clock pins; on
   top-route-5 it passed the typical corner where sign-off's clocks check
-  found 411 ps. Sign-off's clocks check passes on top-eco-1 to top-eco-4.
+  found 411 ps. Sign-off's clocks check passes on top-eco-1 to top-eco-6b.
 - Corner RC in the flow: the layer table was fitted to sign-off's
   slow-corner extraction (1.12 times the extracted capacitance) and serves
   every corner, and the flow's final report reads one nominal SPEF for
