@@ -61,9 +61,9 @@ hold buffers                7                          7
 nets routed again globally  232                        894
 ==========================  =========================  =========================
 
-Times: each session 4 to 5 minutes; detailed routing 49 minutes
-(top-eco-6, two antenna rounds) and about 45 minutes (top-eco-6b, one
-antenna round) on 7 threads, side by side with a sign-off run; fill,
+Times: each session 4 to 5 minutes; the first pass of detailed routing
+49 minutes with one antenna round after it (top-eco-6) and 40 minutes with
+two (top-eco-6b), on 7 threads, side by side with a sign-off run; fill,
 report and GDS 15 minutes each. No router violation is left in either.
 
 3. Sign-off
@@ -140,3 +140,72 @@ Own checks on this run's parasitics (scratch runner, the commands of
   error -4.29% (4.88% absolute) at placement and -2.69% (3.63%) at global
   route, 362 and 75 paths over 10%, worst -14.00% and -11.47%
   (top-eco-4: 4.79% and 3.37% absolute).
+
+4. Diagnosis
+============
+
+a. From one input, the margin of 0.3 ns planned +0.300 ns and ended at
+   -0.123 ns; the margin of 0.6 ns planned +0.408 ns (9 endpoints left
+   under the margin) and ended at +0.094 ns. Both lost 0.31 to 0.42 ns to
+   the detailed routing of every net again, as in top-eco-5; the larger
+   margin sized 280 cells up where the smaller sized 57.
+b. SRAM leads: taking out trunk pad buffers raised history bank 7 from
+   0.763 to 0.874 ns and reorder bank 3 port B from 0.754 to 0.862 ns (by
+   scripts/clock_slew.tcl); reorder bank 0 port B went from under 1.0 ns
+   to 1.008 ns, since its port A bound the trim.
+c. The four slew pins of top-eco-6b are engine inputs on history response
+   nets (hrsp_data[82] and the like). The stage's slew repair never
+   reached them: it looked up the timer's net and cell names in the
+   database, which keeps the brackets of bus bits and generate blocks
+   escaped, so every net and driver with a bracket in its name was
+   skipped. Commit 5dc113c looks up both forms.
+
+5. A seventh round (top-eco-7)
+==============================
+
+The stage of commit 5dc113c (names with brackets found; margin 0.6 ns) on
+top-eco-6b, run by hand like the sixth rounds into a folder since moved to
+build/dcmp_top/eco/round7. Its session read top-eco-6b as sign-off did
+(+0.094 ns) and found far more to repair:
+
+::
+
+  [INFO FLW-0951] ECO repeats 4 nets over 1800 um with 6 repeaters; ...
+  [INFO FLW-0956] ECO makes 7 buffer strings of 4 or more into single nets, removing 71 buffers.
+  [INFO FLW-0952] ECO delays 0 clock leaves with 0 buffers.
+  [INFO FLW-0955] ECO moves 1 SRAM clocks, adding 0 buffers and removing 1.
+  [INFO FLW-0938] ECO upsizes 25 drivers for slew and capacitance; 147 pins still over 0.6 ns.
+  [INFO FLW-0937] ECO buffers 54 nets that still miss the slew limit beside their drivers.
+      final | ... | Resized 230 | ... | WNS 0.202 | ... | 44 under the margin
+  [INFO RSZ-0032] Inserted 5 hold buffers.
+  [INFO FLW-0940] ECO reroutes 722 nets.
+
+Detailed routing 50 minutes for its first pass and one antenna round, no
+violation left; fill, report and GDS 15 minutes. It was not signed off:
+no time was left in this session for a sign-off run and its own checks.
+Instead the stage's session was run on it as a trial (``ECO_ROUTE=none``),
+whose before figures have been within a picosecond of sign-off's in every
+round so far:
+
+::
+
+  [INFO FLW-0945] ECO before slow: setup -0.449 ns, hold 0.090 ns
+  [INFO FLW-0945] ECO before fast: setup 2.549 ns, hold 0.070 ns
+
+and no pin over the slew limit at the slow corner. So the slew misses
+are gone with the names fix, but this round lost 0.65 ns of setup against its
+plan. A scratch STA session on its worst path (write_head_valid of engine
+2's first write head to request_address[0] of history bank 0, -0.65 ns in
+that session) shows why: the net's first repeaters stand in a string of
+four size-16 buffers a few micrometres apart (eco_repeater_1_1,
+eco_repeater_0_1_r3, _r4 and _r5, each driving 0.019 to 0.020 pF in 0.10
+to 0.12 ns), followed by the long wire (0.358 pF) that they were to
+repeat, and another such string at its far end. The names show one of
+them added per round (eco_repeater_0_1_r3 in top-eco-5, _r4 in
+top-eco-6b, _r5 in this round), each next to the one before it instead
+of along the wire: the placement of repeaters along a routed wire goes
+wrong when the net's driver is an earlier round's repeater. It is not yet
+fixed; the next step is to fix it and to thin such strings before any
+further round.
+
+top-eco-6b stays the top's result.

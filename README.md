@@ -59,8 +59,10 @@ The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
 - The stage skipped every net and driver with a bracket in its name, since
   the database keeps those brackets escaped; commit 5dc113c finds them.
   The four slew misses of top-eco-6b lie on such nets. A seventh round
-  with that fix (top-eco-7) was started on top-eco-6b; see the run table
-  for its outcome.
+  with that fix (top-eco-7, not signed off) clears them but reads
+  -0.449 ns of setup by the stage's own extraction: the stage has added
+  one more repeater per round beside the last one on the same long nets
+  (runs/top-eco-6.rst), which is not yet fixed.
 - `make signoff` runs four rounds of the present stage from the flow's
   routed top (`ECO_ROUNDS = 4`); the rounds above were each made by the
   stage as it stood then, so a clean build differs from top-eco-6b, and
@@ -141,12 +143,11 @@ Open, each listed in signoff/pending with its figure:
 
 The router's incremental mode cannot take a routed database back (run
 top-eco-1): each ECO round therefore has the flow's detailed routing route
-every net again, and so moves long wires that it did not repair. A
-seventh round with the stage of commit 5dc113c (names with brackets found,
-setup margin 0.6 ns) was routed on top-eco-6b as top-eco-7 and has not
-been signed off (runs/top-eco-6.rst). Next: judge top-eco-7 against
-sign-off, and take the last slew pins and the one SRAM lead by a round or
-by an ECO on the routed database.
+every net again, and so moves long wires that it did not repair. Next:
+place the stage's repeaters along the routed wire when the net's driver
+is an earlier round's repeater, thin the strings that earlier rounds
+left, then a round on top-eco-6b for the last four slew pins and the one
+SRAM lead (top-eco-7, the names fix alone, lost 0.54 ns of setup).
 
 Not checked, or checked only in part, at the top (top-eco-6b):
 
