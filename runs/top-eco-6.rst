@@ -202,10 +202,19 @@ eco_repeater_0_1_r3, _r4 and _r5, each driving 0.019 to 0.020 pF in 0.10
 to 0.12 ns), followed by the long wire (0.358 pF) that they were to
 repeat, and another such string at its far end. The names show one of
 them added per round (eco_repeater_0_1_r3 in top-eco-5, _r4 in
-top-eco-6b, _r5 in this round), each next to the one before it instead
-of along the wire: the placement of repeaters along a routed wire goes
-wrong when the net's driver is an earlier round's repeater. It is not yet
-fixed; the next step is to fix it and to thin such strings before any
-further round.
+top-eco-6b, _r5 in this round), each next to the one before it: the first
+string stands at (398, 1331 to 1342) um, in the west channel at the corner
+between u_engine0 and u_engine2, the second at (1758 to 1779, 488 to 495)
+um, below the corner between u_engine2 and u_engine3. The stage places a
+repeater at its point along the routed wire and then legalizes the new
+cells with every other cell locked; the legalization moved new cells by up
+to 745 um in this round (747 um in top-eco-5). The likely cause is that
+a repeater whose point lies in a full channel lands on the nearest free
+sites, where the last round's already stands; this was not traced repeater
+by repeater. It is not yet fixed; the next step is to keep a
+repeater near its point (or leave the net alone) and to thin the strings
+that the earlier rounds left, before any further round. A check that
+skips repeaters whose points lie over a macro was tried on top-eco-6b
+(``ECO_ROUTE=none``) and found none there, so it was not kept.
 
 top-eco-6b stays the top's result.

@@ -144,10 +144,11 @@ Open, each listed in signoff/pending with its figure:
 The router's incremental mode cannot take a routed database back (run
 top-eco-1): each ECO round therefore has the flow's detailed routing route
 every net again, and so moves long wires that it did not repair. Next:
-place the stage's repeaters along the routed wire when the net's driver
-is an earlier round's repeater, thin the strings that earlier rounds
-left, then a round on top-eco-6b for the last four slew pins and the one
-SRAM lead (top-eco-7, the names fix alone, lost 0.54 ns of setup).
+keep the stage's repeaters near their points on the wire (the legalizer
+moved new cells by up to 745 um into the nearest free sites, beside the
+last round's), thin the strings that earlier rounds left, then a round on
+top-eco-6b for the last four slew pins and the one SRAM lead (top-eco-7,
+with the names fix, lost 0.54 ns of setup).
 
 Not checked, or checked only in part, at the top (top-eco-6b):
 
