@@ -113,7 +113,11 @@ requirement or not work, and medium where a requirement or budget was at risk.
        trim (run top-eco-3) brings every macro's lead over all its
        registers to 0.801 to 0.932 ns (top-eco-4), but
        scripts/clock_slew.tcl, which takes each SRAM port's own registers,
-       reads five ports at 0.754 to 0.783 ns at the slow corner (open)
+       reads five ports at 0.754 to 0.783 ns at the slow corner; with the
+       trim per port and trunk pad buffers taken out (run top-eco-6b) it
+       reads 0.805 to 1.008 ns, one port over 1.0 ns (reorder bank 0 port
+       B; open), and sign-off hold passes at every corner (+0.064 ns at
+       the fast corner)
    * - 10
      - An egress reset empties the FIFO in mid-packet and the tail leaves as
        a good packet.

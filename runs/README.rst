@@ -305,7 +305,7 @@ a run reaches global and detailed routing.
      - 1,505,038 um2 of cells
    * - top-eco-6b
      - d4f7fc7, flow eb5cce8, ECO stages as top-eco-5, then 9c07a4a (margin 0.6 ns)
-     - sixth ECO round, GDS, whole sign-off with --record (FAIL: slack's stale pending row; electrical open)
+     - sixth ECO round, GDS, whole sign-off with --record (OPEN: electrical, 4 slew pins 0.006 ns over)
      - +0.094 (sign-off)
      - 0 (sign-off)
      - +0.064 (sign-off, fast)

@@ -121,7 +121,18 @@ pending row of the earlier setup miss, taken out after this run. Hold
 64.5% of the core); 10.37 m of wire and 558,561 vias; clock slew at
 register pins 107 ps at most, port skew 0.275 ns.
 
-Own checks on this run's parasitics (scratch runner, the commands of
+The same command again after the pending row was taken out (repository
+at commit e4f7def, 37 minutes), on the same layout:
+
+::
+
+  OPEN  electrical   17 of 19 items passed   (the same 4 pins)
+  PASS  slack        39 of 39 items passed
+  SIGNOFF OPEN dcmp_top (not signed off): 29 passed; open: electrical
+
+with the same figures to the last digit; runs/signoff.csv holds them.
+
+Own checks on the first run's parasitics (scratch runner, the commands of
 ``make checks`` with this run's folders):
 
 - scan shift PASS (11 chains, 5,596 shift cycles), TopMetal2 spacing

@@ -34,16 +34,17 @@ The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
   whose registers miss setup, trims SRAM clock leads, repairs by sizing,
   and has the flow's detailed routing route every signal net again.
 - The whole sign-off run on top-eco-6b (`--record`, repository at commit
-  5dc113c) ends in SIGNOFF FAIL with 28 checks passed. Setup passes at
-  every corner (+0.094 ns at the slow corner), hold passes (+0.064 ns at
-  the fast corner), and the
-  gate-level simulation passes all 24 runs. DRC 0 (the kit's main rules),
-  LVS clean, clocks, IR drop, power, routing, antennas, crossings,
-  equivalence and the other checks pass. Open: 4 pins at the slow corner
-  are 0.006 ns over the 0.75 ns slew limit, two history response
-  inputs of the engines (u_engine1/hrsp_data[18], u_engine3/hrsp_data[34])
-  and the diodes beside them. The slack check failed in that run only on
-  the pending row of the earlier setup miss, taken out after it.
+  e4f7def) ends in SIGNOFF OPEN with 29 checks passed; open: electrical.
+  Setup passes at every corner (+0.094 ns at the slow corner), hold
+  passes (+0.064 ns at the fast corner), and the gate-level simulation
+  passes all 24 runs. DRC 0 (the kit's main rules), LVS clean, clocks, IR
+  drop, power, routing, antennas, crossings, equivalence and the other
+  checks pass. Open: 4 pins at the slow corner are 0.006 ns over the
+  0.75 ns slew limit, two history response inputs of the engines
+  (u_engine1/hrsp_data[18], u_engine3/hrsp_data[34]) and the diodes
+  beside them. An earlier whole run on the same layout (commit 5dc113c)
+  failed slack only on the pending row of the earlier setup miss, since
+  taken out.
 - Each round routes every signal net again, which moves long wires by
   tenths of a nanosecond either way: with a setup margin of 0.3 ns the
   rounds ended 0.30 to 0.49 ns under their plan (top-eco-5 read -0.184 ns,
@@ -86,7 +87,7 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | Engine DRC, LVS | clean | 0 and clean (KLayout decks of the kit) | engine-route-4 |
 | Engine IR drop | 1.5% share of 3% | 0.108% VSS, 0.038% VDD (fed at its TopMetal1 pins) | engine-route-4 |
 | Engine power, workload | | 35.7 mW | engine-route-4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passed: slack failed only on the pending row of the earlier setup miss (taken out after the run), electrical open (4 slew pins 0.006 ns over) | top-eco-6b, sign-off run with `--record` (repository at commit 5dc113c) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; electrical open (4 slew pins 0.006 ns over at the slow corner) | top-eco-6b, sign-off run with `--record` (repository at commit e4f7def) |
 | Top setup, slow and fast | 0 or better | +0.094 ns and +2.538 ns (typical +1.820 ns); top-eco-6 (margin 0.3 ns): -0.123 ns (19 endpoints); top-eco-5: -0.184 ns (54); top-eco-4: -0.034 ns (3); top-route-5 before the ECO: -0.669 ns (490) | top-eco-6b |
 | Top hold, slow and fast | 0 or better | +0.078 and +0.064 ns | top-eco-6b |
 | Top DRC, LVS | clean | DRC 0 (the kit's main rules, as at a release; extra rules and density not run), LVS clean; router 0 violations | top-eco-6b |
