@@ -94,8 +94,9 @@ Hold +0.101 ns at the slow corner and +0.061 ns at the fast corner; IR
 drop 0.092% VSS and 0.077% VDD; power 230.6 mW; cell area 1,505,038 um2;
 10.37 m of wire and 562,901 vias.
 
-top-eco-6b (margin 0.6 ns; repository at commit 5dc113c, whose ECO
-change does not enter sign-off; 46 minutes):
+top-eco-6b (margin 0.6 ns; repository at commit e4c6f7c with the ECO
+stage's change of commit 5dc113c in the working tree, which sign-off does
+not read; 46 minutes):
 
 ::
 

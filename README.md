@@ -42,7 +42,7 @@ The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
   checks pass. Open: 4 pins at the slow corner are 0.006 ns over the
   0.75 ns slew limit, two history response inputs of the engines
   (u_engine1/hrsp_data[18], u_engine3/hrsp_data[34]) and the diodes
-  beside them. An earlier whole run on the same layout (commit 5dc113c)
+  beside them. An earlier whole run on the same layout (commit e4c6f7c)
   failed slack only on the pending row of the earlier setup miss, since
   taken out.
 - Each round routes every signal net again, which moves long wires by
