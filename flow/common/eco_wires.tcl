@@ -336,6 +336,78 @@ proc eco_critical_nets {margin slew_pins} {
   return [dict keys $nets]
 }
 
+# The new repeaters are legalized at once, every other cell locked. One
+# that the legalizer moved over a quarter of ECO_REPEATER_SPACING from its
+# point on the wire repeats nothing there: it goes, its loads return to
+# its input net, and so does its part of the wire's estimate. On top-eco-7
+# the legalization moved new cells by up to 745 um, and a net across
+# u_engine2 had a string of four size-16 repeaters at each end of its
+# 0.36 pF wire, one added per round beside the last. Returns the number
+# of repeaters taken out.
+proc eco_drop_moved_repeaters {points} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set limit [expr {$::env(ECO_REPEATER_SPACING) / 4.0}]
+  if {![dict size $points]} {
+    return 0
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $points [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set dropped 0
+  set worst 0.0
+  dict for {name point} $points {
+    set inst [$block findInst $name]
+    lassign $point x0 y0
+    lassign [$inst getLocation] x y
+    set moved [expr {(abs($x - $x0) + abs($y - $y0)) / double($micron)}]
+    set worst [expr {max($worst, $moved)}]
+    if {$moved <= $limit} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    # Its part of the wire's estimate goes to its input net
+    set loads {}
+    set extra 0.0
+    foreach {net value} $::eco_repeater_loads {
+      if {$net eq [$output getName]} {
+        set extra [expr {$extra + $value}]
+      } else {
+        lappend loads $net $value
+      }
+    }
+    set merged {}
+    foreach {net value} $loads {
+      if {$net eq [$input getName]} {
+        set value [expr {$value + $extra}]
+      }
+      lappend merged $net $value
+    }
+    set ::eco_repeater_loads $merged
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr dropped
+  }
+  utl::info FLW 962 [format "ECO takes out %d of %d new repeaters that the legalizer moved over %.0f um (at most %.0f um)." \
+    $dropped [dict size $points] $limit $worst]
+  return $dropped
+}
+
 # Each critical net whose wire runs over ECO_REPEATER_LENGTH um from its
 # driver to its farthest load gets repeaters (ECO_REPEATER_MASTER) evenly
 # along the route to that load, about ECO_REPEATER_SPACING um apart. A load
@@ -352,6 +424,7 @@ proc eco_repeaters {nets} {
   set repeated 0
   set repeaters 0
   set unjoined {}
+  set points [dict create]
   foreach name $nets {
     set net [eco_find_net $name]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} {
@@ -454,6 +527,7 @@ proc eco_repeaters {nets} {
       set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
+      dict set points [$inst getName] [list $x $y]
       if {[dict exists $behind $k]} {
         foreach iterm [dict get $behind $k] {
           $iterm disconnect
@@ -470,6 +544,7 @@ proc eco_repeaters {nets} {
     incr repeated
   }
   global_connect
+  set repeaters [expr {$repeaters - [eco_drop_moved_repeaters $points]}]
   # Wire capacitance of the parts, in pF, as the repair's estimate
   foreach {name value} $::eco_repeater_loads {
     set_load [expr {$value * 1e-3}] [eco_sta_net $name]
