@@ -223,10 +223,13 @@ cells with every other cell locked; the legalization moved new cells by up
 to 745 um in this round (747 um in top-eco-5). The likely cause is that
 a repeater whose point lies in a full channel lands on the nearest free
 sites, where the last round's already stands; this was not traced repeater
-by repeater. It is not yet fixed; the next step is to keep a
-repeater near its point (or leave the net alone) and to thin the strings
-that the earlier rounds left, before any further round. A check that
-skips repeaters whose points lie over a macro was tried on top-eco-6b
-(``ECO_ROUTE=none``) and found none there, so it was not kept.
+by repeater. A check that skips repeaters whose points lie over a macro
+was tried on top-eco-6b (``ECO_ROUTE=none``) and found none there, so it
+was not kept. Commit 3dfb3f1 legalizes the new repeaters at once and
+takes out again each one that the legalizer moved over 250 um from its
+point: its trial on top-eco-6b takes out 4 of 8 repeaters (moved up to
+743 um) and plans +0.424 ns of setup, where the stage of commit 5dc113c
+planned +0.202 ns. That round has not been routed, and the strings that
+the earlier rounds left stand in top-eco-6b.
 
 top-eco-6b stays the top's result.

@@ -63,7 +63,8 @@ The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
   with that fix (top-eco-7, not signed off) clears them but reads
   -0.449 ns of setup by the stage's own extraction: the stage has added
   one more repeater per round beside the last one on the same long nets
-  (runs/top-eco-6.rst), which is not yet fixed.
+  (runs/top-eco-6.rst). Commit 3dfb3f1 takes out a repeater that the
+  legalizer moved far from its point; no round of it has been routed.
 - `make signoff` runs four rounds of the present stage from the flow's
   routed top (`ECO_ROUNDS = 4`); the rounds above were each made by the
   stage as it stood then, so a clean build differs from top-eco-6b, and
@@ -144,12 +145,14 @@ Open, each listed in signoff/pending with its figure:
 
 The router's incremental mode cannot take a routed database back (run
 top-eco-1): each ECO round therefore has the flow's detailed routing route
-every net again, and so moves long wires that it did not repair. Next:
-keep the stage's repeaters near their points on the wire (the legalizer
-moved new cells by up to 745 um into the nearest free sites, beside the
-last round's), thin the strings that earlier rounds left, then a round on
-top-eco-6b for the last four slew pins and the one SRAM lead (top-eco-7,
-with the names fix, lost 0.54 ns of setup).
+every net again, and so moves long wires that it did not repair. The
+legalizer moved new repeaters by up to 745 um into the nearest free
+sites, beside the last round's; commit 3dfb3f1 takes such a repeater out
+again, and its trial on top-eco-6b plans +0.424 ns where the stage of
+commit 5dc113c planned +0.202 ns (top-eco-7, routed, read -0.449 ns).
+Next: thin the strings that earlier rounds left, then a round with the
+present stage on top-eco-6b for the last four slew pins and the one SRAM
+lead, judged by its trial before sign-off.
 
 Not checked, or checked only in part, at the top (top-eco-6b):
 
