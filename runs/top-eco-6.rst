@@ -193,9 +193,9 @@ build/dcmp_top/eco/round7. Its session read top-eco-6b as sign-off did
   [INFO FLW-0940] ECO reroutes 722 nets.
 
 Detailed routing 50 minutes for its first pass and one antenna round, no
-violation left; fill, report and GDS 15 minutes. It was not signed off:
-no time was left in this session for a sign-off run and its own checks.
-Instead the stage's session was run on it as a trial (``ECO_ROUTE=none``),
+violation left; fill, report and GDS 15 minutes. Neither a sign-off run
+nor the own checks were run on it. Instead the stage's session was run
+on it as a trial (``ECO_ROUTE=none``),
 whose before figures have been within a picosecond of sign-off's in every
 round so far:
 
