@@ -55,7 +55,7 @@ DRC checks failed on minimum metal area, as below.
 The flow's own detailed routing of the same block had none of them. Adding
 the flow's pin_access step before the ECO's global route left the count
 unchanged (8,938 on Metal2). The ECO's routing call thus differs from the
-flow's routing stage in a way that was not found in this session, so
+flow's routing stage in a way that has not been found, so
 sign-off reads the finish stage's database again, the engine's views come
 from it, and the ECO stays available as ``make eco-LEVEL`` with its views in
 build/LEVEL/abstract_eco.
