@@ -105,6 +105,8 @@ $(eval $(call stage_run,finish,route,6_final.gds,do-finish do-gds))
 # the last. With ECO_ROUTE = flow (the top's setting) a round leaves the
 # detailed routing of every signal net to the flow's own routing stage, run
 # again in the round's folder from the round's global routes; with
+# ECO_ROUTE = held it routes only the nets that it touched, with every
+# other wire held where it is (eco_held_route.py); with
 # ECO_ROUTE = incremental it routes the nets that it touched itself.
 # ECO_CORNER_CAPACITANCE scales the extracted capacitance for each corner as
 # sign-off does, and ECO_SETUP_MARGIN is the setup margin of the repair
@@ -118,6 +120,12 @@ $(eval $(call stage_run,finish,route,6_final.gds,do-finish do-gds))
 # rounds ended 0.30 to 0.49 ns below their plan (top-eco-4 and 5), and two
 # sixth rounds on the same input ended at -0.123 ns with 0.3 and +0.094 ns
 # with 0.6 (top-eco-6 and 6b).
+#
+# ECO_PATCH_NETS, when set, names nets that get one ECO_PATCH_MASTER buffer
+# beside their driver once the rounds are done, in eco/patch; the patch
+# routes only the nets that it touched, with every other wire held where it
+# is (eco_patch.tcl, eco_held_route.py, eco_held_merge.py), so it moves no
+# other wire. eco/results then names eco/patch/results.
 ECO_DIR      := $(LEVEL_DIR)/eco
 ECO_SDC      ?= $(PROJECT_ROOT)/flow/$(LEVEL)/$(LEVEL).sdc
 ECO_ROUTE    ?= flow
@@ -135,6 +143,12 @@ ECO_SKEW_MASTER      ?= sg13g2_buf_2
 ECO_SRAM_LEAD_MAX    ?= 0.97
 ECO_SRAM_LEAD_MIN    ?= 0.83
 ECO_CHAIN_LENGTH     ?= 4
+# The top's two history response nets that sign-off found 0.006 ns over
+# the slew limit on top-eco-6b, at the engine pins u_engine1/hrsp_data[18]
+# and u_engine3/hrsp_data[34]; each is driven by a mux2_2 across 0.76 mm
+ECO_PATCH_NETS_dcmp_top = hrsp_data[82] hrsp_data[226]
+ECO_PATCH_NETS       ?= $(ECO_PATCH_NETS_$(LEVEL))
+ECO_PATCH_MASTER     ?= sg13g2_buf_8
 ECO_SETTINGS  = ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CAPACITANCE)" \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPEATER_LENGTH=$(ECO_REPEATER_LENGTH) \
   ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING) ECO_REPEATER_MASTER=$(ECO_REPEATER_MASTER) \
@@ -143,11 +157,13 @@ ECO_SETTINGS  = ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CA
   ECO_SRAM_LEAD_MAX=$(ECO_SRAM_LEAD_MAX) ECO_SRAM_LEAD_MIN=$(ECO_SRAM_LEAD_MIN) \
   ECO_CHAIN_LENGTH=$(ECO_CHAIN_LENGTH)
 ECO_INPUTS    = $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/eco_wires.tcl \
-  $(PROJECT_ROOT)/flow/common/layer_rc.tsv $(ECO_SDC)
-ECO_STEPS     = $(if $(filter flow,$(ECO_ROUTE)),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,do-6_report do-gds)
+  $(PROJECT_ROOT)/flow/common/layer_rc.tsv $(ECO_SDC) \
+  $(if $(strip $(ECO_PATCH_NETS)),$(PROJECT_ROOT)/flow/common/eco_patch.tcl) \
+  $(if $(strip $(ECO_PATCH_NETS))$(filter held,$(ECO_ROUTE)),$(addprefix $(PROJECT_ROOT)/flow/common/,eco_held_route.py eco_held_merge.py))
+ECO_STEPS     = $(if $(filter flow,$(ECO_ROUTE)),do-5_2_route )$(if $(filter flow held,$(ECO_ROUTE)),do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,do-6_report do-gds)
 
 $(STAMPS)/eco.key: $(STAMPS)/finish.key $(ECO_INPUTS) FORCE
-	@(cat $(STAMPS)/finish.key $(ECO_INPUTS); echo '$(ECO_ROUNDS) $(ECO_SETTINGS)') | sha256sum > $@.new
+	@(cat $(STAMPS)/finish.key $(ECO_INPUTS); echo '$(ECO_ROUNDS) $(ECO_SETTINGS) $(ECO_PATCH_NETS) $(ECO_PATCH_MASTER)') | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/finish.done $(if $(wildcard $(ECO_DIR)/results/6_final.gds),,FORCE)
@@ -162,6 +178,14 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/finish.done $(if $(wildcard $(EC
 	  test -f $$out/results/6_final.gds; \
 	  input=$$out/results; \
 	done; ln -sfn round$(ECO_ROUNDS)/results $(ECO_DIR)/results
+	$(if $(strip $(ECO_PATCH_NETS)),$(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco-patch \
+	  RESULTS_DIR=$(ECO_DIR)/round$(ECO_ROUNDS)/results ECO_RESULTS=$(ECO_DIR)/patch/results \
+	  ECO_PATCH_NETS='$(ECO_PATCH_NETS)' ECO_PATCH_MASTER=$(ECO_PATCH_MASTER) \
+	  LOG_DIR=$(ECO_DIR)/patch/logs REPORTS_DIR=$(ECO_DIR)/patch/reports && \
+	  $(ORFS) RESULTS_DIR=$(ECO_DIR)/patch/results LOG_DIR=$(ECO_DIR)/patch/logs \
+	  REPORTS_DIR=$(ECO_DIR)/patch/reports OBJECTS_DIR=$(ECO_DIR)/patch/objects \
+	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+	  ln -sfn patch/results $(ECO_DIR)/results)
 	@test -f $(ECO_DIR)/results/6_final.gds
 	@touch $@
 

@@ -18,8 +18,10 @@
 #   5. the touched nets are routed again globally; then with
 #      ECO_ROUTE = flow every signal wire is taken out and the result is
 #      written as the global routing stage's database, for the flow's own
-#      detailed routing stage (flow.mk); with ECO_ROUTE = incremental the
-#      touched nets are routed in detail in this session.
+#      detailed routing stage (flow.mk); with ECO_ROUTE = held the touched
+#      nets alone are routed after this session, with every other wire
+#      held (eco_held_route.py); with ECO_ROUTE = incremental the touched
+#      nets are routed in detail in this session.
 
 source [file join [file dirname [info script]] eco_wires.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -495,21 +497,44 @@ foreach {name flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
 }
 
 set count 0
+set rerouted {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+  # A net of unchanged pins may still have lost its wires on the way (a
+  # repeater put in and taken out again): it is routed again too
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]
+      && [$net getWire] ne "NULL"} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend rerouted $name
+  }
   incr count
 }
 utl::info FLW 940 "ECO reroutes $count nets."
 global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) 7_eco_congestion.rpt]
+
+# ECO_ROUTE = held: the touched nets alone are routed, with every other wire
+# held where it is (eco_held_route.py and eco_held_merge.py, run after this
+# session by flow-eco). Written here: the database without fillers and its
+# DEF, the nets to route, and the constraints as the global routing
+# stage's, for the flow's fill, report and GDS
+if {$route eq "held"} {
+  orfs_write_db $results/7_eco_held.odb
+  write_def $results/7_eco_held.def
+  set file [open $results/7_eco_nets.txt w]
+  puts $file [join $rerouted \n]
+  close $file
+  orfs_write_sdc $results/5_1_grt.sdc
+  eco_sdc_without_net_loads $results/5_1_grt.sdc $results/5_1_grt.sdc
+  exit
+}
 
 # ECO_ROUTE = flow: every signal wire goes, the global routes stay, and the
 # result is written as the global routing stage's database, for the flow's

@@ -2,6 +2,8 @@
 # environment.mk : extra targets read beside the ORFS Makefile
 # ============================================================================
 
+PATCH_STEPS = $(PROJECT_ROOT)/flow/common
+
 # Variables as ORFS exports them to its tools
 .PHONY: flow-environment
 flow-environment:
@@ -17,7 +19,8 @@ flow-abstract:
 # Repair on the routed database: written as the fill stage of the ECO
 # results, or as the global routing stage's database for the flow's
 # detailed routing stage; with ECO_ROUTE = none the repairs are only
-# reported, a trial that writes no database
+# reported, a trial that writes no database; with ECO_ROUTE = held the
+# touched nets alone are routed after the session, every other wire held
 .PHONY: flow-eco
 flow-eco:
 	mkdir -p $(ECO_RESULTS) $(LOG_DIR) $(REPORTS_DIR)
@@ -25,5 +28,36 @@ flow-eco:
 	  $(OPENROAD_CMD) -no_splash $(ECO_TCL) 2>&1 | tee $(LOG_DIR)/7_eco.log
 	@if [ "$(ECO_ROUTE)" = none ]; then grep -q "FLW-0945.*ECO planned" $(LOG_DIR)/7_eco.log; else \
 	  grep -q "FLW-0940" $(LOG_DIR)/7_eco.log; fi
-	if [ "$(ECO_ROUTE)" = none ]; then true; elif [ "$(ECO_ROUTE)" = flow ]; then test -f $(ECO_RESULTS)/5_1_grt.odb; else \
+	if [ "$(ECO_ROUTE)" = none ]; then true; elif [ "$(ECO_ROUTE)" = flow ]; then test -f $(ECO_RESULTS)/5_1_grt.odb; \
+	elif [ "$(ECO_ROUTE)" = held ]; then test -f $(ECO_RESULTS)/7_eco_held.def; else \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb && cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; fi
+	@if [ "$(ECO_ROUTE)" = held ]; then set -e; rm -f $(ECO_RESULTS)/7_eco_routed.def $(ECO_RESULTS)/5_2_route.odb; \
+	  ECO_HELD_DEF=$(ECO_RESULTS)/7_eco_held.def ECO_HELD_NETS=$(ECO_RESULTS)/7_eco_nets.txt \
+	    ECO_ROUTED_DEF=$(ECO_RESULTS)/7_eco_routed.def \
+	    $(OPENROAD_CMD) -no_splash -python $(PATCH_STEPS)/eco_held_route.py 2>&1 | tee $(LOG_DIR)/7_eco_route.log; \
+	  test -f $(ECO_RESULTS)/7_eco_routed.def; \
+	  ECO_HELD_ODB=$(ECO_RESULTS)/7_eco_held.odb ECO_HELD_DEF=$(ECO_RESULTS)/7_eco_held.def \
+	    ECO_ROUTED_DEF=$(ECO_RESULTS)/7_eco_routed.def ECO_MERGED_ODB=$(ECO_RESULTS)/5_2_route.odb \
+	    $(OPENROAD_CMD) -no_splash -python $(PATCH_STEPS)/eco_held_merge.py 2>&1 | tee $(LOG_DIR)/7_eco_merge.log; \
+	  test -f $(ECO_RESULTS)/5_2_route.odb; fi
+
+# Patch after the rounds: one buffer on each net of ECO_PATCH_NETS, and
+# those nets routed with every other wire held (eco_patch.tcl,
+# eco_held_route.py, eco_held_merge.py); written as the detailed routing
+# stage's database, for the flow's fill, report and GDS
+.PHONY: flow-eco-patch
+flow-eco-patch:
+	mkdir -p $(ECO_RESULTS) $(LOG_DIR) $(REPORTS_DIR)
+	rm -f $(ECO_RESULTS)/7_patch_held.def $(ECO_RESULTS)/7_patch_routed.def $(ECO_RESULTS)/5_2_route.odb
+	ECO_RESULTS=$(ECO_RESULTS) ECO_PATCH_NETS="$(ECO_PATCH_NETS)" ECO_PATCH_MASTER=$(ECO_PATCH_MASTER) \
+	  $(OPENROAD_CMD) -no_splash $(PATCH_STEPS)/eco_patch.tcl 2>&1 | tee $(LOG_DIR)/7_patch.log
+	test -f $(ECO_RESULTS)/7_patch_held.def
+	ECO_HELD_DEF=$(ECO_RESULTS)/7_patch_held.def ECO_HELD_NETS=$(ECO_RESULTS)/7_patch_nets.txt \
+	  ECO_ROUTED_DEF=$(ECO_RESULTS)/7_patch_routed.def \
+	  $(OPENROAD_CMD) -no_splash -python $(PATCH_STEPS)/eco_held_route.py 2>&1 | tee $(LOG_DIR)/7_patch_route.log
+	test -f $(ECO_RESULTS)/7_patch_routed.def
+	ECO_HELD_ODB=$(ECO_RESULTS)/7_patch_held.odb ECO_HELD_DEF=$(ECO_RESULTS)/7_patch_held.def \
+	  ECO_ROUTED_DEF=$(ECO_RESULTS)/7_patch_routed.def ECO_MERGED_ODB=$(ECO_RESULTS)/5_2_route.odb \
+	  $(OPENROAD_CMD) -no_splash -python $(PATCH_STEPS)/eco_held_merge.py 2>&1 | tee $(LOG_DIR)/7_patch_merge.log
+	test -f $(ECO_RESULTS)/5_2_route.odb
+	cp $(RESULTS_DIR)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc

@@ -1,0 +1,166 @@
+# ============================================================================
+# eco_held_route.py : route a few nets with every other wire held (ECO stage)
+# ============================================================================
+
+# The router cannot take its own routed database back: it misreads wires
+# with end extensions (DRT-1010), and with those nets taken out it gave over
+# 500,000 violations in its first pass (trials of top-eco-1). So a scratch
+# session reads the held database as DEF, makes every net that has wires a
+# special net whose wires are its boxes (one box for each segment, patch
+# and via, as the database gives them), and routes the nets that have none.
+# The router does not route special nets and keeps clear of their boxes as
+# it does of the supply grid. Only the routed nets are kept: their routing
+# is written as a DEF of its own, which eco_held_merge.py puts back into the
+# held database; the scratch database is thrown away.
+#
+# Run as: openroad -python -no_init -exit eco_held_route.py, with
+#   ECO_HELD_DEF     the held database as DEF (nets to route without wires)
+#   ECO_HELD_NETS    file with the nets to route, one a line
+#   ECO_ROUTED_DEF   output: the routed nets alone, as DEF
+#   TECH_LEF, SC_LEF, ADDITIONAL_LEFS, FASTROUTE_TCL, GRT_LAYER_ADJUSTMENTS,
+#   REPORTS_DIR and the flow's detailed-routing settings, as ORFS exports them
+#
+# It stops with an error if a net to route has wires, if another net with
+# two pins or more has none, if a net is left unrouted, or on any antenna
+# violation of the new wires (this session cannot carry diodes back).
+
+import os
+import re
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+
+def stop(message):
+    print(f"ECO HELD ROUTE FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
+start = time.time()
+env = os.environ
+for name in ("ECO_HELD_DEF", "ECO_HELD_NETS", "ECO_ROUTED_DEF", "TECH_LEF", "SC_LEF",
+             "FASTROUTE_TCL", "REPORTS_DIR"):
+    if not env.get(name):
+        stop(f"{name} is not set")
+
+tech = Tech()
+for lef in [env["TECH_LEF"]] + env["SC_LEF"].split() + env.get("ADDITIONAL_LEFS", "").split():
+    if not os.path.isfile(lef):
+        stop(f"LEF {lef} is missing")
+    tech.readLef(lef)
+design = Design(tech)
+design.readDef(env["ECO_HELD_DEF"])
+block = design.getBlock()
+wanted = set(open(env["ECO_HELD_NETS"]).read().split())
+if not wanted:
+    stop("no net to route")
+
+# Every net with wires becomes a special net with the same boxes
+held = 0
+boxes = 0
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None or net.isSpecial():
+        continue
+    if net.getName() in wanted:
+        stop(f"net {net.getName()} to route has wires")
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                shapes.append(("via", via, item.point.x(), item.point.y(),
+                               (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+            else:
+                shapes.append(("box", shape.getTechLayer(),
+                               shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    odb.dbWire_destroy(wire)
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for shape in shapes:
+        if shape[0] == "via":
+            box = odb.dbSBox_create(swire, shape[1], shape[2], shape[3], "NONE")
+            if (box.xMin(), box.yMin(), box.xMax(), box.yMax()) != shape[4]:
+                stop(f"via of net {net.getName()} at {shape[2]} {shape[3]} does not keep its outline")
+        else:
+            odb.dbSBox_create(swire, shape[1], *shape[2:], "NONE")
+        boxes += 1
+    net.setSpecial()
+    held += 1
+print(f"ECO held route: {held} nets held with {boxes} boxes ({time.time() - start:.0f} s)", flush=True)
+
+# The nets left to route must be the wanted ones (nets of one pin aside)
+left = set()
+for net in block.getNets():
+    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    if len(net.getITerms()) + len(net.getBTerms()) >= 2:
+        left.add(net.getName())
+if left != wanted:
+    stop(f"nets without wires {sorted(left - wanted)[:10]}, wanted nets missing {sorted(wanted - left)[:10]}")
+print(f"ECO held route: routing {len(left)} nets", flush=True)
+
+design.evalTclString(f"source {env['FASTROUTE_TCL']}")
+for entry in env.get("GRT_LAYER_ADJUSTMENTS", "").split():
+    layer, adjustment = entry.split(":")
+    design.evalTclString(f"set_global_routing_layer_adjustment {layer} {adjustment}")
+design.evalTclString("global_route -verbose")
+
+arguments = [f"-output_drc {env['REPORTS_DIR']}/7_held_route_drc.rpt", "-verbose 1"]
+for name, flag in (("dbProcessNode", "-db_process_node"), ("OR_SEED", "-or_seed"), ("OR_K", "-or_k"),
+                   ("VIA_IN_PIN_MIN_LAYER", "-via_in_pin_bottom_layer"),
+                   ("VIA_IN_PIN_MAX_LAYER", "-via_in_pin_top_layer"),
+                   ("DISABLE_VIA_GEN", "-disable_via_gen"), ("REPAIR_PDN_VIA_LAYER", "-repair_pdn_vias"),
+                   ("DETAILED_ROUTE_END_ITERATION", "-droute_end_iter")):
+    if env.get(name):
+        arguments.append(f"{flag} {env[name]}")
+design.evalTclString("detailed_route " + " ".join(arguments))
+
+unrouted = [name for name in sorted(wanted) if block.findNet(name).getWire() is None]
+if unrouted:
+    stop(f"nets left unrouted: {unrouted[:10]}")
+violations = design.evalTclString(f"check_antennas -report_file {env['REPORTS_DIR']}/7_held_antennas.log")
+if not violations.strip().isdigit():
+    stop(f"check_antennas gave no count: {violations!r}")
+if int(violations):
+    stop(f"{violations} antenna violations on the routed nets")
+drc = open(f"{env['REPORTS_DIR']}/7_held_route_drc.rpt").read() if os.path.isfile(
+    f"{env['REPORTS_DIR']}/7_held_route_drc.rpt") else ""
+if "violation type" in drc:
+    stop(f"router violations left ({env['REPORTS_DIR']}/7_held_route_drc.rpt)")
+
+# The routed nets alone, as DEF
+scratch = env["ECO_ROUTED_DEF"] + ".all"
+design.evalTclString(f"write_def {scratch}")
+lines = open(scratch).read().split("\n")
+os.remove(scratch)
+head = []
+for line in lines:
+    if re.match(r"(DIEAREA|ROW|TRACKS|GCELLGRID|VIAS|COMPONENTS)\b", line):
+        break
+    head.append(line)
+first = next(i for i, line in enumerate(lines) if line.startswith("NETS "))
+entries = []
+entry = None
+for line in lines[first + 1:]:
+    if line.startswith("END NETS"):
+        break
+    if line.startswith("    - "):
+        entry = [line]
+        if line.split()[1] in wanted:
+            entries.append(entry)
+    elif entry is not None:
+        entry.append(line)
+names = {entry[0].split()[1] for entry in entries}
+if names != wanted:
+    stop(f"routed nets missing from the DEF: {sorted(wanted - names)[:10]}")
+with open(env["ECO_ROUTED_DEF"], "w") as out:
+    out.write("\n".join(head + [f"NETS {len(entries)} ;"] + [line for entry in entries for line in entry]
+                        + ["END NETS", "END DESIGN", ""]))
+print(f"ECO held route: {len(entries)} nets routed and written ({time.time() - start:.0f} s)", flush=True)

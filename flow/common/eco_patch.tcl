@@ -1,0 +1,112 @@
+# ============================================================================
+# eco_patch.tcl : buffers on named nets of the routed database (patch stage)
+# ============================================================================
+
+# The last step of the ECO stage, for the few nets that sign-off still names
+# once the rounds are done. Each net of ECO_PATCH_NETS gets one buffer
+# (ECO_PATCH_MASTER) beside its driver, which then drives only that buffer;
+# the buffer takes every load. The new buffers are legalized with every
+# other cell locked, the touched nets lose their wires, and the database is
+# written for eco_held_route.py, which routes those nets alone with every
+# other wire held where it is (see there).
+#
+# A round of the ECO stage has the flow's detailed routing route every net
+# again, which moves untouched long wires by 0.1 to 0.3 ns; the patch keeps
+# them. Its input is the routed database before fill (5_2_route.odb) of
+# the last round.
+#
+# Inputs:  RESULTS_DIR/5_2_route.odb, ECO_PATCH_NETS, ECO_PATCH_MASTER
+# Outputs: ECO_RESULTS/7_patch_held.odb and .def, 7_patch_nets.txt (the
+#          nets to route, one a line)
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db [file join $::env(RESULTS_DIR) 5_2_route.odb]
+
+set block   [ord::get_db_block]
+set results $::env(ECO_RESULTS)
+set master  $::env(ECO_PATCH_MASTER)
+set micron  [$block getDbUnitsPerMicron]
+
+if {![llength $::env(ECO_PATCH_NETS)]} {
+  utl::error FLW 970 "ECO_PATCH_NETS names no net."
+}
+if {[[ord::get_db] findMaster $master] eq "NULL"} {
+  utl::error FLW 971 "ECO_PATCH_MASTER $master is not a library cell."
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+set touched {}
+set index 0
+foreach name $::env(ECO_PATCH_NETS) {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    utl::error FLW 972 "ECO patch: no net $name."
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    utl::error FLW 973 "ECO patch: net $name has [llength $drivers] drivers, not one."
+  }
+  set driver [[sta::sta_to_db_pin $drivers] getInst]
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell $master -net $net \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name eco_patch_$index -net_name eco_patch_net_$index
+  incr index
+}
+
+# The new buffers, whatever suffix insert_buffer gave their names
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend buffers $inst
+  }
+}
+if {[llength $buffers] != $index} {
+  utl::error FLW 974 "ECO patch: [llength $buffers] new cells for $index nets."
+}
+
+# Legalization of the new buffers only
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set names {}
+foreach buffer $buffers {
+  foreach iterm [$buffer getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend names [$net getName]
+  }
+  lassign [$buffer getLocation] x y
+  utl::info FLW 975 "ECO patch: [$buffer getName] ([[$buffer getMaster] getName]) at\
+    ([expr {$x / double($micron)}], [expr {$y / double($micron)}])."
+}
+set names [lsort -unique $names]
+utl::info FLW 976 "ECO patch buffers $index nets; [llength $names] nets lose their wires: $names"
+
+file mkdir $results
+set file [open [file join $results 7_patch_nets.txt] w]
+puts $file [join $names \n]
+close $file
+write_db  [file join $results 7_patch_held.odb]
+write_def [file join $results 7_patch_held.def]
