@@ -497,7 +497,6 @@ foreach {name flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
 }
 
 set count 0
-set rerouted {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -512,9 +511,6 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    lappend rerouted $name
-  }
   incr count
 }
 utl::info FLW 940 "ECO reroutes $count nets."
@@ -526,6 +522,18 @@ global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_
 # DEF, the nets to route, and the constraints as the global routing
 # stage's, for the flow's fill, report and GDS
 if {$route eq "held"} {
+  # Every signal net of two pins or more that has no wires now: the
+  # touched nets, and those whose wires the incremental global route took
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend rerouted [$net getName]
+    }
+  }
+  utl::info FLW 977 "ECO leaves [llength $rerouted] nets without wires to the held routing."
   orfs_write_db $results/7_eco_held.odb
   write_def $results/7_eco_held.def
   set file [open $results/7_eco_nets.txt w]
