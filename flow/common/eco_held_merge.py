@@ -34,6 +34,10 @@ for name in ("ECO_HELD_ODB", "ECO_HELD_DEF", "ECO_ROUTED_DEF", "ECO_MERGED_ODB")
     if not env.get(name):
         stop(f"{name} is not set")
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_held_def  # noqa: E402
+from eco_held_def import net_entries  # noqa: E402
+
 tech = Tech()
 design = Design(tech)
 design.readDb(env["ECO_HELD_ODB"])
@@ -41,29 +45,38 @@ block = design.getBlock()
 dbtech = block.getTech()
 
 
-def net_entries(text):
-    """NETS entries of a DEF as {name: text}"""
-    start = text.index("\nNETS ")
-    body = text[text.index("\n", start + 1) + 1:text.index("\nEND NETS")]
-    entries = {}
-    for entry in re.split(r"\n(?=    - )", body):
-        entries[entry.split()[1]] = entry
-    return entries
-
-
 routed = net_entries(open(env["ECO_ROUTED_DEF"]).read())
+held_text = open(env["ECO_HELD_DEF"]).read()
+
+# ECO_WIRES_DEF, when set, is the round's input DEF: the held nets whose
+# wiring the extraction rewrote take it back from there, as the scratch
+# routing session did (eco_held_def.py)
+restored = {}
+if env.get("ECO_WIRES_DEF"):
+    held_text, taken, lost = eco_held_def.restore(held_text, open(env["ECO_WIRES_DEF"]).read(), set(routed))
+    if lost:
+        stop(f"{len(lost)} held nets would lose their patches: {lost[:10]}")
+    entries = net_entries(held_text)
+    restored = {name: entries[name] for name in taken}
+    print(f"ECO held merge: {len(restored)} held nets take their wiring from {env['ECO_WIRES_DEF']}", flush=True)
+
 tokens = re.compile(r"\(|\)|[^\s()]+")
-for name, entry in routed.items():
+for name, entry in list(routed.items()) + list(restored.items()):
     net = block.findNet(name)
     if net is None:
         stop(f"no net {name} in the held database")
-    if net.getWire() is not None:
+    if name in restored:
+        odb.dbWire_destroy(net.getWire())
+    elif net.getWire() is not None:
         stop(f"net {name} has wires in the held database")
     if "+ ROUTED" not in entry:
         stop(f"net {name} has no routing")
     route = entry[entry.index("+ ROUTED") + len("+ ROUTED"):].rstrip().rstrip(";")
     if "+" in route:
         stop(f"net {name}: a net attribute after its routing is not read here")
+    # A net with a non-default rule takes the rule's width on each part,
+    # except on a part marked TAPER, which takes the layer's own
+    rule = net.getNonDefaultRule()
     wire = odb.dbWire_create(net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
@@ -72,9 +85,18 @@ for name, entry in routed.items():
         layer = dbtech.findLayer(words[0])
         if layer is None:
             stop(f"net {name}: unknown layer {words[0]}")
-        encoder.newPath(layer, "ROUTED")
+        taper = words[1] == "TAPER"
+        if words[1] == "TAPERRULE":
+            stop(f"net {name}: TAPERRULE is not read here")
+        if rule is not None and not taper:
+            layer_rule = rule.getLayerRule(layer)
+            if layer_rule is None:
+                stop(f"net {name}: rule {rule.getName()} has no {layer.getName()}")
+            encoder.newPath(layer, "ROUTED", layer_rule)
+        else:
+            encoder.newPath(layer, "ROUTED")
         x = y = None
-        i = 1
+        i = 2 if taper else 1
         while i < len(words):
             word = words[i]
             if word == "(":
@@ -111,10 +133,9 @@ design.evalTclString(f"write_def {check}")
 merged_text = open(check).read()
 os.remove(check)
 merged = net_entries(merged_text)
-for name, entry in routed.items():
+for name, entry in list(routed.items()) + list(restored.items()):
     if merged.get(name, "").strip() != entry.strip():
         stop(f"net {name} reads differently once written back")
-held_text = open(env["ECO_HELD_DEF"]).read()
 held = net_entries(held_text)
 if set(held) != set(merged):
     stop("the nets of the merged database differ from the held database's")
@@ -125,4 +146,5 @@ outside = lambda text: text[:text.index("\nNETS ")] + text[text.index("\nEND NET
 if outside(held_text) != outside(merged_text):
     stop("the merged database differs from the held database outside its nets")
 design.writeDb(env["ECO_MERGED_ODB"])
-print(f"ECO held merge: {len(routed)} nets written back; the rest is the held database's", flush=True)
+print(f"ECO held merge: {len(routed)} routed nets and {len(restored)} held nets written back; "
+      "the rest is the held database's", flush=True)

@@ -38,6 +38,11 @@ def stop(message):
     sys.exit(1)
 
 
+def dbtech_layers(block):
+    """Names of the routing layers"""
+    return [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
+
+
 start = time.time()
 env = os.environ
 for name in ("ECO_HELD_DEF", "ECO_HELD_NETS", "ECO_ROUTED_DEF", "TECH_LEF", "SC_LEF",
@@ -45,17 +50,54 @@ for name in ("ECO_HELD_DEF", "ECO_HELD_NETS", "ECO_ROUTED_DEF", "TECH_LEF", "SC_
     if not env.get(name):
         stop(f"{name} is not set")
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_held_def  # noqa: E402
+
 tech = Tech()
 for lef in [env["TECH_LEF"]] + env["SC_LEF"].split() + env.get("ADDITIONAL_LEFS", "").split():
     if not os.path.isfile(lef):
         stop(f"LEF {lef} is missing")
     tech.readLef(lef)
-design = Design(tech)
-design.readDef(env["ECO_HELD_DEF"])
-block = design.getBlock()
 wanted = set(open(env["ECO_HELD_NETS"]).read().split())
 if not wanted:
     stop("no net to route")
+
+# ECO_WIRES_DEF, when set, is the round's input DEF: the held nets take
+# their wiring, patches included, from there (eco_held_def.py)
+held_def = env["ECO_HELD_DEF"]
+if env.get("ECO_WIRES_DEF"):
+    text, taken, lost = eco_held_def.restore(open(held_def).read(), open(env["ECO_WIRES_DEF"]).read(), wanted)
+    if lost:
+        stop(f"{len(lost)} held nets would lose their patches: {lost[:10]}")
+    held_def = env["ECO_ROUTED_DEF"] + ".held"
+    with open(held_def, "w") as out:
+        out.write(text)
+    print(f"ECO held route: {len(taken)} held nets take their wiring from {env['ECO_WIRES_DEF']}", flush=True)
+design = Design(tech)
+design.readDef(held_def)
+block = design.getBlock()
+
+# The wire path iterator leaves out the router's patch boxes (RECT, such as
+# its minimum-area patches: 111,154 on top-eco-6b), and so did the first
+# held routing of the patch, which put a wire 0.17 um from a patch that it
+# could not see (Metal2 spacing at sign-off, run top-patch-1). They are
+# read from the held DEF instead: every RECT of its NETS section, as
+# "NEW layer [TAPER] ( x y ) RECT ( dx1 dy1 dx2 dy2 )", whose count must
+# match
+def_text = open(held_def).read()
+nets_text = def_text[def_text.index("\nNETS "):def_text.index("\nEND NETS")]
+patches = {}
+patch_count = 0
+for entry in re.split(r"\n(?=    - )", nets_text)[1:]:
+    name = entry.split()[1]
+    for layer, x, y, x1, y1, x2, y2 in re.findall(
+            r"NEW (\S+) (?:TAPER )?\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", entry):
+        x, y = int(x), int(y)
+        patches.setdefault(name, []).append(
+            (layer, x + int(x1), y + int(y1), x + int(x2), y + int(y2)))
+        patch_count += 1
+if patch_count != len(re.findall(r"\bRECT\b", nets_text)):
+    stop(f"{len(re.findall(r'RECT', nets_text))} RECT words in the held DEF's nets, {patch_count} read")
 
 # Every net with wires becomes a special net with the same boxes
 held = 0
@@ -81,6 +123,8 @@ for net in block.getNets():
             else:
                 shapes.append(("box", shape.getTechLayer(),
                                shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    for layer, x1, y1, x2, y2 in patches.pop(net.getName(), []):
+        shapes.append(("box", block.getTech().findLayer(layer), x1, y1, x2, y2))
     odb.dbWire_destroy(wire)
     swire = odb.dbSWire_create(net, "ROUTED")
     for shape in shapes:
@@ -93,7 +137,10 @@ for net in block.getNets():
         boxes += 1
     net.setSpecial()
     held += 1
-print(f"ECO held route: {held} nets held with {boxes} boxes ({time.time() - start:.0f} s)", flush=True)
+if patches:
+    stop(f"patch boxes of nets without wires: {sorted(patches)[:10]}")
+print(f"ECO held route: {held} nets held with {boxes} boxes, {patch_count} of them patches "
+      f"({time.time() - start:.0f} s)", flush=True)
 
 # The nets left to route must be the wanted ones (nets of one pin aside)
 left = set()
@@ -106,11 +153,23 @@ if left != wanted:
     stop(f"nets without wires {sorted(left - wanted)[:10]}, wanted nets missing {sorted(wanted - left)[:10]}")
 print(f"ECO held route: routing {len(left)} nets", flush=True)
 
+# Global routes with the flow's layer adjustments first. Those leave room
+# for wires that global routing does not see, while here every held wire is
+# an obstacle that it does see, so they count the held wires twice: should
+# global routing overflow with them, it runs again without them, and with
+# congestion allowed, the detailed router's violation count being the judge
 design.evalTclString(f"source {env['FASTROUTE_TCL']}")
 for entry in env.get("GRT_LAYER_ADJUSTMENTS", "").split():
     layer, adjustment = entry.split(":")
     design.evalTclString(f"set_global_routing_layer_adjustment {layer} {adjustment}")
-design.evalTclString("global_route -verbose")
+try:
+    design.evalTclString("global_route -verbose")
+except Exception as error:
+    print(f"ECO held route: global routing with the flow's adjustments failed ({error}); "
+          "again without adjustments", flush=True)
+    for layer in dbtech_layers(block):
+        design.evalTclString(f"set_global_routing_layer_adjustment {layer} 0")
+    design.evalTclString("global_route -verbose -allow_congestion")
 
 arguments = [f"-output_drc {env['REPORTS_DIR']}/7_held_route_drc.rpt", "-verbose 1"]
 for name, flag in (("dbProcessNode", "-db_process_node"), ("OR_SEED", "-or_seed"), ("OR_K", "-or_k"),

@@ -33,11 +33,12 @@ flow-eco:
 	  test -f $(ECO_RESULTS)/6_1_fill.odb && cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; fi
 	@if [ "$(ECO_ROUTE)" = held ]; then set -e; rm -f $(ECO_RESULTS)/7_eco_routed.def $(ECO_RESULTS)/5_2_route.odb; \
 	  ECO_HELD_DEF=$(ECO_RESULTS)/7_eco_held.def ECO_HELD_NETS=$(ECO_RESULTS)/7_eco_nets.txt \
-	    ECO_ROUTED_DEF=$(ECO_RESULTS)/7_eco_routed.def \
+	    ECO_ROUTED_DEF=$(ECO_RESULTS)/7_eco_routed.def ECO_WIRES_DEF=$(RESULTS_DIR)/6_final.def \
 	    $(OPENROAD_CMD) -no_splash -python $(PATCH_STEPS)/eco_held_route.py 2>&1 | tee $(LOG_DIR)/7_eco_route.log; \
 	  test -f $(ECO_RESULTS)/7_eco_routed.def; \
 	  ECO_HELD_ODB=$(ECO_RESULTS)/7_eco_held.odb ECO_HELD_DEF=$(ECO_RESULTS)/7_eco_held.def \
 	    ECO_ROUTED_DEF=$(ECO_RESULTS)/7_eco_routed.def ECO_MERGED_ODB=$(ECO_RESULTS)/5_2_route.odb \
+	    ECO_WIRES_DEF=$(RESULTS_DIR)/6_final.def \
 	    $(OPENROAD_CMD) -no_splash -python $(PATCH_STEPS)/eco_held_merge.py 2>&1 | tee $(LOG_DIR)/7_eco_merge.log; \
 	  test -f $(ECO_RESULTS)/5_2_route.odb; fi
 
