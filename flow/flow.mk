@@ -149,6 +149,12 @@ ECO_CHAIN_LENGTH     ?= 4
 ECO_PATCH_NETS_dcmp_top = hrsp_data[82] hrsp_data[226]
 ECO_PATCH_NETS       ?= $(ECO_PATCH_NETS_$(LEVEL))
 ECO_PATCH_MASTER     ?= sg13g2_buf_8
+# The top's SRAM clock pin whose port led its registers by 1.008 ns on
+# top-eco-6b (scripts/clock_slew.tcl), on a net that it shares with its
+# port A pin, which leads by less: a buffer of its own delays it
+ECO_PATCH_PINS_dcmp_top = u_reorder.g_bank[0].u_bank.u_macro/B_CLK
+ECO_PATCH_PINS       ?= $(ECO_PATCH_PINS_$(LEVEL))
+ECO_PATCH_PIN_MASTER ?= sg13g2_buf_1
 ECO_SETTINGS  = ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CAPACITANCE)" \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPEATER_LENGTH=$(ECO_REPEATER_LENGTH) \
   ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING) ECO_REPEATER_MASTER=$(ECO_REPEATER_MASTER) \
@@ -158,12 +164,12 @@ ECO_SETTINGS  = ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CA
   ECO_CHAIN_LENGTH=$(ECO_CHAIN_LENGTH)
 ECO_INPUTS    = $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/eco_wires.tcl \
   $(PROJECT_ROOT)/flow/common/layer_rc.tsv $(ECO_SDC) \
-  $(if $(strip $(ECO_PATCH_NETS)),$(PROJECT_ROOT)/flow/common/eco_patch.tcl) \
-  $(if $(strip $(ECO_PATCH_NETS))$(filter held,$(ECO_ROUTE)),$(addprefix $(PROJECT_ROOT)/flow/common/,eco_held_route.py eco_held_merge.py))
+  $(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS)),$(PROJECT_ROOT)/flow/common/eco_patch.tcl) \
+  $(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS))$(filter held,$(ECO_ROUTE)),$(addprefix $(PROJECT_ROOT)/flow/common/,eco_held_route.py eco_held_merge.py eco_held_def.py))
 ECO_STEPS     = $(if $(filter flow,$(ECO_ROUTE)),do-5_2_route )$(if $(filter flow held,$(ECO_ROUTE)),do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,do-6_report do-gds)
 
 $(STAMPS)/eco.key: $(STAMPS)/finish.key $(ECO_INPUTS) FORCE
-	@(cat $(STAMPS)/finish.key $(ECO_INPUTS); echo '$(ECO_ROUNDS) $(ECO_SETTINGS) $(ECO_PATCH_NETS) $(ECO_PATCH_MASTER)') | sha256sum > $@.new
+	@(cat $(STAMPS)/finish.key $(ECO_INPUTS); echo '$(ECO_ROUNDS) $(ECO_SETTINGS) $(ECO_PATCH_NETS) $(ECO_PATCH_MASTER) $(ECO_PATCH_PINS) $(ECO_PATCH_PIN_MASTER)') | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/finish.done $(if $(wildcard $(ECO_DIR)/results/6_final.gds),,FORCE)
@@ -178,9 +184,10 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/finish.done $(if $(wildcard $(EC
 	  test -f $$out/results/6_final.gds; \
 	  input=$$out/results; \
 	done; ln -sfn round$(ECO_ROUNDS)/results $(ECO_DIR)/results
-	$(if $(strip $(ECO_PATCH_NETS)),$(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco-patch \
+	$(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS)),$(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco-patch \
 	  RESULTS_DIR=$(ECO_DIR)/round$(ECO_ROUNDS)/results ECO_RESULTS=$(ECO_DIR)/patch/results \
 	  ECO_PATCH_NETS='$(ECO_PATCH_NETS)' ECO_PATCH_MASTER=$(ECO_PATCH_MASTER) \
+	  ECO_PATCH_PINS='$(ECO_PATCH_PINS)' ECO_PATCH_PIN_MASTER=$(ECO_PATCH_PIN_MASTER) \
 	  LOG_DIR=$(ECO_DIR)/patch/logs REPORTS_DIR=$(ECO_DIR)/patch/reports && \
 	  $(ORFS) RESULTS_DIR=$(ECO_DIR)/patch/results LOG_DIR=$(ECO_DIR)/patch/logs \
 	  REPORTS_DIR=$(ECO_DIR)/patch/reports OBJECTS_DIR=$(ECO_DIR)/patch/objects \

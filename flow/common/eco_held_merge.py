@@ -47,6 +47,13 @@ dbtech = block.getTech()
 
 routed = net_entries(open(env["ECO_ROUTED_DEF"]).read())
 held_text = open(env["ECO_HELD_DEF"]).read()
+# Held nets that the routing session released and routed again
+released_file = env["ECO_ROUTED_DEF"] + ".released"
+if not os.path.isfile(released_file):
+    stop(f"{released_file} is missing")
+released = set(open(released_file).read().split())
+if not released <= set(routed):
+    stop(f"released nets not routed: {sorted(released - set(routed))[:10]}")
 
 # ECO_WIRES_DEF, when set, is the round's input DEF: the held nets whose
 # wiring the extraction rewrote take it back from there, as the scratch
@@ -65,7 +72,7 @@ for name, entry in list(routed.items()) + list(restored.items()):
     net = block.findNet(name)
     if net is None:
         stop(f"no net {name} in the held database")
-    if name in restored:
+    if name in restored or (name in released and net.getWire() is not None):
         odb.dbWire_destroy(net.getWire())
     elif net.getWire() is not None:
         stop(f"net {name} has wires in the held database")

@@ -99,9 +99,54 @@ for entry in re.split(r"\n(?=    - )", nets_text)[1:]:
 if patch_count != len(re.findall(r"\bRECT\b", nets_text)):
     stop(f"{len(re.findall(r'RECT', nets_text))} RECT words in the held DEF's nets, {patch_count} read")
 
-# Every net with wires becomes a special net with the same boxes
+# Cells that the round added, moved or resized (against ECO_WIRES_DEF), each
+# with 1 um round it: a held net with a box on Metal1 or Metal2 there, or a
+# via from them, is released and routed again, since a held wire over a
+# changed cell's pins can leave them no access or short them (the first
+# held round stopped at 62 violations, spacing and shorts on Metal2)
+def components(text):
+    start = text.index("\nCOMPONENTS ")
+    body = text[start:text.index("\nEND COMPONENTS")]
+    return {name: (master, rest) for name, master, rest in
+            re.findall(r"^    - (\S+) (\S+) (.*?);", body, re.M)}
+
+
+grid = {}
+tile = 20000
+if env.get("ECO_WIRES_DEF"):
+    before = components(open(env["ECO_WIRES_DEF"]).read())
+    after = components(def_text)
+    margin = block.getDbUnitsPerMicron()
+    changed = 0
+    for name, place in after.items():
+        if before.get(name) == place:
+            continue
+        inst = block.findInst(name)
+        box = inst.getBBox()
+        area = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+        for tx in range(area[0] // tile, area[2] // tile + 1):
+            for ty in range(area[1] // tile, area[3] // tile + 1):
+                grid.setdefault((tx, ty), []).append(area)
+        changed += 1
+    print(f"ECO held route: {changed} cells added, moved or resized", flush=True)
+
+
+def near_changed(x1, y1, x2, y2):
+    for tx in range(x1 // tile, x2 // tile + 1):
+        for ty in range(y1 // tile, y2 // tile + 1):
+            for ax1, ay1, ax2, ay2 in grid.get((tx, ty), ()):
+                if x1 < ax2 and ax1 < x2 and y1 < ay2 and ay1 < y2:
+                    return True
+    return False
+
+
+low_layers = {"Metal1", "Metal2"}
+
+# Every net with wires becomes a special net with the same boxes, unless
+# it is released
 held = 0
 boxes = 0
+released = []
 for net in block.getNets():
     wire = net.getWire()
     if wire is None or net.isSpecial():
@@ -125,6 +170,13 @@ for net in block.getNets():
                                shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
     for layer, x1, y1, x2, y2 in patches.pop(net.getName(), []):
         shapes.append(("box", block.getTech().findLayer(layer), x1, y1, x2, y2))
+    if grid and len(net.getITerms()) + len(net.getBTerms()) >= 2 and any((shape[1].getBottomLayer().getName() if shape[0] == "via" else shape[1].getName())
+                    in low_layers and near_changed(*(shape[4] if shape[0] == "via" else shape[2:6]))
+                    for shape in shapes):
+        odb.dbWire_destroy(wire)
+        released.append(net.getName())
+        wanted.add(net.getName())
+        continue
     odb.dbWire_destroy(wire)
     swire = odb.dbSWire_create(net, "ROUTED")
     for shape in shapes:
@@ -139,8 +191,10 @@ for net in block.getNets():
     held += 1
 if patches:
     stop(f"patch boxes of nets without wires: {sorted(patches)[:10]}")
-print(f"ECO held route: {held} nets held with {boxes} boxes, {patch_count} of them patches "
-      f"({time.time() - start:.0f} s)", flush=True)
+print(f"ECO held route: {held} nets held with {boxes} boxes, {patch_count} patches in the DEF; "
+      f"{len(released)} nets released ({time.time() - start:.0f} s)", flush=True)
+with open(env["ECO_ROUTED_DEF"] + ".released", "w") as out:
+    out.write("\n".join(sorted(released)) + "\n")
 
 # The nets left to route must be the wanted ones (nets of one pin aside)
 left = set()

@@ -5,7 +5,10 @@
 # The last step of the ECO stage, for the few nets that sign-off still names
 # once the rounds are done. Each net of ECO_PATCH_NETS gets one buffer
 # (ECO_PATCH_MASTER) beside its driver, which then drives only that buffer;
-# the buffer takes every load. The new buffers are legalized with every
+# the buffer takes every load. Each pin of ECO_PATCH_PINS gets a buffer of
+# its own (ECO_PATCH_PIN_MASTER) beside it, as a delay: the SRAM clock pin
+# whose port leads its registers by over 1.0 ns. The new buffers are
+# legalized with every
 # other cell locked, the touched nets lose their wires, and the database is
 # written for eco_held_route.py, which routes those nets alone with every
 # other wire held where it is (see there).
@@ -15,7 +18,8 @@
 # them. Its input is the routed database before fill (5_2_route.odb) of
 # the last round.
 #
-# Inputs:  RESULTS_DIR/5_2_route.odb, ECO_PATCH_NETS, ECO_PATCH_MASTER
+# Inputs:  RESULTS_DIR/5_2_route.odb, ECO_PATCH_NETS, ECO_PATCH_MASTER,
+#          ECO_PATCH_PINS, ECO_PATCH_PIN_MASTER
 # Outputs: ECO_RESULTS/7_patch_held.odb and .def, 7_patch_nets.txt (the
 #          nets to route, one a line)
 
@@ -29,11 +33,15 @@ set results $::env(ECO_RESULTS)
 set master  $::env(ECO_PATCH_MASTER)
 set micron  [$block getDbUnitsPerMicron]
 
-if {![llength $::env(ECO_PATCH_NETS)]} {
-  utl::error FLW 970 "ECO_PATCH_NETS names no net."
+set pins [expr {[info exists ::env(ECO_PATCH_PINS)] ? $::env(ECO_PATCH_PINS) : ""}]
+set pin_master [expr {[info exists ::env(ECO_PATCH_PIN_MASTER)] ? $::env(ECO_PATCH_PIN_MASTER) : ""}]
+if {![llength $::env(ECO_PATCH_NETS)] && ![llength $pins]} {
+  utl::error FLW 970 "ECO_PATCH_NETS and ECO_PATCH_PINS name nothing."
 }
-if {[[ord::get_db] findMaster $master] eq "NULL"} {
-  utl::error FLW 971 "ECO_PATCH_MASTER $master is not a library cell."
+foreach {variable name} [list ECO_PATCH_MASTER $master ECO_PATCH_PIN_MASTER $pin_master] {
+  if {($variable eq "ECO_PATCH_MASTER" || [llength $pins]) && [[ord::get_db] findMaster $name] eq "NULL"} {
+    utl::error FLW 971 "$variable '$name' is not a library cell."
+  }
 }
 
 set before {}
@@ -55,6 +63,22 @@ foreach name $::env(ECO_PATCH_NETS) {
   set driver [[sta::sta_to_db_pin $drivers] getInst]
   lassign [$driver getLocation] x y
   insert_buffer -buffer_cell $master -net $net \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name eco_patch_$index -net_name eco_patch_net_$index
+  incr index
+}
+
+foreach name $pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    utl::error FLW 978 "ECO patch: no pin $name."
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 979 "ECO patch: pin $name has no shape."
+  }
+  insert_buffer -buffer_cell $pin_master -load_pins $pin \
     -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
     -buffer_name eco_patch_$index -net_name eco_patch_net_$index
   incr index
@@ -89,7 +113,7 @@ set names {}
 foreach buffer $buffers {
   foreach iterm [$buffer getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     if {[$net getWire] ne "NULL"} {
@@ -102,7 +126,7 @@ foreach buffer $buffers {
     ([expr {$x / double($micron)}], [expr {$y / double($micron)}])."
 }
 set names [lsort -unique $names]
-utl::info FLW 976 "ECO patch buffers $index nets; [llength $names] nets lose their wires: $names"
+utl::info FLW 976 "ECO patch puts in $index buffers; [llength $names] nets lose their wires: $names"
 
 file mkdir $results
 set file [open [file join $results 7_patch_nets.txt] w]

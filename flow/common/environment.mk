@@ -51,6 +51,7 @@ flow-eco-patch:
 	mkdir -p $(ECO_RESULTS) $(LOG_DIR) $(REPORTS_DIR)
 	rm -f $(ECO_RESULTS)/7_patch_held.def $(ECO_RESULTS)/7_patch_routed.def $(ECO_RESULTS)/5_2_route.odb
 	ECO_RESULTS=$(ECO_RESULTS) ECO_PATCH_NETS="$(ECO_PATCH_NETS)" ECO_PATCH_MASTER=$(ECO_PATCH_MASTER) \
+	  ECO_PATCH_PINS="$(ECO_PATCH_PINS)" ECO_PATCH_PIN_MASTER=$(ECO_PATCH_PIN_MASTER) \
 	  $(OPENROAD_CMD) -no_splash $(PATCH_STEPS)/eco_patch.tcl 2>&1 | tee $(LOG_DIR)/7_patch.log
 	test -f $(ECO_RESULTS)/7_patch_held.def
 	ECO_HELD_DEF=$(ECO_RESULTS)/7_patch_held.def ECO_HELD_NETS=$(ECO_RESULTS)/7_patch_nets.txt \
