@@ -10,64 +10,55 @@ banks and the asynchronous egress FIFO, 20 SRAM macros in all.
 
 ![Routed top](runs/pictures/dcmp_top_routed.png)
 
-The picture shows the routed top of run top-eco-6b without its fill cells
+The picture shows the routed top of run top-patch-2 without its fill cells
 (flow/dcmp_top/picture.py): engines in the middle, history banks in the north
 and south strips, reorder banks on the east edge and the fuse keep-out at the
 north-east corner. The placed top is in runs/pictures/dcmp_top_placed.png and
 the routed engine in runs/pictures/dcmp_engine_routed.png.
 
-The design is **not signed off**. The RTL is frozen at commit d4f7fc7.
+Both levels are signed off: each ends in SIGNOFF PASS. The RTL is frozen at
+commit d4f7fc7. Three of the project's own checks are still open at the top
+(below).
 
 - The engine is signed off. Its whole sign-off run on the database rebuilt
   from an empty build folder (run engine-route-4, flow of commit d494421)
   ends in SIGNOFF PASS with 28 checks, last on commit 2c550fe with the
   present testbench (mutants 30 of 30 and 20 of 20, coverage 100% and
   100%).
-- The top is routed to GDS and repaired by its ECO stage on the routed
-  database of top-route-5 (RTL d4f7fc7, flow eb5cce8) in six rounds, each
-  made by the stage as it stood then: top-eco-1 to 4 (commits 130c269,
-  bfcf6f4, 8b3f9e6 and 0828da9), top-eco-5 (7d1d28c) and top-eco-6b
-  (9c07a4a with a setup margin of 0.6 ns). Each round extracts the routed
-  top as sign-off does, with the capacitance scaled for each corner as
-  sign-off's corners scale it (1.12 slow, 0.88 fast), adds repeaters on
-  long routed nets, thins strings of small buffers, delays clock leaves
-  whose registers miss setup, trims SRAM clock leads, repairs by sizing,
-  and has the flow's detailed routing route every signal net again.
-- The whole sign-off run on top-eco-6b (`--record`, repository at commit
-  e4f7def) ends in SIGNOFF OPEN with 29 checks passed; open: electrical.
-  Setup passes at every corner (+0.094 ns at the slow corner), hold
-  passes (+0.064 ns at the fast corner), and the gate-level simulation
-  passes all 24 runs. DRC 0 (the kit's main rules), LVS clean, clocks, IR
-  drop, power, routing, antennas, crossings, equivalence and the other
-  checks pass. Open: 4 pins at the slow corner are 0.006 ns over the
-  0.75 ns slew limit, two history response inputs of the engines
-  (u_engine1/hrsp_data[18], u_engine3/hrsp_data[34]) and the diodes
-  beside them. An earlier whole run on the same layout (commit e4c6f7c)
-  failed slack only on the pending row of the earlier setup miss, since
-  taken out.
-- Each round routes every signal net again, which moves long wires by
-  tenths of a nanosecond either way: with a setup margin of 0.3 ns the
-  rounds ended 0.30 to 0.49 ns under their plan (top-eco-5 read -0.184 ns,
-  top-eco-6 -0.123 ns); with 0.6 ns, top-eco-6b, from the same input as
-  top-eco-6, ends at +0.094 ns. The stage now repairs with 0.6 ns
-  (flow/flow.mk).
-- The gate-level simulation failed on top-eco-4 from one random start
-  state: an engine's reset synchronizer that starts released behind the
-  top's, which starts asserted, sees no falling edge, and the first
-  clk_core edge clears it. The testbench now starts its assertions six
-  clk_core periods into the power-on reset (commit 2c550fe), and every run
-  passes at both levels.
-- The stage skipped every net and driver with a bracket in its name, since
-  the database keeps those brackets escaped; commit 5dc113c finds them.
-  The four slew misses of top-eco-6b lie on such nets. A seventh round
-  with that fix (top-eco-7, not signed off) clears them but reads
-  -0.449 ns of setup by the stage's own extraction: the stage has added
-  one more repeater per round beside the last one on the same long nets
-  (runs/top-eco-6.rst). Commit 3dfb3f1 takes out a repeater that the
-  legalizer moved far from its point; no round of it has been routed.
-- `make signoff` runs four rounds of the present stage from the flow's
-  routed top (`ECO_ROUNDS = 4`); the rounds above were each made by the
-  stage as it stood then, so a clean build differs from top-eco-6b, and
+- The top is signed off. Its whole sign-off run on top-patch-2
+  (`--record`, repository at commit 0d8b10e) ends in SIGNOFF PASS with 30
+  checks. Setup passes at every corner (+0.093 ns at the slow corner).
+  Hold passes (+0.064 ns at the fast corner). Slew passes. The
+  gate-level simulation passes all 24 runs. DRC is 0 (the kit's main
+  rules) and LVS is clean. runs/signoff.csv holds its figures.
+- How the top got there: top-route-5 (RTL d4f7fc7, flow eb5cce8) was
+  repaired by the ECO stage on the routed database in six rounds, each
+  made by the stage as it stood then (top-eco-1 to 5, then top-eco-6b with
+  the stage of 9c07a4a and a setup margin of 0.6 ns). Each round extracts
+  the routed top as sign-off does and repairs it, and then has the flow's
+  detailed routing route every net again. top-eco-6b left 4 pins 0.006 ns
+  over the slew limit. The patch stage (commits 74917a1 and 0d8b10e) then
+  gave each of the two nets a size-8 buffer beside its driver. It routed
+  only those 4 nets, with every other wire held where it was, so no
+  untouched wire moved: top-patch-2.
+- Held routing: a scratch session makes every routed net a special net of
+  its own boxes, patch boxes included, and routes the touched nets among
+  them (flow/common/eco_held_route.py). eco_held_merge.py writes their
+  routing back and checks that nothing else changed. The first patch
+  (top-patch-1) missed the router's patch boxes and failed on one Metal2
+  spacing. extract_parasitics drops every patch box of a database, so a
+  held ECO round takes its held wiring from its input DEF. Held routing
+  of a whole round (462 to 1,150 nets, top-eco-9) stopped at 62 and 81
+  router violations, so the rounds keep the flow's detailed routing.
+- top-patch-3 (patch stage of commit 87797d6 on top-eco-6b) adds a
+  buffer on the clock pin of reorder bank 0 port B, whose lead was
+  1.008 ns. A trial of the ECO stage on it reads sign-off's figures of
+  top-patch-2, and scripts/clock_slew.tcl passes at the slow corner
+  (0.902 ns). Its whole sign-off run is under way and is not yet counted.
+- `make signoff` runs four rounds of the present stage and then the patch
+  from the flow's routed top (`ECO_ROUNDS = 4`, `ECO_PATCH_NETS`,
+  `ECO_PATCH_PINS`). The rounds above were each made by the stage as it
+  stood then, so a clean build differs from top-patch-2. A clean build
   has not been run in this form.
 
 ## Targets and results
@@ -88,12 +79,12 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | Engine DRC, LVS | clean | 0 and clean (KLayout decks of the kit) | engine-route-4 |
 | Engine IR drop | 1.5% share of 3% | 0.108% VSS, 0.038% VDD (fed at its TopMetal1 pins) | engine-route-4 |
 | Engine power, workload | | 35.7 mW | engine-route-4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; electrical open (4 slew pins 0.006 ns over at the slow corner) | top-eco-6b, sign-off run with `--record` (repository at commit e4f7def) |
-| Top setup, slow and fast | 0 or better | +0.094 ns and +2.538 ns (typical +1.820 ns); top-eco-6 (margin 0.3 ns): -0.123 ns (19 endpoints); top-eco-5: -0.184 ns (54); top-eco-4: -0.034 ns (3); top-route-5 before the ECO: -0.669 ns (490) | top-eco-6b |
-| Top hold, slow and fast | 0 or better | +0.078 and +0.064 ns | top-eco-6b |
-| Top DRC, LVS | clean | DRC 0 (the kit's main rules, as at a release; extra rules and density not run), LVS clean; router 0 violations | top-eco-6b |
-| Top IR drop | 1.5% share of 3% | 0.092% VSS, 0.076% VDD (static, fed at the TopMetal2 pins) | top-eco-6b |
-| Top power, workload | | 230.6 mW at the typical corner (each engine counted with the 35.7 mW of its own run) | top-eco-6b |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-patch-2, sign-off run with `--record` (repository at commit 0d8b10e) |
+| Top setup, slow and fast | 0 or better | +0.093 ns and +2.538 ns (typical +1.820 ns); top-eco-6b +0.094 ns; top-eco-6 (margin 0.3 ns): -0.123 ns (19 endpoints); top-eco-5: -0.184 ns (54); top-route-5 before the ECO: -0.669 ns (490) | top-patch-2 |
+| Top hold, slow and fast | 0 or better | +0.077 and +0.064 ns | top-patch-2 |
+| Top DRC, LVS | clean | DRC 0 (the kit's main rules, as at a release; extra rules and density not run), LVS clean; router 0 violations | top-patch-2 |
+| Top IR drop | 1.5% share of 3% | 0.092% (static, fed at the TopMetal2 pins) | top-patch-2 |
+| Top power, workload | | 230.6 mW at the typical corner (each engine counted with the 35.7 mW of its own run) | top-patch-2 |
 | Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.59 ns; top -2.60 ns clk_core (TNS -206 ns), -0.246 ns after the tree's repair (ideal clocks before the tree, flow estimates); with the dispatcher move (off by default) -1.51 ns placed and +0.001 ns after the tree, but global routing overflows | engine-place-1; top-route-5; top-route-9 |
 | SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.926 to 0.940 ns by scripts/clock_slew.tcl, slew under 0.05 ns; top 0.805 to 1.008 ns by scripts/clock_slew.tcl's per-port registers, one port over 1.0 ns (reorder bank 0 port B, 1.008 ns); slew under 0.041 ns; the floorplan report's leads over all of each macro's registers pass | engine-route-4; top-eco-6b |
 | Engine tree | fanout 8 | insertion 1.487 / 1.679 / 1.765 ns, skew 0.278 ns, 131 hold buffers | engine-route-4 (scripts/clock_floorplan_report.tcl) |
@@ -101,10 +92,10 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | Engine starting utilization | 54% | 54.6% (58.9% routed) | engine-place-1, engine-route-4 |
 | Outlines | engine about 1,300 x 780 um, top about 1.6:1 | engine 1,344.96 x 808.92 um, top 4,436.64 x 2,710.26 um (1.64:1), keep-out 542.40 um square | engine-route-4, top-route-4 |
 | Channels between engines | 40 um at most | 39.84 and 37.80 um | top-route-5 (scripts/clock_floorplan_report.tcl) |
-| Top routing | no overflow, no violation | detailed route 0 violations after one antenna round, 10.37 m of wire, 558,561 vias | top-eco-6b |
+| Top routing | no overflow, no violation | 0 violations; 10.37 m of wire, 558,616 vias; the patch routed 4 nets with every other wire held | top-patch-2 |
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4 (on 2c550fe), top-eco-6b (sign-off's coverage check) |
-| Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | engine-route-4 (on 2c550fe), top-eco-6b |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4 (on 2c550fe), top-patch-2 (sign-off's coverage check) |
+| Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | engine-route-4 (on 2c550fe), top-patch-2 |
 | Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top, same table: mean -4.29% and -2.69% (4.88% and 3.63% absolute), 362 and 75 paths over 10%, worst -14.00% and -11.47% | engine-route-4, top-eco-6b (scripts/rc_correlation.py) |
 | Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top held at placement (2.40 ns), after the tree (0.85 ns) and at global route (0.90 ns), each stage's database against sign-off on the ECO's result | engine-route-4, top-eco-1 to top-eco-6b (scripts/stage_margins.py) |
 
@@ -114,47 +105,40 @@ Closed: the specification, interface and review table (doc/), the reference
 model and cases, the Murphi protocol models (`make model`), the full RTL of
 both levels (frozen), the testbench (12 runs, all passing, with coverage and
 mutants in CI), the technology set-up, constraints by mode, both
-floorplans, the engine to GDS with its whole sign-off run (SIGNOFF PASS),
-the top to GDS with its ECO stage and whole sign-off run, and the project's
-own checks (scripts/, `make checks`), run on both levels.
+floorplans, both levels to GDS, each with a whole sign-off run that ends in
+SIGNOFF PASS (engine-route-4; top-patch-2), the top's ECO stage and patch
+stage, and the project's own checks (scripts/, `make checks`), run on both
+levels.
 
 Open, each listed in signoff/pending with its figure:
 
-- dcmp_top:electrical, 4 pins 0.006 ns over the 0.75 ns slew limit at the
-  slow corner: two history response inputs of the engines
-  (u_engine1/hrsp_data[18], u_engine3/hrsp_data[34]) and the diodes
-  beside them, nets that the ECO stage skipped up to top-eco-6b because
-  of the brackets in their names (fixed in commit 5dc113c, whose round
-  has not been signed off);
-- flat_timing: -0.074 ns setup at the slow corner inside the top, where
-  sign-off with the engines' views reads +0.094 ns; hold passes (+0.020 ns
-  at the fast corner); across the engine boundary +0.604 ns setup
-  (top-eco-6b with engine-route-4);
-- top_checks: scripts/clock_slew.tcl reads one SRAM port over the 1.0 ns
-  lead at the slow corner (reorder bank 0 port B, 1.008 ns); the other
-  ports lead by 0.805 to 0.988 ns (top-eco-6b);
+- flat_timing: -0.075 ns setup at the slow corner in func mode, where
+  sign-off with the engines' views reads +0.093 ns on the same path
+  (top-patch-2). The flat analysis's 12 endpoints under zero include
+  eight inside the engines (-0.074 and -0.050 ns), whose own sign-off
+  passes them (+0.218 ns worst). Along sign-off's worst top path every
+  stage reads about 1% slower in the flat analysis. The cause was not
+  found (runs/top-patch-1.rst).
+- top_checks: scripts/clock_slew.tcl reads reorder bank 0 port B 1.008 ns
+  ahead of its registers at the slow corner on top-patch-2 (at most
+  1.0 ns). top-patch-3 reads 0.902 ns, by a trial extraction; its
+  sign-off run is under way.
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
   (engine: 16 and 17 short port paths over 10%; top: mean errors of 4.88%
   at placement and 3.63% at global route, estimates short on the long
-  channel wires; top-eco-6b);
-- the placed WNS of the top: -2.60 ns against -0.43 ns (top-route-5);
-- the engine's ECO stage has not been run in its present form; its last
+  channel wires; top-eco-6b).
+- The placed WNS of the top: -2.60 ns against -0.43 ns (top-route-5).
+- The engine's ECO stage has not been run in its present form. Its last
   run (engine-eco-2, an earlier form that routed every net again in its
   own session) left minimum-area faults, and sign-off reads the engine's
   finish stage.
+- Held routing of a whole ECO round stops with 62 to 81 router
+  violations (top-eco-9). The violations were not located. The rounds
+  therefore keep the flow's detailed routing of every net, which moves
+  long wires that they did not repair by 0.1 to 0.3 ns.
+- A clean `make signoff` with the present stages has not been run.
 
-The router's incremental mode cannot take a routed database back (run
-top-eco-1): each ECO round therefore has the flow's detailed routing route
-every net again, and so moves long wires that it did not repair. The
-legalizer moved new repeaters by up to 745 um into the nearest free
-sites, beside the last round's; commit 3dfb3f1 takes such a repeater out
-again, and its trial on top-eco-6b plans +0.424 ns where the stage of
-commit 5dc113c planned +0.202 ns (top-eco-7, routed, read -0.449 ns).
-Next: thin the strings that earlier rounds left, then a round with the
-present stage on top-eco-6b for the last four slew pins and the one SRAM
-lead, judged by its trial before sign-off.
-
-Not checked, or checked only in part, at the top (top-eco-6b):
+Not checked, or checked only in part, at the top (top-patch-2):
 
 - DRC ran the kit's main rules only (`[decks] extra_rules = false`, as a
   release of over 10,000 cells does), and no density rules: the GDS has no
@@ -166,7 +150,7 @@ Not checked, or checked only in part, at the top (top-eco-6b):
   to a limit only where the SDC sets `set_max_transition -clock_path`, which
   the constraints do not, so it judges only the SRAM clock pins; on
   top-route-5 it passed the typical corner where sign-off's clocks check
-  found 411 ps. Sign-off's clocks check passes on top-eco-1 to top-eco-6b.
+  found 411 ps. Sign-off's clocks check passes on top-eco-1 to top-patch-2.
 - Corner RC in the flow: the layer table was fitted to sign-off's
   slow-corner extraction (1.12 times the extracted capacitance) and serves
   every corner, and the flow's final report reads one nominal SPEF for
@@ -189,7 +173,7 @@ Verilog and OpenROAD, and `signoff`, the project's sign-off command. Only a
 | `make model` | runs the Murphi models (installs rumur if it is missing) |
 | `make place` | both levels through detailed placement |
 | `make signoff` | both levels to GDS, the whole sign-off of each and the project's own checks (`make checks`) |
-| `make eco-LEVEL` | the ECO stage on a routed level, in four rounds: extraction, repeaters along long routed nets, fewer buffers on buffer strings, delays ahead of clock leaves and SRAM clocks, repair by sizing, slew and hold buffers, far clock chains, port buffers, then the flow's detailed routing again (the top's final layout, in build/dcmp_top/eco/results; `make signoff` runs it). With `ECO_ROUTE=none` a round only reports what it would do |
+| `make eco-LEVEL` | the ECO stage on a routed level, in four rounds: extraction, repeaters along long routed nets, fewer buffers on buffer strings, delays ahead of clock leaves and SRAM clocks, repair by sizing, slew and hold buffers, far clock chains, port buffers, then the flow's detailed routing again; then the patch (`ECO_PATCH_NETS`, `ECO_PATCH_PINS`), routed with every other wire held (the top's final layout, in build/dcmp_top/eco/results; `make signoff` runs it). With `ECO_ROUTE=none` a round only reports what it would do; `ECO_ROUTE=held` routes a round's nets with every other wire held |
 
 `build/` may be a link to a folder outside the checkout. Stages of the flow
 run again only when the content of their inputs changes.
