@@ -116,8 +116,11 @@ requirement or not work, and medium where a requirement or budget was at risk.
        reads five ports at 0.754 to 0.783 ns at the slow corner; with the
        trim per port and trunk pad buffers taken out (run top-eco-6b) it
        reads 0.805 to 1.008 ns, one port over 1.0 ns (reorder bank 0 port
-       B; open), and sign-off hold passes at every corner (+0.064 ns at
-       the fast corner)
+       B), and sign-off hold passes at every corner (+0.064 ns at the
+       fast corner); the patch stage's buffer on that port's clock pin
+       (run top-patch-3) brings it to 0.902 ns, every port to 0.805 to
+       0.988 ns with a clock slew of 0.076 ns at most, and sign-off hold
+       still passes (+0.064 ns at the fast corner)
    * - 10
      - An egress reset empties the FIFO in mid-packet and the tail leaves as
        a good packet.

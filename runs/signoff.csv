@@ -22,7 +22,7 @@ dcmp_top,exceptions,16
 dcmp_top,hold_slack_ns,0.063961
 dcmp_top,max_delays_ns,56.51
 dcmp_top,period_ns,8.51
-dcmp_top,power_mw,230.563
+dcmp_top,power_mw,230.566
 dcmp_top,setup_slack_ns,0.092973
 dcmp_top,synth_cells,40093
 dcmp_top,timed_endpoints,52015

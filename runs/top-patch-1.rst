@@ -268,3 +268,33 @@ scales it, passes:
   CLOCK SLEW PASS: func slow
 
 The SRAM clock slew there is 0.076 ns.
+
+``signoff run signoff/dcmp_top.toml -j 8 --record`` on the repository at
+commit 94a4b68, 44 minutes:
+
+::
+
+  PASS  electrical, slack, routing, lvs, drc (3 of 3), gatesim (24 of 24),
+        clocks and every other check
+  SIGNOFF PASS dcmp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The figures are top-patch-2's to the picosecond: setup +0.093 ns (slow),
+hold +0.064 ns (fast), power 230.6 mW, IR drop 0.092%. Cell area is
+1,497,974 um2 and there are 558,622 vias. runs/signoff.csv holds them.
+
+Own checks on its parasitics (scratch runner, the commands of ``make
+checks``):
+
+- clock slew PASS at every corner in both modes. At the slow corner
+  every SRAM port leads its registers by 0.805 to 0.988 ns, reorder bank
+  0 port B by 0.902 ns and its port A by 0.934 ns. SRAM clock slew is
+  0.076 ns at most, at the new buffer's pin.
+- floorplan report PASS: each macro's lead over all its registers is
+  0.840 to 0.998 ns, and reorder bank 0 port B's 0.886 ns. Stage
+  margins, scan shift and TopMetal2 spacing PASS.
+- flat timing FAIL, -0.075 ns, as on top-patch-2 (section 7).
+- layer-RC correlation: as on top-eco-6b. It was still running when this
+  record was written and is not counted here.
+
+top-patch-3 is the top's result. The signoff/pending row top_checks is
+gone.

@@ -10,27 +10,30 @@ banks and the asynchronous egress FIFO, 20 SRAM macros in all.
 
 ![Routed top](runs/pictures/dcmp_top_routed.png)
 
-The picture shows the routed top of run top-patch-2 without its fill cells
+The picture shows the routed top of run top-patch-2 (top-patch-3 differs by one buffer) without its fill cells
 (flow/dcmp_top/picture.py): engines in the middle, history banks in the north
 and south strips, reorder banks on the east edge and the fuse keep-out at the
 north-east corner. The placed top is in runs/pictures/dcmp_top_placed.png and
 the routed engine in runs/pictures/dcmp_engine_routed.png.
 
 Both levels are signed off: each ends in SIGNOFF PASS. The RTL is frozen at
-commit d4f7fc7. Three of the project's own checks are still open at the top
-(below).
+commit d4f7fc7. Two of the project's own checks are still open at the top,
+flat timing and the layer-RC correlation, with the top's cell count and
+placed WNS (below).
 
 - The engine is signed off. Its whole sign-off run on the database rebuilt
   from an empty build folder (run engine-route-4, flow of commit d494421)
   ends in SIGNOFF PASS with 28 checks, last on commit 2c550fe with the
   present testbench (mutants 30 of 30 and 20 of 20, coverage 100% and
   100%).
-- The top is signed off. Its whole sign-off run on top-patch-2
-  (`--record`, repository at commit 0d8b10e) ends in SIGNOFF PASS with 30
+- The top is signed off. Its whole sign-off run on top-patch-3
+  (`--record`, repository at commit 94a4b68) ends in SIGNOFF PASS with 30
   checks. Setup passes at every corner (+0.093 ns at the slow corner).
   Hold passes (+0.064 ns at the fast corner). Slew passes. The
   gate-level simulation passes all 24 runs. DRC is 0 (the kit's main
-  rules) and LVS is clean. runs/signoff.csv holds its figures.
+  rules) and LVS is clean. runs/signoff.csv holds its figures. top-patch-2,
+  the same layout without the SRAM clock buffer, also ended in SIGNOFF
+  PASS (commit 0d8b10e).
 - How the top got there: top-route-5 (RTL d4f7fc7, flow eb5cce8) was
   repaired by the ECO stage on the routed database in six rounds, each
   made by the stage as it stood then (top-eco-1 to 5, then top-eco-6b with
@@ -50,15 +53,15 @@ commit d4f7fc7. Three of the project's own checks are still open at the top
   held ECO round takes its held wiring from its input DEF. Held routing
   of a whole round (462 to 1,150 nets, top-eco-9) stopped at 62 and 81
   router violations, so the rounds keep the flow's detailed routing.
-- top-patch-3 (patch stage of commit 87797d6 on top-eco-6b) adds a
-  buffer on the clock pin of reorder bank 0 port B, whose lead was
-  1.008 ns. A trial of the ECO stage on it reads sign-off's figures of
-  top-patch-2, and scripts/clock_slew.tcl passes at the slow corner
-  (0.902 ns). Its whole sign-off run is under way and is not yet counted.
+- top-patch-3 (patch stage of commit 87797d6 on top-eco-6b) also puts
+  a buffer on the clock pin of reorder bank 0 port B, whose lead was
+  1.008 ns. scripts/clock_slew.tcl now passes at every corner in both
+  modes: every SRAM port leads its registers by 0.805 to 0.988 ns at the
+  slow corner, and reorder bank 0 port B by 0.902 ns.
 - `make signoff` runs four rounds of the present stage and then the patch
   from the flow's routed top (`ECO_ROUNDS = 4`, `ECO_PATCH_NETS`,
   `ECO_PATCH_PINS`). The rounds above were each made by the stage as it
-  stood then, so a clean build differs from top-patch-2. A clean build
+  stood then, so a clean build differs from top-patch-3. A clean build
   has not been run in this form.
 
 ## Targets and results
@@ -79,23 +82,23 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | Engine DRC, LVS | clean | 0 and clean (KLayout decks of the kit) | engine-route-4 |
 | Engine IR drop | 1.5% share of 3% | 0.108% VSS, 0.038% VDD (fed at its TopMetal1 pins) | engine-route-4 |
 | Engine power, workload | | 35.7 mW | engine-route-4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-patch-2, sign-off run with `--record` (repository at commit 0d8b10e) |
-| Top setup, slow and fast | 0 or better | +0.093 ns and +2.538 ns (typical +1.820 ns); top-eco-6b +0.094 ns; top-eco-6 (margin 0.3 ns): -0.123 ns (19 endpoints); top-eco-5: -0.184 ns (54); top-route-5 before the ECO: -0.669 ns (490) | top-patch-2 |
-| Top hold, slow and fast | 0 or better | +0.077 and +0.064 ns | top-patch-2 |
-| Top DRC, LVS | clean | DRC 0 (the kit's main rules, as at a release; extra rules and density not run), LVS clean; router 0 violations | top-patch-2 |
-| Top IR drop | 1.5% share of 3% | 0.092% (static, fed at the TopMetal2 pins) | top-patch-2 |
-| Top power, workload | | 230.6 mW at the typical corner (each engine counted with the 35.7 mW of its own run) | top-patch-2 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-patch-3, sign-off run with `--record` (repository at commit 94a4b68); top-patch-2 also SIGNOFF PASS (0d8b10e) |
+| Top setup, slow and fast | 0 or better | +0.093 ns and +2.538 ns (typical +1.820 ns); top-eco-6b +0.094 ns; top-eco-6 (margin 0.3 ns): -0.123 ns (19 endpoints); top-eco-5: -0.184 ns (54); top-route-5 before the ECO: -0.669 ns (490) | top-patch-3 |
+| Top hold, slow and fast | 0 or better | +0.077 and +0.064 ns | top-patch-3 |
+| Top DRC, LVS | clean | DRC 0 (the kit's main rules, as at a release; extra rules and density not run), LVS clean; router 0 violations | top-patch-3 |
+| Top IR drop | 1.5% share of 3% | 0.092% (static, fed at the TopMetal2 pins) | top-patch-3 |
+| Top power, workload | | 230.6 mW at the typical corner (each engine counted with the 35.7 mW of its own run) | top-patch-3 |
 | Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.59 ns; top -2.60 ns clk_core (TNS -206 ns), -0.246 ns after the tree's repair (ideal clocks before the tree, flow estimates); with the dispatcher move (off by default) -1.51 ns placed and +0.001 ns after the tree, but global routing overflows | engine-place-1; top-route-5; top-route-9 |
-| SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.926 to 0.940 ns by scripts/clock_slew.tcl, slew under 0.05 ns; top 0.805 to 1.008 ns by scripts/clock_slew.tcl's per-port registers, one port over 1.0 ns (reorder bank 0 port B, 1.008 ns); slew under 0.041 ns; the floorplan report's leads over all of each macro's registers pass | engine-route-4; top-eco-6b |
+| SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.926 to 0.940 ns by scripts/clock_slew.tcl, slew under 0.05 ns; top 0.805 to 0.988 ns by scripts/clock_slew.tcl's per-port registers at the slow corner, slew under 0.08 ns (top-eco-6b: reorder bank 0 port B at 1.008 ns); the floorplan report's leads over all of each macro's registers pass | engine-route-4; top-patch-3 |
 | Engine tree | fanout 8 | insertion 1.487 / 1.679 / 1.765 ns, skew 0.278 ns, 131 hold buffers | engine-route-4 (scripts/clock_floorplan_report.tcl) |
 | Top tree | balanced to the engines' views | target 3.630 ns, 324 pad buffers, 292 hold buffers (top-route-5); the ECO chained 8 far leaf nets with 20 buffers (top-eco-1), delayed clock leaves whose registers miss setup (top-eco-3 to 6b) and trimmed SRAM clocks, by lead buffers and by taking out trunk pad buffers (top-eco-6b); clock slew at register pins 107 ps at most, port skew 0.275 ns; sign-off's clocks check passes | top-route-5, top-eco-1 to top-eco-6b |
 | Engine starting utilization | 54% | 54.6% (58.9% routed) | engine-place-1, engine-route-4 |
 | Outlines | engine about 1,300 x 780 um, top about 1.6:1 | engine 1,344.96 x 808.92 um, top 4,436.64 x 2,710.26 um (1.64:1), keep-out 542.40 um square | engine-route-4, top-route-4 |
 | Channels between engines | 40 um at most | 39.84 and 37.80 um | top-route-5 (scripts/clock_floorplan_report.tcl) |
-| Top routing | no overflow, no violation | 0 violations; 10.37 m of wire, 558,616 vias; the patch routed 4 nets with every other wire held | top-patch-2 |
+| Top routing | no overflow, no violation | 0 violations; 10.37 m of wire, 558,622 vias; the patch routed 6 nets with every other wire held | top-patch-3 |
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4 (on 2c550fe), top-patch-2 (sign-off's coverage check) |
-| Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | engine-route-4 (on 2c550fe), top-patch-2 |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4 (on 2c550fe), top-patch-3 (sign-off's coverage check) |
+| Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | engine-route-4 (on 2c550fe), top-patch-3 |
 | Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top, same table: mean -4.29% and -2.69% (4.88% and 3.63% absolute), 362 and 75 paths over 10%, worst -14.00% and -11.47% | engine-route-4, top-eco-6b (scripts/rc_correlation.py) |
 | Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top held at placement (2.40 ns), after the tree (0.85 ns) and at global route (0.90 ns), each stage's database against sign-off on the ECO's result | engine-route-4, top-eco-1 to top-eco-6b (scripts/stage_margins.py) |
 
@@ -106,7 +109,7 @@ model and cases, the Murphi protocol models (`make model`), the full RTL of
 both levels (frozen), the testbench (12 runs, all passing, with coverage and
 mutants in CI), the technology set-up, constraints by mode, both
 floorplans, both levels to GDS, each with a whole sign-off run that ends in
-SIGNOFF PASS (engine-route-4; top-patch-2), the top's ECO stage and patch
+SIGNOFF PASS (engine-route-4; top-patch-3), the top's ECO stage and patch
 stage, and the project's own checks (scripts/, `make checks`), run on both
 levels.
 
@@ -114,15 +117,11 @@ Open, each listed in signoff/pending with its figure:
 
 - flat_timing: -0.075 ns setup at the slow corner in func mode, where
   sign-off with the engines' views reads +0.093 ns on the same path
-  (top-patch-2). The flat analysis's 12 endpoints under zero include
-  eight inside the engines (-0.074 and -0.050 ns), whose own sign-off
-  passes them (+0.218 ns worst). Along sign-off's worst top path every
-  stage reads about 1% slower in the flat analysis. The cause was not
-  found (runs/top-patch-1.rst).
-- top_checks: scripts/clock_slew.tcl reads reorder bank 0 port B 1.008 ns
-  ahead of its registers at the slow corner on top-patch-2 (at most
-  1.0 ns). top-patch-3 reads 0.902 ns, by a trial extraction; its
-  sign-off run is under way.
+  (top-patch-2 and top-patch-3). The flat analysis's 12 endpoints under
+  zero include eight inside the engines (-0.074 and -0.050 ns), whose own
+  sign-off passes them (+0.218 ns worst). Along sign-off's worst top path
+  every stage reads about 1% slower in the flat analysis. The cause was
+  not found (runs/top-patch-1.rst).
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
   (engine: 16 and 17 short port paths over 10%; top: mean errors of 4.88%
   at placement and 3.63% at global route, estimates short on the long
@@ -138,7 +137,7 @@ Open, each listed in signoff/pending with its figure:
   long wires that they did not repair by 0.1 to 0.3 ns.
 - A clean `make signoff` with the present stages has not been run.
 
-Not checked, or checked only in part, at the top (top-patch-2):
+Not checked, or checked only in part, at the top (top-patch-3):
 
 - DRC ran the kit's main rules only (`[decks] extra_rules = false`, as a
   release of over 10,000 cells does), and no density rules: the GDS has no
@@ -150,7 +149,7 @@ Not checked, or checked only in part, at the top (top-patch-2):
   to a limit only where the SDC sets `set_max_transition -clock_path`, which
   the constraints do not, so it judges only the SRAM clock pins; on
   top-route-5 it passed the typical corner where sign-off's clocks check
-  found 411 ps. Sign-off's clocks check passes on top-eco-1 to top-patch-2.
+  found 411 ps. Sign-off's clocks check passes on top-eco-1 to top-patch-3.
 - Corner RC in the flow: the layer table was fitted to sign-off's
   slow-corner extraction (1.12 times the extracted capacitance) and serves
   every corner, and the flow's final report reads one nominal SPEF for
