@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_held_def.py : DEF text helpers of the held routing (ECO stage)
+# eco_held_def.py : DEF text functions of the held routing (ECO stage)
 # ============================================================================
 
 # extract_parasitics rewrites every wire of the database in its own order
