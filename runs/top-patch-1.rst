@@ -293,8 +293,10 @@ checks``):
   0.840 to 0.998 ns, and reorder bank 0 port B's 0.886 ns. Stage
   margins, scan shift and TopMetal2 spacing PASS.
 - flat timing FAIL, -0.075 ns, as on top-patch-2 (section 7).
-- layer-RC correlation: as on top-eco-6b. It was still running when this
-  record was written and is not counted here.
+- layer-RC correlation FAIL: over the 2,000 worst setup paths, mean error
+  -4.28% (4.87% absolute) at placement and -2.12% (3.18%) at global
+  route, 361 and 11 paths over 10%, worst -14.00% and -12.71%
+  (top-eco-6b: 4.88% and 3.63% absolute).
 
 top-patch-3 is the top's result. The signoff/pending row top_checks is
 gone.

@@ -10,7 +10,7 @@ banks and the asynchronous egress FIFO, 20 SRAM macros in all.
 
 ![Routed top](runs/pictures/dcmp_top_routed.png)
 
-The picture shows the routed top of run top-patch-2 (top-patch-3 differs by one buffer) without its fill cells
+The picture shows the routed top of run top-patch-3 without its fill cells
 (flow/dcmp_top/picture.py): engines in the middle, history banks in the north
 and south strips, reorder banks on the east edge and the fuse keep-out at the
 north-east corner. The placed top is in runs/pictures/dcmp_top_placed.png and
@@ -99,7 +99,7 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4 (on 2c550fe), top-patch-3 (sign-off's coverage check) |
 | Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | engine-route-4 (on 2c550fe), top-patch-3 |
-| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top, same table: mean -4.29% and -2.69% (4.88% and 3.63% absolute), 362 and 75 paths over 10%, worst -14.00% and -11.47% | engine-route-4, top-eco-6b (scripts/rc_correlation.py) |
+| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top, same table: mean -4.28% and -2.12% (4.87% and 3.18% absolute), 361 and 11 paths over 10%, worst -14.00% and -12.71% | engine-route-4, top-patch-3 (scripts/rc_correlation.py) |
 | Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top held at placement (2.40 ns), after the tree (0.85 ns) and at global route (0.90 ns), each stage's database against sign-off on the ECO's result | engine-route-4, top-eco-1 to top-eco-6b (scripts/stage_margins.py) |
 
 ## Closed and open
@@ -123,9 +123,9 @@ Open, each listed in signoff/pending with its figure:
   every stage reads about 1% slower in the flat analysis. The cause was
   not found (runs/top-patch-1.rst).
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
-  (engine: 16 and 17 short port paths over 10%; top: mean errors of 4.88%
-  at placement and 3.63% at global route, estimates short on the long
-  channel wires; top-eco-6b).
+  (engine: 16 and 17 short port paths over 10%; top: mean absolute errors
+  of 4.87% at placement and 3.18% at global route, estimates short on the
+  long channel wires; top-patch-3).
 - The placed WNS of the top: -2.60 ns against -0.43 ns (top-route-5).
 - The engine's ECO stage has not been run in its present form. Its last
   run (engine-eco-2, an earlier form that routed every net again in its
