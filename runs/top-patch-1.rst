@@ -173,7 +173,9 @@ resized, and routed those nets again (commit 87797d6; 157 cells, 688 nets
 released, 1,150 nets routed on 3 threads). Detailed routing went 9,861,
 2,067, 1,926, 163, 92, 83, 81 and 81 violations (Metal2 spacing 62,
 Metal3 spacing 6, Metal4 spacing 1, shorts 12). It was stopped there,
-after 40 minutes, and the violations were not located. Held routing
+after 40 minutes, and the violations were not located. A third start on
+8 threads with 8 passes, meant to write their locations, was stopped after
+its first pass (9,861 violations, 30 minutes in) for lack of time. Held routing
 serves the patch. For a round of hundreds of nets it is not yet usable.
 The rounds keep the flow's detailed routing (``ECO_ROUTE = flow``).
 
