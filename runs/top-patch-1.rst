@@ -302,3 +302,44 @@ checks``):
 
 top-patch-3 is the top's result. The signoff/pending row top_checks is
 gone.
+
+9. Flat timing with the flow's Liberty
+======================================
+
+The flat analysis's 1% a stage came from the standard cells' views.
+scripts/flat_timing.tcl and scripts/clock_slew.tcl read the cells'
+Liberty from the kit's own folder (libs.ref), which holds revision 0.1.4.
+The flow reads the copy in the technology set-up, taken from the flow
+platform, and sign-off reads the flow platform's file: both are revision
+0.1.3. The two revisions differ in their delay tables and in the cells'
+input capacitances (sign-off's timing script, in its run folder, names
+the file that it reads). Both scripts now read the technology set-up's
+copy (CELL_LIB_DIR, by default build/tech/ihp-sg13g2/lib). The SRAMs'
+views are the kit's, as in the flow and sign-off.
+
+On top-patch-3 with engine-route-4 (sign-off's netlists and parasitics,
+one sta session a corner and mode, scratch runner with the commands of
+``make checks``):
+
+::
+
+  Flat timing func slow: worst setup slack 0.093 ns, worst hold slack 0.077 ns
+  FLAT TIMING PASS: func slow
+  Flat timing shift slow: worst setup slack 25.322 ns, worst hold slack 0.077 ns
+  Flat timing func fast: worst setup slack 2.538 ns, worst hold slack 0.047 ns
+  Flat timing shift fast: worst setup slack 27.497 ns, worst hold slack 0.047 ns
+
+Setup now equals sign-off's at both corners, and so does hold at the slow
+corner. Hold at the fast corner reads +0.047 ns flat against +0.064 ns in
+sign-off with the engines' views. The worst path across an engine
+boundary has +0.704 ns of setup at the slow corner and +0.211 ns of hold
+at the fast corner (scan_in[4] into u_engine2). The signoff/pending row
+flat_timing is gone.
+
+scripts/clock_slew.tcl with the same views passes at every corner in both
+modes, at both levels. The SRAM ports of the top lead their registers by
+0.806 to 0.988 ns at the slow corner (0.805 to 0.988 ns with 0.1.4), and
+reorder bank 0 port B by 0.903 ns.
+
+With 0.1.4 the flat analysis read -0.075 ns (section 7). The README lists
+that revision as not checked.

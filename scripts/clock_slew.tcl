@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Usage: CORNER=slow|typical|fast MODE=func|shift ODB=6_final.odb SPEF=CORNER.spef
-#        SDC=flow/LEVEL/LEVEL.sdc [MACRO_LIBS="block views of the corner"]
+#        SDC=flow/LEVEL/LEVEL.sdc [MACRO_LIBS="block views of the corner"] [CELL_LIB_DIR=build/tech/ihp-sg13g2/lib]
 #        [REPORT_DIR=build/clock_slew] openroad -no_init -no_splash -exit -threads 4 scripts/clock_slew.tcl
 
 set usage "Usage: CORNER=slow|typical|fast MODE=func|shift ODB=ODB SPEF=SPEF SDC=SDC \[MACRO_LIBS=LIBS\] \[REPORT_DIR=DIR\] openroad -no_init -exit scripts/clock_slew.tcl"
@@ -53,10 +53,13 @@ set worst_count       20
 
 read_db $::env(ODB)
 
+# The standard cells' view is the one that the flow and sign-off read, from
+# the technology set-up; the kit's own folder holds a later revision
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir [expr {[info exists ::env(CELL_LIB_DIR)] ? $::env(CELL_LIB_DIR) : "build/tech/ihp-sg13g2/lib"}]
 set cell_suffix [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-set liberty [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib]
+set liberty [list $cell_dir/sg13g2_stdcell_$cell_suffix.lib]
 set blocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]

@@ -4,7 +4,7 @@
 
 # Usage: CORNER=slow|fast MODE=func|shift TOP_NETLIST=final.v TOP_SPEF=CORNER.spef
 #        ENGINE_NETLIST=final.v ENGINE_SPEF=CORNER.spef [SDC=flow/dcmp_top/dcmp_top.sdc]
-#        [REPORT_DIR=build/flat_timing] sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl
+#        [CELL_LIB_DIR=build/tech/ihp-sg13g2/lib] [REPORT_DIR=build/flat_timing] sta -no_init -no_splash -exit -threads 4 scripts/flat_timing.tcl
 
 set usage "Usage: CORNER=slow|fast MODE=func|shift TOP_NETLIST=V TOP_SPEF=SPEF ENGINE_NETLIST=V ENGINE_SPEF=SPEF \[SDC=FILE\] \[REPORT_DIR=DIR\] sta -no_init -exit scripts/flat_timing.tcl"
 
@@ -47,11 +47,15 @@ if {![file isfile $sdc_file]} {
 file mkdir $report_dir
 set prefix $report_dir/${mode}_$corner
 
-# Liberty of the corner
+# Liberty of the corner. The standard cells' view is the one that the flow
+# and sign-off read, from the technology set-up (the flow's platform copy,
+# revision 0.1.3). The kit's own folder holds a later revision (0.1.4), whose
+# delays differ by about 1% a stage and whose input capacitances differ too.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir [expr {[info exists ::env(CELL_LIB_DIR)] ? $::env(CELL_LIB_DIR) : "build/tech/ihp-sg13g2/lib"}]
 set corner_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_suffix   [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set liberty [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix.lib]
+set liberty [list $cell_dir/sg13g2_stdcell_$corner_suffix.lib]
 
 set macros {}
 foreach netlist [list $::env(TOP_NETLIST) $::env(ENGINE_NETLIST)] {

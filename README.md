@@ -17,9 +17,10 @@ north-east corner. The placed top is in runs/pictures/dcmp_top_placed.png and
 the routed engine in runs/pictures/dcmp_engine_routed.png.
 
 Both levels are signed off: each ends in SIGNOFF PASS. The RTL is frozen at
-commit d4f7fc7. Two of the project's own checks are still open at the top,
-flat timing and the layer-RC correlation, with the top's cell count and
-placed WNS (below).
+commit d4f7fc7. One of the project's own checks is still open at the top,
+the layer-RC correlation, with the top's cell count and placed WNS (below).
+Flat timing passes since it reads the flow's standard-cell Liberty
+(below).
 
 - The engine is signed off. Its whole sign-off run on the database rebuilt
   from an empty build folder (run engine-route-4, flow of commit d494421)
@@ -85,6 +86,7 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-patch-3, sign-off run with `--record` (repository at commit 94a4b68); top-patch-2 also SIGNOFF PASS (0d8b10e) |
 | Top setup, slow and fast | 0 or better | +0.093 ns and +2.538 ns (typical +1.820 ns); top-eco-6b +0.094 ns; top-eco-6 (margin 0.3 ns): -0.123 ns (19 endpoints); top-eco-5: -0.184 ns (54); top-route-5 before the ECO: -0.669 ns (490) | top-patch-3 |
 | Top hold, slow and fast | 0 or better | +0.077 and +0.064 ns | top-patch-3 |
+| Flat timing (scripts/flat_timing.tcl) | 0 or better | setup +0.093 ns (slow) and +2.538 ns (fast), hold +0.077 and +0.047 ns, func mode; worst paths across an engine boundary +0.704 ns setup (slow) and +0.211 ns hold (fast); shift mode passes | top-patch-3 with engine-route-4, the flow's standard-cell Liberty (script of the commit after 7ea30fa) |
 | Top DRC, LVS | clean | DRC 0 (the kit's main rules, as at a release; extra rules and density not run), LVS clean; router 0 violations | top-patch-3 |
 | Top IR drop | 1.5% share of 3% | 0.092% (static, fed at the TopMetal2 pins) | top-patch-3 |
 | Top power, workload | | 230.6 mW at the typical corner (each engine counted with the 35.7 mW of its own run) | top-patch-3 |
@@ -115,13 +117,6 @@ levels.
 
 Open, each listed in signoff/pending with its figure:
 
-- flat_timing: -0.075 ns setup at the slow corner in func mode, where
-  sign-off with the engines' views reads +0.093 ns on the same path
-  (top-patch-2 and top-patch-3). The flat analysis's 12 endpoints under
-  zero include eight inside the engines (-0.074 and -0.050 ns), whose own
-  sign-off passes them (+0.218 ns worst). Along sign-off's worst top path
-  every stage reads about 1% slower in the flat analysis. The cause was
-  not found (runs/top-patch-1.rst).
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
   (engine: 16 and 17 short port paths over 10%; top: mean absolute errors
   of 4.87% at placement and 3.18% at global route, estimates short on the
@@ -138,6 +133,13 @@ Open, each listed in signoff/pending with its figure:
 - A clean `make signoff` with the present stages has not been run.
 
 Not checked, or checked only in part, at the top (top-patch-3):
+
+- A later revision of the standard-cell Liberty. The kit's own folder
+  holds revision 0.1.4 of the cells' views; the flow, sign-off and the
+  project's checks read the flow platform's 0.1.3, which the technology
+  set-up copies. Flat timing with 0.1.4 read -0.075 ns at the slow corner
+  in func mode (12 endpoints under zero, 8 inside the engines), about 1%
+  slower a stage. Neither level has been timed with 0.1.4 otherwise.
 
 - DRC ran the kit's main rules only (`[decks] extra_rules = false`, as a
   release of over 10,000 cells does), and no density rules: the GDS has no
