@@ -93,7 +93,7 @@ export SCAN_PORT_BUFFERS     = 0
 export CLOCK_REACH_UM        = 0
 export DETOURS_TCL           = $(TOP_DIR)/detours.tcl
 export SCAN_STITCH_TCL       = $(COMMON_DIR)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 export SCAN_CHAINS           = clk_core:scan_in[8]:scan_out[8] clk_core:scan_in[9]:scan_out[9] \
                                clk_egress:scan_in[10]:scan_out[10]
 # Global-route layer capacities (pre_global_route.tcl), layer:adjustment

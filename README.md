@@ -86,7 +86,7 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-patch-3, sign-off run with `--record` (repository at commit 94a4b68); top-patch-2 also SIGNOFF PASS (0d8b10e) |
 | Top setup, slow and fast | 0 or better | +0.093 ns and +2.538 ns (typical +1.820 ns); top-eco-6b +0.094 ns; top-eco-6 (margin 0.3 ns): -0.123 ns (19 endpoints); top-eco-5: -0.184 ns (54); top-route-5 before the ECO: -0.669 ns (490) | top-patch-3 |
 | Top hold, slow and fast | 0 or better | +0.077 and +0.064 ns | top-patch-3 |
-| Flat timing (scripts/flat_timing.tcl) | 0 or better | setup +0.093 ns (slow) and +2.538 ns (fast), hold +0.077 and +0.047 ns, func mode; worst paths across an engine boundary +0.704 ns setup (slow) and +0.211 ns hold (fast); shift mode passes | top-patch-3 with engine-route-4, the flow's standard-cell Liberty (script of the commit after 7ea30fa) |
+| Flat timing (scripts/flat_timing.tcl) | 0 or better | setup +0.093 ns (slow) and +2.538 ns (fast), hold +0.077 and +0.047 ns, func mode; worst paths across an engine boundary +0.704 ns setup (slow) and +0.211 ns hold (fast); shift mode passes | top-patch-3 with engine-route-4, the flow's standard-cell Liberty (scripts of commit dc56df0) |
 | Top DRC, LVS | clean | DRC 0 (the kit's main rules, as at a release; extra rules and density not run), LVS clean; router 0 violations | top-patch-3 |
 | Top IR drop | 1.5% share of 3% | 0.092% (static, fed at the TopMetal2 pins) | top-patch-3 |
 | Top power, workload | | 230.6 mW at the typical corner (each engine counted with the 35.7 mW of its own run) | top-patch-3 |
@@ -122,6 +122,12 @@ Open, each listed in signoff/pending with its figure:
   of 4.87% at placement and 3.18% at global route, estimates short on the
   long channel wires; top-patch-3).
 - The placed WNS of the top: -2.60 ns against -0.43 ns (top-route-5).
+  The flow's placement repaired slew and capacitance only and left setup
+  to the stage after the tree. The top's placement now repairs setup too
+  (flow/dcmp_top/post_place.tcl). A trial of that hook on top-route-5's
+  placed database, in a session with both corners as in the flow, read
+  -0.06 ns after legalization (26 buffers out, 103 cells resized, 9
+  added). No placed top has been built with it yet.
 - The engine's ECO stage has not been run in its present form. Its last
   run (engine-eco-2, an earlier form that routed every net again in its
   own session) left minimum-area faults, and sign-off reads the engine's
