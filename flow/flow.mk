@@ -122,10 +122,16 @@ $(eval $(call stage_run,finish,route,6_final.gds,do-finish do-gds))
 # with 0.6 (top-eco-6 and 6b).
 #
 # ECO_PATCH_NETS, when set, names nets that get one ECO_PATCH_MASTER buffer
-# beside their driver once the rounds are done, in eco/patch; the patch
-# routes only the nets that it touched, with every other wire held where it
-# is (eco_patch.tcl, eco_held_route.py, eco_held_merge.py), so it moves no
-# other wire. eco/results then names eco/patch/results.
+# beside their driver once the rounds are done, in eco/patch, and
+# ECO_PATCH_PINS pins that get one ECO_PATCH_PIN_MASTER buffer each; the
+# patch routes only the nets that it touched, with every other wire held
+# where it is (eco_patch.tcl, eco_held_route.py, eco_held_merge.py), so it
+# moves no other wire. eco/results then names eco/patch/results. A list set
+# to auto is picked from the last round's extracted result
+# (eco_patch_pick.tcl): the nets with a pin over its slew or capacitance
+# limit, and the SRAM clock pins that lead their registers by more than
+# ECO_PATCH_LEAD_MAX ns. If it picks nothing, eco/results names the last
+# round's results.
 ECO_DIR      := $(LEVEL_DIR)/eco
 ECO_SDC      ?= $(PROJECT_ROOT)/flow/$(LEVEL)/$(LEVEL).sdc
 ECO_ROUTE    ?= flow
@@ -143,18 +149,19 @@ ECO_SKEW_MASTER      ?= sg13g2_buf_2
 ECO_SRAM_LEAD_MAX    ?= 0.97
 ECO_SRAM_LEAD_MIN    ?= 0.83
 ECO_CHAIN_LENGTH     ?= 4
-# The top's two history response nets that sign-off found 0.006 ns over
-# the slew limit on top-eco-6b, at the engine pins u_engine1/hrsp_data[18]
-# and u_engine3/hrsp_data[34]; each is driven by a mux2_2 across 0.76 mm
-ECO_PATCH_NETS_dcmp_top = hrsp_data[82] hrsp_data[226]
+# The top picks its patch from the last round. On top-eco-6b the lists were
+# named by hand: hrsp_data[82] and hrsp_data[226], the two history response
+# nets that sign-off found 0.006 ns over the slew limit (each driven by a
+# mux2_2 across 0.76 mm), and u_reorder.g_bank[0].u_bank.u_macro/B_CLK,
+# whose port led its registers by 1.008 ns (top-patch-3)
+ECO_PATCH_NETS_dcmp_top = auto
 ECO_PATCH_NETS       ?= $(ECO_PATCH_NETS_$(LEVEL))
 ECO_PATCH_MASTER     ?= sg13g2_buf_8
-# The top's SRAM clock pin whose port led its registers by 1.008 ns on
-# top-eco-6b (scripts/clock_slew.tcl), on a net that it shares with its
-# port A pin, which leads by less: a buffer of its own delays it
-ECO_PATCH_PINS_dcmp_top = u_reorder.g_bank[0].u_bank.u_macro/B_CLK
+ECO_PATCH_PINS_dcmp_top = auto
 ECO_PATCH_PINS       ?= $(ECO_PATCH_PINS_$(LEVEL))
 ECO_PATCH_PIN_MASTER ?= sg13g2_buf_1
+# The specification's upper bound of an SRAM clock's lead
+ECO_PATCH_LEAD_MAX   ?= 1.0
 ECO_SETTINGS  = ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CAPACITANCE)" \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPEATER_LENGTH=$(ECO_REPEATER_LENGTH) \
   ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING) ECO_REPEATER_MASTER=$(ECO_REPEATER_MASTER) \
@@ -165,11 +172,12 @@ ECO_SETTINGS  = ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CA
 ECO_INPUTS    = $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/eco_wires.tcl \
   $(PROJECT_ROOT)/flow/common/layer_rc.tsv $(ECO_SDC) \
   $(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS)),$(PROJECT_ROOT)/flow/common/eco_patch.tcl) \
+  $(if $(filter auto,$(ECO_PATCH_NETS) $(ECO_PATCH_PINS)),$(PROJECT_ROOT)/flow/common/eco_patch_pick.tcl $(PROJECT_ROOT)/scripts/clock_slew.tcl) \
   $(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS))$(filter held,$(ECO_ROUTE)),$(addprefix $(PROJECT_ROOT)/flow/common/,eco_held_route.py eco_held_merge.py eco_held_def.py))
 ECO_STEPS     = $(if $(filter flow,$(ECO_ROUTE)),do-5_2_route )$(if $(filter flow held,$(ECO_ROUTE)),do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,do-6_report do-gds)
 
 $(STAMPS)/eco.key: $(STAMPS)/finish.key $(ECO_INPUTS) FORCE
-	@(cat $(STAMPS)/finish.key $(ECO_INPUTS); echo '$(ECO_ROUNDS) $(ECO_SETTINGS) $(ECO_PATCH_NETS) $(ECO_PATCH_MASTER) $(ECO_PATCH_PINS) $(ECO_PATCH_PIN_MASTER)') | sha256sum > $@.new
+	@(cat $(STAMPS)/finish.key $(ECO_INPUTS); echo '$(ECO_ROUNDS) $(ECO_SETTINGS) $(ECO_PATCH_NETS) $(ECO_PATCH_MASTER) $(ECO_PATCH_PINS) $(ECO_PATCH_PIN_MASTER) $(ECO_PATCH_LEAD_MAX)') | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/finish.done $(if $(wildcard $(ECO_DIR)/results/6_final.gds),,FORCE)
@@ -184,15 +192,17 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/finish.done $(if $(wildcard $(EC
 	  test -f $$out/results/6_final.gds; \
 	  input=$$out/results; \
 	done; ln -sfn round$(ECO_ROUNDS)/results $(ECO_DIR)/results
-	$(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS)),$(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco-patch \
-	  RESULTS_DIR=$(ECO_DIR)/round$(ECO_ROUNDS)/results ECO_RESULTS=$(ECO_DIR)/patch/results \
+	$(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS)),$(ECO_SETTINGS) $(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco-patch \
+	  RESULTS_DIR=$(ECO_DIR)/round$(ECO_ROUNDS)/results ECO_RESULTS=$(ECO_DIR)/patch/results ECO_SDC=$(ECO_SDC) \
 	  ECO_PATCH_NETS='$(ECO_PATCH_NETS)' ECO_PATCH_MASTER=$(ECO_PATCH_MASTER) \
 	  ECO_PATCH_PINS='$(ECO_PATCH_PINS)' ECO_PATCH_PIN_MASTER=$(ECO_PATCH_PIN_MASTER) \
+	  ECO_PATCH_LEAD_MAX=$(ECO_PATCH_LEAD_MAX) \
 	  LOG_DIR=$(ECO_DIR)/patch/logs REPORTS_DIR=$(ECO_DIR)/patch/reports && \
+	  if [ -f $(ECO_DIR)/patch/results/7_patch_none ]; then true; else \
 	  $(ORFS) RESULTS_DIR=$(ECO_DIR)/patch/results LOG_DIR=$(ECO_DIR)/patch/logs \
 	  REPORTS_DIR=$(ECO_DIR)/patch/reports OBJECTS_DIR=$(ECO_DIR)/patch/objects \
 	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
-	  ln -sfn patch/results $(ECO_DIR)/results)
+	  ln -sfn patch/results $(ECO_DIR)/results; fi)
 	@test -f $(ECO_DIR)/results/6_final.gds
 	@touch $@
 

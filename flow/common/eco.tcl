@@ -68,27 +68,6 @@ if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
 
 define_process_corner -ext_model_index 0 X
 
-# Sign-off times its slow corner with maximum RC and its fast corner with
-# minimum RC: on this kit the extracted capacitance times 1.12 and 0.88 (the
-# C_UNIT of its corner SPEF files). ECO_CORNER_CAPACITANCE gives the same
-# scale for each corner of the flow, as corner:scale. With the nominal
-# extraction at both corners, the first trial of this stage read -0.204 ns
-# of setup at the slow corner where sign-off read -0.669 ns.
-proc eco_extract {name} {
-  set spef [file join $::env(ECO_RESULTS) $name.spef]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach entry $::env(ECO_CORNER_CAPACITANCE) {
-    lassign [split $entry :] corner scale
-    set copy [file join $::env(ECO_RESULTS) ${name}_$corner.spef]
-    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $copy
-    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $copy} found] || $found != 1} {
-      utl::error FLW 943 "The capacitance unit of $copy was not set to $scale pF."
-    }
-    read_spef -corner $corner $copy
-  }
-}
-
 # Worst and total slack at every corner, slew and capacitance misses, and the
 # worst clock pin slew, as FLW-0945 lines that the run records quote
 proc eco_report {tag} {
@@ -299,20 +278,6 @@ utl::info FLW 949 "ECO buffers $port_buffers input ports at their pins."
 # the strongest cell of its kind up to four times its drive, in up to three
 # rounds. Macro and port drivers stay. The slew limit is held 20% under the
 # constraints' 0.75 ns here, since routing again moves the wires.
-proc eco_violators {} {
-  set report [file join $::env(ECO_RESULTS) eco_violators.rpt]
-  report_check_types -max_slew -max_capacitance -violators > $report
-  set file [open $report]
-  set pins {}
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> name]} {
-      lappend pins $name
-    }
-  }
-  close $file
-  return [lsort -unique $pins]
-}
-
 proc eco_stronger {master} {
   if {![regexp {^(.*)_(\d+)$} [$master getName] -> base drive]} {
     return ""

@@ -18,8 +18,11 @@
 # them. Its input is the routed database before fill (5_2_route.odb) of
 # the last round.
 #
+# ECO_PATCH_NETS and ECO_PATCH_PINS name the nets and pins, or are auto:
+# then eco_patch_pick.tcl has picked them from the last round's result.
+#
 # Inputs:  RESULTS_DIR/5_2_route.odb, ECO_PATCH_NETS, ECO_PATCH_MASTER,
-#          ECO_PATCH_PINS, ECO_PATCH_PIN_MASTER
+#          ECO_PATCH_PINS, ECO_PATCH_PIN_MASTER, ECO_RESULTS/7_patch_pick.tcl
 # Outputs: ECO_RESULTS/7_patch_held.odb and .def, 7_patch_nets.txt (the
 #          nets to route, one a line)
 
@@ -33,13 +36,37 @@ set results $::env(ECO_RESULTS)
 set master  $::env(ECO_PATCH_MASTER)
 set micron  [$block getDbUnitsPerMicron]
 
+set nets [expr {[info exists ::env(ECO_PATCH_NETS)] ? $::env(ECO_PATCH_NETS) : ""}]
 set pins [expr {[info exists ::env(ECO_PATCH_PINS)] ? $::env(ECO_PATCH_PINS) : ""}]
 set pin_master [expr {[info exists ::env(ECO_PATCH_PIN_MASTER)] ? $::env(ECO_PATCH_PIN_MASTER) : ""}]
-if {![llength $::env(ECO_PATCH_NETS)] && ![llength $pins]} {
+
+# auto: the lists that eco_patch_pick.tcl wrote for the last round. If it
+# found nothing, the stage writes 7_patch_none and no database, and the
+# last round stays the result (flow.mk).
+if {$nets eq "auto" || $pins eq "auto"} {
+  set pick [file join $results 7_patch_pick.tcl]
+  if {![file isfile $pick]} {
+    utl::error FLW 985 "ECO patch: $pick is missing."
+  }
+  source $pick
+  if {$nets eq "auto"} {
+    set nets $patch_nets
+  }
+  if {$pins eq "auto"} {
+    set pins $patch_pins
+  }
+  if {![llength $nets] && ![llength $pins]} {
+    set file [open [file join $results 7_patch_none] w]
+    puts $file "eco_patch_pick.tcl found no net and no pin to patch"
+    close $file
+    utl::info FLW 986 "ECO patch: nothing to patch; the last round stays the result."
+    exit 0
+  }
+} elseif {![llength $nets] && ![llength $pins]} {
   utl::error FLW 970 "ECO_PATCH_NETS and ECO_PATCH_PINS name nothing."
 }
 foreach {variable name} [list ECO_PATCH_MASTER $master ECO_PATCH_PIN_MASTER $pin_master] {
-  if {($variable eq "ECO_PATCH_MASTER" || [llength $pins]) && [[ord::get_db] findMaster $name] eq "NULL"} {
+  if {($variable eq "ECO_PATCH_MASTER" ? [llength $nets] : [llength $pins]) && [[ord::get_db] findMaster $name] eq "NULL"} {
     utl::error FLW 971 "$variable '$name' is not a library cell."
   }
 }
@@ -51,7 +78,7 @@ foreach inst [$block getInsts] {
 
 set touched {}
 set index 0
-foreach name $::env(ECO_PATCH_NETS) {
+foreach name $nets {
   set net [get_nets -quiet $name]
   if {$net eq ""} {
     utl::error FLW 972 "ECO patch: no net $name."

@@ -1,8 +1,10 @@
 # ============================================================================
-# eco_wires.tcl : repeaters on long routed nets and clock delays (ECO stage)
+# eco_wires.tcl : extraction, repeaters and clock delays (ECO stage)
 # ============================================================================
 
-# Sourced by eco.tcl. Repairs that sizing cannot make: repeaters along long
+# Sourced by eco.tcl and eco_patch_pick.tcl. Extraction scaled for each
+# corner as sign-off scales it (eco_extract), the pins over their limits
+# (eco_violators), and the repairs that sizing cannot make: repeaters along long
 # routed nets, fewer and stronger buffers on strings of small buffers
 # (eco_collapse_chains), delays ahead of clock leaves and the SRAM clock
 # trim (eco_sram_leads); and the copy of a routed database's constraints
@@ -27,6 +29,47 @@
 # old wire by set_load, from the layer table of the flow's estimates; the
 # wire resistance of those parts is not seen. Capacitance here is in fF and
 # the constraints' unit is pF.
+
+# ----------------------------------------------------------------------------
+# Extraction for every corner, and pins over their limits
+# ----------------------------------------------------------------------------
+
+# Sign-off times its slow corner with maximum RC and its fast corner with
+# minimum RC: on this kit the extracted capacitance times 1.12 and 0.88 (the
+# C_UNIT of its corner SPEF files). ECO_CORNER_CAPACITANCE gives the same
+# scale for each corner of the flow, as corner:scale. With the nominal
+# extraction at both corners, the first trial of this stage read -0.204 ns
+# of setup at the slow corner where sign-off read -0.669 ns.
+proc eco_extract {name} {
+  set spef [file join $::env(ECO_RESULTS) $name.spef]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach entry $::env(ECO_CORNER_CAPACITANCE) {
+    lassign [split $entry :] corner scale
+    set copy [file join $::env(ECO_RESULTS) ${name}_$corner.spef]
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $copy
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $copy} found] || $found != 1} {
+      utl::error FLW 943 "The capacitance unit of $copy was not set to $scale pF."
+    }
+    read_spef -corner $corner $copy
+  }
+}
+
+# Pins over their slew or capacitance limit at any corner, from the timer's
+# report (written to ECO_RESULTS/eco_violators.rpt)
+proc eco_violators {} {
+  set report [file join $::env(ECO_RESULTS) eco_violators.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set pins {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
+}
 
 # ----------------------------------------------------------------------------
 # Wire loads of new nets in written constraints

@@ -42,24 +42,33 @@ flow-eco:
 	    $(OPENROAD_CMD) -no_splash -python $(PATCH_STEPS)/eco_held_merge.py 2>&1 | tee $(LOG_DIR)/7_eco_merge.log; \
 	  test -f $(ECO_RESULTS)/5_2_route.odb; fi
 
-# Patch after the rounds: one buffer on each net of ECO_PATCH_NETS, and
-# those nets routed with every other wire held (eco_patch.tcl,
-# eco_held_route.py, eco_held_merge.py); written as the detailed routing
-# stage's database, for the flow's fill, report and GDS
+# Patch after the rounds: one buffer on each net of ECO_PATCH_NETS and on
+# each pin of ECO_PATCH_PINS, and those nets routed with every other wire
+# held (eco_patch.tcl, eco_held_route.py, eco_held_merge.py); written as the
+# detailed routing stage's database, for the flow's fill, report and GDS.
+# A list set to auto is picked from the last round first
+# (eco_patch_pick.tcl); if nothing is picked, only 7_patch_none is written.
 .PHONY: flow-eco-patch
 flow-eco-patch:
 	mkdir -p $(ECO_RESULTS) $(LOG_DIR) $(REPORTS_DIR)
-	rm -f $(ECO_RESULTS)/7_patch_held.def $(ECO_RESULTS)/7_patch_routed.def $(ECO_RESULTS)/5_2_route.odb
+	rm -f $(ECO_RESULTS)/7_patch_held.def $(ECO_RESULTS)/7_patch_routed.def $(ECO_RESULTS)/5_2_route.odb \
+	  $(ECO_RESULTS)/7_patch_pick.tcl $(ECO_RESULTS)/7_patch_none
+	@if [ "$(ECO_PATCH_NETS)" = auto ] || [ "$(ECO_PATCH_PINS)" = auto ]; then \
+	  ECO_RESULTS=$(ECO_RESULTS) ECO_SDC=$(ECO_SDC) ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CAPACITANCE)" \
+	    ECO_PATCH_LEAD_MAX=$(ECO_PATCH_LEAD_MAX) ECO_CLOCK_CHECK=$(PROJECT_ROOT)/scripts/clock_slew.tcl \
+	    $(OPENROAD_CMD) -no_splash $(PATCH_STEPS)/eco_patch_pick.tcl 2>&1 | tee $(LOG_DIR)/7_patch_pick.log; \
+	  test -f $(ECO_RESULTS)/7_patch_pick.tcl; fi
 	ECO_RESULTS=$(ECO_RESULTS) ECO_PATCH_NETS="$(ECO_PATCH_NETS)" ECO_PATCH_MASTER=$(ECO_PATCH_MASTER) \
 	  ECO_PATCH_PINS="$(ECO_PATCH_PINS)" ECO_PATCH_PIN_MASTER=$(ECO_PATCH_PIN_MASTER) \
 	  $(OPENROAD_CMD) -no_splash $(PATCH_STEPS)/eco_patch.tcl 2>&1 | tee $(LOG_DIR)/7_patch.log
-	test -f $(ECO_RESULTS)/7_patch_held.def
-	ECO_HELD_DEF=$(ECO_RESULTS)/7_patch_held.def ECO_HELD_NETS=$(ECO_RESULTS)/7_patch_nets.txt \
-	  ECO_ROUTED_DEF=$(ECO_RESULTS)/7_patch_routed.def \
-	  $(OPENROAD_CMD) -no_splash -python $(PATCH_STEPS)/eco_held_route.py 2>&1 | tee $(LOG_DIR)/7_patch_route.log
-	test -f $(ECO_RESULTS)/7_patch_routed.def
-	ECO_HELD_ODB=$(ECO_RESULTS)/7_patch_held.odb ECO_HELD_DEF=$(ECO_RESULTS)/7_patch_held.def \
-	  ECO_ROUTED_DEF=$(ECO_RESULTS)/7_patch_routed.def ECO_MERGED_ODB=$(ECO_RESULTS)/5_2_route.odb \
-	  $(OPENROAD_CMD) -no_splash -python $(PATCH_STEPS)/eco_held_merge.py 2>&1 | tee $(LOG_DIR)/7_patch_merge.log
-	test -f $(ECO_RESULTS)/5_2_route.odb
-	cp $(RESULTS_DIR)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	@if [ -f $(ECO_RESULTS)/7_patch_none ]; then echo "ECO patch: nothing to patch"; else set -e; \
+	  test -f $(ECO_RESULTS)/7_patch_held.def; \
+	  ECO_HELD_DEF=$(ECO_RESULTS)/7_patch_held.def ECO_HELD_NETS=$(ECO_RESULTS)/7_patch_nets.txt \
+	    ECO_ROUTED_DEF=$(ECO_RESULTS)/7_patch_routed.def \
+	    $(OPENROAD_CMD) -no_splash -python $(PATCH_STEPS)/eco_held_route.py 2>&1 | tee $(LOG_DIR)/7_patch_route.log; \
+	  test -f $(ECO_RESULTS)/7_patch_routed.def; \
+	  ECO_HELD_ODB=$(ECO_RESULTS)/7_patch_held.odb ECO_HELD_DEF=$(ECO_RESULTS)/7_patch_held.def \
+	    ECO_ROUTED_DEF=$(ECO_RESULTS)/7_patch_routed.def ECO_MERGED_ODB=$(ECO_RESULTS)/5_2_route.odb \
+	    $(OPENROAD_CMD) -no_splash -python $(PATCH_STEPS)/eco_held_merge.py 2>&1 | tee $(LOG_DIR)/7_patch_merge.log; \
+	  test -f $(ECO_RESULTS)/5_2_route.odb; \
+	  cp $(RESULTS_DIR)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc; fi

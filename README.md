@@ -60,10 +60,17 @@ Flat timing passes since it reads the flow's standard-cell Liberty
   modes: every SRAM port leads its registers by 0.805 to 0.988 ns at the
   slow corner, and reorder bank 0 port B by 0.902 ns.
 - `make signoff` runs four rounds of the present stage and then the patch
-  from the flow's routed top (`ECO_ROUNDS = 4`, `ECO_PATCH_NETS`,
-  `ECO_PATCH_PINS`). The rounds above were each made by the stage as it
-  stood then, so a clean build differs from top-patch-3. A clean build
-  has not been run in this form.
+  from the flow's routed top (`ECO_ROUNDS = 4`). The patch now picks its
+  nets and pins from the last round (`ECO_PATCH_NETS = auto`,
+  `ECO_PATCH_PINS = auto`, flow/common/eco_patch_pick.tcl): each signal
+  net with a pin over its slew or capacitance limit on the round's
+  extraction, scaled for each corner as sign-off scales it, and each SRAM
+  clock pin that the project's clock check reads over 1.0 ns ahead of its
+  registers. On top-eco-6b it picks the two nets and the pin that were
+  named by hand for top-patch-3; on top-patch-3 it picks nothing. The
+  rounds above were each made by the stage as it stood then, so a clean
+  build differs from top-patch-3. A clean build has not been run in this
+  form.
 
 ## Targets and results
 
@@ -180,7 +187,7 @@ Verilog and OpenROAD, and `signoff`, the project's sign-off command. Only a
 | `make model` | runs the Murphi models (installs rumur if it is missing) |
 | `make place` | both levels through detailed placement |
 | `make signoff` | both levels to GDS, the whole sign-off of each and the project's own checks (`make checks`) |
-| `make eco-LEVEL` | the ECO stage on a routed level, in four rounds: extraction, repeaters along long routed nets, fewer buffers on buffer strings, delays ahead of clock leaves and SRAM clocks, repair by sizing, slew and hold buffers, far clock chains, port buffers, then the flow's detailed routing again; then the patch (`ECO_PATCH_NETS`, `ECO_PATCH_PINS`), routed with every other wire held (the top's final layout, in build/dcmp_top/eco/results; `make signoff` runs it). With `ECO_ROUTE=none` a round only reports what it would do; `ECO_ROUTE=held` routes a round's nets with every other wire held |
+| `make eco-LEVEL` | the ECO stage on a routed level, in four rounds: extraction, repeaters along long routed nets, fewer buffers on buffer strings, delays ahead of clock leaves and SRAM clocks, repair by sizing, slew and hold buffers, far clock chains, port buffers, then the flow's detailed routing again; then the patch (`ECO_PATCH_NETS`, `ECO_PATCH_PINS`, picked from the last round when `auto`), routed with every other wire held (the top's final layout, in build/dcmp_top/eco/results; `make signoff` runs it). With `ECO_ROUTE=none` a round only reports what it would do; `ECO_ROUTE=held` routes a round's nets with every other wire held |
 
 `build/` may be a link to a folder outside the checkout. Stages of the flow
 run again only when the content of their inputs changes.
