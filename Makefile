@@ -54,7 +54,8 @@ THREADS_dcmp_engine := 6
 THREADS_dcmp_top    := 8
 
 # The top's routing stage runs alone once the engine is done, and its
-# detailed routing is most of the top's run: 14 threads, one core left over
+# detailed routing is most of the top's run: 14 threads, one core left over.
+# The ECO stage routes every net again in each round, at the same count.
 ROUTE_THREADS_dcmp_engine := 6
 ROUTE_THREADS_dcmp_top    := 14
 
@@ -84,8 +85,12 @@ route-%: cts-%
 finish-%: route-%
 	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) flow-finish
 
-eco-%:
-	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) flow-eco
+# Each stage's key leaves the thread count out, so every stage is built by
+# its own target at its own count: the ECO stage after finish-%, which
+# builds the routing at ROUTE_THREADS (without it, `make signoff` had
+# flow.mk build every stage of the top at 8 threads)
+eco-%: finish-%
+	$(FLOW) LEVEL=$* NUM_CORES=$(ROUTE_THREADS_$*) flow-eco
 
 abstract-%:
 	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) abstract ABSTRACT_SOURCE=$(ENGINE_SOURCE)

@@ -180,18 +180,26 @@ $(STAMPS)/eco.key: $(STAMPS)/finish.key $(ECO_INPUTS) FORCE
 	@(cat $(STAMPS)/finish.key $(ECO_INPUTS); echo '$(ECO_ROUNDS) $(ECO_SETTINGS) $(ECO_PATCH_NETS) $(ECO_PATCH_MASTER) $(ECO_PATCH_PINS) $(ECO_PATCH_PIN_MASTER) $(ECO_PATCH_LEAD_MAX)') | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
+# A round that ended with its GDS keeps its folder with the stage's key in
+# round/key: a run that was stopped goes on from the first round that did
+# not end, and a round is done again once any input or an earlier round
+# has changed. The patch is always done again.
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/finish.done $(if $(wildcard $(ECO_DIR)/results/6_final.gds),,FORCE)
-	rm -rf $(ECO_DIR)
-	@set -e; input=$(RESULTS); for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	@set -e; mkdir -p $(ECO_DIR); key=$$(cat $(STAMPS)/eco.key); redo=0; input=$(RESULTS); \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  out=$(ECO_DIR)/round$$round; \
+	  if [ $$redo = 0 ] && [ -f $$out/results/6_final.gds ] && [ "$$(cat $$out/key 2>/dev/null)" = "$$key" ]; then \
+	    echo "ECO round $$round: kept, its inputs are unchanged"; input=$$out/results; continue; fi; \
+	  redo=1; rm -rf $$out; \
 	  $(ECO_SETTINGS) $(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco RESULTS_DIR=$$input \
 	    ECO_RESULTS=$$out/results ECO_SDC=$(ECO_SDC) ECO_TCL=$(PROJECT_ROOT)/flow/common/eco.tcl \
 	    LOG_DIR=$$out/logs REPORTS_DIR=$$out/reports; \
 	  $(ORFS) RESULTS_DIR=$$out/results LOG_DIR=$$out/logs REPORTS_DIR=$$out/reports \
 	    OBJECTS_DIR=$$out/objects $(ECO_STEPS); \
 	  test -f $$out/results/6_final.gds; \
+	  echo "$$key" > $$out/key; \
 	  input=$$out/results; \
-	done; ln -sfn round$(ECO_ROUNDS)/results $(ECO_DIR)/results
+	done; rm -rf $(ECO_DIR)/patch; ln -sfn round$(ECO_ROUNDS)/results $(ECO_DIR)/results
 	$(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS)),$(ECO_SETTINGS) $(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco-patch \
 	  RESULTS_DIR=$(ECO_DIR)/round$(ECO_ROUNDS)/results ECO_RESULTS=$(ECO_DIR)/patch/results ECO_SDC=$(ECO_SDC) \
 	  ECO_PATCH_NETS='$(ECO_PATCH_NETS)' ECO_PATCH_MASTER=$(ECO_PATCH_MASTER) \

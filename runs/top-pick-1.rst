@@ -7,7 +7,7 @@ top-pick-1
 
 Trials of the patch stage with its nets and pins picked from the last
 round (ECO_PATCH_NETS = ECO_PATCH_PINS = auto, flow/common/eco_patch_pick.tcl,
-the commit after bf56677), run with ``flow-eco-patch`` of
+commit 99dadee), run with ``flow-eco-patch`` of
 flow/common/environment.mk from a snapshot of flow/common, on 4 threads:
 
 - top-pick-1: on top-eco-6b (eco/round6b), the input of top-patch-3;
