@@ -66,3 +66,14 @@ The highest SRAM lead there is 0.988 ns (reorder bank 3 port A). With
 nothing picked, flow.mk leaves eco/results on the last round.
 
 The top's ECO_PATCH_NETS and ECO_PATCH_PINS are now auto.
+
+A trial round of the ECO stage (``ECO_ROUTE=none``) of the same commit on
+top-eco-6b, with eco_extract and eco_violators now in eco_wires.tcl, reads
+as the stage of commit 3dfb3f1 did on the same input:
+
+::
+
+  [INFO FLW-0945] ECO before slow: setup 0.094 ns, hold 0.078 ns
+  [INFO FLW-0938] ECO upsizes 25 drivers for slew and capacitance; 147 pins still over 0.6 ns.
+  [INFO FLW-0937] ECO buffers 54 nets that still miss the slew limit beside their drivers.
+  [INFO FLW-0945] ECO planned slow: setup 0.424 ns, hold 0.095 ns
