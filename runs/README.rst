@@ -375,6 +375,15 @@ a run reaches global and detailed routing.
      - .
      - .
      - .
+   * - engine-eco-3
+     - engine-route-4, then a trial round of the ECO stage of 175e7bf
+     - trial (no database): no wire, clock or SRAM repair; would upsize 308 drivers and buffer 199 nets for the 0.6 ns slew margin
+     - +0.178 (session), +0.557 planned
+     - .
+     - +0.045 (session, fast)
+     - .
+     - .
+     - .
    * - top-eco-8
      - top-eco-6b, then 3dfb3f1 (margin 0.6 ns)
      - eighth ECO round with the flow's detailed routing of every net; stopped in detailed routing (35,869 violations after the first pass) to free cores
@@ -562,6 +571,11 @@ top-patch-1.rst
   stopped at 62 and 81 router violations. top-patch-3 adds a delay on
   one SRAM clock pin, passes the project's clock slew check, and ends in
   SIGNOFF PASS: the top's result.
+
+engine-eco-3.rst
+  A trial round of the present ECO stage on the engine's finish stage:
+  nothing that sign-off asks for, only slew repair to the stage's own
+  margin. The engine stays signed off from its finish stage.
 
 top-place-11.rst
   Setup repair at the end of the top's placement, tried on top-route-5's

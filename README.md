@@ -135,10 +135,13 @@ Open, each listed in signoff/pending with its figure:
   placed database, in a session with both corners as in the flow, read
   -0.06 ns after legalization (26 buffers out, 103 cells resized, 9
   added). No placed top has been built with it yet.
-- The engine's ECO stage has not been run in its present form. Its last
-  run (engine-eco-2, an earlier form that routed every net again in its
-  own session) left minimum-area faults, and sign-off reads the engine's
-  finish stage.
+- The engine is not taken through the ECO stage. A trial round of the
+  present stage on its finish stage (engine-eco-3) finds no long wire,
+  clock leaf or SRAM clock to repair; it would only upsize 308 drivers
+  and buffer 199 nets to hold slew 20% under the limit, which the
+  engine's sign-off does not need. Its figures differ from the engine's
+  sign-off (setup +0.178 against +0.218 ns at the slow corner); the
+  cause was not traced.
 - Held routing of a whole ECO round stops with 62 to 81 router
   violations (top-eco-9). The violations were not located. The rounds
   therefore keep the flow's detailed routing of every net, which moves
