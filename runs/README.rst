@@ -384,6 +384,15 @@ a run reaches global and detailed routing.
      - .
      - .
      - .
+   * - top-route-10
+     - 217f7f6, from an empty build folder (make signoff)
+     - engine bit for bit engine-route-4; top placed with its setup repair, tree built; routing under way
+     - -0.030 placed, +0.007 after the tree
+     - -0.06 placed
+     - .
+     - .
+     - .
+     - 68,688 placed cells, 62.7%
    * - top-eco-8
      - top-eco-6b, then 3dfb3f1 (margin 0.6 ns)
      - eighth ECO round with the flow's detailed routing of every net; stopped in detailed routing (35,869 violations after the first pass) to free cores
@@ -576,6 +585,11 @@ engine-eco-3.rst
   A trial round of the present ECO stage on the engine's finish stage:
   nothing that sign-off asks for, only slew repair to the stage's own
   margin. The engine stays signed off from its finish stage.
+
+top-route-10.rst
+  `make signoff` from an empty build folder. The engine is bit for bit
+  the signed-off engine-route-4, and the top with the placement's setup
+  repair reads -0.030 ns placed and +0.007 ns after the tree.
 
 top-place-11.rst
   Setup repair at the end of the top's placement, tried on top-route-5's

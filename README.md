@@ -18,8 +18,9 @@ the routed engine in runs/pictures/dcmp_engine_routed.png.
 
 Both levels are signed off: each ends in SIGNOFF PASS. The RTL is frozen at
 commit d4f7fc7. One of the project's own checks is still open at the top,
-the layer-RC correlation, with the top's cell count and placed WNS (below).
-Flat timing passes since it reads the flow's standard-cell Liberty
+the layer-RC correlation, with the top's cell count (below). Flat timing
+passes since it reads the flow's standard-cell Liberty, and the placed top
+meets the specification's placed timing since its placement repairs setup
 (below).
 
 - The engine is signed off. Its whole sign-off run on the database rebuilt
@@ -69,8 +70,15 @@ Flat timing passes since it reads the flow's standard-cell Liberty
   registers. On top-eco-6b it picks the two nets and the pin that were
   named by hand for top-patch-3; on top-patch-3 it picks nothing. The
   rounds above were each made by the stage as it stood then, so a clean
-  build differs from top-patch-3. A clean build has not been run in this
-  form.
+  build differs from top-patch-3.
+- A build from an empty folder is under way: `make signoff` in a fresh
+  clone (run top-route-10, commit 217f7f6). Its engine is bit for bit
+  the signed-off engine-route-4 (the same 6_final.odb), and its top is bit
+  for bit top-route-5 up to the placement's repair of slew. With the new
+  setup repair the placed top reads -0.030 ns, and the tree's repair ends
+  at +0.007 ns (top-route-5: -0.246 ns). Its routing, ECO rounds, patch
+  and sign-off have not ended yet; the figures above stay top-patch-3's
+  until they do.
 
 ## Targets and results
 
@@ -97,7 +105,7 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | Top DRC, LVS | clean | DRC 0 (the kit's main rules, as at a release; extra rules and density not run), LVS clean; router 0 violations | top-patch-3 |
 | Top IR drop | 1.5% share of 3% | 0.092% (static, fed at the TopMetal2 pins) | top-patch-3 |
 | Top power, workload | | 230.6 mW at the typical corner (each engine counted with the 35.7 mW of its own run) | top-patch-3 |
-| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.59 ns; top -2.60 ns clk_core (TNS -206 ns), -0.246 ns after the tree's repair (ideal clocks before the tree, flow estimates); with the dispatcher move (off by default) -1.51 ns placed and +0.001 ns after the tree, but global routing overflows | engine-place-1; top-route-5; top-route-9 |
+| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.59 ns; top -0.030 ns clk_core (TNS -0.06 ns) and +0.731 ns clk_egress, after the placement's setup repair (ideal clocks, flow estimates, flow/dcmp_top/report_place.tcl), and +0.007 ns after the tree's repair; before the placement's setup repair -2.60 ns (top-route-5) | engine-place-1; top-route-10 (`make signoff` from an empty build folder, commit 217f7f6) |
 | SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.926 to 0.940 ns by scripts/clock_slew.tcl, slew under 0.05 ns; top 0.805 to 0.988 ns by scripts/clock_slew.tcl's per-port registers at the slow corner, slew under 0.08 ns (top-eco-6b: reorder bank 0 port B at 1.008 ns); the floorplan report's leads over all of each macro's registers pass | engine-route-4; top-patch-3 |
 | Engine tree | fanout 8 | insertion 1.487 / 1.679 / 1.765 ns, skew 0.278 ns, 131 hold buffers | engine-route-4 (scripts/clock_floorplan_report.tcl) |
 | Top tree | balanced to the engines' views | target 3.630 ns, 324 pad buffers, 292 hold buffers (top-route-5); the ECO chained 8 far leaf nets with 20 buffers (top-eco-1), delayed clock leaves whose registers miss setup (top-eco-3 to 6b) and trimmed SRAM clocks, by lead buffers and by taking out trunk pad buffers (top-eco-6b); clock slew at register pins 107 ps at most, port skew 0.275 ns; sign-off's clocks check passes | top-route-5, top-eco-1 to top-eco-6b |
@@ -122,19 +130,12 @@ SIGNOFF PASS (engine-route-4; top-patch-3), the top's ECO stage and patch
 stage, and the project's own checks (scripts/, `make checks`), run on both
 levels.
 
-Open, each listed in signoff/pending with its figure:
+Open; the first item is listed in signoff/pending with its figures:
 
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
   (engine: 16 and 17 short port paths over 10%; top: mean absolute errors
   of 4.87% at placement and 3.18% at global route, estimates short on the
   long channel wires; top-patch-3).
-- The placed WNS of the top: -2.60 ns against -0.43 ns (top-route-5).
-  The flow's placement repaired slew and capacitance only and left setup
-  to the stage after the tree. The top's placement now repairs setup too
-  (flow/dcmp_top/post_place.tcl). A trial of that hook on top-route-5's
-  placed database, in a session with both corners as in the flow, read
-  -0.06 ns after legalization (26 buffers out, 103 cells resized, 9
-  added). No placed top has been built with it yet.
 - The engine is not taken through the ECO stage. A trial round of the
   present stage on its finish stage (engine-eco-3) finds no long wire,
   clock leaf or SRAM clock to repair; it would only upsize 308 drivers
@@ -146,7 +147,10 @@ Open, each listed in signoff/pending with its figure:
   violations (top-eco-9). The violations were not located. The rounds
   therefore keep the flow's detailed routing of every net, which moves
   long wires that they did not repair by 0.1 to 0.3 ns.
-- A clean `make signoff` with the present stages has not been run.
+- A clean `make signoff` with the present stages has not ended: run
+  top-route-10 is under way (above). Until it ends, the top's sign-off
+  figures are those of top-patch-3, a layout that the present stages do
+  not rebuild.
 
 Not checked, or checked only in part, at the top (top-patch-3):
 
