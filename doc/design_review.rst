@@ -120,7 +120,10 @@ requirement or not work, and medium where a requirement or budget was at risk.
        fast corner); the patch stage's buffer on that port's clock pin
        (run top-patch-3) brings it to 0.902 ns, every port to 0.805 to
        0.988 ns with a clock slew of 0.076 ns at most, and sign-off hold
-       still passes (+0.064 ns at the fast corner)
+       still passes (+0.064 ns at the fast corner); read with the flow's
+       standard-cell Liberty, as sign-off reads it, the ports lead by
+       0.806 to 0.988 ns; the patch stage now picks such a pin itself
+       from the last round, by scripts/clock_slew.tcl (run top-pick-1)
    * - 10
      - An egress reset empties the FIFO in mid-packet and the tail leaves as
        a good packet.
