@@ -147,8 +147,8 @@ TOP_OUT     := build/signoff/dcmp_top
 # Sign-off's extracted parasitics of a level and corner (slow, typ, fast)
 SPEF = $$(ls build/signoff/$(1)/parasitics/$(2)_*.spef)
 
-.PHONY: checks check-scan check-flat check-slew check-tm2 check-rc-% check-margins-% check-clock-%
-checks: check-scan check-flat check-slew check-tm2 reset-x \
+.PHONY: checks check-scan check-flat check-slew check-tm2 check-antenna check-rc-% check-margins-% check-clock-%
+checks: check-scan check-flat check-slew check-tm2 check-antenna reset-x \
   check-rc-dcmp_engine check-rc-dcmp_top check-margins-dcmp_engine check-margins-dcmp_top \
   check-clock-dcmp_engine check-clock-dcmp_top
 
@@ -180,6 +180,12 @@ check-slew:
 
 check-tm2:
 	$(KIT_PYTHON) scripts/check_tm2_spacing.py --gds $(FINAL_dcmp_top)/6_final.gds --top dcmp_top
+
+# The top's GDS, engines included, by the kit's antenna deck with only diodes
+# counted as protection (about 45 minutes)
+check-antenna:
+	$(PYTHON) scripts/antenna_strict.py --gds $(FINAL_dcmp_top)/6_final.gds --top dcmp_top \
+	  --work $(CHECKS)/antenna/dcmp_top
 
 check-rc-%:
 	$(PYTHON) scripts/rc_correlation.py --environment build/$*/stamps/orfs.env \

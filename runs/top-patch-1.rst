@@ -343,3 +343,44 @@ reorder bank 0 port B by 0.903 ns.
 
 With 0.1.4 the flat analysis read -0.075 ns (section 7). The README lists
 that revision as not checked.
+
+10. Antennas and density on top-patch-3's GDS
+==============================================
+
+The engine's abstract carries no antenna areas, so sign-off's antenna
+check leaves the gates behind the engine boundary out. top-patch-3's GDS
+(engines included) was run through a copy of the kit's antenna deck in
+which only a diode protects a gate, the strictness that the sign-off
+tool's notes on this kit describe: 45 minutes on one thread. That run's
+copy of the deck was made by hand with the three edits of the notes;
+scripts/antenna_strict.py now writes the same file at run time (compared
+byte for byte) and reads the report, and read this run's report as
+below. Ten gates are over the deck's cumulative limit of 200, each with
+two gate shapes:
+
+::
+
+  (1235.58, 454.2) 273.7   fanout64837/A, on hreq_row[20] from u_engine2
+  (1210.14, 489.96) 246.1  fanout64833/A, on hreq_row[22] from u_engine2
+  (1313.82, 2243.88) 244.1 fanout64898/A, on hreq_row[4] from u_engine0
+  seven more at 200.0 to 215.1, at SRAM inputs of history banks 2, 4, 7
+  and reorder bank 3 and inside u_engine2
+
+The notes allow up to 220 to stand, so three gates fail. Each is a fanout
+buffer that a repair after global routing put on an engine output's net:
+the flow puts a diode beside each gate that an engine output drives before
+global routing (pre_global_route.tcl), and 107 such later gates on
+top-patch-3 are on nets with no diode at all. The ECO stage now adds a
+diode beside each gate on the engine boundary whose net has none, after
+its repairs (eco.tcl, step 3b). A trial round on top-patch-3 adds 118
+(the 107 and 11 behind its own new slew buffers) and plans the same
+timing as without them (+0.424 ns setup, +0.095 ns hold at the slow
+corner). The signoff/pending row antenna_strict holds the figure until a
+layout built with the stage passes.
+
+The kit's density deck on the same GDS (its run_drc.py with
+``--density_only``, 60 minutes) fails, since the top has no metal fill:
+Activ 30.0% (at least 35%), Metal1 25.3%, Metal2 15.5%, Metal3 21.0%,
+Metal4 15.9%, Metal5 11.6% (at least 35% each), TopMetal1 11.9% and
+TopMetal2 23.3% (at least 25%). Sign-off's DRC runs the main rules, as a
+release does, and passes.

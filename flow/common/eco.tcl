@@ -422,6 +422,75 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
 repair_timing -hold -hold_margin 0.08 -verbose
 
 # ----------------------------------------------------------------------------
+# 3b. Diodes at the engine boundary
+# ----------------------------------------------------------------------------
+
+# The engine's abstract carries no antenna areas, so the top puts a diode
+# beside each engine input and beside each gate that an engine output drives
+# before its global routing (pre_global_route.tcl). Buffers that a later
+# repair puts on an engine output's net are gates without one: the kit's
+# antenna deck, with a driver that only a higher metal joins not counted,
+# read cumulative ratios of 244 to 274 (limit 200) at three fanout buffers
+# on hreq_row nets of top-patch-3, whose nets had no diode at all; 107
+# gates there were on such nets. Each gate on a net with no diode, an engine
+# input or a gate that an engine output drives, gets one beside it. (A
+# diode within 10 um of each gate instead would have added 729, most of them
+# beside gates whose net's diode the legalizer had moved a little away.)
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc eco_has_diode {net} {
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach engine [$block getInsts] {
+  if {![[$engine getMaster] isBlock] || [string match RM_IHPSG13_* [[$engine getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$engine getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set gates {}
+    if {[$iterm isInputSignal]} {
+      lappend gates $iterm
+    } else {
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {$load ne $iterm && [$load isInputSignal] && [$master getType] eq "CORE"
+            && [$master getName] ne "sg13g2_antennanp"} {
+          lappend gates $load
+        }
+      }
+    }
+    if {[eco_has_diode $net]} {
+      continue
+    }
+    foreach gate $gates {
+      lassign [$gate getAvgXY] ok x y
+      if {!$ok} {
+        continue
+      }
+      set name "eco_diode_$diodes"
+      for {set round 2} {[$block findInst $name] ne "NULL"} {incr round} {
+        set name "eco_diode_${diodes}_r$round"
+      }
+      set diode [odb::dbInst_create $block $diode_master $name]
+      [$diode findITerm A] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+  }
+}
+global_connect
+utl::info FLW 989 "ECO adds $diodes antenna diodes at gates on the engine boundary that had none."
+
+# ----------------------------------------------------------------------------
 # 4. Legalization of the new and resized cells only
 # ----------------------------------------------------------------------------
 

@@ -130,8 +130,10 @@ SIGNOFF PASS (engine-route-4; top-patch-3), the top's ECO stage and patch
 stage, and the project's own checks (scripts/, `make checks`), run on both
 levels.
 
-Open; the first item is listed in signoff/pending with its figures:
+Open; the first two items are listed in signoff/pending with their figures:
 
+- antenna_strict: 3 gates of top-patch-3 over an antenna ratio of 220 by
+  the kit's deck with only diodes counted (below).
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
   (engine: 16 and 17 short port paths over 10%; top: mean absolute errors
   of 4.87% at placement and 3.18% at global route, estimates short on the
@@ -164,9 +166,16 @@ Not checked, or checked only in part, at the top (top-patch-3):
 - DRC ran the kit's main rules only (`[decks] extra_rules = false`, as a
   release of over 10,000 cells does), and no density rules: the GDS has no
   metal fill.
-- Antennas at the engines' inputs: the engine's abstract LEF carries no
-  ANTENNAGATEAREA, so sign-off's antenna check leaves those pins out; the
-  flow puts a diode beside each of them.
+- Antennas at the engine boundary: the engine's abstract LEF carries no
+  antenna areas, so sign-off's antenna check leaves those gates out. The
+  project's own check (scripts/antenna_strict.py, the kit's deck with only
+  diodes counted) fails top-patch-3 on 3 gates over a ratio of 220
+  (273.7 at most), fanout buffers on engine outputs whose nets have no
+  diode; 7 more are at 200 to 215. The ECO stage now adds those diodes
+  (signoff/pending row antenna_strict).
+- Density: the kit's density rules fail on top-patch-3, which has no
+  metal fill (Metal2 15.5%, Metal5 11.6% against at least 35%; run
+  record top-patch-1, section 10).
 - Clock slew at register clock pins: scripts/clock_slew.tcl holds clock pins
   to a limit only where the SDC sets `set_max_transition -clock_path`, which
   the constraints do not, so it judges only the SRAM clock pins; on
