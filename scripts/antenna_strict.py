@@ -63,7 +63,8 @@ def write_deck(work):
 
 
 def run_deck(deck, gds, top, work, timeout):
-    report = work / "antenna.lyrdb"
+    # The deck reads a relative report path from the GDS's folder
+    report = (work / "antenna.lyrdb").resolve()
     if report.exists():
         report.unlink()
     log = work / "antenna.log"
