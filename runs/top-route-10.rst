@@ -74,8 +74,40 @@ setup after the tree's repair      -0.246 ns           +0.007 ns
 hold buffers after the tree        292                 279
 =================================  ==================  ==================
 
-4. Not yet run
+4. Routing and finish
+=====================
+
+Global routing (21 minutes) ended with no overflow, and detailed routing
+(59 minutes on 14 threads, alone on the machine but for one-thread checks)
+with no violation. The flow's final report gives setup -0.35 ns (TNS
+-12.96 ns) in its own session; top-route-5's gave -0.20 ns (-10.37 ns).
+
+5. ECO rounds
+=============
+
+The stage's own extraction, scaled for each corner as sign-off scales it:
+
+=============================  ==================  ==================
+Figure                         before round 1      after round 1
+=============================  ==================  ==================
+setup, slow corner             -0.841 ns           -0.288 ns
+hold, fast corner              -0.029 ns           -0.028 ns
+clock pins over 0.15 ns        22                  0
+=============================  ==================  ==================
+
+Round 1 chained 6 far clock nets (16 buffers), buffered one input port,
+put 164 repeaters on 125 long nets (after taking out 28 that the
+legalizer had moved over 250 um), made 161 buffer strings into single
+nets (2,003 buffers out), moved 7 SRAM clocks, upsized 167 drivers,
+buffered 123 nets beside their drivers, and added 109 antenna diodes at
+gates on the engine boundary whose nets had none (the stage's new step).
+Its detailed routing ended with no violation. top-route-5 read -0.669 ns
+before its first round, so this route starts 0.17 ns further back.
+
+6. Not yet run
 ==============
 
-Routing, the four ECO rounds, the patch, the whole sign-off of both
-levels and `make checks` had not ended when this record was written.
+Rounds 2 to 4, the patch, the whole sign-off of both levels and `make
+checks` had not ended when this record was written. The ECO stage keeps
+each finished round (round1/key), so a later `make signoff` goes on from
+the first round that did not end.

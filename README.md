@@ -76,9 +76,11 @@ meets the specification's placed timing since its placement repairs setup
   the signed-off engine-route-4 (the same 6_final.odb), and its top is bit
   for bit top-route-5 up to the placement's repair of slew. With the new
   setup repair the placed top reads -0.030 ns, and the tree's repair ends
-  at +0.007 ns (top-route-5: -0.246 ns). Its routing, ECO rounds, patch
-  and sign-off have not ended yet; the figures above stay top-patch-3's
-  until they do.
+  at +0.007 ns (top-route-5: -0.246 ns). Routing ended with no overflow
+  and no violation; the ECO stage's extraction read -0.841 ns of setup
+  before round 1 and -0.288 ns after it (top-route-5: -0.669 ns before
+  its first round). Rounds 2 to 4, the patch and sign-off have not ended
+  yet; the figures above stay top-patch-3's until they do.
 
 ## Targets and results
 
