@@ -351,12 +351,21 @@ The engine's abstract carries no antenna areas, so sign-off's antenna
 check leaves the gates behind the engine boundary out. top-patch-3's GDS
 (engines included) was run through a copy of the kit's antenna deck in
 which only a diode protects a gate, the strictness that the sign-off
-tool's notes on this kit describe: 45 minutes on one thread. That run's
-copy of the deck was made by hand with the three edits of the notes;
-scripts/antenna_strict.py now writes the same file at run time (compared
-byte for byte) and reads the report, and read this run's report as
-below. Ten gates are over the deck's cumulative limit of 200, each with
-two gate shapes:
+tool's notes on this kit describe: 45 minutes on one thread, with a
+copy of the deck made by hand. scripts/antenna_strict.py writes the same
+copy at run time (compared byte for byte). Its first run stopped with no
+report, since the deck reads a relative report path from the GDS's
+folder; with an absolute path its second run (commit a5ceed9, 1 h 50 min
+beside the routing of top-route-10) ends:
+
+::
+
+  20 gate shapes over the deck's limit, 6 over 220
+  FAIL  6 gate shapes over a cumulative ratio of 220, the worst 273.7 at (1235.580, 454.200)
+  ANTENNA STRICT FAIL
+
+Ten gates are over the deck's cumulative limit of 200, each with two gate
+shapes:
 
 ::
 
