@@ -87,13 +87,17 @@ with no violation. The flow's final report gives setup -0.35 ns (TNS
 
 The stage's own extraction, scaled for each corner as sign-off scales it:
 
-=============================  ==================  ==================
-Figure                         before round 1      after round 1
-=============================  ==================  ==================
-setup, slow corner             -0.841 ns           -0.288 ns
-hold, fast corner              -0.029 ns           -0.028 ns
-clock pins over 0.15 ns        22                  0
-=============================  ==================  ==================
+=============================  ==============  ==============  ==============
+Figure                         before round 1  after round 1   after round 2
+=============================  ==============  ==============  ==============
+setup, slow corner             -0.841 ns       -0.288 ns       +0.088 ns
+hold, slow corner              +0.070 ns       +0.071 ns       +0.088 ns
+hold, fast corner              -0.029 ns       -0.028 ns       +0.069 ns
+clock pins over 0.15 ns        22              0               0
+pins over the slew limit       .               .               4 or more,
+                                                               up to 1.24 ns
+router violations              0               0               4
+=============================  ==============  ==============  ==============
 
 Round 1 chained 6 far clock nets (16 buffers), buffered one input port,
 put 164 repeaters on 125 long nets (after taking out 28 that the
@@ -104,10 +108,23 @@ gates on the engine boundary whose nets had none (the stage's new step).
 Its detailed routing ended with no violation. top-route-5 read -0.669 ns
 before its first round, so this route starts 0.17 ns further back.
 
+Round 2 put 47 repeaters on long nets, made 6 buffer strings into single
+nets (83 buffers out), upsized 45 drivers, buffered 31 nets beside their
+drivers, added 45 hold buffers and 3 boundary diodes. Its detailed
+routing (47 minutes) ended with 4 violations after 60 passes: Metal4
+shorts of net39109 (from place39110 to
+u_history.g_bank[5].u_arbiter.request_data[35], 775 um along the top edge
+of history bank 5's macro) with the macro's VDD and VSS pins, at
+(1680.9, 202.3) and (1741.8, 202.3). The stage does not stop on router
+violations: the next round routes every net again. Only the last round's
+routing stays, so the stage's result has to be checked for them; sign-off's
+DRC would fail on them. Its report at the slow corner names slew misses on
+repeater and wire nets up to 1.24 ns (limit 0.75 ns).
+
 6. Not yet run
 ==============
 
-Rounds 2 to 4, the patch, the whole sign-off of both levels and `make
+Rounds 3 and 4, the patch, the whole sign-off of both levels and `make
 checks` had not ended when this record was written. The ECO stage keeps
 each finished round (round1/key), so a later `make signoff` goes on from
 the first round that did not end.

@@ -78,9 +78,12 @@ meets the specification's placed timing since its placement repairs setup
   setup repair the placed top reads -0.030 ns, and the tree's repair ends
   at +0.007 ns (top-route-5: -0.246 ns). Routing ended with no overflow
   and no violation; the ECO stage's extraction read -0.841 ns of setup
-  before round 1 and -0.288 ns after it (top-route-5: -0.669 ns before
-  its first round). Rounds 2 to 4, the patch and sign-off have not ended
-  yet; the figures above stay top-patch-3's until they do.
+  before round 1, -0.288 ns after it and +0.088 ns after round 2, with
+  hold +0.069 ns at the fast corner (top-route-5: -0.669 ns before its
+  first round). Round 2's routing left 4 Metal4 shorts on one net at
+  history bank 5's edge, and slew misses remain. Rounds 3 and 4, the
+  patch and sign-off have not ended yet; the figures above stay
+  top-patch-3's until they do.
 
 ## Targets and results
 
