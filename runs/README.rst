@@ -386,12 +386,12 @@ a run reaches global and detailed routing.
      - .
    * - top-route-10
      - 217f7f6, from an empty build folder (make signoff)
-     - engine bit for bit engine-route-4; top placed with its setup repair, tree built; routing under way
-     - -0.030 placed, +0.007 after the tree
+     - engine bit for bit engine-route-4; top placed with its setup repair, routed with no violation; ECO rounds 1 and 2 kept (round 2: 4 router shorts on one net), stopped at round 3's routing
+     - -0.030 placed, +0.007 after the tree, -0.841 routed (extracted), +0.088 after ECO round 2
      - -0.06 placed
-     - .
-     - .
-     - .
+     - +0.069 (extracted, fast, after round 2)
+     - 0
+     - 4 (router, round 2)
      - 68,688 placed cells, 62.7%
    * - top-eco-8
      - top-eco-6b, then 3dfb3f1 (margin 0.6 ns)

@@ -81,9 +81,10 @@ meets the specification's placed timing since its placement repairs setup
   before round 1, -0.288 ns after it and +0.088 ns after round 2, with
   hold +0.069 ns at the fast corner (top-route-5: -0.669 ns before its
   first round). Round 2's routing left 4 Metal4 shorts on one net at
-  history bank 5's edge, and slew misses remain. Rounds 3 and 4, the
-  patch and sign-off have not ended yet; the figures above stay
-  top-patch-3's until they do.
+  history bank 5's edge, and slew misses remain. The run was stopped at
+  the start of round 3's routing; a `make signoff` in the same folder
+  goes on from round 3. Rounds 3 and 4, the patch and sign-off have not
+  run; the figures above stay top-patch-3's until they do.
 
 ## Targets and results
 
