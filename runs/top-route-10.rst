@@ -128,9 +128,10 @@ Round 3's session upsized 22 drivers, buffered 12 nets beside their
 drivers, added 14 hold buffers and 4 boundary diodes, and handed 633
 rerouted nets to the flow's detailed routing. The run was stopped at the
 start of that routing, since it could not have ended in the time left.
-Rounds 1 and 2 are kept with their key (cf2fba4a...). The clone was then
-brought to commit d46fea9, which changes no input of the ECO stage, so
-`make signoff` in the same clone and build folder goes on from round 3.
+Rounds 1 and 2 are kept with their key (cf2fba4a...). The clone then took
+the later commits, which change documents and scripts/antenna_strict.py
+only, none of them an input of the ECO stage, so `make signoff` in the
+same clone and build folder goes on from round 3.
 
 Round 4, the patch, the whole sign-off of both levels and `make checks`
 have not run.
