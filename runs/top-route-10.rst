@@ -18,7 +18,9 @@ synthesis, the clone took commit 5c35a9f (so that the ECO stage follows
 finish-% and routes at the routing thread count), and `make signoff` was
 started again at commit 217f7f6. Every engine stage was kept, since the
 content of its inputs had not changed, and the top started from an empty
-folder.
+folder. During the top's routing the clone took commit 9c4beaa (the ECO
+stage's boundary diodes, the antenna check), before the ECO stage began,
+so the ECO stage is that commit's.
 
 2. Engine
 =========

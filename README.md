@@ -17,8 +17,9 @@ north-east corner. The placed top is in runs/pictures/dcmp_top_placed.png and
 the routed engine in runs/pictures/dcmp_engine_routed.png.
 
 Both levels are signed off: each ends in SIGNOFF PASS. The RTL is frozen at
-commit d4f7fc7. One of the project's own checks is still open at the top,
-the layer-RC correlation, with the top's cell count (below). Flat timing
+commit d4f7fc7. Two of the project's own checks are still open at the top,
+the layer-RC correlation and the strict antenna check, with the top's cell
+count (below). Flat timing
 passes since it reads the flow's standard-cell Liberty, and the placed top
 meets the specification's placed timing since its placement repairs setup
 (below).
@@ -72,7 +73,8 @@ meets the specification's placed timing since its placement repairs setup
   rounds above were each made by the stage as it stood then, so a clean
   build differs from top-patch-3.
 - A build from an empty folder is under way: `make signoff` in a fresh
-  clone (run top-route-10, commit 217f7f6). Its engine is bit for bit
+  clone (run top-route-10, started at commit 217f7f6; its ECO stage is
+  that of commit 9c4beaa, with the boundary diodes). Its engine is bit for bit
   the signed-off engine-route-4 (the same 6_final.odb), and its top is bit
   for bit top-route-5 up to the placement's repair of slew. With the new
   setup repair the placed top reads -0.030 ns, and the tree's repair ends
