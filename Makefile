@@ -148,9 +148,10 @@ TOP_OUT     := build/signoff/dcmp_top
 SPEF = $$(ls build/signoff/$(1)/parasitics/$(2)_*.spef)
 
 .PHONY: checks check-scan check-flat check-slew check-tm2 check-antenna check-rc-% check-margins-% check-clock-%
-checks: check-scan check-flat check-slew check-tm2 check-antenna reset-x \
+CHECK_TARGETS := check-scan check-flat check-slew check-tm2 check-antenna reset-x \
   check-rc-dcmp_engine check-rc-dcmp_top check-margins-dcmp_engine check-margins-dcmp_top \
   check-clock-dcmp_engine check-clock-dcmp_top
+checks: $(CHECK_TARGETS)
 
 check-scan:
 	$(PYTHON) scripts/scan_shift.py $(FINAL_dcmp_engine)/6_final.odb \
@@ -205,10 +206,18 @@ check-clock-%:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff
+# Each level's sign-off and the strict antenna check, which reads only the
+# top's GDS, run side by side once both levels are built; the other checks
+# read sign-off's parasitics and follow. signoff-LEVEL alone runs one
+# level's sign-off on what is built.
+LATE_CHECKS := $(filter-out check-antenna,$(CHECK_TARGETS))
+
+.PHONY: signoff signoff-dcmp_engine signoff-dcmp_top
 signoff: eco-dcmp_top
 	@status=0; \
-	$(SIGNOFF) run signoff/dcmp_engine.toml -j $(JOBS) || status=1; \
-	$(SIGNOFF) run signoff/dcmp_top.toml -j $(JOBS) || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k -j 3 signoff-dcmp_engine signoff-dcmp_top check-antenna || status=1; \
+	$(MAKE) -k -j 3 $(LATE_CHECKS) || status=1; \
 	exit $$status
+
+signoff-dcmp_engine signoff-dcmp_top: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(JOBS)

@@ -210,7 +210,8 @@ Verilog and OpenROAD, and `signoff`, the project's sign-off command. Only a
 | `make cases` | regenerates tests/cases from model/gen_cases.py |
 | `make model` | runs the Murphi models (installs rumur if it is missing) |
 | `make place` | both levels through detailed placement |
-| `make signoff` | both levels to GDS, the whole sign-off of each and the project's own checks (`make checks`) |
+| `make signoff` | both levels to GDS, then the whole sign-off of each level and the strict antenna check side by side (`JOBS` workers for each sign-off), then the rest of the project's own checks (`make checks` runs them all) |
+| `make signoff-LEVEL` | the whole sign-off of one level on what is built |
 | `make eco-LEVEL` | the level to its finish stage, then the ECO stage on the routed level, in four rounds (a round that ended is kept while its inputs are unchanged, so a stopped stage goes on from the next round): extraction, repeaters along long routed nets, fewer buffers on buffer strings, delays ahead of clock leaves and SRAM clocks, repair by sizing, slew and hold buffers, far clock chains, port buffers, then the flow's detailed routing again; then the patch (`ECO_PATCH_NETS`, `ECO_PATCH_PINS`, picked from the last round when `auto`), routed with every other wire held (the top's final layout, in build/dcmp_top/eco/results; `make signoff` runs it). With `ECO_ROUTE=none` a round only reports what it would do; `ECO_ROUTE=held` routes a round's nets with every other wire held |
 
 `build/` may be a link to a folder outside the checkout. Stages of the flow
