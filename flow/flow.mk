@@ -130,8 +130,10 @@ $(eval $(call stage_run,finish,route,6_final.gds,do-finish do-gds))
 # to auto is picked from the last round's extracted result
 # (eco_patch_pick.tcl): the nets with a pin over its slew or capacitance
 # limit, and the SRAM clock pins that lead their registers by more than
-# ECO_PATCH_LEAD_MAX ns. If it picks nothing, eco/results names the last
-# round's results.
+# ECO_PATCH_LEAD_MAX ns. The patch also routes again, with the rest held,
+# every signal net that the last round's detailed routing left in a
+# violation. If there is nothing to do, eco/results names the last round's
+# results.
 ECO_DIR      := $(LEVEL_DIR)/eco
 ECO_SDC      ?= $(PROJECT_ROOT)/flow/$(LEVEL)/$(LEVEL).sdc
 ECO_ROUTE    ?= flow
@@ -170,6 +172,7 @@ ECO_SETTINGS  = ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CA
   ECO_SRAM_LEAD_MAX=$(ECO_SRAM_LEAD_MAX) ECO_SRAM_LEAD_MIN=$(ECO_SRAM_LEAD_MIN) \
   ECO_CHAIN_LENGTH=$(ECO_CHAIN_LENGTH)
 ECO_INPUTS    = $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/eco_wires.tcl \
+  $(PROJECT_ROOT)/flow/common/environment.mk \
   $(PROJECT_ROOT)/flow/common/layer_rc.tsv $(ECO_SDC) \
   $(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS)),$(PROJECT_ROOT)/flow/common/eco_patch.tcl) \
   $(if $(filter auto,$(ECO_PATCH_NETS) $(ECO_PATCH_PINS)),$(PROJECT_ROOT)/flow/common/eco_patch_pick.tcl $(PROJECT_ROOT)/scripts/clock_slew.tcl) \
@@ -204,7 +207,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/finish.done $(if $(wildcard $(EC
 	  RESULTS_DIR=$(ECO_DIR)/round$(ECO_ROUNDS)/results ECO_RESULTS=$(ECO_DIR)/patch/results ECO_SDC=$(ECO_SDC) \
 	  ECO_PATCH_NETS='$(ECO_PATCH_NETS)' ECO_PATCH_MASTER=$(ECO_PATCH_MASTER) \
 	  ECO_PATCH_PINS='$(ECO_PATCH_PINS)' ECO_PATCH_PIN_MASTER=$(ECO_PATCH_PIN_MASTER) \
-	  ECO_PATCH_LEAD_MAX=$(ECO_PATCH_LEAD_MAX) \
+	  ECO_PATCH_LEAD_MAX=$(ECO_PATCH_LEAD_MAX) ECO_ROUTE_DRC=$(ECO_DIR)/round$(ECO_ROUNDS)/reports/5_route_drc.rpt \
 	  LOG_DIR=$(ECO_DIR)/patch/logs REPORTS_DIR=$(ECO_DIR)/patch/reports && \
 	  if [ -f $(ECO_DIR)/patch/results/7_patch_none ]; then true; else \
 	  $(ORFS) RESULTS_DIR=$(ECO_DIR)/patch/results LOG_DIR=$(ECO_DIR)/patch/logs \

@@ -21,8 +21,16 @@
 # ECO_PATCH_NETS and ECO_PATCH_PINS name the nets and pins, or are auto:
 # then eco_patch_pick.tcl has picked them from the last round's result.
 #
+# Every signal net that the last round's detailed routing left in a
+# violation (its reports/5_route_drc.rpt) also loses its wires and is
+# routed again with the rest held. The rounds do not stop on the router's
+# violations, and only the last round's routing stays: top-route-10's
+# second round left 4 Metal4 shorts on one net at the edge of history
+# bank 5's macro after 64 passes.
+#
 # Inputs:  RESULTS_DIR/5_2_route.odb, ECO_PATCH_NETS, ECO_PATCH_MASTER,
-#          ECO_PATCH_PINS, ECO_PATCH_PIN_MASTER, ECO_RESULTS/7_patch_pick.tcl
+#          ECO_PATCH_PINS, ECO_PATCH_PIN_MASTER, ECO_RESULTS/7_patch_pick.tcl,
+#          ECO_ROUTE_DRC (the last round's 5_route_drc.rpt)
 # Outputs: ECO_RESULTS/7_patch_held.odb and .def, 7_patch_nets.txt (the
 #          nets to route, one a line)
 
@@ -40,6 +48,41 @@ set nets [expr {[info exists ::env(ECO_PATCH_NETS)] ? $::env(ECO_PATCH_NETS) : "
 set pins [expr {[info exists ::env(ECO_PATCH_PINS)] ? $::env(ECO_PATCH_PINS) : ""}]
 set pin_master [expr {[info exists ::env(ECO_PATCH_PIN_MASTER)] ? $::env(ECO_PATCH_PIN_MASTER) : ""}]
 
+# Signal nets in the last round's router violations, as the router's
+# report names them ("srcs: net:NAME net:VSS ..."); a report that cannot be
+# read stops the stage, and an empty one names no net
+set drc_report $::env(ECO_ROUTE_DRC)
+if {![file isfile $drc_report]} {
+  utl::error FLW 990 "ECO patch: the last round's routing report $drc_report is missing."
+}
+set handle [open $drc_report]
+set drc_lines [split [read $handle] "\n"]
+close $handle
+set reroute {}
+set violations 0
+foreach line $drc_lines {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 991 "ECO patch: net $name of the routing report is not in the database."
+    }
+    if {[$net getSigType] ni {POWER GROUND} && $name ni $reroute} {
+      lappend reroute $name
+    }
+  }
+}
+utl::info FLW 992 "ECO patch: the last round's routing left $violations violations; [llength $reroute]\
+  signal nets in them are routed again: $reroute"
+if {$violations && ![llength $reroute]} {
+  utl::error FLW 993 "ECO patch: $violations router violations name no signal net ($drc_report)."
+}
+
 # auto: the lists that eco_patch_pick.tcl wrote for the last round. If it
 # found nothing, the stage writes 7_patch_none and no database, and the
 # last round stays the result (flow.mk).
@@ -55,14 +98,14 @@ if {$nets eq "auto" || $pins eq "auto"} {
   if {$pins eq "auto"} {
     set pins $patch_pins
   }
-  if {![llength $nets] && ![llength $pins]} {
+  if {![llength $nets] && ![llength $pins] && ![llength $reroute]} {
     set file [open [file join $results 7_patch_none] w]
-    puts $file "eco_patch_pick.tcl found no net and no pin to patch"
+    puts $file "eco_patch_pick.tcl found no net and no pin to patch, and the last round's routing left no violation"
     close $file
     utl::info FLW 986 "ECO patch: nothing to patch; the last round stays the result."
     exit 0
   }
-} elseif {![llength $nets] && ![llength $pins]} {
+} elseif {![llength $nets] && ![llength $pins] && ![llength $reroute]} {
   utl::error FLW 970 "ECO_PATCH_NETS and ECO_PATCH_PINS name nothing."
 }
 foreach {variable name} [list ECO_PATCH_MASTER $master ECO_PATCH_PIN_MASTER $pin_master] {
@@ -151,6 +194,13 @@ foreach buffer $buffers {
   lassign [$buffer getLocation] x y
   utl::info FLW 975 "ECO patch: [$buffer getName] ([[$buffer getMaster] getName]) at\
     ([expr {$x / double($micron)}], [expr {$y / double($micron)}])."
+}
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend names $name
 }
 set names [lsort -unique $names]
 utl::info FLW 976 "ECO patch puts in $index buffers; [llength $names] nets lose their wires: $names"

@@ -59,7 +59,7 @@ flow-eco-patch:
 	    $(OPENROAD_CMD) -no_splash $(PATCH_STEPS)/eco_patch_pick.tcl 2>&1 | tee $(LOG_DIR)/7_patch_pick.log; \
 	  test -f $(ECO_RESULTS)/7_patch_pick.tcl; fi
 	ECO_RESULTS=$(ECO_RESULTS) ECO_PATCH_NETS="$(ECO_PATCH_NETS)" ECO_PATCH_MASTER=$(ECO_PATCH_MASTER) \
-	  ECO_PATCH_PINS="$(ECO_PATCH_PINS)" ECO_PATCH_PIN_MASTER=$(ECO_PATCH_PIN_MASTER) \
+	  ECO_PATCH_PINS="$(ECO_PATCH_PINS)" ECO_PATCH_PIN_MASTER=$(ECO_PATCH_PIN_MASTER) ECO_ROUTE_DRC=$(ECO_ROUTE_DRC) \
 	  $(OPENROAD_CMD) -no_splash $(PATCH_STEPS)/eco_patch.tcl 2>&1 | tee $(LOG_DIR)/7_patch.log
 	@if [ -f $(ECO_RESULTS)/7_patch_none ]; then echo "ECO patch: nothing to patch"; else set -e; \
 	  test -f $(ECO_RESULTS)/7_patch_held.def; \
