@@ -66,7 +66,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk ENGINE_VIEWS=$(ENGINE_VIEWS)
 ENGINE_SOURCE ?= 6_final
 ENGINE_VIEWS   = $(CURDIR)/build/dcmp_engine/$(if $(filter 6_%,$(ENGINE_SOURCE)),abstract,abstract_$(ENGINE_SOURCE))
 
-.PHONY: tech synth-% place-% cts-% route-% finish-% eco-% abstract-% ci-place-% early-% early-synth-%
+.PHONY: tech synth-% place-% cts-% route-% finish-% eco-% eco-patch-% abstract-% ci-place-% early-% early-synth-%
 tech:
 	$(FLOW) tech
 
@@ -91,6 +91,11 @@ finish-%: route-%
 # flow.mk build every stage of the top at 8 threads)
 eco-%: finish-%
 	$(FLOW) LEVEL=$* NUM_CORES=$(ROUTE_THREADS_$*) flow-eco
+
+# The ECO stage's patch alone, on its rounds as they stand (no key is
+# checked: for a change to the patch only)
+eco-patch-%:
+	$(FLOW) LEVEL=$* NUM_CORES=$(ROUTE_THREADS_$*) flow-eco-patch-only
 
 abstract-%:
 	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) abstract ABSTRACT_SOURCE=$(ENGINE_SOURCE)

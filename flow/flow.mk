@@ -171,24 +171,50 @@ ECO_SETTINGS  = ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CA
   ECO_SKEW_FAST_RATIO=$(ECO_SKEW_FAST_RATIO) ECO_SKEW_MASTER=$(ECO_SKEW_MASTER) \
   ECO_SRAM_LEAD_MAX=$(ECO_SRAM_LEAD_MAX) ECO_SRAM_LEAD_MIN=$(ECO_SRAM_LEAD_MIN) \
   ECO_CHAIN_LENGTH=$(ECO_CHAIN_LENGTH)
-ECO_INPUTS    = $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/eco_wires.tcl \
-  $(PROJECT_ROOT)/flow/common/environment.mk \
-  $(PROJECT_ROOT)/flow/common/layer_rc.tsv $(ECO_SDC) \
-  $(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS)),$(PROJECT_ROOT)/flow/common/eco_patch.tcl) \
-  $(if $(filter auto,$(ECO_PATCH_NETS) $(ECO_PATCH_PINS)),$(PROJECT_ROOT)/flow/common/eco_patch_pick.tcl $(PROJECT_ROOT)/scripts/clock_slew.tcl) \
-  $(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS))$(filter held,$(ECO_ROUTE)),$(addprefix $(PROJECT_ROOT)/flow/common/,eco_held_route.py eco_held_merge.py eco_held_def.py))
+ECO_ROUND_INPUTS = $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/eco_wires.tcl \
+  $(PROJECT_ROOT)/flow/common/environment.mk $(PROJECT_ROOT)/flow/common/layer_rc.tsv $(ECO_SDC) \
+  $(if $(filter held,$(ECO_ROUTE)),$(addprefix $(PROJECT_ROOT)/flow/common/,eco_held_route.py eco_held_merge.py eco_held_def.py))
+ECO_PATCH_INPUTS = \
+  $(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS)),$(addprefix $(PROJECT_ROOT)/flow/common/,eco_patch.tcl eco_held_route.py eco_held_merge.py eco_held_def.py)) \
+  $(if $(filter auto,$(ECO_PATCH_NETS) $(ECO_PATCH_PINS)),$(PROJECT_ROOT)/flow/common/eco_patch_pick.tcl $(PROJECT_ROOT)/scripts/clock_slew.tcl)
 ECO_STEPS     = $(if $(filter flow,$(ECO_ROUTE)),do-5_2_route )$(if $(filter flow held,$(ECO_ROUTE)),do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,do-6_report do-gds)
 
-$(STAMPS)/eco.key: $(STAMPS)/finish.key $(ECO_INPUTS) FORCE
-	@(cat $(STAMPS)/finish.key $(ECO_INPUTS); echo '$(ECO_ROUNDS) $(ECO_SETTINGS) $(ECO_PATCH_NETS) $(ECO_PATCH_MASTER) $(ECO_PATCH_PINS) $(ECO_PATCH_PIN_MASTER) $(ECO_PATCH_LEAD_MAX)') | sha256sum > $@.new
+# The rounds' key (eco_round.key) and the stage's (eco.key), which adds the
+# patch's inputs: a change to the patch alone does the patch again, and
+# keeps the rounds
+$(STAMPS)/eco_round.key: $(STAMPS)/finish.key $(ECO_ROUND_INPUTS) FORCE
+	@(cat $(STAMPS)/finish.key $(ECO_ROUND_INPUTS); echo '$(ECO_SETTINGS)') | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
-# A round that ended with its GDS keeps its folder with the stage's key in
+$(STAMPS)/eco.key: $(STAMPS)/eco_round.key $(ECO_PATCH_INPUTS) FORCE
+	@(cat $(STAMPS)/eco_round.key $(ECO_PATCH_INPUTS); echo '$(ECO_ROUNDS) $(ECO_PATCH_NETS) $(ECO_PATCH_MASTER) $(ECO_PATCH_PINS) $(ECO_PATCH_PIN_MASTER) $(ECO_PATCH_LEAD_MAX)') | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+
+# The patch on the last round as it stands; eco/results names its result,
+# or the last round's when there is nothing to patch
+define ECO_PATCH_RECIPE
+@rm -rf $(ECO_DIR)/patch; ln -sfn round$(ECO_ROUNDS)/results $(ECO_DIR)/results
+$(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS)),$(ECO_SETTINGS) $(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco-patch \
+  RESULTS_DIR=$(ECO_DIR)/round$(ECO_ROUNDS)/results ECO_RESULTS=$(ECO_DIR)/patch/results ECO_SDC=$(ECO_SDC) \
+  ECO_PATCH_NETS='$(ECO_PATCH_NETS)' ECO_PATCH_MASTER=$(ECO_PATCH_MASTER) \
+  ECO_PATCH_PINS='$(ECO_PATCH_PINS)' ECO_PATCH_PIN_MASTER=$(ECO_PATCH_PIN_MASTER) \
+  ECO_PATCH_LEAD_MAX=$(ECO_PATCH_LEAD_MAX) ECO_ROUTE_DRC=$(ECO_DIR)/round$(ECO_ROUNDS)/reports/5_route_drc.rpt \
+  LOG_DIR=$(ECO_DIR)/patch/logs REPORTS_DIR=$(ECO_DIR)/patch/reports && \
+  if [ -f $(ECO_DIR)/patch/results/7_patch_none ]; then true; else \
+  $(ORFS) RESULTS_DIR=$(ECO_DIR)/patch/results LOG_DIR=$(ECO_DIR)/patch/logs \
+  REPORTS_DIR=$(ECO_DIR)/patch/reports OBJECTS_DIR=$(ECO_DIR)/patch/objects \
+  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+  ln -sfn patch/results $(ECO_DIR)/results; fi)
+@test -f $(ECO_DIR)/results/6_final.gds
+endef
+
+# A round that ended with its GDS keeps its folder with the rounds' key in
 # round/key: a run that was stopped goes on from the first round that did
-# not end, and a round is done again once any input or an earlier round
-# has changed. The patch is always done again.
+# not end, and a round is done again once any of its inputs or an earlier
+# round has changed. The patch is always done again; `make eco-patch`
+# (flow-eco-patch-only) does it alone on the rounds as they stand.
 $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/finish.done $(if $(wildcard $(ECO_DIR)/results/6_final.gds),,FORCE)
-	@set -e; mkdir -p $(ECO_DIR); key=$$(cat $(STAMPS)/eco.key); redo=0; input=$(RESULTS); \
+	@set -e; mkdir -p $(ECO_DIR); key=$$(cat $(STAMPS)/eco_round.key); redo=0; input=$(RESULTS); \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	  out=$(ECO_DIR)/round$$round; \
 	  if [ $$redo = 0 ] && [ -f $$out/results/6_final.gds ] && [ "$$(cat $$out/key 2>/dev/null)" = "$$key" ]; then \
@@ -202,20 +228,15 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/finish.done $(if $(wildcard $(EC
 	  test -f $$out/results/6_final.gds; \
 	  echo "$$key" > $$out/key; \
 	  input=$$out/results; \
-	done; rm -rf $(ECO_DIR)/patch; ln -sfn round$(ECO_ROUNDS)/results $(ECO_DIR)/results
-	$(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS)),$(ECO_SETTINGS) $(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco-patch \
-	  RESULTS_DIR=$(ECO_DIR)/round$(ECO_ROUNDS)/results ECO_RESULTS=$(ECO_DIR)/patch/results ECO_SDC=$(ECO_SDC) \
-	  ECO_PATCH_NETS='$(ECO_PATCH_NETS)' ECO_PATCH_MASTER=$(ECO_PATCH_MASTER) \
-	  ECO_PATCH_PINS='$(ECO_PATCH_PINS)' ECO_PATCH_PIN_MASTER=$(ECO_PATCH_PIN_MASTER) \
-	  ECO_PATCH_LEAD_MAX=$(ECO_PATCH_LEAD_MAX) ECO_ROUTE_DRC=$(ECO_DIR)/round$(ECO_ROUNDS)/reports/5_route_drc.rpt \
-	  LOG_DIR=$(ECO_DIR)/patch/logs REPORTS_DIR=$(ECO_DIR)/patch/reports && \
-	  if [ -f $(ECO_DIR)/patch/results/7_patch_none ]; then true; else \
-	  $(ORFS) RESULTS_DIR=$(ECO_DIR)/patch/results LOG_DIR=$(ECO_DIR)/patch/logs \
-	  REPORTS_DIR=$(ECO_DIR)/patch/reports OBJECTS_DIR=$(ECO_DIR)/patch/objects \
-	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
-	  ln -sfn patch/results $(ECO_DIR)/results; fi)
-	@test -f $(ECO_DIR)/results/6_final.gds
+	done
+	$(ECO_PATCH_RECIPE)
 	@touch $@
+
+# The patch alone, on rounds that have ended; no key is checked
+.PHONY: flow-eco-patch-only
+flow-eco-patch-only:
+	@test -f $(ECO_DIR)/round$(ECO_ROUNDS)/results/6_final.gds
+	$(ECO_PATCH_RECIPE)
 
 .PHONY: flow-eco
 flow-eco: $(STAMPS)/eco.done

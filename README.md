@@ -212,6 +212,7 @@ Verilog and OpenROAD, and `signoff`, the project's sign-off command. Only a
 | `make place` | both levels through detailed placement |
 | `make signoff` | both levels to GDS, then the whole sign-off of each level and the strict antenna check side by side (`JOBS` workers for each sign-off), then the rest of the project's own checks (`make checks` runs them all) |
 | `make signoff-LEVEL` | the whole sign-off of one level on what is built |
+| `make eco-patch-LEVEL` | the ECO stage's patch alone, on its rounds as they stand |
 | `make eco-LEVEL` | the level to its finish stage, then the ECO stage on the routed level, in four rounds (a round that ended is kept while its inputs are unchanged, so a stopped stage goes on from the next round): extraction, repeaters along long routed nets, fewer buffers on buffer strings, delays ahead of clock leaves and SRAM clocks, repair by sizing, slew and hold buffers, far clock chains, port buffers, then the flow's detailed routing again; then the patch (`ECO_PATCH_NETS`, `ECO_PATCH_PINS`, picked from the last round when `auto`), routed with every other wire held (the top's final layout, in build/dcmp_top/eco/results; `make signoff` runs it). With `ECO_ROUTE=none` a round only reports what it would do; `ECO_ROUTE=held` routes a round's nets with every other wire held |
 
 `build/` may be a link to a folder outside the checkout. Stages of the flow
