@@ -162,6 +162,8 @@ ECO_PATCH_MASTER     ?= sg13g2_buf_8
 ECO_PATCH_PINS_dcmp_top = auto
 ECO_PATCH_PINS       ?= $(ECO_PATCH_PINS_$(LEVEL))
 ECO_PATCH_PIN_MASTER ?= sg13g2_buf_1
+# A patched net whose route runs this far (um) gets its buffer halfway
+ECO_PATCH_SPLIT_LENGTH ?= 800
 # The specification's upper bound of an SRAM clock's lead
 ECO_PATCH_LEAD_MAX   ?= 1.0
 ECO_SETTINGS  = ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CAPACITANCE)" \
@@ -187,7 +189,7 @@ $(STAMPS)/eco_round.key: $(STAMPS)/finish.key $(ECO_ROUND_INPUTS) FORCE
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
 $(STAMPS)/eco.key: $(STAMPS)/eco_round.key $(ECO_PATCH_INPUTS) FORCE
-	@(cat $(STAMPS)/eco_round.key $(ECO_PATCH_INPUTS); echo '$(ECO_ROUNDS) $(ECO_PATCH_NETS) $(ECO_PATCH_MASTER) $(ECO_PATCH_PINS) $(ECO_PATCH_PIN_MASTER) $(ECO_PATCH_LEAD_MAX)') | sha256sum > $@.new
+	@(cat $(STAMPS)/eco_round.key $(ECO_PATCH_INPUTS); echo '$(ECO_ROUNDS) $(ECO_PATCH_NETS) $(ECO_PATCH_MASTER) $(ECO_PATCH_PINS) $(ECO_PATCH_PIN_MASTER) $(ECO_PATCH_LEAD_MAX) $(ECO_PATCH_SPLIT_LENGTH)') | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
 # The patch on the last round as it stands; eco/results names its result,
@@ -198,7 +200,7 @@ $(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS)),$(ECO_SETTINGS) $(ORFS) -f $(PR
   RESULTS_DIR=$(ECO_DIR)/round$(ECO_ROUNDS)/results ECO_RESULTS=$(ECO_DIR)/patch/results ECO_SDC=$(ECO_SDC) \
   ECO_PATCH_NETS='$(ECO_PATCH_NETS)' ECO_PATCH_MASTER=$(ECO_PATCH_MASTER) \
   ECO_PATCH_PINS='$(ECO_PATCH_PINS)' ECO_PATCH_PIN_MASTER=$(ECO_PATCH_PIN_MASTER) \
-  ECO_PATCH_LEAD_MAX=$(ECO_PATCH_LEAD_MAX) ECO_ROUTE_DRC=$(ECO_DIR)/round$(ECO_ROUNDS)/reports/5_route_drc.rpt \
+  ECO_PATCH_LEAD_MAX=$(ECO_PATCH_LEAD_MAX) ECO_PATCH_SPLIT_LENGTH=$(ECO_PATCH_SPLIT_LENGTH) ECO_ROUTE_DRC=$(ECO_DIR)/round$(ECO_ROUNDS)/reports/5_route_drc.rpt \
   LOG_DIR=$(ECO_DIR)/patch/logs REPORTS_DIR=$(ECO_DIR)/patch/reports && \
   if [ -f $(ECO_DIR)/patch/results/7_patch_none ]; then true; else \
   $(ORFS) RESULTS_DIR=$(ECO_DIR)/patch/results LOG_DIR=$(ECO_DIR)/patch/logs \

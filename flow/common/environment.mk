@@ -60,6 +60,7 @@ flow-eco-patch:
 	  test -f $(ECO_RESULTS)/7_patch_pick.tcl; fi
 	ECO_RESULTS=$(ECO_RESULTS) ECO_PATCH_NETS="$(ECO_PATCH_NETS)" ECO_PATCH_MASTER=$(ECO_PATCH_MASTER) \
 	  ECO_PATCH_PINS="$(ECO_PATCH_PINS)" ECO_PATCH_PIN_MASTER=$(ECO_PATCH_PIN_MASTER) ECO_ROUTE_DRC=$(ECO_ROUTE_DRC) \
+	  ECO_PATCH_SPLIT_LENGTH=$(ECO_PATCH_SPLIT_LENGTH) \
 	  $(OPENROAD_CMD) -no_splash $(PATCH_STEPS)/eco_patch.tcl 2>&1 | tee $(LOG_DIR)/7_patch.log
 	@if [ -f $(ECO_RESULTS)/7_patch_none ]; then echo "ECO patch: nothing to patch"; else set -e; \
 	  test -f $(ECO_RESULTS)/7_patch_held.def; \
