@@ -215,7 +215,11 @@ proc patch_room_near {x y} {
       }
     }
     if {[llength $best]} {
-      return [lrange $best 1 2]
+      # The bin's room is taken, so that the next buffer goes elsewhere
+      lassign $best - cx cy
+      set key "[expr {$cx / $bin}],[expr {$cy / $bin}]"
+      dict set ::patch_free $key [expr {[dict get $::patch_free $key] - $::patch_room}]
+      return [list $cx $cy]
     }
   }
   return {}
