@@ -177,7 +177,7 @@ ECO_ROUND_INPUTS = $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/comm
   $(PROJECT_ROOT)/flow/common/environment.mk $(PROJECT_ROOT)/flow/common/layer_rc.tsv $(ECO_SDC) \
   $(if $(filter held,$(ECO_ROUTE)),$(addprefix $(PROJECT_ROOT)/flow/common/,eco_held_route.py eco_held_merge.py eco_held_def.py))
 ECO_PATCH_INPUTS = \
-  $(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS)),$(addprefix $(PROJECT_ROOT)/flow/common/,eco_patch.tcl eco_held_route.py eco_held_merge.py eco_held_def.py)) \
+  $(addprefix $(PROJECT_ROOT)/flow/common/,eco_patch.tcl eco_wires.tcl eco_held_route.py eco_held_merge.py eco_held_def.py) \
   $(if $(filter auto,$(ECO_PATCH_NETS) $(ECO_PATCH_PINS)),$(PROJECT_ROOT)/flow/common/eco_patch_pick.tcl $(PROJECT_ROOT)/scripts/clock_slew.tcl)
 ECO_STEPS     = $(if $(filter flow,$(ECO_ROUTE)),do-5_2_route )$(if $(filter flow held,$(ECO_ROUTE)),do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds,do-6_report do-gds)
 
@@ -196,7 +196,7 @@ $(STAMPS)/eco.key: $(STAMPS)/eco_round.key $(ECO_PATCH_INPUTS) FORCE
 # or the last round's when there is nothing to patch
 define ECO_PATCH_RECIPE
 @rm -rf $(ECO_DIR)/patch; ln -sfn round$(ECO_ROUNDS)/results $(ECO_DIR)/results
-$(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS)),$(ECO_SETTINGS) $(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco-patch \
+$(ECO_SETTINGS) $(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco-patch \
   RESULTS_DIR=$(ECO_DIR)/round$(ECO_ROUNDS)/results ECO_RESULTS=$(ECO_DIR)/patch/results ECO_SDC=$(ECO_SDC) \
   ECO_PATCH_NETS='$(ECO_PATCH_NETS)' ECO_PATCH_MASTER=$(ECO_PATCH_MASTER) \
   ECO_PATCH_PINS='$(ECO_PATCH_PINS)' ECO_PATCH_PIN_MASTER=$(ECO_PATCH_PIN_MASTER) \
@@ -206,7 +206,7 @@ $(if $(strip $(ECO_PATCH_NETS)$(ECO_PATCH_PINS)),$(ECO_SETTINGS) $(ORFS) -f $(PR
   $(ORFS) RESULTS_DIR=$(ECO_DIR)/patch/results LOG_DIR=$(ECO_DIR)/patch/logs \
   REPORTS_DIR=$(ECO_DIR)/patch/reports OBJECTS_DIR=$(ECO_DIR)/patch/objects \
   do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
-  ln -sfn patch/results $(ECO_DIR)/results; fi)
+  ln -sfn patch/results $(ECO_DIR)/results; fi
 @test -f $(ECO_DIR)/results/6_final.gds
 endef
 

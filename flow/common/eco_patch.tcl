@@ -109,7 +109,11 @@ if {$nets eq "auto" || $pins eq "auto"} {
     exit 0
   }
 } elseif {![llength $nets] && ![llength $pins] && ![llength $reroute]} {
-  utl::error FLW 970 "ECO_PATCH_NETS and ECO_PATCH_PINS name nothing."
+  set file [open [file join $results 7_patch_none] w]
+  puts $file "ECO_PATCH_NETS and ECO_PATCH_PINS name nothing, and the last round's routing left no violation"
+  close $file
+  utl::info FLW 986 "ECO patch: nothing to patch; the last round stays the result."
+  exit 0
 }
 foreach {variable name} [list ECO_PATCH_MASTER $master ECO_PATCH_PIN_MASTER $pin_master] {
   if {($variable eq "ECO_PATCH_MASTER" ? [llength $nets] : [llength $pins]) && [[ord::get_db] findMaster $name] eq "NULL"} {
