@@ -151,15 +151,20 @@ ECO_SKEW_MASTER      ?= sg13g2_buf_2
 ECO_SRAM_LEAD_MAX    ?= 0.97
 ECO_SRAM_LEAD_MIN    ?= 0.83
 ECO_CHAIN_LENGTH     ?= 4
-# The top picks its patch from the last round. On top-eco-6b the lists were
-# named by hand: hrsp_data[82] and hrsp_data[226], the two history response
-# nets that sign-off found 0.006 ns over the slew limit (each driven by a
-# mux2_2 across 0.76 mm), and u_reorder.g_bank[0].u_bank.u_macro/B_CLK,
-# whose port led its registers by 1.008 ns (top-patch-3)
-ECO_PATCH_NETS_dcmp_top = auto
+# The top's patch lists are empty: the patch routes again only the nets
+# that the last round's routing left in a violation. On top-route-10 the
+# lists picked by auto (8 nets over the slew limit) stopped the held
+# routing, first on 2 antenna violations and then, with diodes and buffers
+# on the routes, at 2 violations that did not clear. On top-eco-6b they
+# were named by hand: hrsp_data[82] and hrsp_data[226], the two history
+# response nets that sign-off found 0.006 ns over the slew limit (each
+# driven by a mux2_2 across 0.76 mm), and
+# u_reorder.g_bank[0].u_bank.u_macro/B_CLK, whose port led its registers by
+# 1.008 ns (top-patch-3); auto picks those there.
+ECO_PATCH_NETS_dcmp_top =
 ECO_PATCH_NETS       ?= $(ECO_PATCH_NETS_$(LEVEL))
 ECO_PATCH_MASTER     ?= sg13g2_buf_8
-ECO_PATCH_PINS_dcmp_top = auto
+ECO_PATCH_PINS_dcmp_top =
 ECO_PATCH_PINS       ?= $(ECO_PATCH_PINS_$(LEVEL))
 ECO_PATCH_PIN_MASTER ?= sg13g2_buf_1
 # A patched net whose route runs this far (um) gets its buffer halfway

@@ -123,17 +123,98 @@ routing stays, so the stage's result has to be checked for them; sign-off's
 DRC would fail on them. Its report at the slow corner names slew misses on
 repeater and wire nets up to 1.24 ns (limit 0.75 ns).
 
-6. Stopped
-==========
+6. Stopped, and started again
+=============================
 
 Round 3's session upsized 22 drivers, buffered 12 nets beside their
 drivers, added 14 hold buffers and 4 boundary diodes, and handed 633
 rerouted nets to the flow's detailed routing. The run was stopped at the
 start of that routing, since it could not have ended in the time left.
-Rounds 1 and 2 are kept with their key (cf2fba4a...). The clone then took
-the later commits, which change documents and scripts/antenna_strict.py
-only, none of them an input of the ECO stage, so `make signoff` in the
-same clone and build folder goes on from round 3.
+Rounds 1 and 2 were kept with their key (cf2fba4a...).
 
-Round 4, the patch, the whole sign-off of both levels and `make checks`
-have not run.
+`make signoff JOBS=4` was started again in the same clone and build
+folder at commit fd5e5af (documents and scripts/antenna_strict.py only
+since 9c4beaa): rounds 1 and 2 were kept ("kept, its inputs are
+unchanged") and round 3 was done again from its start, with the same
+figures as above.
+
+7. ECO rounds 3 and 4
+=====================
+
+The stage's own extraction, scaled as before:
+
+=============================  ==============  ==============
+Figure                         after round 2   after round 3
+=============================  ==============  ==============
+setup, slow corner             +0.088 ns       +0.030 ns
+hold, slow corner              +0.088 ns       +0.136 ns
+hold, fast corner              +0.069 ns       +0.078 ns
+clock pins over 0.15 ns        0               0
+router violations              4               6
+=============================  ==============  ==============
+
+Round 3 took out 27 of its 52 new repeaters, which the legalizer had moved
+over 250 um (at most 850 um), and kept 25 on 29 long nets; it made 8
+buffer strings into single nets (110 buffers out). Round 4 took out 29 of
+38 and kept 9 on 21 nets, made 2 strings into single nets (37 buffers
+out), upsized 13 drivers and buffered 10 nets beside their drivers, added
+3 boundary diodes and handed 332 rerouted nets to the router. Most new
+repeaters are taken out because the engine cluster has no rows: a
+repeater whose point lies over an engine is legalized to the nearest row
+outside it.
+
+Each round's detailed routing (about 45 minutes on 14 threads) ended with
+Metal4 shorts of the same net, net39109 (from place39110 to
+u_history.g_bank[5].u_arbiter.request_data[35]), against the VDD and VSS
+pins of history bank 5's macro: 4 in round 2, 6 in rounds 3 and 4, none
+removed after the 20th of 64 passes. In round 3's database the net runs
+on Metal5 along y = 202.44 um, inside the top 0.24 um of the macro (its
+top edge is at 202.68 um), and drops by Via4 onto Metal4 at x = 1725.6
+and 1742.9 um, among the macro's upright Metal4 supply pins. The flow's
+final report of round 4 reads +0.40 ns of setup in its own session.
+
+8. Patch
+========
+
+The last round's result, extracted by the patch's pick at the slow
+corner, has 8 pins over the slew limit of 0.75 ns, each at the end of a
+net of 2.2 to 2.9 mm that runs over an engine from a size-8 buffer east or
+south of the engine cluster:
+
+::
+
+  wire64675/A                             0.75    1.28   -0.53 (VIOLATED)
+  wire64563/A                             0.75    1.11   -0.36 (VIOLATED)
+  wire64676/A                             0.75    0.90   -0.15 (VIOLATED)
+  place47309/A                            0.75    0.89   -0.14 (VIOLATED)
+  wire49814/A                             0.75    0.88   -0.13 (VIOLATED)
+  wire56447/A                             0.75    0.84   -0.09 (VIOLATED)
+  wire60098/A                             0.75    0.81   -0.06 (VIOLATED)
+  wire64677/A                             0.75    0.80   -0.05 (VIOLATED)
+
+The patch stage was changed during the run and run alone on round 4 by
+`make eco-patch-dcmp_top` (so the ECO stage's key at its end is the new
+one; the rounds' own inputs did not change):
+
+=======  ==============================================  ======================================
+Commit   Patch                                           Outcome
+=======  ==============================================  ======================================
+66597b2  the 8 nets buffered beside their drivers,       the held routing stopped on 2 antenna
+         net39109 routed again (new: router              violations at load gates of two of the
+         violations of the last round)                   nets (cumulative ratios 226.4 and
+                                                         490.3, limit 200)
+9d3076f  4 of the 8 nets buffered on their route where   the held routing of the 17 nets stayed
+         it leaves the engine (0.775 to 0.85 of its      at 2 violations from the first pass to
+         length), the rest beside their drivers; 17      the 57th; stopped, not located
+         diodes beside the gates of the touched nets
+294afbb  the same, with each 20 um bin's room taken by   2 violations again after 10 passes;
+         the buffer placed there                         stopped
+559a3f4  no buffer (`ECO_PATCH_NETS` and                net39109 routed clean with every other
+         `ECO_PATCH_PINS` empty): net39109 alone         wire held (38, 1, 1, 0 violations over
+         routed again                                    four passes, 88 s)
+=======  ==============================================  ======================================
+
+The last is the result. The 8 slew misses stay in it. The split buffers
+could only go where the route leaves an engine, near the loads, so the
+part from the driver stayed over 2 mm long; buffers beside a driver of
+the same size shorten no wire.
