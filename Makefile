@@ -211,16 +211,19 @@ check-clock-%:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Each level's sign-off and the strict antenna check, which reads only the
-# top's GDS, run side by side once both levels are built; the other checks
-# read sign-off's parasitics and follow. signoff-LEVEL alone runs one
-# level's sign-off on what is built.
+# The engine's sign-off first: the top's lvs and levels checks read the
+# engine's finished run on the same GDS (run side by side in top-route-10,
+# they found none and failed). Then the top's sign-off and the strict
+# antenna check, which reads only the top's GDS, side by side; the other
+# checks read sign-off's parasitics and follow. signoff-LEVEL alone runs
+# one level's sign-off on what is built.
 LATE_CHECKS := $(filter-out check-antenna,$(CHECK_TARGETS))
 
 .PHONY: signoff signoff-dcmp_engine signoff-dcmp_top
 signoff: eco-dcmp_top
 	@status=0; \
-	$(MAKE) -k -j 3 signoff-dcmp_engine signoff-dcmp_top check-antenna || status=1; \
+	$(MAKE) signoff-dcmp_engine || status=1; \
+	$(MAKE) -k -j 2 signoff-dcmp_top check-antenna || status=1; \
 	$(MAKE) -k -j 3 $(LATE_CHECKS) || status=1; \
 	exit $$status
 

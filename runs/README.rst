@@ -385,13 +385,13 @@ a run reaches global and detailed routing.
      - .
      - .
    * - top-route-10
-     - 217f7f6, from an empty build folder (make signoff)
-     - engine bit for bit engine-route-4; top placed with its setup repair, routed with no violation; ECO rounds 1 and 2 kept (round 2: 4 router shorts on one net), stopped at round 3's routing
-     - -0.030 placed, +0.007 after the tree, -0.841 routed (extracted), +0.088 after ECO round 2
+     - 217f7f6, from an empty build folder (make signoff); ECO rounds of 9c4beaa, patch of 559a3f4
+     - engine bit for bit engine-route-4, SIGNOFF PASS (28); top placed with its setup repair, routed with no violation, four ECO rounds (rounds 2 to 4: 4 to 6 router shorts on net39109), patch routed net39109 again clean; top sign-off SIGNOFF FAIL: electrical (8 slew pins, worst 1.283 ns), and lvs, levels and record because the two levels were signed off side by side; strict antenna check passes
+     - -0.030 placed, +0.007 after the tree, -0.841 routed (extracted), +0.030 after ECO round 3; sign-off +0.099 (slow), +2.568 (fast)
      - -0.06 placed
-     - +0.069 (extracted, fast, after round 2)
+     - +0.116 (slow), +0.072 (fast)
      - 0
-     - 4 (router, round 2)
+     - 0 (sign-off DRC 0)
      - 68,688 placed cells, 62.7%
    * - top-eco-8
      - top-eco-6b, then 3dfb3f1 (margin 0.6 ns)
@@ -588,8 +588,13 @@ engine-eco-3.rst
 
 top-route-10.rst
   `make signoff` from an empty build folder. The engine is bit for bit
-  the signed-off engine-route-4, and the top with the placement's setup
-  repair reads -0.030 ns placed and +0.007 ns after the tree.
+  the signed-off engine-route-4 and signs off again. The top with the
+  placement's setup repair reads -0.030 ns placed and +0.007 ns after the
+  tree, and meets setup and hold at sign-off after four ECO rounds; it
+  fails sign-off on 8 slew pins at the ends of long nets over the
+  engines, which neither the rounds' repeaters nor the patch could split.
+  Rounds 2 to 4 left shorts on one net at a macro's edge, which the
+  patch routes again with every other wire held.
 
 top-place-11.rst
   Setup repair at the end of the top's placement, tried on top-route-5's

@@ -218,3 +218,35 @@ The last is the result. The 8 slew misses stay in it. The split buffers
 could only go where the route leaves an engine, near the loads, so the
 part from the driver stayed over 2 mm long; buffers beside a driver of
 the same size shorten no wire.
+
+9. Sign-off
+===========
+
+The clone then ran, at commit 559a3f4, `make -k -j 3 signoff-dcmp_engine
+signoff-dcmp_top check-antenna JOBS=6`, the first half of `make signoff`
+as it stood (the two levels side by side).
+
+Engine: SIGNOFF PASS, 28 passed, with the figures of engine-route-4
+(setup +0.218 / +2.536 / +2.942 ns and hold +0.238 / +0.117 / +0.039 ns,
+slow / typical / fast; IR drop 0.108%; 35.7 mW).
+
+Top: SIGNOFF FAIL, 26 passed; failed: lvs, electrical, levels, record. Only electrical is the layout's own miss. The lvs error (inside dcmp_engine: nothing shows that the macro is clean) and the levels failure (no run of the engine's own has judged this GDS) come from running the two levels' sign-off side by side: the top's run found the engine's run folder emptied by the engine's run, which ended in PASS 29 minutes into the top's. The record check compares with top-patch-3's recorded figures: power 87.3 mW against 230.6 mW (the engines' own power was not counted, for the same reason) and 4,906 excepted endpoints against 4,938. The top's own LVS items passed (12 of 13), and the Makefile now runs the engine's sign-off first. The electrical check fails on slew alone, on the 8 pins of section 8:
+
+::
+
+  FAIL  electrical   13 of 19 items passed, 1052 s
+        fail slew/func/slow_1p08V_125C: 8 pins over; worst wire64675/A 1.283 ns (at most 0.75), wire64563/A 1.113 ns (at most 0.75)
+        fail slew/func/typ_1p20V_25C: 2 pins over; worst wire64675/A 1.038 ns (at most 0.75), wire64563/A 0.8937 ns (at most 0.75)
+        fail slew/func/fast_1p32V_m40C: 1 pins over; worst wire64675/A 0.8552 ns (at most 0.75)
+
+Setup +0.099 / +1.876 / +2.568 ns and hold +0.116 / +0.107 / +0.072 ns (slow / typical / fast, func mode); DRC 0 (the kit's main rules, 4,268 s); IR drop 0.111%; the gate-level simulation passes 24 of 24; mutants pass.
+
+The strict antenna check (scripts/antenna_strict.py) passes on this
+layout, whose ECO rounds added the boundary diodes: 10 gate shapes over
+the deck's limit of 200, worst 215.1, none over 220 (top-patch-3: 3 over
+220, worst 273.7).
+
+The rest of the project's checks (flat timing, clock slew, scan shift,
+TopMetal2 spacing, the four-state reset check, layer RC, stage margins and
+the floorplan report) were not run on this layout: the session ended
+first.

@@ -16,13 +16,14 @@ and south strips, reorder banks on the east edge and the fuse keep-out at the
 north-east corner. The placed top is in runs/pictures/dcmp_top_placed.png and
 the routed engine in runs/pictures/dcmp_engine_routed.png.
 
-Both levels are signed off: each ends in SIGNOFF PASS. The RTL is frozen at
-commit d4f7fc7. Two of the project's own checks are still open at the top,
-the layer-RC correlation and the strict antenna check, with the top's cell
-count (below). Flat timing
-passes since it reads the flow's standard-cell Liberty, and the placed top
-meets the specification's placed timing since its placement repairs setup
-(below).
+Both levels are signed off: each ends in SIGNOFF PASS, the top on
+top-patch-3. The RTL is frozen at commit d4f7fc7. `make signoff` from an
+empty build folder (run top-route-10) signs off the engine again, but its
+top fails on 8 slew pins at the ends of long nets over the engines
+(signoff/pending row dcmp_top:electrical); top-patch-3 was made by earlier
+ECO rounds, which the present stages do not rebuild. The layer-RC
+correlation and the top's cell count are also open (below). The strict
+antenna check passes on top-route-10 and fails on top-patch-3.
 
 - The engine is signed off. Its whole sign-off run on the database rebuilt
   from an empty build folder (run engine-route-4, flow of commit d494421)
@@ -61,32 +62,46 @@ meets the specification's placed timing since its placement repairs setup
   1.008 ns. scripts/clock_slew.tcl now passes at every corner in both
   modes: every SRAM port leads its registers by 0.805 to 0.988 ns at the
   slow corner, and reorder bank 0 port B by 0.902 ns.
-- `make signoff` runs four rounds of the present stage and then the patch
-  from the flow's routed top (`ECO_ROUNDS = 4`). The patch now picks its
-  nets and pins from the last round (`ECO_PATCH_NETS = auto`,
-  `ECO_PATCH_PINS = auto`, flow/common/eco_patch_pick.tcl): each signal
-  net with a pin over its slew or capacitance limit on the round's
-  extraction, scaled for each corner as sign-off scales it, and each SRAM
-  clock pin that the project's clock check reads over 1.0 ns ahead of its
-  registers. On top-eco-6b it picks the two nets and the pin that were
-  named by hand for top-patch-3; on top-patch-3 it picks nothing. The
-  rounds above were each made by the stage as it stood then, so a clean
-  build differs from top-patch-3.
-- A build from an empty folder is under way: `make signoff` in a fresh
-  clone (run top-route-10, started at commit 217f7f6; its ECO stage is
-  that of commit 9c4beaa, with the boundary diodes). Its engine is bit for bit
-  the signed-off engine-route-4 (the same 6_final.odb), and its top is bit
-  for bit top-route-5 up to the placement's repair of slew. With the new
-  setup repair the placed top reads -0.030 ns, and the tree's repair ends
-  at +0.007 ns (top-route-5: -0.246 ns). Routing ended with no overflow
-  and no violation; the ECO stage's extraction read -0.841 ns of setup
-  before round 1, -0.288 ns after it and +0.088 ns after round 2, with
-  hold +0.069 ns at the fast corner (top-route-5: -0.669 ns before its
-  first round). Round 2's routing left 4 Metal4 shorts on one net at
-  history bank 5's edge, and slew misses remain. The run was stopped at
-  the start of round 3's routing; a `make signoff` in the same folder
-  goes on from round 3. Rounds 3 and 4, the patch and sign-off have not
-  run; the figures above stay top-patch-3's until they do.
+- `make signoff` runs four rounds of the present stage from the flow's
+  routed top (`ECO_ROUNDS = 4`) and then the patch. The patch routes
+  again, with every other wire held, each net that the last round's
+  routing left in a violation. Its lists of nets to buffer and SRAM clock
+  pins to delay are empty by default. With `auto` it picks them from the
+  last round (flow/common/eco_patch_pick.tcl): on top-eco-6b it picks the
+  two nets and the pin of top-patch-3. On top-route-10 its 8 nets stopped
+  the held routing (below).
+- A build from an empty folder, run top-route-10 (`make signoff` in a
+  fresh clone, ECO rounds of commit 9c4beaa, patch of commit 559a3f4),
+  ends with the engine signed off and the top in SIGNOFF FAIL. The top
+  meets setup and hold at every corner (+0.099 ns setup at the slow
+  corner, +0.072 ns hold at the fast corner), DRC is 0 and the gate-level
+  simulation passes. It fails electrical on 8 slew pins (below). Its lvs,
+  levels and record checks failed because the two levels' sign-off ran
+  side by side: the top's run found no finished run of the engine, so it
+  could neither take the engine's GDS as clean nor count the engines'
+  power. The Makefile now runs the engine's sign-off first. The top's
+  sign-off was not run again (the session ended).
+  - Its engine is bit for bit the signed-off engine-route-4, and its
+    whole sign-off run ends in SIGNOFF PASS with 28 checks and the same
+    figures.
+  - Its top is bit for bit top-route-5 up to the placement's repair of
+    slew. With the new setup repair the placed top reads -0.030 ns, and
+    the tree's repair ends at +0.007 ns (top-route-5: -0.246 ns).
+  - The ECO stage's extraction read -0.841 ns of setup before round 1,
+    +0.088 ns after round 2 and +0.030 ns after round 3. Each of rounds
+    2 to 4 left 4 to 6 Metal4 shorts on one net, net39109, which runs on
+    Metal5 inside the top edge of history bank 5's macro and drops onto
+    its Metal4 supply pins. The patch routed that net again cleanly with
+    every other wire held.
+  - 8 pins stay over the slew limit at the slow corner, worst 1.283 ns
+    against 0.75 ns. Each ends a net of 2.2 to 2.9 mm that runs over an
+    engine from a size-8 buffer. The engine cluster has no rows, so the
+    rounds took out the repeaters that the legalizer had moved off such
+    routes. The patch found room on those routes only near their loads,
+    and its held routing of the buffered nets did not converge.
+  - The top's signed-off layout therefore stays top-patch-3, which the
+    present stages do not rebuild. The miss stands in signoff/pending
+    (dcmp_top:electrical).
 
 ## Targets and results
 
@@ -138,10 +153,17 @@ SIGNOFF PASS (engine-route-4; top-patch-3), the top's ECO stage and patch
 stage, and the project's own checks (scripts/, `make checks`), run on both
 levels.
 
-Open; the first two items are listed in signoff/pending with their figures:
+Open; the first three items are listed in signoff/pending with their
+figures:
 
+- dcmp_top:electrical on the clean build (top-route-10): 8 slew misses on
+  long nets over the engines (above). Repeaters along such routes need
+  points off the engines with room in the rows. The ECO rounds' repeaters
+  (eco_wires.tcl) still use evenly spaced points; the patch already looks
+  for room.
 - antenna_strict: 3 gates of top-patch-3 over an antenna ratio of 220 by
-  the kit's deck with only diodes counted (below).
+  the kit's deck with only diodes counted (below); top-route-10, built
+  with the ECO stage's boundary diodes, passes (worst 215.1).
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
   (engine: 16 and 17 short port paths over 10%; top: mean absolute errors
   of 4.87% at placement and 3.18% at global route, estimates short on the
@@ -157,10 +179,9 @@ Open; the first two items are listed in signoff/pending with their figures:
   violations (top-eco-9). The violations were not located. The rounds
   therefore keep the flow's detailed routing of every net, which moves
   long wires that they did not repair by 0.1 to 0.3 ns.
-- A clean `make signoff` with the present stages has not ended: run
-  top-route-10 is under way (above). Until it ends, the top's sign-off
-  figures are those of top-patch-3, a layout that the present stages do
-  not rebuild.
+- The held routing of the patch's buffered nets on top-route-10 stayed at
+  2 violations for 10 to 57 passes (commits 9d3076f and 294afbb). The
+  violations were not located.
 
 Not checked, or checked only in part, at the top (top-patch-3):
 
@@ -179,7 +200,8 @@ Not checked, or checked only in part, at the top (top-patch-3):
   project's own check (scripts/antenna_strict.py, the kit's deck with only
   diodes counted) fails top-patch-3 on 3 gates over a ratio of 220
   (273.7 at most), fanout buffers on engine outputs whose nets have no
-  diode; 7 more are at 200 to 215. The ECO stage now adds those diodes
+  diode; 7 more are at 200 to 215. The ECO stage now adds those diodes,
+  and top-route-10 passes: 10 gate shapes over 200, none over 220
   (signoff/pending row antenna_strict).
 - Density: the kit's density rules fail on top-patch-3, which has no
   metal fill (Metal2 15.5%, Metal5 11.6% against at least 35%; run
@@ -210,8 +232,8 @@ Verilog and OpenROAD, and `signoff`, the project's sign-off command. Only a
 | `make cases` | regenerates tests/cases from model/gen_cases.py |
 | `make model` | runs the Murphi models (installs rumur if it is missing) |
 | `make place` | both levels through detailed placement |
-| `make signoff` | both levels to GDS, then the whole sign-off of each level and the strict antenna check side by side (`JOBS` workers for each sign-off), then the rest of the project's own checks (`make checks` runs them all) |
-| `make signoff-LEVEL` | the whole sign-off of one level on what is built |
+| `make signoff` | both levels to GDS, then the engine's whole sign-off, then the top's beside the strict antenna check (`JOBS` workers for each sign-off), then the rest of the project's own checks (`make checks` runs them all) |
+| `make signoff-LEVEL` | the whole sign-off of one level on what is built (the engine's first: the top's reads it) |
 | `make eco-patch-LEVEL` | the ECO stage's patch alone, on its rounds as they stand |
 | `make eco-LEVEL` | the level to its finish stage, then the ECO stage on the routed level, in four rounds (a round that ended is kept while its inputs are unchanged, so a stopped stage goes on from the next round): extraction, repeaters along long routed nets, fewer buffers on buffer strings, delays ahead of clock leaves and SRAM clocks, repair by sizing, slew and hold buffers, far clock chains, port buffers, then the flow's detailed routing again; then the patch (`ECO_PATCH_NETS`, `ECO_PATCH_PINS`, picked from the last round when `auto`), routed with every other wire held (the top's final layout, in build/dcmp_top/eco/results; `make signoff` runs it). With `ECO_ROUTE=none` a round only reports what it would do; `ECO_ROUTE=held` routes a round's nets with every other wire held |
 
