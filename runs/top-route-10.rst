@@ -230,7 +230,7 @@ Engine: SIGNOFF PASS, 28 passed, with the figures of engine-route-4
 (setup +0.218 / +2.536 / +2.942 ns and hold +0.238 / +0.117 / +0.039 ns,
 slow / typical / fast; IR drop 0.108%; 35.7 mW).
 
-Top: SIGNOFF FAIL, 26 passed; failed: lvs, electrical, levels, record. Only electrical is the layout's own miss. The lvs error (inside dcmp_engine: nothing shows that the macro is clean) and the levels failure (no run of the engine's own has judged this GDS) come from running the two levels' sign-off side by side: the top's run found the engine's run folder emptied by the engine's run, which ended in PASS 29 minutes into the top's. The record check compares with top-patch-3's recorded figures: power 87.3 mW against 230.6 mW (the engines' own power was not counted, for the same reason) and 4,906 excepted endpoints against 4,938. The top's own LVS items passed (12 of 13), and the Makefile now runs the engine's sign-off first. The electrical check fails on slew alone, on the 8 pins of section 8:
+Top: SIGNOFF FAIL, 26 passed; failed: lvs, electrical, levels, record. Only electrical is the layout's own miss. The lvs error (inside dcmp_engine: nothing shows that the macro is clean) and the levels failure (no run of the engine's own has judged this GDS) are taken to come from running the two levels' sign-off side by side: both runs started together, the engine's run empties its folder first, and it ended in PASS 29 minutes into the top's run; no rerun has confirmed this. The record check compares with top-patch-3's recorded figures: power 87.3 mW against 230.6 mW (the engines' own power was not counted, which points to the same cause) and 4,906 excepted endpoints against 4,938. The top's own LVS items passed (12 of 13), and the Makefile now runs the engine's sign-off first. The electrical check fails on slew alone, on the 8 pins of section 8:
 
 ::
 

@@ -76,10 +76,10 @@ antenna check passes on top-route-10 and fails on top-patch-3.
   meets setup and hold at every corner (+0.099 ns setup at the slow
   corner, +0.072 ns hold at the fast corner), DRC is 0 and the gate-level
   simulation passes. It fails electrical on 8 slew pins (below). Its lvs,
-  levels and record checks failed because the two levels' sign-off ran
-  side by side: the top's run found no finished run of the engine, so it
-  could neither take the engine's GDS as clean nor count the engines'
-  power. The Makefile now runs the engine's sign-off first. The top's
+  levels and record checks failed, most likely because the two levels'
+  sign-off ran side by side: the top's run found no finished run of the
+  engine, so it could neither take the engine's GDS as clean nor count
+  the engines' power (not confirmed by a rerun). The Makefile now runs the engine's sign-off first. The top's
   sign-off was not run again (the session ended).
   - Its engine is bit for bit the signed-off engine-route-4, and its
     whole sign-off run ends in SIGNOFF PASS with 28 checks and the same
