@@ -151,23 +151,26 @@ ECO_SKEW_MASTER      ?= sg13g2_buf_2
 ECO_SRAM_LEAD_MAX    ?= 0.97
 ECO_SRAM_LEAD_MIN    ?= 0.83
 ECO_CHAIN_LENGTH     ?= 4
-# The top's patch lists are empty: the patch routes again only the nets
-# that the last round's routing left in a violation. On top-route-10 the
-# lists picked by auto (8 nets over the slew limit) stopped the held
-# routing, first on 2 antenna violations and then, with diodes and buffers
-# on the routes, at 2 violations that did not clear. On top-eco-6b they
-# were named by hand: hrsp_data[82] and hrsp_data[226], the two history
-# response nets that sign-off found 0.006 ns over the slew limit (each
-# driven by a mux2_2 across 0.76 mm), and
-# u_reorder.g_bank[0].u_bank.u_macro/B_CLK, whose port led its registers by
-# 1.008 ns (top-patch-3); auto picks those there.
-ECO_PATCH_NETS_dcmp_top =
+# The top's nets to patch are picked by auto from the last round: on
+# top-route-10 the 8 nets over the slew limit, each from the rows round the
+# engine cluster to a strip beyond it over an engine, which get their
+# buffer at a corner of their pins' box, off the engines. Buffers beside
+# the driver or on the route stopped the held routing (2 antenna
+# violations, then 2 shorts under a new diode). On top-eco-6b auto picked
+# hrsp_data[82] and hrsp_data[226], the two history response nets that
+# sign-off found 0.006 ns over the slew limit (each driven by a mux2_2
+# across 0.76 mm), and u_reorder.g_bank[0].u_bank.u_macro/B_CLK, whose port
+# led its registers by 1.008 ns (top-patch-3). The top's SRAM clock pins
+# are not patched by default: top-route-10's rounds left every lead within
+# the band.
+ECO_PATCH_NETS_dcmp_top = auto
 ECO_PATCH_NETS       ?= $(ECO_PATCH_NETS_$(LEVEL))
 ECO_PATCH_MASTER     ?= sg13g2_buf_8
 ECO_PATCH_PINS_dcmp_top =
 ECO_PATCH_PINS       ?= $(ECO_PATCH_PINS_$(LEVEL))
 ECO_PATCH_PIN_MASTER ?= sg13g2_buf_1
-# A patched net whose route runs this far (um) gets its buffer halfway
+# A patched net whose route runs this far (um) gets its buffer at a corner
+# of its pins' box or halfway along its route (eco_patch.tcl)
 ECO_PATCH_SPLIT_LENGTH ?= 800
 # The specification's upper bound of an SRAM clock's lead
 ECO_PATCH_LEAD_MAX   ?= 1.0
@@ -206,6 +209,7 @@ $(ECO_SETTINGS) $(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-eco-p
   ECO_PATCH_NETS='$(ECO_PATCH_NETS)' ECO_PATCH_MASTER=$(ECO_PATCH_MASTER) \
   ECO_PATCH_PINS='$(ECO_PATCH_PINS)' ECO_PATCH_PIN_MASTER=$(ECO_PATCH_PIN_MASTER) \
   ECO_PATCH_LEAD_MAX=$(ECO_PATCH_LEAD_MAX) ECO_PATCH_SPLIT_LENGTH=$(ECO_PATCH_SPLIT_LENGTH) ECO_ROUTE_DRC=$(ECO_DIR)/round$(ECO_ROUNDS)/reports/5_route_drc.rpt \
+  ECO_CHANGED_CELLS=$(ECO_DIR)/patch/results/7_patch_cells.txt \
   LOG_DIR=$(ECO_DIR)/patch/logs REPORTS_DIR=$(ECO_DIR)/patch/reports && \
   if [ -f $(ECO_DIR)/patch/results/7_patch_none ]; then true; else \
   $(ORFS) RESULTS_DIR=$(ECO_DIR)/patch/results LOG_DIR=$(ECO_DIR)/patch/logs \

@@ -17,6 +17,7 @@
 #   ECO_HELD_DEF     the held database as DEF (nets to route without wires)
 #   ECO_HELD_NETS    file with the nets to route, one a line
 #   ECO_ROUTED_DEF   output: the routed nets alone, as DEF
+#   ECO_CHANGED_CELLS (optional) file with cells that count as changed
 #   TECH_LEF, SC_LEF, ADDITIONAL_LEFS, FASTROUTE_TCL, GRT_LAYER_ADJUSTMENTS,
 #   REPORTS_DIR and the flow's detailed-routing settings, as ORFS exports them
 #
@@ -131,6 +132,51 @@ if env.get("ECO_WIRES_DEF"):
     print(f"ECO held route: {changed} cells added, moved or resized", flush=True)
 
 
+# ECO_CHANGED_CELLS, when set, is a file naming the patch's new cells, one
+# a line (its held DEF has no input DEF to compare with). A held net is
+# released only where it would block one: a Metal1 shape or a via from
+# Metal1 within 0.2 um of the cell's outline, or a Metal2 shape or a via
+# from Metal2 within 0.3 um of one of its signal pins. On top-route-10's
+# round 4 the 1 um round each whole cell, as for a round, released 54
+# nets round 8 buffers and 17 diodes, and the held routing stayed at 5
+# Metal2 spacing violations between released and held nets. A name that
+# is not in the design stops the session.
+pin_grid = {}
+if env.get("ECO_CHANGED_CELLS"):
+    if not os.path.isfile(env["ECO_CHANGED_CELLS"]):
+        stop(f"{env['ECO_CHANGED_CELLS']} is missing")
+    micron = block.getDbUnitsPerMicron()
+    named = open(env["ECO_CHANGED_CELLS"]).read().split()
+    for name in named:
+        inst = block.findInst(name)
+        if inst is None:
+            stop(f"changed cell {name} is not in the held DEF")
+        box = inst.getBBox()
+        areas = [("Metal1", (box.xMin() - micron // 5, box.yMin() - micron // 5,
+                             box.xMax() + micron // 5, box.yMax() + micron // 5))]
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            pin = iterm.getBBox()
+            margin = 3 * micron // 10
+            areas.append(("Metal2", (pin.xMin() - margin, pin.yMin() - margin,
+                                     pin.xMax() + margin, pin.yMax() + margin)))
+        for layer, area in areas:
+            for tx in range(area[0] // tile, area[2] // tile + 1):
+                for ty in range(area[1] // tile, area[3] // tile + 1):
+                    pin_grid.setdefault((tx, ty), []).append((layer, area))
+    print(f"ECO held route: {len(named)} cells named as changed ({env['ECO_CHANGED_CELLS']})", flush=True)
+
+
+def blocks_new_cell(layer, x1, y1, x2, y2):
+    for tx in range(x1 // tile, x2 // tile + 1):
+        for ty in range(y1 // tile, y2 // tile + 1):
+            for area_layer, (ax1, ay1, ax2, ay2) in pin_grid.get((tx, ty), ()):
+                if layer == area_layer and x1 < ax2 and ax1 < x2 and y1 < ay2 and ay1 < y2:
+                    return True
+    return False
+
+
 def near_changed(x1, y1, x2, y2):
     for tx in range(x1 // tile, x2 // tile + 1):
         for ty in range(y1 // tile, y2 // tile + 1):
@@ -170,9 +216,13 @@ for net in block.getNets():
                                shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
     for layer, x1, y1, x2, y2 in patches.pop(net.getName(), []):
         shapes.append(("box", block.getTech().findLayer(layer), x1, y1, x2, y2))
-    if grid and len(net.getITerms()) + len(net.getBTerms()) >= 2 and any((shape[1].getBottomLayer().getName() if shape[0] == "via" else shape[1].getName())
-                    in low_layers and near_changed(*(shape[4] if shape[0] == "via" else shape[2:6]))
-                    for shape in shapes):
+    if len(net.getITerms()) + len(net.getBTerms()) >= 2 and (
+            (grid and any((shape[1].getBottomLayer().getName() if shape[0] == "via" else shape[1].getName())
+                          in low_layers and near_changed(*(shape[4] if shape[0] == "via" else shape[2:6]))
+                          for shape in shapes))
+            or (pin_grid and any(blocks_new_cell(shape[1].getBottomLayer().getName() if shape[0] == "via" else shape[1].getName(),
+                                                 *(shape[4] if shape[0] == "via" else shape[2:6]))
+                                 for shape in shapes))):
         odb.dbWire_destroy(wire)
         released.append(net.getName())
         wanted.add(net.getName())

@@ -33,7 +33,7 @@
 #          ECO_PATCH_PINS, ECO_PATCH_PIN_MASTER, ECO_RESULTS/7_patch_pick.tcl,
 #          ECO_ROUTE_DRC (the last round's 5_route_drc.rpt)
 # Outputs: ECO_RESULTS/7_patch_held.odb and .def, 7_patch_nets.txt (the
-#          nets to route, one a line)
+#          nets to route, one a line), 7_patch_cells.txt (the new cells)
 
 source [file join [file dirname [info script]] eco_wires.tcl]
 
@@ -304,6 +304,57 @@ proc patch_route_point {net driver loads least} {
   return {}
 }
 
+# A net of one load whose driver and load lie at least
+# ECO_PATCH_SPLIT_LENGTH um apart gets its buffer at a corner of the two
+# pins' box instead: (driver x, load y) or (load x, driver y), whichever
+# has free rows within 100 um and both of whose legs, sampled every 10 um,
+# cross no macro. The router then runs one leg from the driver to the
+# buffer and one from the buffer to the load, each along the rows round the
+# engine cluster. On top-route-10's round 4 the 8 nets over the slew limit
+# joined the rows east of the cluster to the strip south of it (and two
+# the west and north sides to it) over an engine: a point on their route
+# lies on an engine until the route is near its load, and the wire from
+# the driver stayed over 2 mm.
+proc patch_leg_clear {x1 y1 x2 y2} {
+  set step [expr {10 * $::micron}]
+  set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+  for {set at 0} {$at <= $length} {incr at $step} {
+    set f [expr {$length ? double($at) / $length : 0.0}]
+    if {[patch_on_macro [expr {round($x1 + ($x2 - $x1) * $f)}] [expr {round($y1 + ($y2 - $y1) * $f)}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc patch_corner_point {driver loads least} {
+  if {[llength $loads] != 1} {
+    return {}
+  }
+  lassign [$driver getAvgXY] ok xd yd
+  if {!$ok} {
+    return {}
+  }
+  lassign [[lindex $loads 0] getAvgXY] ok xl yl
+  if {!$ok} {
+    return {}
+  }
+  set length [expr {abs($xl - $xd) + abs($yl - $yd)}]
+  if {$length < $least} {
+    return {}
+  }
+  foreach {xc yc} [list $xd $yl $xl $yd] {
+    if {[patch_on_macro $xc $yc] || ![patch_leg_clear $xd $yd $xc $yc] || ![patch_leg_clear $xc $yc $xl $yl]} {
+      continue
+    }
+    set room [patch_room_near $xc $yc]
+    if {[llength $room]} {
+      lassign $room x y
+      return [list $x $y $loads $length [expr {double(abs($xc - $xd) + abs($yc - $yd)) / $length}]]
+    }
+  }
+  return {}
+}
+
 set touched {}
 set index 0
 set points [dict create]
@@ -326,8 +377,14 @@ foreach name $nets {
     }
   }
   set point {}
+  set where "of its route"
   if {$split_length > 0} {
-    set point [patch_route_point $db_net $driver_iterm $loads [expr {$split_length * $micron}]]
+    set point [patch_corner_point $driver_iterm $loads [expr {$split_length * $micron}]]
+    if {[llength $point]} {
+      set where "of the way, at a corner of its pins' box"
+    } else {
+      set point [patch_route_point $db_net $driver_iterm $loads [expr {$split_length * $micron}]]
+    }
   }
   if {[llength $point]} {
     lassign $point x y behind length fraction
@@ -343,8 +400,8 @@ foreach name $nets {
     insert_buffer -buffer_cell $master -load_pins $behind_pins \
       -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
       -buffer_name eco_patch_$index -net_name eco_patch_net_$index
-    utl::info FLW 994 [format "ECO patch: net %s (%.0f um) buffered at %.3f of its route, at (%.1f, %.1f), before %d of %d loads." \
-      $name [expr {$length / double($micron)}] $fraction [expr {$x / double($micron)}] [expr {$y / double($micron)}] \
+    utl::info FLW 994 [format "ECO patch: net %s (%.0f um) buffered at %.3f %s, at (%.1f, %.1f), before %d of %d loads." \
+      $name [expr {$length / double($micron)}] $fraction $where [expr {$x / double($micron)}] [expr {$y / double($micron)}] \
       [llength $behind] [llength $loads]]
   } else {
     lassign [$driver getLocation] x y
@@ -489,9 +546,252 @@ foreach name $reroute {
 set names [lsort -unique $names]
 utl::info FLW 976 "ECO patch puts in $index buffers; [llength $names] nets lose their wires: $names"
 
+# The new cells, buffers and diodes, one a line (7_patch_cells.txt, read
+# by the held routing as ECO_CHANGED_CELLS). A diode beside a load gate of
+# net64747 on top-route-10's round 4 lay under a held Metal2 wire of
+# net64260, and the held routing stayed at 2 shorts there for 57 passes.
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_cells [$inst getName]
+  }
+}
+
+# New cells clear of the held wires. The held routing cannot move a held
+# wire, and one that runs over a new cell's pin leaves it no access:
+# releasing such nets instead (routing them again) left 5 to 8 Metal2
+# spacing violations between released and held nets on top-route-10's
+# round 4. So each new cell whose outline has a held Metal1 shape within
+# 0.2 um, or one of whose signal pins has a held Metal2 shape or a via on
+# Metal1 or Metal2 within 0.3 um, moves to the nearest free site in the
+# rows within 100 um (a buffer) or 8 um (a diode) that has none; a cell
+# that finds none stays, and the held routing releases the nets over it
+# (eco_held_route.py). Shapes are taken from the held wires' paths, each
+# segment widened by 0.1 um on every side and each via as a square of
+# 0.3 um round its point, which covers the router's patches at vias.
+set clear_tile [expr {10 * $micron}]
+set clear_reach [dict create]
+foreach name $new_cells {
+  set inst [$block findInst $name]
+  set reach [expr {([[$inst getMaster] getName] eq "sg13g2_antennanp" ? 8 : 100) * $micron}]
+  dict set clear_reach $name $reach
+}
+set window_tiles [dict create]
+foreach name $new_cells {
+  set box [[$block findInst $name] getBBox]
+  set reach [expr {[dict get $clear_reach $name] + 5 * $micron}]
+  for {set tx [expr {([$box xMin] - $reach) / $clear_tile}]} {$tx <= ([$box xMax] + $reach) / $clear_tile} {incr tx} {
+    for {set ty [expr {([$box yMin] - $reach) / $clear_tile}]} {$ty <= ([$box yMax] + $reach) / $clear_tile} {incr ty} {
+      dict set window_tiles "$tx,$ty" 1
+    }
+  }
+}
+set clear_shapes [dict create]
+proc clear_add {level x1 y1 x2 y2} {
+  global clear_tile clear_shapes window_tiles
+  for {set tx [expr {$x1 / $clear_tile}]} {$tx <= $x2 / $clear_tile} {incr tx} {
+    for {set ty [expr {$y1 / $clear_tile}]} {$ty <= $y2 / $clear_tile} {incr ty} {
+      if {[dict exists $window_tiles "$tx,$ty"]} {
+        dict lappend clear_shapes "$tx,$ty" [list $level $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+}
+set half [expr {$micron / 10}]
+set via_half [expr {3 * $micron / 10}]
+set held_shapes 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set level 0
+  set previous {}
+  while 1 {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
+        || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE} {
+      set level [[$decoder getLayer] getRoutingLevel]
+      set previous {}
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$level <= 2} {
+        set from [expr {[llength $previous] ? $previous : $point}]
+        lassign $from xa ya
+        lassign $point xb yb
+        clear_add $level [expr {min($xa, $xb) - $half}] [expr {min($ya, $yb) - $half}] \
+          [expr {max($xa, $xb) + $half}] [expr {max($ya, $yb) + $half}]
+        incr held_shapes
+      }
+      set previous $point
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set bottom [[$via getBottomLayer] getRoutingLevel]
+      set top [[$via getTopLayer] getRoutingLevel]
+      if {[llength $previous]} {
+        lassign $previous x y
+        foreach via_level [list $bottom $top] {
+          if {$via_level >= 1 && $via_level <= 2} {
+            clear_add $via_level [expr {$x - $via_half}] [expr {$y - $via_half}] [expr {$x + $via_half}] [expr {$y + $via_half}]
+            incr held_shapes
+          }
+        }
+      }
+      set level [expr {$level == $bottom ? $top : $bottom}]
+    }
+  }
+}
+if {!$held_shapes} {
+  utl::error FLW 998 "ECO patch: no held wire read on Metal1 or Metal2."
+}
+proc clear_blocked {level x1 y1 x2 y2} {
+  global clear_tile clear_shapes
+  for {set tx [expr {$x1 / $clear_tile}]} {$tx <= $x2 / $clear_tile} {incr tx} {
+    for {set ty [expr {$y1 / $clear_tile}]} {$ty <= $y2 / $clear_tile} {incr ty} {
+      if {![dict exists $clear_shapes "$tx,$ty"]} {
+        continue
+      }
+      foreach shape [dict get $clear_shapes "$tx,$ty"] {
+        lassign $shape l sx1 sy1 sx2 sy2
+        if {$l == $level && $sx1 < $x2 && $x1 < $sx2 && $sy1 < $y2 && $y1 < $sy2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+proc clear_cell_blocked {inst} {
+  set margin [expr {$::micron / 5}]
+  set box [$inst getBBox]
+  if {[clear_blocked 1 [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]} {
+    return 1
+  }
+  set margin [expr {3 * $::micron / 10}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[clear_blocked 2 [expr {[$pin xMin] - $margin}] [expr {[$pin yMin] - $margin}] [expr {[$pin xMax] + $margin}] [expr {[$pin yMax] + $margin}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+# Cells, new ones included, and placement blockages by tile, for the overlap test
+set cell_tiles [dict create]
+proc cell_tiles_add {key x1 y1 x2 y2} {
+  global clear_tile cell_tiles window_tiles
+  for {set tx [expr {$x1 / $clear_tile}]} {$tx <= ($x2 - 1) / $clear_tile} {incr tx} {
+    for {set ty [expr {$y1 / $clear_tile}]} {$ty <= ($y2 - 1) / $clear_tile} {incr ty} {
+      if {[dict exists $window_tiles "$tx,$ty"]} {
+        dict lappend cell_tiles "$tx,$ty" [list $key $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  cell_tiles_add [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  cell_tiles_add "" [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+proc clear_overlaps {name x1 y1 x2 y2} {
+  global clear_tile cell_tiles
+  for {set tx [expr {$x1 / $clear_tile}]} {$tx <= ($x2 - 1) / $clear_tile} {incr tx} {
+    for {set ty [expr {$y1 / $clear_tile}]} {$ty <= ($y2 - 1) / $clear_tile} {incr ty} {
+      if {![dict exists $cell_tiles "$tx,$ty"]} {
+        continue
+      }
+      foreach cell [dict get $cell_tiles "$tx,$ty"] {
+        lassign $cell key cx1 cy1 cx2 cy2
+        if {$key ne $name && $cx1 < $x2 && $x1 < $cx2 && $cy1 < $y2 && $y1 < $cy2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set moved_cells 0
+set stuck_cells {}
+foreach name $new_cells {
+  set inst [$block findInst $name]
+  if {![clear_cell_blocked $inst]} {
+    continue
+  }
+  set reach [dict get $clear_reach $name]
+  lassign [$inst getLocation] x0 y0
+  set orient0 [$inst getOrient]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set candidates {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] - [$box yMin] != $height || abs([$box yMin] - $y0) > $reach
+        || [$box xMax] < $x0 - $reach || [$box xMin] > $x0 + $reach} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set first [expr {max([$box xMin], $x0 - $reach)}]
+    set first [expr {[$box xMin] + (($first - [$box xMin] + $site - 1) / $site) * $site}]
+    for {set x $first} {$x + $width <= min([$box xMax], $x0 + $reach + $width)} {incr x $site} {
+      lappend candidates [list [expr {abs($x - $x0) + abs([$box yMin] - $y0)}] $x [$box yMin] [$row getOrient]]
+    }
+  }
+  set placed 0
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate - x y orient
+    if {[clear_overlaps $name $x $y [expr {$x + $width}] [expr {$y + $height}]]} {
+      continue
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    if {[clear_cell_blocked $inst]} {
+      continue
+    }
+    set placed 1
+    break
+  }
+  if {!$placed} {
+    $inst setOrient $orient0
+    $inst setLocation $x0 $y0
+    lappend stuck_cells $name
+    continue
+  }
+  # The cell's tiles: its old outline gives way to its new one
+  dict for {key cells} $cell_tiles {
+    set kept {}
+    foreach cell $cells {
+      if {[lindex $cell 0] ne $name} {
+        lappend kept $cell
+      }
+    }
+    dict set cell_tiles $key $kept
+  }
+  cell_tiles_add $name $x $y [expr {$x + $width}] [expr {$y + $height}]
+  incr moved_cells
+  utl::info FLW 999 [format "ECO patch: %s moved %.2f um, clear of the held wires, to (%.2f, %.2f)." \
+    $name [expr {(abs($x - $x0) + abs($y - $y0)) / double($micron)}] [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+check_placement -verbose
+utl::info FLW 970 "ECO patch: $moved_cells new cells moved clear of the held wires; [llength $stuck_cells]\
+  found no clear site and stay: $stuck_cells"
+
 file mkdir $results
 set file [open [file join $results 7_patch_nets.txt] w]
 puts $file [join $names \n]
+close $file
+set file [open [file join $results 7_patch_cells.txt] w]
+puts $file [join $new_cells \n]
 close $file
 write_db  [file join $results 7_patch_held.odb]
 write_def [file join $results 7_patch_held.def]
