@@ -122,7 +122,9 @@ $(eval $(call stage_run,finish,route,6_final.gds,do-finish do-gds))
 # with 0.6 (top-eco-6 and 6b).
 #
 # ECO_PATCH_NETS, when set, names nets that get one ECO_PATCH_MASTER buffer
-# beside their driver once the rounds are done, in eco/patch, and
+# once the rounds are done, in eco/patch: beside their driver, or for a
+# net longer than ECO_PATCH_SPLIT_LENGTH at a corner of its pins' box off
+# the macros or halfway along its route; and
 # ECO_PATCH_PINS pins that get one ECO_PATCH_PIN_MASTER buffer each; the
 # patch routes only the nets that it touched, with every other wire held
 # where it is (eco_patch.tcl, eco_held_route.py, eco_held_merge.py), so it

@@ -250,3 +250,31 @@ The rest of the project's checks (flat timing, clock slew, scan shift,
 TopMetal2 spacing, the four-state reset check, layer RC, stage margins and
 the floorplan report) were not run on this layout: the session ended
 first.
+
+10. Sign-off again, after the engine's
+======================================
+
+The top's whole sign-off ran again on the same layout in the same clone
+and build folder (`signoff run signoff/dcmp_top.toml -j 8`, commit
+559a3f4), this time after the engine's run had ended in SIGNOFF PASS.
+lvs and levels now pass, and the power counts the engines:
+
+::
+
+  PASS  lvs          12 of 12 items passed, 2077 s
+        note: black boxes, not checked inside: dcmp_engine (passed in .../build/signoff/dcmp_engine/report.json)
+  PASS  levels       1 of 1 items passed, 0 s
+  FAIL  record       15 of 16 items passed, 0 s
+        fail excepted_endpoints: 4906, recorded as 4938 (within 0.02)
+  SIGNOFF FAIL dcmp_top (not signed off): 28 passed; failed: electrical, record; not applicable: lock, frozen, rebuilt, faults
+
+This confirms the reading of section 9: the lvs and levels failures came
+from the two levels' sign-off running side by side. Power is 230.08 mW
+(top-patch-3: 230.6 mW). electrical fails on the same 8 slew pins. The
+record check compares with top-patch-3's figures: this layout has 4,906
+excepted endpoints against 4,938 and 51,999 timed endpoints against
+52,015. Every other recorded figure is within 2%. Both final netlists
+have the same 10,820 flip-flops and 187 clock gates (counted by cell name
+in their Verilog), so the 16 fewer endpoints are not registers; their
+cause was not traced. Both layouts come from the same synthesized netlist
+through different ECO rounds.
