@@ -123,7 +123,11 @@ requirement or not work, and medium where a requirement or budget was at risk.
        still passes (+0.064 ns at the fast corner); read with the flow's
        standard-cell Liberty, as sign-off reads it, the ports lead by
        0.806 to 0.988 ns; the patch stage now picks such a pin itself
-       from the last round, by scripts/clock_slew.tcl (run top-pick-1)
+       from the last round, by scripts/clock_slew.tcl (run top-pick-1);
+       on the layout that `make signoff` builds (run top-patch-4) the
+       ports lead by 0.851 to 0.990 ns at the slow corner with a clock
+       slew of 0.040 ns at most, and sign-off hold passes (+0.071 ns at
+       the fast corner)
    * - 10
      - An egress reset empties the FIFO in mid-packet and the tail leaves as
        a good packet.

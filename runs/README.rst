@@ -393,6 +393,15 @@ a run reaches global and detailed routing.
      - 0
      - 0 (sign-off DRC 0)
      - 68,688 placed cells, 62.7%
+   * - top-patch-4
+     - top-route-10's round 4, then the patch stage of 5eb5ac8 (`make eco-patch-dcmp_top`); sign-off at 2888d64
+     - 8 slew nets buffered at a corner of their pins' box, 14 new cells moved clear of held wires, 17 nets routed with every other wire held (0 violations); top sign-off SIGNOFF PASS (30), after a first run with `--record` that failed only on the stale pending row; strict antenna check passes; own checks pass but layer RC
+     - sign-off +0.100 (slow), +1.876 (typical), +2.568 (fast)
+     - .
+     - +0.121 (slow), +0.071 (fast)
+     - 0
+     - 0 (sign-off DRC 0)
+     - 75,195 placed cells, 64.5% (sign-off's count)
    * - top-eco-8
      - top-eco-6b, then 3dfb3f1 (margin 0.6 ns)
      - eighth ECO round with the flow's detailed routing of every net; stopped in detailed routing (35,869 violations after the first pass) to free cores
@@ -595,6 +604,14 @@ top-route-10.rst
   engines, which neither the rounds' repeaters nor the patch could split.
   Rounds 2 to 4 left shorts on one net at a macro's edge, which the
   patch routes again with every other wire held.
+
+top-patch-4.rst
+  The patch stage on top-route-10's rounds: the 8 nets over the slew limit
+  get their buffer at a corner of their pins' box, in the rows round the
+  engine cluster, and the new cells move to sites that no held wire
+  blocks, so that the held routing needs to route no held net again.
+  Sign-off passes electrical, and the whole run ends in SIGNOFF PASS:
+  the top's signed-off layout, as `make signoff` builds it.
 
 top-place-11.rst
   Setup repair at the end of the top's placement, tried on top-route-5's

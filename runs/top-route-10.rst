@@ -209,12 +209,15 @@ Commit   Patch                                           Outcome
          diodes beside the gates of the touched nets
 294afbb  the same, with each 20 um bin's room taken by   2 violations again after 10 passes;
          the buffer placed there                         stopped
-559a3f4  no buffer (`ECO_PATCH_NETS` and                net39109 routed clean with every other
-         `ECO_PATCH_PINS` empty): net39109 alone         wire held (38, 1, 1, 0 violations over
-         routed again                                    four passes, 88 s)
+559a3f4  no buffer (`ECO_PATCH_NETS` and                 net39109 routed clean with every other
+         `ECO_PATCH_PINS` empty): net39109 alone          wire held (38, 1, 1, 0 violations over
+         routed again                                     four passes, 88 s)
 =======  ==============================================  ======================================
 
-The last is the result. The 8 slew misses stay in it. The split buffers
+The last is the result. The 8 slew misses stay in it. (The 2 violations
+of 9d3076f's held routing were located later, in its report: 2 Metal2
+shorts between net64747 and a held net over a new diode; run record
+top-patch-4, which fixes the misses.) The split buffers
 could only go where the route leaves an engine, near the loads, so the
 part from the driver stayed over 2 mm long; buffers beside a driver of
 the same size shorten no wire.

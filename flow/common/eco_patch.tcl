@@ -4,14 +4,17 @@
 
 # The last step of the ECO stage, for the few nets that sign-off still names
 # once the rounds are done. Each net of ECO_PATCH_NETS gets one buffer
-# (ECO_PATCH_MASTER) beside its driver, which then drives only that buffer;
-# the buffer takes every load. Each pin of ECO_PATCH_PINS gets a buffer of
-# its own (ECO_PATCH_PIN_MASTER) beside it, as a delay: the SRAM clock pin
-# whose port leads its registers by over 1.0 ns. The new buffers are
-# legalized with every
-# other cell locked, the touched nets lose their wires, and the database is
-# written for eco_held_route.py, which routes those nets alone with every
-# other wire held where it is (see there).
+# (ECO_PATCH_MASTER): beside its driver, where the buffer takes every load;
+# or, for a net of ECO_PATCH_SPLIT_LENGTH or more, at a corner of its pins'
+# box off the macros or halfway along its route, where it takes the loads
+# behind that point. Each pin of ECO_PATCH_PINS gets a buffer of its own
+# (ECO_PATCH_PIN_MASTER) beside it, as a delay: the SRAM clock pin whose
+# port leads its registers by over 1.0 ns. The new buffers, and diodes
+# beside the gates of the touched nets, are legalized with every other cell
+# locked and then moved clear of the held wires; the touched nets lose
+# their wires, and the database is written for eco_held_route.py, which
+# routes those nets alone with every other wire held where it is (see
+# there).
 #
 # A round of the ECO stage has the flow's detailed routing route every net
 # again, which moves untouched long wires by 0.1 to 0.3 ns; the patch keeps

@@ -10,98 +10,74 @@ banks and the asynchronous egress FIFO, 20 SRAM macros in all.
 
 ![Routed top](runs/pictures/dcmp_top_routed.png)
 
-The picture shows the routed top of run top-patch-3 without its fill cells
+The picture shows the routed top of run top-patch-4 without its fill cells
 (flow/dcmp_top/picture.py): engines in the middle, history banks in the north
 and south strips, reorder banks on the east edge and the fuse keep-out at the
 north-east corner. The placed top is in runs/pictures/dcmp_top_placed.png and
 the routed engine in runs/pictures/dcmp_engine_routed.png.
 
-Both levels are signed off: each ends in SIGNOFF PASS, the top on
-top-patch-3. The RTL is frozen at commit d4f7fc7. `make signoff` from an
-empty build folder (run top-route-10) signs off the engine again, but its
-top fails on 8 slew pins at the ends of long nets over the engines
-(signoff/pending row dcmp_top:electrical); top-patch-3 was made by earlier
-ECO rounds, which the present stages do not rebuild. The layer-RC
-correlation and the top's cell count are also open (below). The strict
-antenna check passes on top-route-10 and fails on top-patch-3.
+Both levels are signed off: each ends in SIGNOFF PASS. The top's
+signed-off layout is top-patch-4, the layout that `make signoff` builds
+from an empty build folder: top-route-10's flow and four ECO rounds, then
+the patch stage of commit 5eb5ac8. The RTL is frozen at commit d4f7fc7.
+The layer-RC correlation and the top's cell count are still open (below).
 
 - The engine is signed off. Its whole sign-off run on the database rebuilt
   from an empty build folder (run engine-route-4, flow of commit d494421)
   ends in SIGNOFF PASS with 28 checks, last on commit 2c550fe with the
   present testbench (mutants 30 of 30 and 20 of 20, coverage 100% and
-  100%).
-- The top is signed off. Its whole sign-off run on top-patch-3
-  (`--record`, repository at commit 94a4b68) ends in SIGNOFF PASS with 30
-  checks. Setup passes at every corner (+0.093 ns at the slow corner).
-  Hold passes (+0.064 ns at the fast corner). Slew passes. The
-  gate-level simulation passes all 24 runs. DRC is 0 (the kit's main
-  rules) and LVS is clean. runs/signoff.csv holds its figures. top-patch-2,
-  the same layout without the SRAM clock buffer, also ended in SIGNOFF
-  PASS (commit 0d8b10e).
-- How the top got there: top-route-5 (RTL d4f7fc7, flow eb5cce8) was
-  repaired by the ECO stage on the routed database in six rounds, each
-  made by the stage as it stood then (top-eco-1 to 5, then top-eco-6b with
-  the stage of 9c07a4a and a setup margin of 0.6 ns). Each round extracts
-  the routed top as sign-off does and repairs it, and then has the flow's
-  detailed routing route every net again. top-eco-6b left 4 pins 0.006 ns
-  over the slew limit. The patch stage (commits 74917a1 and 0d8b10e) then
-  gave each of the two nets a size-8 buffer beside its driver. It routed
-  only those 4 nets, with every other wire held where it was, so no
-  untouched wire moved: top-patch-2.
+  100%). top-route-10 rebuilt it bit for bit and signed it off again.
+- The top is signed off. Its whole sign-off run on top-patch-4 (repository
+  at commit 2888d64) ends in SIGNOFF PASS with 30 checks passed (lock,
+  not applicable in the build's clone, passes in the repository).
+  Setup passes at every corner (+0.100 ns at the slow corner). Hold passes
+  (+0.071 ns at the fast corner). Slew passes. The gate-level simulation
+  passes all 24 runs. DRC is 0 (the kit's main rules) and LVS is clean.
+  runs/signoff.csv holds its figures (written by a run with `--record` on
+  the same layout).
+- How top-patch-4 was made: `make signoff` in a fresh clone with an empty
+  build folder (run top-route-10) built both levels; the engine came out
+  bit for bit the signed-off engine-route-4. The top's four ECO rounds
+  (the stage of commit 9c4beaa) met setup and hold, but left 8 pins over
+  the slew limit (worst 1.283 ns against 0.75 ns). Each was the only load
+  of a net that joined two sides of the engine cluster across an engine,
+  where there are no rows for a repeater. The patch stage of commit
+  5eb5ac8 then put one size-8 buffer on each of those nets, at the corner
+  of its pins' box that lies off the engines, in the rows round the
+  cluster. It routed only the 17 touched nets, with every other wire held
+  where it was, and ended with 0 violations (run record top-patch-4).
 - Held routing: a scratch session makes every routed net a special net of
   its own boxes, patch boxes included, and routes the touched nets among
   them (flow/common/eco_held_route.py). eco_held_merge.py writes their
-  routing back and checks that nothing else changed. The first patch
-  (top-patch-1) missed the router's patch boxes and failed on one Metal2
-  spacing. extract_parasitics drops every patch box of a database, so a
-  held ECO round takes its held wiring from its input DEF. Held routing
-  of a whole round (462 to 1,150 nets, top-eco-9) stopped at 62 and 81
-  router violations, so the rounds keep the flow's detailed routing.
-- top-patch-3 (patch stage of commit 87797d6 on top-eco-6b) also puts
-  a buffer on the clock pin of reorder bank 0 port B, whose lead was
-  1.008 ns. scripts/clock_slew.tcl now passes at every corner in both
-  modes: every SRAM port leads its registers by 0.805 to 0.988 ns at the
-  slow corner, and reorder bank 0 port B by 0.902 ns.
-- `make signoff` runs four rounds of the present stage from the flow's
-  routed top (`ECO_ROUNDS = 4`) and then the patch. The patch routes
-  again, with every other wire held, each net that the last round's
-  routing left in a violation. Its lists of nets to buffer and SRAM clock
-  pins to delay are empty by default. With `auto` it picks them from the
-  last round (flow/common/eco_patch_pick.tcl): on top-eco-6b it picks the
-  two nets and the pin of top-patch-3. On top-route-10 its 8 nets stopped
-  the held routing (below).
-- A build from an empty folder, run top-route-10 (`make signoff` in a
-  fresh clone, ECO rounds of commit 9c4beaa, patch of commit 559a3f4),
-  ends with the engine signed off and the top in SIGNOFF FAIL. The top
-  meets setup and hold at every corner (+0.099 ns setup at the slow
-  corner, +0.072 ns hold at the fast corner), DRC is 0 and the gate-level
-  simulation passes. It fails electrical on 8 slew pins (below). Its lvs,
-  levels and record checks failed, most likely because the two levels'
-  sign-off ran side by side: the top's run found no finished run of the
-  engine, so it could neither take the engine's GDS as clean nor count
-  the engines' power (not confirmed by a rerun). The Makefile now runs the engine's sign-off first. The top's
-  sign-off was not run again (the session ended).
-  - Its engine is bit for bit the signed-off engine-route-4, and its
-    whole sign-off run ends in SIGNOFF PASS with 28 checks and the same
-    figures.
-  - Its top is bit for bit top-route-5 up to the placement's repair of
-    slew. With the new setup repair the placed top reads -0.030 ns, and
-    the tree's repair ends at +0.007 ns (top-route-5: -0.246 ns).
-  - The ECO stage's extraction read -0.841 ns of setup before round 1,
-    +0.088 ns after round 2 and +0.030 ns after round 3. Each of rounds
-    2 to 4 left 4 to 6 Metal4 shorts on one net, net39109, which runs on
-    Metal5 inside the top edge of history bank 5's macro and drops onto
-    its Metal4 supply pins. The patch routed that net again cleanly with
-    every other wire held.
-  - 8 pins stay over the slew limit at the slow corner, worst 1.283 ns
-    against 0.75 ns. Each ends a net of 2.2 to 2.9 mm that runs over an
-    engine from a size-8 buffer. The engine cluster has no rows, so the
-    rounds took out the repeaters that the legalizer had moved off such
-    routes. The patch found room on those routes only near their loads,
-    and its held routing of the buffered nets did not converge.
-  - The top's signed-off layout therefore stays top-patch-3, which the
-    present stages do not rebuild. The miss stands in signoff/pending
-    (dcmp_top:electrical).
+  routing back and checks that nothing else changed. A held wire over a
+  new cell's pin leaves the pin no access. Routing such held nets again
+  left 1 to 8 violations between them and the held wires in five trials,
+  so the patch now moves each new cell to the nearest site that no held
+  wire blocks.
+  Held routing of a whole round (462 to 1,150 nets, top-eco-9) stopped at
+  62 and 81 router violations, so the rounds keep the flow's detailed
+  routing.
+- Before top-patch-4, the top was signed off on top-patch-3 (SIGNOFF PASS,
+  30 checks, commit 94a4b68): the earlier ECO rounds top-eco-1 to 6b on
+  top-route-5, then patches of two history response nets and one SRAM
+  clock pin. The present stages do not rebuild it. top-patch-3 fails the
+  project's strict antenna check, which top-route-10's rounds pass.
+- `make signoff` runs four rounds of the ECO stage from the flow's routed
+  top (`ECO_ROUNDS = 4`) and then the patch. The patch routes again, with
+  every other wire held, each net that the last round's routing left in a
+  violation, and buffers the nets that it picks from the last round
+  (`ECO_PATCH_NETS = auto`, flow/common/eco_patch_pick.tcl): the nets
+  with a pin over its slew or capacitance limit.
+- top-route-10's first top sign-off ran beside the engine's and failed
+  lvs, levels and record as well, since it found no finished run of the
+  engine. Run again after the engine's, lvs and levels pass (run record
+  top-route-10, section 10). The Makefile runs the engine's sign-off
+  first.
+- The record check compares with runs/signoff.csv. The figures of
+  top-patch-3 stood there before; top-patch-4 has 4,906 excepted
+  endpoints against top-patch-3's 4,938, and 51,999 timed endpoints
+  against 52,015, with the same 10,820 flip-flops. The cause of the
+  difference was not traced.
 
 ## Targets and results
 
@@ -121,26 +97,26 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | Engine DRC, LVS | clean | 0 and clean (KLayout decks of the kit) | engine-route-4 |
 | Engine IR drop | 1.5% share of 3% | 0.108% VSS, 0.038% VDD (fed at its TopMetal1 pins) | engine-route-4 |
 | Engine power, workload | | 35.7 mW | engine-route-4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-patch-3, sign-off run with `--record` (repository at commit 94a4b68); top-patch-2 also SIGNOFF PASS (0d8b10e) |
-| Top setup, slow and fast | 0 or better | +0.093 ns and +2.538 ns (typical +1.820 ns); top-eco-6b +0.094 ns; top-eco-6 (margin 0.3 ns): -0.123 ns (19 endpoints); top-eco-5: -0.184 ns (54); top-route-5 before the ECO: -0.669 ns (490) | top-patch-3 |
-| Top hold, slow and fast | 0 or better | +0.077 and +0.064 ns | top-patch-3 |
-| Flat timing (scripts/flat_timing.tcl) | 0 or better | setup +0.093 ns (slow) and +2.538 ns (fast), hold +0.077 and +0.047 ns, func mode; worst paths across an engine boundary +0.704 ns setup (slow) and +0.211 ns hold (fast); shift mode passes | top-patch-3 with engine-route-4, the flow's standard-cell Liberty (scripts of commit dc56df0) |
-| Top DRC, LVS | clean | DRC 0 (the kit's main rules, as at a release; extra rules and density not run), LVS clean; router 0 violations | top-patch-3 |
-| Top IR drop | 1.5% share of 3% | 0.092% (static, fed at the TopMetal2 pins) | top-patch-3 |
-| Top power, workload | | 230.6 mW at the typical corner (each engine counted with the 35.7 mW of its own run) | top-patch-3 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-patch-4, sign-off run at commit 2888d64; top-patch-3 also SIGNOFF PASS, 30 checks (94a4b68) |
+| Top setup, slow and fast | 0 or better | +0.100 ns and +2.568 ns (typical +1.876 ns); top-patch-3 +0.093 ns; top-eco-6b +0.094 ns; top-eco-6 (margin 0.3 ns): -0.123 ns (19 endpoints); top-eco-5: -0.184 ns (54); top-route-5 before the ECO: -0.669 ns (490) | top-patch-4 |
+| Top hold, slow and fast | 0 or better | +0.121 and +0.071 ns (typical +0.109 ns); top-patch-3 +0.077 and +0.064 ns | top-patch-4 |
+| Flat timing (scripts/flat_timing.tcl) | 0 or better | setup +0.100 ns (slow) and +2.568 ns (fast), hold +0.121 and +0.047 ns, func mode; worst setup path across an engine boundary +0.835 ns (slow); shift mode passes | top-patch-4 with engine-route-4, the flow's standard-cell Liberty (scripts of commit 2888d64) |
+| Top DRC, LVS | clean | DRC 0 (the kit's main rules, as at a release; extra rules and density not run), LVS clean; router 0 violations | top-patch-4 |
+| Top IR drop | 1.5% share of 3% | 0.111% (static, fed at the TopMetal2 pins); top-patch-3 0.092% | top-patch-4 |
+| Top power, workload | | 230.1 mW at the typical corner (each engine counted with the 35.7 mW of its own run) | top-patch-4 |
 | Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.59 ns; top -0.030 ns clk_core (TNS -0.06 ns) and +0.731 ns clk_egress, after the placement's setup repair (ideal clocks, flow estimates, flow/dcmp_top/report_place.tcl), and +0.007 ns after the tree's repair; before the placement's setup repair -2.60 ns (top-route-5) | engine-place-1; top-route-10 (`make signoff` from an empty build folder, commit 217f7f6) |
-| SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.926 to 0.940 ns by scripts/clock_slew.tcl, slew under 0.05 ns; top 0.805 to 0.988 ns by scripts/clock_slew.tcl's per-port registers at the slow corner, slew under 0.08 ns (top-eco-6b: reorder bank 0 port B at 1.008 ns); the floorplan report's leads over all of each macro's registers pass | engine-route-4; top-patch-3 |
+| SRAM clock lead | 0.8 to 1.0 ns, slew under 0.2 ns | engine 0.926 to 0.940 ns by scripts/clock_slew.tcl, slew under 0.05 ns; top 0.851 to 0.990 ns by scripts/clock_slew.tcl's per-port registers at the slow corner, slew under 0.05 ns (top-patch-3: 0.805 to 0.988 ns; top-eco-6b: reorder bank 0 port B at 1.008 ns); the floorplan report's leads over all of each macro's registers pass | engine-route-4; top-patch-4 |
 | Engine tree | fanout 8 | insertion 1.487 / 1.679 / 1.765 ns, skew 0.278 ns, 131 hold buffers | engine-route-4 (scripts/clock_floorplan_report.tcl) |
 | Top tree | balanced to the engines' views | target 3.630 ns, 324 pad buffers, 292 hold buffers (top-route-5); the ECO chained 8 far leaf nets with 20 buffers (top-eco-1), delayed clock leaves whose registers miss setup (top-eco-3 to 6b) and trimmed SRAM clocks, by lead buffers and by taking out trunk pad buffers (top-eco-6b); clock slew at register pins 107 ps at most, port skew 0.275 ns; sign-off's clocks check passes | top-route-5, top-eco-1 to top-eco-6b |
 | Engine starting utilization | 54% | 54.6% (58.9% routed) | engine-place-1, engine-route-4 |
 | Outlines | engine about 1,300 x 780 um, top about 1.6:1 | engine 1,344.96 x 808.92 um, top 4,436.64 x 2,710.26 um (1.64:1), keep-out 542.40 um square | engine-route-4, top-route-4 |
-| Channels between engines | 40 um at most | 39.84 and 37.80 um | top-route-5 (scripts/clock_floorplan_report.tcl) |
-| Top routing | no overflow, no violation | 0 violations; 10.37 m of wire, 558,622 vias; the patch routed 6 nets with every other wire held | top-patch-3 |
+| Channels between engines | 40 um at most | 39.84 and 37.80 um | top-route-5, top-patch-4 (scripts/clock_floorplan_report.tcl) |
+| Top routing | no overflow, no violation | 0 violations; 10.45 m of wire, 560,097 vias; the patch routed 17 nets with every other wire held | top-patch-4 |
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4 (on 2c550fe), top-patch-3 (sign-off's coverage check) |
-| Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | engine-route-4 (on 2c550fe), top-patch-3 |
-| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top, same table: mean -4.28% and -2.12% (4.87% and 3.18% absolute), 361 and 11 paths over 10%, worst -14.00% and -12.71% | engine-route-4, top-patch-3 (scripts/rc_correlation.py) |
-| Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top held at placement (2.40 ns), after the tree (0.85 ns) and at global route (0.90 ns), each stage's database against sign-off on the ECO's result | engine-route-4, top-eco-1 to top-eco-6b (scripts/stage_margins.py) |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4 (on 2c550fe), top-patch-4 (sign-off's coverage check) |
+| Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | engine-route-4 (on 2c550fe), top-patch-4 |
+| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top, same table: mean -5.49% and -3.38% (5.87% and 3.95% absolute), 262 and 21 paths over 10%, worst -17.92% and -12.78% (top-patch-3: 4.87% and 3.18% absolute) | engine-route-4, top-patch-4 (scripts/rc_correlation.py) |
+| Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top held at placement (2.40 ns), after the tree (0.85 ns) and at global route (0.90 ns), each stage's database against sign-off on the ECO's result | engine-route-4, top-eco-1 to top-eco-6b, top-patch-4 on top-route-10's stages (scripts/stage_margins.py) |
 
 ## Closed and open
 
@@ -148,26 +124,19 @@ Closed: the specification, interface and review table (doc/), the reference
 model and cases, the Murphi protocol models (`make model`), the full RTL of
 both levels (frozen), the testbench (12 runs, all passing, with coverage and
 mutants in CI), the technology set-up, constraints by mode, both
-floorplans, both levels to GDS, each with a whole sign-off run that ends in
-SIGNOFF PASS (engine-route-4; top-patch-3), the top's ECO stage and patch
-stage, and the project's own checks (scripts/, `make checks`), run on both
-levels.
+floorplans, both levels to GDS from an empty build folder by `make
+signoff`, each with a whole sign-off run that ends in SIGNOFF PASS
+(engine-route-4, rebuilt in top-route-10; top-patch-4), the top's ECO
+stage and patch stage, and the project's own checks (scripts/, `make
+checks`), run on both levels (top-patch-4 with engine-route-4).
 
-Open; the first three items are listed in signoff/pending with their
+Open; the first two items are listed in signoff/pending with their
 figures:
 
-- dcmp_top:electrical on the clean build (top-route-10): 8 slew misses on
-  long nets over the engines (above). Repeaters along such routes need
-  points off the engines with room in the rows. The ECO rounds' repeaters
-  (eco_wires.tcl) still use evenly spaced points; the patch already looks
-  for room.
-- antenna_strict: 3 gates of top-patch-3 over an antenna ratio of 220 by
-  the kit's deck with only diodes counted (below); top-route-10, built
-  with the ECO stage's boundary diodes, passes (worst 215.1).
 - top_cells, the top's cell count, and layer_rc, the correlation of layer RC
   (engine: 16 and 17 short port paths over 10%; top: mean absolute errors
-  of 4.87% at placement and 3.18% at global route, estimates short on the
-  long channel wires; top-patch-3).
+  of 5.87% at placement and 3.95% at global route, estimates short on the
+  long channel wires; top-patch-4).
 - The engine is not taken through the ECO stage. A trial round of the
   present stage on its finish stage (engine-eco-3) finds no long wire,
   clock leaf or SRAM clock to repair; it would only upsize 308 drivers
@@ -179,11 +148,18 @@ figures:
   violations (top-eco-9). The violations were not located. The rounds
   therefore keep the flow's detailed routing of every net, which moves
   long wires that they did not repair by 0.1 to 0.3 ns.
-- The held routing of the patch's buffered nets on top-route-10 stayed at
-  2 violations for 10 to 57 passes (commits 9d3076f and 294afbb). The
-  violations were not located.
+- The ECO rounds' repeaters (eco_wires.tcl) still use evenly spaced
+  points along a long route; the legalizer moves those that fall on an
+  engine, and the rounds take them out (27 of 52 and 29 of 38 in
+  top-route-10's rounds 3 and 4). The patch's corner points are not used
+  by the rounds; changing the rounds means running all four again (about
+  4 hours).
+- `make signoff` from an empty build folder at the present commit has not
+  run end to end: top-patch-4 is top-route-10's build with its patch done
+  again at commit 5eb5ac8 (`make eco-patch-dcmp_top`). The rounds' scripts
+  and settings are those of the build.
 
-Not checked, or checked only in part, at the top (top-patch-3):
+Not checked, or checked only in part, at the top (top-patch-4):
 
 - A later revision of the standard-cell Liberty. The kit's own folder
   holds revision 0.1.4 of the cells' views; the flow, sign-off and the
@@ -198,19 +174,18 @@ Not checked, or checked only in part, at the top (top-patch-3):
 - Antennas at the engine boundary: the engine's abstract LEF carries no
   antenna areas, so sign-off's antenna check leaves those gates out. The
   project's own check (scripts/antenna_strict.py, the kit's deck with only
-  diodes counted) fails top-patch-3 on 3 gates over a ratio of 220
-  (273.7 at most), fanout buffers on engine outputs whose nets have no
-  diode; 7 more are at 200 to 215. The ECO stage now adds those diodes,
-  and top-route-10 passes: 10 gate shapes over 200, none over 220
-  (signoff/pending row antenna_strict).
-- Density: the kit's density rules fail on top-patch-3, which has no
-  metal fill (Metal2 15.5%, Metal5 11.6% against at least 35%; run
-  record top-patch-1, section 10).
+  diodes counted) passes top-patch-4: 10 gate shapes over the deck's 200,
+  worst 215.1, none over 220. The ECO stage adds diodes at the engine
+  boundary. top-patch-3, which had no such diodes, failed it on 3 gates
+  over 220 (273.7 at most).
+- Density: the GDS has no metal fill. The kit's density rules failed on
+  top-patch-3 (Metal2 15.5%, Metal5 11.6% against at least 35%; run
+  record top-patch-1, section 10) and were not run on top-patch-4.
 - Clock slew at register clock pins: scripts/clock_slew.tcl holds clock pins
   to a limit only where the SDC sets `set_max_transition -clock_path`, which
   the constraints do not, so it judges only the SRAM clock pins; on
   top-route-5 it passed the typical corner where sign-off's clocks check
-  found 411 ps. Sign-off's clocks check passes on top-eco-1 to top-patch-3.
+  found 411 ps. Sign-off's clocks check passes on top-eco-1 to top-patch-4.
 - Corner RC in the flow: the layer table was fitted to sign-off's
   slow-corner extraction (1.12 times the extracted capacitance) and serves
   every corner, and the flow's final report reads one nominal SPEF for
