@@ -17,9 +17,11 @@ north-east corner. The placed top is in runs/pictures/dcmp_top_placed.png and
 the routed engine in runs/pictures/dcmp_engine_routed.png.
 
 Both levels are signed off: each ends in SIGNOFF PASS. The top's
-signed-off layout is top-patch-4, the layout that `make signoff` builds
-from an empty build folder: top-route-10's flow and four ECO rounds, then
-the patch stage of commit 5eb5ac8. The RTL is frozen at commit d4f7fc7.
+signed-off layout is top-patch-4: the build of `make signoff` from an
+empty build folder (run top-route-10, whose ECO rounds are the stage of
+commit 9c4beaa), with the patch stage done again at commit 5eb5ac8 by
+`make eco-patch-dcmp_top`. A whole `make signoff` from an empty folder
+at the present commit has not run. The RTL is frozen at commit d4f7fc7.
 The layer-RC correlation and the top's cell count are still open (below).
 
 - The engine is signed off. Its whole sign-off run on the database rebuilt
