@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 # ----------------------------------------------------------------------------
 
 TECH_INPUTS = $(PROJECT_ROOT)/flow/common/make_tech.py $(PROJECT_ROOT)/flow/common/cells.tsv \
-  $(PROJECT_ROOT)/flow/common/layers.tsv $(wildcard $(PROJECT_ROOT)/flow/common/layer_rc.tsv) \
+  $(PROJECT_ROOT)/flow/common/layers.tsv $(wildcard $(PROJECT_ROOT)/flow/*/layer_rc.tsv) \
   $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_*_slow_*.lib)
@@ -184,7 +184,7 @@ ECO_SETTINGS  = ECO_ROUTE="$(ECO_ROUTE)" ECO_CORNER_CAPACITANCE="$(ECO_CORNER_CA
   ECO_SRAM_LEAD_MAX=$(ECO_SRAM_LEAD_MAX) ECO_SRAM_LEAD_MIN=$(ECO_SRAM_LEAD_MIN) \
   ECO_CHAIN_LENGTH=$(ECO_CHAIN_LENGTH)
 ECO_ROUND_INPUTS = $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/eco_wires.tcl \
-  $(PROJECT_ROOT)/flow/common/environment.mk $(PROJECT_ROOT)/flow/common/layer_rc.tsv $(ECO_SDC) \
+  $(PROJECT_ROOT)/flow/common/environment.mk $(PROJECT_ROOT)/flow/$(LEVEL)/layer_rc.tsv $(ECO_SDC) \
   $(if $(filter held,$(ECO_ROUTE)),$(addprefix $(PROJECT_ROOT)/flow/common/,eco_held_route.py eco_held_merge.py eco_held_def.py))
 ECO_PATCH_INPUTS = \
   $(addprefix $(PROJECT_ROOT)/flow/common/,eco_patch.tcl eco_wires.tcl eco_held_route.py eco_held_merge.py eco_held_def.py) \

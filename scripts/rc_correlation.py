@@ -367,6 +367,7 @@ def fit_layers(args, environment, run_name):
     overall = routed_total / global_total
     rule = "# " + "=" * 76
     lines = [rule, "# layer_rc.tsv : layer RC of the placement and global-route estimates", rule,
+             f"# Written by scripts/rc_correlation.py --fit on {run_name}",
              "# layer\tresistance_ohm_per_um\tcapacitance_ff_per_um\treason"]
     for layer in signal_layers:
         routed_length = sum(sample[1].get(layer, 0.0) for sample in matched)

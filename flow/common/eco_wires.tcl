@@ -323,10 +323,10 @@ proc wire_distances {graph source} {
 # ----------------------------------------------------------------------------
 
 # Wire capacitance per micrometre of signal wire: the 'signal' row of the
-# layer table that the flow's estimates use (flow/common/layer_rc.tsv, fitted
+# layer table that the flow's estimates use (flow/LEVEL/layer_rc.tsv, fitted
 # to OpenRCX over Steiner length, so a little over the capacitance per
 # routed micrometre)
-set ::eco_layer_rc_table [file join [file dirname [info script]] layer_rc.tsv]
+set ::eco_layer_rc_table [file join [file dirname [info script]] .. $::env(DESIGN_NAME) layer_rc.tsv]
 
 # Nets that this session gave a wire load by set_load
 set ::eco_loaded_nets [dict create]

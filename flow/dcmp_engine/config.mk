@@ -8,6 +8,7 @@ export DESIGN_NAME      = dcmp_engine
 export DESIGN_NICKNAME  = dcmp_engine
 export PLATFORM         = ihp-sg13g2
 export PLATFORM_DIR     = $(TECH_HOME)/ihp-sg13g2
+export LAYER_RC_TCL     = $(PLATFORM_DIR)/layer_rc_$(DESIGN_NAME).tcl
 export SUPPLY_LAYERS    = $(SUPPLY_LAYERS_engine)
 
 ENGINE_DIR              = $(PROJECT_ROOT)/flow/dcmp_engine

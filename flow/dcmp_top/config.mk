@@ -8,6 +8,7 @@ export DESIGN_NAME      = dcmp_top
 export DESIGN_NICKNAME  = dcmp_top
 export PLATFORM         = ihp-sg13g2
 export PLATFORM_DIR     = $(TECH_HOME)/ihp-sg13g2
+export LAYER_RC_TCL     = $(PLATFORM_DIR)/layer_rc_$(DESIGN_NAME).tcl
 export SUPPLY_LAYERS    = $(SUPPLY_LAYERS_top)
 
 TOP_DIR                 = $(PROJECT_ROOT)/flow/dcmp_top
