@@ -17,6 +17,7 @@ help:
 	@echo "make model      Murphi protocol models (rumur, outside CI)"
 	@echo "make place      both levels through detailed placement"
 	@echo "make signoff    both levels to GDS, then the whole sign-off"
+	@echo "make handoff    the top's views for chip integration, after make signoff"
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -229,3 +230,28 @@ signoff: eco-dcmp_top
 
 signoff-dcmp_engine signoff-dcmp_top: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(JOBS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the top
+# ----------------------------------------------------------------------------
+
+# The top's final layout as chip integration takes it: GDS, abstract LEF,
+# netlist, and for each corner a Liberty view, sign-off's extraction and the
+# constraints of both modes. Made from what is built and signed off, so the
+# top's sign-off must have run on the same layout.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff:
+	@test -f $(FINAL_dcmp_top)/6_final.gds || { echo "handoff: no final top in $(FINAL_dcmp_top)"; exit 1; }
+	@for corner in slow typ fast; do ls $(TOP_OUT)/parasitics/$${corner}_*.spef >/dev/null || \
+	  { echo "handoff: no sign-off parasitics of the $$corner corner in $(TOP_OUT)"; exit 1; }; done
+	$(FLOW) LEVEL=dcmp_top NUM_CORES=$(THREADS_dcmp_top) abstract ABSTRACT_SOURCE=eco
+	$(FLOW) LEVEL=dcmp_top NUM_CORES=$(THREADS_dcmp_top) handoff-sdc HANDOFF_DIR=$(CURDIR)/$(HANDOFF)
+	cp $(FINAL_dcmp_top)/6_final.gds $(HANDOFF)/dcmp_top.gds
+	cp $(FINAL_dcmp_top)/6_final.v $(HANDOFF)/dcmp_top.v
+	cp build/dcmp_top/abstract_eco/dcmp_top.lef build/dcmp_top/abstract_eco/dcmp_top_*.lib $(HANDOFF)/
+	for corner in slow typ fast; do cp $$(ls $(TOP_OUT)/parasitics/$${corner}_*.spef) $(HANDOFF)/dcmp_top_$$corner.spef; done
+	cd $(HANDOFF) && { echo "# dcmp_top hand-off views, commit $$(git rev-parse --short HEAD)"; \
+	  sha256sum dcmp_top.gds dcmp_top.v dcmp_top.lef dcmp_top_*.lib dcmp_top_*.spef dcmp_top_*.sdc; } > MANIFEST
+	@echo "handoff: $(HANDOFF)/MANIFEST"

@@ -301,5 +301,20 @@ $(ABSTRACT_DIR)/$(LEVEL)_%.lib: $(STAMPS)/$(ABSTRACT_STAGE).done $(PROJECT_ROOT)
 	  ABSTRACT_CORNER=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_ODB=$(ABSTRACT_ODB) ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	  ABSTRACT_TCL=$(PROJECT_ROOT)/flow/common/abstract.tcl
 
+# Hand-off constraints of the final layout: each mode at each corner, in a
+# session of its own, with the port budgets of that corner's clock arrival
+HANDOFF_DIR      ?= $(BUILD_ROOT)/handoff
+HANDOFF_SPEF_DIR ?= $(BUILD_ROOT)/signoff/$(LEVEL)/parasitics
+HANDOFF_ODB       = $(if $(wildcard $(LEVEL_DIR)/eco/results/6_final.odb),$(LEVEL_DIR)/eco/results/6_final.odb,$(RESULTS)/6_final.odb)
+
+.PHONY: handoff-sdc
+handoff-sdc: $(foreach mode,func shift,$(foreach corner,slow typ fast,$(HANDOFF_DIR)/$(LEVEL)_$(mode)_$(corner).sdc))
+
+$(HANDOFF_DIR)/$(LEVEL)_%.sdc: $(HANDOFF_ODB) $(PROJECT_ROOT)/flow/common/handoff_sdc.tcl FORCE
+	@mkdir -p $(@D)
+	$(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-handoff-sdc \
+	  HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_ODB=$(HANDOFF_ODB) \
+	  HANDOFF_SPEF=$$(ls $(HANDOFF_SPEF_DIR)/$(word 2,$(subst _, ,$*))_*.spef) HANDOFF_OUT=$@
+
 .PHONY: FORCE
 FORCE:

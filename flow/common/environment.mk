@@ -16,6 +16,14 @@ flow-abstract:
 	ABSTRACT_CORNER=$(ABSTRACT_CORNER) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_ODB=$(ABSTRACT_ODB) ABSTRACT_DIR=$(ABSTRACT_DIR) \
 	  $(OPENROAD_CMD) -no_splash $(ABSTRACT_TCL) 2>&1 | tee $(LOG_DIR)/abstract_$(ABSTRACT_CORNER).log
 
+# One mode and corner of the hand-off constraints
+.PHONY: flow-handoff-sdc
+flow-handoff-sdc:
+	mkdir -p $(LOG_DIR)
+	HANDOFF_MODE=$(HANDOFF_MODE) HANDOFF_CORNER=$(HANDOFF_CORNER) HANDOFF_ODB=$(HANDOFF_ODB) \
+	  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_OUT=$(HANDOFF_OUT) \
+	  $(OPENROAD_CMD) -no_splash $(PATCH_STEPS)/handoff_sdc.tcl 2>&1 | tee $(LOG_DIR)/handoff_$(HANDOFF_MODE)_$(HANDOFF_CORNER).log
+
 # Repair on the routed database: written as the fill stage of the ECO
 # results, or as the global routing stage's database for the flow's
 # detailed routing stage; with ECO_ROUTE = none the repairs are only

@@ -71,7 +71,13 @@ if {$mode eq "func"} {
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing view would count a clock port's driver into every arc, so the
+# view's session leaves the clocks undriven
+set driven_inputs [all_inputs]
+if {[info exists ::env(ABSTRACT_VIEW)]} {
+  set driven_inputs [all_inputs -no_clocks]
+}
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $driven_inputs
 set_load         0.010                         [all_outputs]
 set_load         0.020                         [get_ports egress_*]
 set_max_fanout   8                             [current_design]
