@@ -67,6 +67,9 @@ export PDN_TCL              = $(ENGINE_DIR)/pdn.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
+# Size-4 port buffers: with the stock size 1, port paths followed their wire
+# load so closely that estimates and extraction differed by up to 23%
+export BUFFER_PORTS_ARGS     = -buffer_cell sg13g2_buf_4
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
 export SCAN_CHAINS           = clk_core:scan_in[0]:scan_out[0] clk_core:scan_in[1]:scan_out[1]
