@@ -92,3 +92,27 @@ The hand-off has no metal fill, so the chip's fill must cover the block or
 the block must be filled before tape-out. The kit's density rules have not
 been run on the block. The netlist is given for timing and for a chip-level
 LVS run, which the block's own sign-off does not replace.
+
+7. Flow baseline
+================
+
+The files below make up the flow's technology set-up for SG13G2, which the
+product line takes over together with the block. Each entry of a table
+carries its reason.
+
+================================  ============================================================
+File                              Content
+================================  ============================================================
+flow/common/make_tech.py          builds the set-up from the installed kit into build/tech
+flow/common/cells.tsv             don't-use list and clock cells
+flow/common/layers.tsv            layer use of each level
+flow/dcmp_engine/layer_rc.tsv     layer RC of the engine's placement and global-route estimates
+flow/dcmp_top/layer_rc.tsv        layer RC of the top's placement and global-route estimates
+flow/common/stage_margins.tsv     setup margins of placement, clock tree and global route
+================================  ============================================================
+
+The two levels have their own layer RC, because Metal5 is sparse in the
+engine and fills the top's channels, which raises its capacitance per
+micrometre by 28% (0.226 against 0.176 fF/um). Both tables are written by
+``scripts/rc_correlation.py --fit`` from a routed level and sign-off's
+extraction of it.
