@@ -16,20 +16,30 @@ and south strips, reorder banks on the east edge and the fuse keep-out at the
 north-east corner. The placed top is in runs/pictures/dcmp_top_placed.png and
 the routed engine in runs/pictures/dcmp_engine_routed.png.
 
-Both levels are signed off: each ends in SIGNOFF PASS. The top's
-signed-off layout is top-patch-4: the build of `make signoff` from an
+Both levels have been signed off, each with a run that ends in SIGNOFF
+PASS, but the signed-off pair no longer matches what the present commit
+builds. The pair is the engine of engine-route-4 and the top of
+top-patch-4, which holds that engine: the build of `make signoff` from an
 empty build folder (run top-route-10, whose ECO rounds are the stage of
-commit 9c4beaa), with the patch stage done again at commit 5eb5ac8 by
-`make eco-patch-dcmp_top`. A whole `make signoff` from an empty folder
-at the present commit has not run. The RTL is frozen at commit d4f7fc7.
-The layer-RC correlation and the top's cell count are still open (below).
+commit 9c4beaa), with the patch stage done again at commit 5eb5ac8.
+Since then the flow of both levels has changed: each level has its own
+layer-RC table (commit 7fad680), and the engine's port buffers are of size
+4 (commit b1f8afd), which leaves 7 and 11 of the engine's worst 2,000
+paths off by more than 10% in the layer-RC correlation, against 16 and
+17. The engine that the present commit builds is signed off (run
+engine-route-5, SIGNOFF PASS). Its top is being built by `make signoff`
+from an empty build folder (run top-route-11) and is not signed off yet.
+The RTL is frozen at commit d4f7fc7. The layer-RC correlation and the
+top's cell count are still open (below).
 
-- The engine is signed off. Its whole sign-off run on the database rebuilt
-  from an empty build folder (run engine-route-4, flow of commit d494421)
-  ends in SIGNOFF PASS with 28 checks, last on commit 2c550fe with the
-  present testbench (mutants 30 of 30 and 20 of 20, coverage 100% and
-  100%). top-route-10 rebuilt it bit for bit and signed it off again.
-- The top is signed off. Its whole sign-off run on top-patch-4 (repository
+- The engine is signed off. engine-route-5, the engine of commit b1f8afd
+  built from an empty build folder, ends its whole sign-off in SIGNOFF
+  PASS with 27 checks (setup +0.252 ns, hold +0.041 ns, mutants 30 of 30
+  and 20 of 20, coverage 100%), after a run with `--record` renewed the
+  engine's rows of runs/signoff.csv. engine-route-4, the engine inside
+  top-patch-4, was signed off the same way (28 checks, lock included),
+  and the same clone rebuilt it bit for bit at commit 46019e3.
+- The top of top-patch-4 is signed off. Its whole sign-off run (repository
   at commit 2888d64) ends in SIGNOFF PASS with 30 checks passed (lock,
   not applicable in the build's clone, passes in the repository).
   Setup passes at every corner (+0.100 ns at the slow corner). Hold passes
@@ -79,7 +89,10 @@ The layer-RC correlation and the top's cell count are still open (below).
   top-patch-3 stood there before; top-patch-4 has 4,906 excepted
   endpoints against top-patch-3's 4,938, and 51,999 timed endpoints
   against 52,015, with the same 10,820 flip-flops. The cause of the
-  difference was not traced.
+  difference was not traced. engine-route-5 has 1,242 excepted endpoints
+  against engine-route-4's 1,234 and 16,375 timed endpoints against
+  16,371; its first sign-off run failed on the record check alone, and a
+  run with `--record` renewed the engine's rows.
 
 ## Targets and results
 
@@ -93,12 +106,12 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | COPY_LANES | 4 planned, 2 to 4 accepted | 4 | |
 | Engine cells | 17,000 (ceiling 34,000) | 24,821 synthesized, 22,240 without ABC buffers | engine-route-4 |
 | Top cells, own logic | 14,000 (ceiling 28,000) | 40,093 synthesized, 33,535 without buffers, 10,820 flip-flops (sign-off's size figures; over, signoff/pending row top_cells) | top-route-5, d4f7fc7 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | engine-route-4, flow d494421; again on 2c550fe with the present testbench |
-| Engine setup, slow and fast | 0 or better | +0.218 and +2.942 ns | engine-route-4 |
-| Engine hold, slow and fast | 0 or better | +0.238 and +0.039 ns | engine-route-4 |
-| Engine DRC, LVS | clean | 0 and clean (KLayout decks of the kit) | engine-route-4 |
-| Engine IR drop | 1.5% share of 3% | 0.108% VSS, 0.038% VDD (fed at its TopMetal1 pins) | engine-route-4 |
-| Engine power, workload | | 35.7 mW | engine-route-4 |
+| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the build's clone) | engine-route-5, commit b1f8afd; engine-route-4 (the engine of top-patch-4): 28 checks |
+| Engine setup, slow and fast | 0 or better | +0.252 and +2.993 ns (engine-route-4: +0.218 and +2.942 ns) | engine-route-5 |
+| Engine hold, slow and fast | 0 or better | +0.244 and +0.041 ns (engine-route-4: +0.238 and +0.039 ns) | engine-route-5 |
+| Engine DRC, LVS | clean | 0 and clean (KLayout decks of the kit) | engine-route-5, engine-route-4 |
+| Engine IR drop | 1.5% share of 3% | 0.035% VSS, 0.029% VDD (fed at its TopMetal1 pins; engine-route-4: 0.108% and 0.038%) | engine-route-5 |
+| Engine power, workload | | 35.7 mW | engine-route-5, engine-route-4 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-patch-4, sign-off run at commit 2888d64; top-patch-3 also SIGNOFF PASS, 30 checks (94a4b68) |
 | Top setup, slow and fast | 0 or better | +0.100 ns and +2.568 ns (typical +1.876 ns); top-patch-3 +0.093 ns; top-eco-6b +0.094 ns; top-eco-6 (margin 0.3 ns): -0.123 ns (19 endpoints); top-eco-5: -0.184 ns (54); top-route-5 before the ECO: -0.669 ns (490) | top-patch-4 |
 | Top hold, slow and fast | 0 or better | +0.121 and +0.071 ns (typical +0.109 ns); top-patch-3 +0.077 and +0.064 ns | top-patch-4 |
@@ -117,28 +130,41 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-4 (on 2c550fe), top-patch-4 (sign-off's coverage check) |
 | Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | engine-route-4 (on 2c550fe), top-patch-4 |
-| Layer RC against OpenRCX | 3% mean, 10% worst | engine, fitted table: mean -1.45% (placement) and -0.65% (global route); 16 and 17 port paths over 10%, worst +23.0% and -19.5%; top, same table: mean -5.49% and -3.38% (5.87% and 3.95% absolute), 262 and 21 paths over 10%, worst -17.92% and -12.78% (top-patch-3: 4.87% and 3.18% absolute) | engine-route-4, top-patch-4 (scripts/rc_correlation.py) |
+| Layer RC against OpenRCX | 3% mean, 10% worst | engine with size-4 port buffers: 1.86% (placement) and 2.12% (global route) mean absolute error, 7 and 11 port paths over 10%, worst +42.45% (engine-route-4: 2.34% and 2.09%, 16 and 17 paths); top with its own table, fitted on the same layout: 2.84% and 3.03%, 19 and 28 paths over 10%, worst +13.80%; with the engine's table 5.87% and 3.95%, 262 and 21 paths. Not met; a top built with its own table has not been judged | engine-route-5, top-patch-4, rc-fit-1 (scripts/rc_correlation.py) |
 | Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top held at placement (2.40 ns), after the tree (0.85 ns) and at global route (0.90 ns), each stage's database against sign-off on the ECO's result | engine-route-4, top-eco-1 to top-eco-6b, top-patch-4 on top-route-10's stages (scripts/stage_margins.py) |
 
 ## Closed and open
 
-Closed: the specification, interface and review table (doc/), the reference
-model and cases, the Murphi protocol models (`make model`), the full RTL of
-both levels (frozen), the testbench (12 runs, all passing, with coverage and
-mutants in CI), the technology set-up, constraints by mode, both
-floorplans, both levels to GDS from an empty build folder by `make
-signoff`, each with a whole sign-off run that ends in SIGNOFF PASS
-(engine-route-4, rebuilt in top-route-10; top-patch-4), the top's ECO
-stage and patch stage, and the project's own checks (scripts/, `make
-checks`), run on both levels (top-patch-4 with engine-route-4).
+Closed: the specification, interface, integration notes and review table
+(doc/), the reference model and cases, the Murphi protocol models (`make
+model`), the full RTL of both levels (frozen), the testbench (12 runs, all
+passing, with coverage and mutants in CI), the technology set-up with each
+level's layer RC, constraints by mode, both floorplans, the hand-off views
+(`make handoff`), both levels to GDS from an empty build folder by `make
+signoff` with a whole sign-off run that ends in SIGNOFF PASS (engine-route-4
+with top-patch-4, the flow before commit 7fad680; engine-route-5 at the
+present flow), the top's ECO stage and patch stage, and the project's own
+checks (scripts/, `make checks`), run on both levels (top-patch-4 with
+engine-route-4).
 
 Open; the first two items are listed in signoff/pending with their
 figures:
 
-- top_cells, the top's cell count, and layer_rc, the correlation of layer RC
-  (engine: 16 and 17 short port paths over 10%; top: mean absolute errors
-  of 5.87% at placement and 3.95% at global route, estimates short on the
-  long channel wires; top-patch-4).
+- top_cells, the top's cell count, and layer_rc, the correlation of layer
+  RC. Three attempts have missed the 10% bound on single paths: the
+  engine's table on both levels, the top's own table, and the engine's
+  size-4 port buffers (engine 7 and 11 port paths over 10%; top, in
+  sample, 19 and 28, most from egress_tready). The remaining misses come
+  from wires that run alone on the upper layers, whose capacitance is
+  a little over half of what a layer's table gives (run record rc-fit-1).
+- The top of the present flow (top-route-11) is not signed off. At this
+  commit its build from an empty folder has routed the top with no
+  violation and started the ECO rounds; `make signoff` in the same clone
+  and build folder goes on from the first round that did not end. Until it
+  signs off, the signed-off top is top-patch-4, which the present flow
+  does not rebuild.
+- `make handoff` has run only as separate sessions on top-patch-4, not
+  as one make target after a whole `make signoff`.
 - The engine is not taken through the ECO stage. A trial round of the
   present stage on its finish stage (engine-eco-3) finds no long wire,
   clock leaf or SRAM clock to repair; it would only upsize 308 drivers
@@ -154,12 +180,7 @@ figures:
   points along a long route; the legalizer moves those that fall on an
   engine, and the rounds take them out (27 of 52 and 29 of 38 in
   top-route-10's rounds 3 and 4). The patch's corner points are not used
-  by the rounds; changing the rounds means running all four again (about
-  4 hours).
-- `make signoff` from an empty build folder at the present commit has not
-  run end to end: top-patch-4 is top-route-10's build with its patch done
-  again at commit 5eb5ac8 (`make eco-patch-dcmp_top`). The rounds' scripts
-  and settings are those of the build.
+  by the rounds.
 
 Not checked, or checked only in part, at the top (top-patch-4):
 
