@@ -124,10 +124,12 @@ requirement or not work, and medium where a requirement or budget was at risk.
        standard-cell Liberty, as sign-off reads it, the ports lead by
        0.806 to 0.988 ns; the patch stage now picks such a pin itself
        from the last round, by scripts/clock_slew.tcl (run top-pick-1);
-       on the layout that `make signoff` builds (run top-patch-4) the
-       ports lead by 0.851 to 0.990 ns at the slow corner with a clock
-       slew of 0.040 ns at most, and sign-off hold passes (+0.071 ns at
-       the fast corner)
+       on the layout that `make signoff` built at commit 2888d64 (run
+       top-patch-4) the ports lead by 0.851 to 0.990 ns at the slow corner
+       with a clock slew of 0.040 ns at most, and sign-off hold passes
+       (+0.071 ns at the fast corner); the engine with size-4 port buffers
+       (run engine-route-5) leads by 0.938 to 0.951 ns with a slew of
+       0.048 ns, and sign-off hold passes (+0.041 ns at the fast corner)
    * - 10
      - An egress reset empties the FIFO in mid-packet and the tail leaves as
        a good packet.
