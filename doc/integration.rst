@@ -60,12 +60,15 @@ every layer from Metal1 to TopMetal2, so no chip wire crosses the block.
 =========
 
 VDD and VSS are on horizontal TopMetal2 straps, 6 um wide at a pitch of 50
-um, which the chip's grid must join from above or at the block's edge. The
-3% static IR-drop budget of each rail is shared as 1.5% for the engines and
-1.5% for the top, measured from the block's TopMetal2 straps. The chip's own
-drop down to those straps comes on top and is not part of the block's figure.
-The straps keep the kit's TopMetal2 spacing rule (TM2.bR) inside the block, and
-chip straps that run beside them over 50 um must keep 5 um.
+um for each net, 54 straps of each. Each strap is a pin along its whole
+length and ends at the west edge, and the 43 of each net outside the
+keep-out's rows also reach the east edge, so the chip joins them on
+TopMetal2 at either edge. The 3% static IR-drop budget of each rail is
+shared as 1.5% for the engines and 1.5% for the top, measured from the
+block's TopMetal2 straps. The chip's own drop down to those straps comes on
+top and is not part of the block's figure. The straps keep the kit's
+TopMetal2 spacing rule (TM2.bR) inside the block, and chip straps that run
+beside them over 50 um must keep 5 um.
 
 5. Clocks, resets and test
 ==========================
