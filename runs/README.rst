@@ -440,12 +440,12 @@ a run reaches global and detailed routing.
      - 485,758 um2 of cells, 30,690 placed cells
    * - top-route-11
      - b1f8afd (`make signoff` from an empty build folder; the top's own layer RC)
-     - routed, final report; ECO rounds running when recorded
-     - placement repair -0.251 (7 endpoints), global route repair -0.115 (1), final report -1.03 (a reset tree net of 2.7 mm, 3.81 ns slew)
+     - routed, final report, ECO round 1; round 2 running when recorded
+     - placement repair -0.251 (7 endpoints), global route repair -0.115 (1), final report -1.03 (a reset tree net of 2.7 mm, 3.81 ns slew); ECO stage's extraction -1.240 before round 1, -0.051 after it (top-route-10: -0.288)
      - -1.41 (final report)
-     - .
+     - +0.003 after round 1 (fast)
      - 0
-     - 0 (router)
+     - 0 (router); round 1: 2 Metal4 shorts on one net
      - 63% utilization after placement
 
 2. Records

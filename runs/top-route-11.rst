@@ -13,8 +13,9 @@ engine's stages were those built for engine-route-5 in the same folder, so
 the make went on from the engine's views to the top. The top's stages ran
 on 8 threads and its routing on 14, beside the engine's sign-off runs.
 
-This record was written while the ECO rounds were running. The rounds,
-the patch, both sign-off runs and the project's checks are still to come.
+This record was written while the second ECO round was running. Rounds 2
+to 4, the patch, the top's sign-off and the project's checks are still to
+come.
 
 2. Stages
 =========
@@ -53,3 +54,30 @@ the patch cleared).
 
 The stages took 2 h 40 min: global placement 38 min, global route 33 min
 and detailed routing 55 min.
+
+3. First ECO round
+==================
+
+The ECO stage reads the routed top with sign-off's extraction, scaled for
+each corner. The table gives the figures at the start of each round, that
+is after the round before, against top-route-10's.
+
+==================  ==============================  ==============================
+Start of            top-route-10 (slow / fast)      top-route-11 (slow / fast)
+==================  ==============================  ==============================
+round 1             setup -0.841, hold -0.029 ns    setup -1.240, hold -0.003 ns
+round 2             setup -0.288, hold -0.028 ns    setup -0.051, hold +0.003 ns
+==================  ==============================  ==============================
+
+Round 1 chained 9 clock nets, put 135 repeaters on 116 nets over 1.8 mm (it
+took out 59 of 194 that the legalizer had moved over 250 um), made 169
+buffer strings into single nets (2,649 buffers out), delayed 13 clock
+leaves, moved 7 SRAM clocks, upsized 94 drivers, buffered 33 nets and
+added 199 antenna diodes at the engine boundary. Its detailed routing of
+2,244 rerouted nets took 36 minutes and left 2 Metal4 shorts between
+net47696 and VSS at (2076.4, 201.9) um, at the edge of a history bank in
+the south strip.
+
+After round 1, 23 pins are over the repair's slew target of 0.6 ns and none
+over the limit of 0.75 ns (worst 0.74 ns at scan_out[1]). After
+top-route-10's round 2, slew misses of up to 1.24 ns were still left.

@@ -159,8 +159,12 @@ figures:
   a little over half of what a layer's table gives (run record rc-fit-1).
 - The top of the present flow (top-route-11) is not signed off. At this
   commit its build from an empty folder has routed the top with no
-  violation and started the ECO rounds; `make signoff` in the same clone
-  and build folder goes on from the first round that did not end. Until it
+  violation and ended the first of four ECO rounds: setup -0.051 ns at the
+  slow corner and hold +0.003 ns at the fast corner on the ECO stage's
+  extraction, no pin over the slew limit, and 2 router shorts on one net
+  (top-route-10 after its first round: -0.288 ns). `make signoff` in the
+  same clone and build folder goes on from the first round that did not
+  end. Until it
   signs off, the signed-off top is top-patch-4, which the present flow
   does not rebuild.
 - `make handoff` has run only as separate sessions on top-patch-4, not
