@@ -86,6 +86,6 @@ Round 2 started from -0.051 ns, put 18 repeaters on 34 long nets (it took
 out 40 of 58 that the legalizer had moved) and rerouted 680 nets. Its
 detailed routing ended its passes with 8 shorts against VDD on two nets,
 net47696 (round 1's) and net42410, and was in the antenna repair's routing
-passes when the run was stopped to land. A round that has not ended keeps
+passes when the run was stopped. A round that has not ended keeps
 no key, so the next `make signoff` in the same folder starts again from
 round 2.
