@@ -567,16 +567,21 @@ foreach inst [$block getInsts] {
 # round 4. So each new cell whose outline has a held Metal1 shape within
 # 0.2 um, or one of whose signal pins has a held Metal2 shape or a via on
 # Metal1 or Metal2 within 0.3 um, moves to the nearest free site in the
-# rows within 100 um (a buffer) or 8 um (a diode) that has none; a cell
+# rows within 100 um (a buffer) or 20 um (a diode) that has none; a cell
 # that finds none stays, and the held routing releases the nets over it
-# (eco_held_route.py). Shapes are taken from the held wires' paths, each
+# (eco_held_route.py). With 8 um for a diode, on top-route-11 one diode
+# among the patch's buffers found no clear site, the net over it was
+# released, and its routing again stayed at 1 Metal2 spacing violation
+# against a held net at a flip-flop's pins for 60 passes. A diode moved
+# further from its gate stays on its net; the held routing's antenna check
+# and the strict antenna check judge whether it still protects the gate. Shapes are taken from the held wires' paths, each
 # segment widened by 0.1 um on every side and each via as a square of
 # 0.3 um round its point, which covers the router's patches at vias.
 set clear_tile [expr {10 * $micron}]
 set clear_reach [dict create]
 foreach name $new_cells {
   set inst [$block findInst $name]
-  set reach [expr {([[$inst getMaster] getName] eq "sg13g2_antennanp" ? 8 : 100) * $micron}]
+  set reach [expr {([[$inst getMaster] getName] eq "sg13g2_antennanp" ? 20 : 100) * $micron}]
   dict set clear_reach $name $reach
 }
 set window_tiles [dict create]
