@@ -14,16 +14,16 @@ dcmp_engine,synth_cells,24821
 dcmp_engine,timed_endpoints,16375
 dcmp_engine,wire_length_um,1.3642e+06
 dcmp_top,bench_egress_bytes_per_kcycle,6312
-dcmp_top,cell_area_um2,1.495e+06
+dcmp_top,cell_area_um2,1.53236e+06
 dcmp_top,core_area_um2,1.18696e+07
 dcmp_top,die_area_um2,1.20244e+07
-dcmp_top,excepted_endpoints,4906
+dcmp_top,excepted_endpoints,4888
 dcmp_top,exceptions,16
-dcmp_top,hold_slack_ns,0.071016
+dcmp_top,hold_slack_ns,0.074856
 dcmp_top,max_delays_ns,56.51
 dcmp_top,period_ns,8.51
-dcmp_top,power_mw,230.092
-dcmp_top,setup_slack_ns,0.099885
+dcmp_top,power_mw,230.646
+dcmp_top,setup_slack_ns,0.288866
 dcmp_top,synth_cells,40093
-dcmp_top,timed_endpoints,51999
-dcmp_top,wire_length_um,1.04502e+07
+dcmp_top,timed_endpoints,51990
+dcmp_top,wire_length_um,1.04616e+07

@@ -13,9 +13,15 @@ engine's stages were those built for engine-route-5 in the same folder, so
 the make went on from the engine's views to the top. The top's stages ran
 on 8 threads and its routing on 14, beside the engine's sign-off runs.
 
-This record was written while the second ECO round was running. Rounds 2
-to 4, the patch, the top's sign-off and the project's checks are still to
-come.
+The first ECO round ended in that run. The run was stopped during round
+2 and started again in the same clone and build folder with `make
+eco-dcmp_top` after a pull to commit 33e8f4f, which changes documents and
+run records only: round 1 was kept, rounds 2 to 4 and the patch ran on 14
+threads. The patch's held routing stopped on 1 violation (section 5); the
+patch of commit 3cc2d02 was run again with `make eco-dcmp_top`, which kept
+the four rounds. The top's sign-off then ran with `--record`, beside the
+strict antenna, TopMetal2 and scan checks; the engine's sign-off of
+engine-route-5 in the same build folder stood for the engine.
 
 2. Stages
 =========
@@ -67,6 +73,8 @@ Start of            top-route-10 (slow / fast)      top-route-11 (slow / fast)
 ==================  ==============================  ==============================
 round 1             setup -0.841, hold -0.029 ns    setup -1.240, hold -0.003 ns
 round 2             setup -0.288, hold -0.028 ns    setup -0.051, hold +0.003 ns
+round 3             setup +0.088, hold +0.069 ns    setup -0.005, hold +0.067 ns
+round 4             setup +0.030, hold +0.078 ns    setup +0.015, hold +0.078 ns
 ==================  ==============================  ==============================
 
 Round 1 chained 9 clock nets, put 135 repeaters on 116 nets over 1.8 mm (it
@@ -86,6 +94,175 @@ Round 2 started from -0.051 ns, put 18 repeaters on 34 long nets (it took
 out 40 of 58 that the legalizer had moved) and rerouted 680 nets. Its
 detailed routing ended its passes with 8 shorts against VDD on two nets,
 net47696 (round 1's) and net42410, and was in the antenna repair's routing
-passes when the run was stopped. A round that has not ended keeps
-no key, so the next `make signoff` in the same folder starts again from
-round 2.
+passes when the first run was stopped. A round that has not ended keeps
+no key, so the run started again from round 2.
+
+4. Rounds 2 to 4
+================
+
+The second run did round 2 again from round 1's result, then rounds 3 and
+4, about 55 minutes each. The fast corner's setup stayed above +2.5 ns.
+
+=====================================  ==========  ==========  ==========
+Round                                  2           3           4
+=====================================  ==========  ==========  ==========
+repeaters kept on nets over 1,800 um   18 on 34    4 on 22     2 on 21
+repeaters taken out (legalizer moved)  40 of 58    38 of 42    38 of 40
+buffer strings made single nets        7 (75)      4 (57)      1 (23)
+clock nets chained                     0           0           1 (2)
+SRAM clocks moved                      1           1           0
+drivers upsized                        31          9           9
+nets buffered beside their drivers     12          7           7
+nets rerouted                          680         363         257
+detailed routing, violations left      12          12          4
+vias                                   571,590     570,207     569,661
+=====================================  ==========  ==========  ==========
+
+Every violation that the rounds' routing left is a Metal4 short on one of
+the two nets net42410 and net47696 against the VDD or VSS pins of a history
+bank's macro, at y = 201.9 to 202.7 um, the macro's top edge in the south
+strip. top-route-10's rounds left the same kind on one net (net39109).
+
+As in every earlier build, the rounds' evenly spaced repeater points fall
+over the engines, where the legalizer moves them up to 844 um, and the
+rounds take most of them out again.
+
+5. Patch
+========
+
+The patch read round 4's result. Its pick found 12 nets with a pin over
+the slew limit, each 1,747 to 2,394 um long, and one SRAM clock pin out of
+the band, port B of reorder bank 1, which leads by 1.007 ns in func mode.
+The top's patch pin list is empty by default, so the pin was not patched.
+The patch routed net42410 and net47696 again, put a size-8 buffer on each
+of the 12 nets (3 on their route, 9 at a corner of their pins' box near
+(3170, 510) um, south-east of the engine cluster) and a diode beside the
+gates of 26 nets.
+
+The first patch, of commit 33e8f4f, moved 28 of its new cells clear of the
+held wires; one diode, eco_patch_diode_15, found no clear site within its
+reach of 8 um, so the held routing released net71450, the net over it.
+Routed again, net71450 met the held net52923 at the D and SCE pins of one
+flip-flop (u_history.g_engine[3].u_fetch_queue.g_entry[6].value[8]), and
+the held routing stayed at 1 Metal2 spacing violation from its 4th pass to
+its 64th (30 minutes), so the stage stopped:
+
+::
+
+  [INFO FLW-0970] ECO patch: 28 new cells moved clear of the held wires; 1 found no clear site and stay: eco_patch_diode_15
+  ECO held route: 75548 nets held with 1234260 boxes, 114348 patches in the DEF; 2 nets released (18 s)
+  ECO HELD ROUTE FAIL: router violations left (.../eco/patch/reports/7_held_route_drc.rpt)
+  violation type: Metal Spacing
+      srcs: net:net52923 net:net71450
+      bbox = (3191.7200, 523.6400) - (3191.9000, 523.6750) on Layer Metal2
+
+Commit 3cc2d02 gives a diode a reach of 20 um. The second patch moved all
+29 cells that needed it (eco_patch_diode_15 by 13.38 um), released no net,
+and routed the 26 touched nets to 0 violations in 4 passes (414 s):
+
+::
+
+  [INFO FLW-0970] ECO patch: 29 new cells moved clear of the held wires; 0 found no clear site and stay:
+  ECO held route: 75550 nets held with 1234336 boxes, 114348 patches in the DEF; 0 nets released (30 s)
+  ECO held route: routing 26 nets
+  [INFO DRT-0199]   Number of violations = 1370.
+  [INFO DRT-0199]   Number of violations = 154.
+  [INFO DRT-0199]   Number of violations = 79.
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO held route: 26 nets routed and written (414 s)
+
+The flow's final report on the patched top (its own extraction, one
+corner) reads +0.314 ns setup, +0.014 ns hold and no slew or capacitance
+pin over its limit; 78,838 cells besides 960,983 fill cells, 3,899 of them
+antenna diodes. This result is top-patch-5 below.
+
+6. Top sign-off
+===============
+
+``signoff run signoff/dcmp_top.toml -j 4 --record`` in the clone at
+commit 3cc2d02, after the engine's sign-off of engine-route-5 had ended in
+the same build folder: SIGNOFF PASS, 29 checks passed (lock, frozen,
+rebuilt, faults and record not applicable; record because the run wrote
+the figures). The top's setup moved by +0.19 ns from top-patch-4's row,
+more than the record check's 2% of the period (0.17 ns), so the rows had
+to be renewed; the run with ``--record`` did that in one pass, and
+runs/signoff.csv is its file.
+
+=========================  ====================  ====================
+Figure                     top-patch-4           top-route-11
+=========================  ====================  ====================
+setup, slow / typ / fast   +0.100 / +1.876 /     +0.289 / +1.834 /
+                           +2.568 ns             +2.530 ns
+hold, slow / typ / fast    +0.121 / +0.109 /     +0.092 / +0.112 /
+                           +0.071 ns             +0.075 ns
+DRC (kit's main rules)     0                     0
+LVS                        clean                 clean
+router violations          0                     0
+wire length, vias          10.45 m, 560,097      10.46 m, 569,993
+IR drop, VSS / VDD         0.111%                0.103% / 0.068%
+power, workload (typ)      230.1 mW              230.6 mW
+cell area                  1.495 mm2             1.532 mm2
+timed / excepted           51,999 / 4,906        51,990 / 4,888
+endpoints
+gate-level simulation      24 of 24              24 of 24
+mutants, all / control     26 of 30, 17 of 20    26 of 30, 17 of 20
+clock slew, worst          .                     98 ps (at most 150)
+=========================  ====================  ====================
+
+The worst setup path at the slow corner runs from a history write head
+register (u_history.g_engine[0].g_head[1].write_register[84]) to bank 4's
+request address; the worst hold path at the fast corner ends in the
+reorder stage of engine 0. Timed endpoints moved from 51,999 to 51,990
+and excepted endpoints from 4,906 to 4,888, with the same 10,820
+flip-flops; as for top-patch-4, the cause was not traced. Density was not
+checked, and the top has no metal fill.
+
+Sign-off's excerpt:
+
+::
+
+  PASS  slack        39 of 39 items passed, 1033 s
+  PASS  lvs          12 of 12 items passed, 1714 s
+  PASS  gatesim      24 of 24 items passed, 2152 s
+  PASS  ir           2 of 2 items passed, 2271 s
+  PASS  drc          3 of 3 items passed, 2514 s
+  PASS  routing      6 of 6 items passed, 2803 s
+  PASS  mutants      2 of 2 items passed, 3188 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS dcmp_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+7. Own checks
+=============
+
+Run in the clone on the final layouts, with sign-off's extraction, the
+engine's checks being those of engine-route-5:
+
+- Strict antenna (scripts/antenna_strict.py): PASS, 14 gate shapes over
+  the deck's limit of 200, worst 206.4, none over 220.
+- TopMetal2 spacing: PASS, 108 lines, each wider than 5.0 um.
+- Scan shift, both levels: PASS; the engine's 2 chains (3,652 scan
+  flip-flops) and the top's 11 chains (10,784 scan flip-flops, with the
+  engines' chains as blocks).
+- Reset-X: PASS, no control output X or Z in 200 cycles after reset.
+- Flat timing, func and shift, slow and fast: PASS. func: setup +0.252 ns
+  (slow, inside an engine) and +2.530 ns (fast), hold +0.092 and
+  +0.044 ns; the worst setup path across an engine boundary has
+  +1.265 ns (engine 3's history request to its write head).
+- Stage margins: PASS at placement (2.40 ns), after the tree (0.85 ns)
+  and at global route (0.90 ns), on 25,989 endpoints.
+- Clock slew (scripts/clock_slew.tcl): FAIL. The engine passes at the
+  slow corner in func mode; the top fails there on port B of reorder
+  bank 1, which leads its registers by 1.007 ns against 0.8 to 1.0 ns.
+  The script stops at the first failing corner, so the other corners and
+  modes were not run.
+- Floorplan and clock report (scripts/clock_floorplan_report.tcl): FAIL
+  on the same macro, both ports at 1.006 ns over the mean of its 86
+  registers. Every other SRAM clock pin of the top is within 0.881 to
+  0.989 ns, the channels are 37.80 and 39.84 um and the keep-out is
+  clear.
+
+The patch's pick had found this pin (section 5), but the top's patch pin
+list is empty by default, as set after top-route-10, whose rounds left
+every lead in the band. Setting ``ECO_PATCH_PINS_dcmp_top = auto`` would
+have the patch put a lead buffer on it; that changes the patch, and the
+patch and the top's sign-off have not been run again with it.
