@@ -129,7 +129,14 @@ requirement or not work, and medium where a requirement or budget was at risk.
        with a clock slew of 0.040 ns at most, and sign-off hold passes
        (+0.071 ns at the fast corner); the engine with size-4 port buffers
        (run engine-route-5) leads by 0.938 to 0.951 ns with a slew of
-       0.048 ns, and sign-off hold passes (+0.041 ns at the fast corner)
+       0.048 ns, and sign-off hold passes (+0.041 ns at the fast corner);
+       on the top that `make signoff` builds with each level's own layer
+       RC (run top-route-11) reorder bank 1 leads by 1.006 to 1.007 ns,
+       6 to 7 ps past the band, so scripts/clock_slew.tcl and
+       scripts/clock_floorplan_report.tcl fail; every other port leads
+       by 0.881 to 0.989 ns and sign-off hold passes (+0.075 ns at the
+       fast corner); the patch picks that pin, but the top's patch pin
+       list is empty by default, and a patch with it has not been run
    * - 10
      - An egress reset empties the FIFO in mid-packet and the tail leaves as
        a good packet.
