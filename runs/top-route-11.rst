@@ -260,9 +260,29 @@ engine's checks being those of engine-route-5:
   registers. Every other SRAM clock pin of the top is within 0.881 to
   0.989 ns, the channels are 37.80 and 39.84 um and the keep-out is
   clear.
+- Layer RC: FAIL (below).
 
-The patch's pick had found this pin (section 5), but the top's patch pin
-list is empty by default, as set after top-route-10, whose rounds left
-every lead in the band. Setting ``ECO_PATCH_PINS_dcmp_top = auto`` would
-have the patch put a lead buffer on it; that changes the patch, and the
-patch and the top's sign-off have not been run again with it.
+The clock checks' miss: the patch's pick had found this pin (section 5),
+but the top's patch pin list is empty by default, as set after
+top-route-10, whose rounds left every lead in the band. Setting
+``ECO_PATCH_PINS_dcmp_top = auto`` would have the patch put a lead buffer
+on it; that changes the patch, and the patch and the top's sign-off have
+not been run again with it.
+
+- Layer RC (scripts/rc_correlation.py, the 2,000 worst setup paths of
+  the final layout against the databases of placement and global route):
+  FAIL. The mean absolute error is 1.88% at placement and 2.21% at global
+  route, within the 3% (top-patch-4 with the same table, in sample: 2.84%
+  and 3.03%). 9 and 39 paths are over 10%: at placement all from
+  egress_tready (worst +12.77%); at global route 12 from egress_tready,
+  15 from u_dispatch.read_bytes and 12 from u_dispatch.taken_flow, which
+  the global route's database times up to 2.2 ns slower than sign-off
+  (worst +34.97%, read_bytes[4] to update_head[9], 5.780 ns at sign-off
+  and 7.801 ns estimated). None of the ECO rounds' logs names these
+  nets; the cause was not traced.
+
+::
+
+  Estimate             mean  mean abs    worst  over 10%  slack mean  slack worst
+  placement          -0.08%     1.88%  +12.77%         9     +0.015      -0.493
+  global_routing     +1.06%     2.21%  +34.97%        39     -0.016      -2.449

@@ -111,7 +111,7 @@ are extracted, at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
 | History fetch, uncontended | 7 cycles | 7 stages, 5 cycles port to port | a directed simulation of the crossbar on 810e0d3, outside the repository |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-5, top-route-11 (sign-off's coverage check) |
 | Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 17 | engine-route-5, top-route-11 |
-| Layer RC against OpenRCX | 3% mean, 10% worst | engine with size-4 port buffers: 1.86% (placement) and 2.12% (global route) mean absolute error, 7 and 11 port paths over 10%, worst +42.45% (engine-route-4: 2.34% and 2.09%, 16 and 17 paths); top with its own table, fitted on the same layout: 2.84% and 3.03%, 19 and 28 paths over 10%, worst +13.80%; with the engine's table 5.87% and 3.95%, 262 and 21 paths. Not met; a top built with its own table has not been judged | engine-route-5, top-patch-4, rc-fit-1 (scripts/rc_correlation.py) |
+| Layer RC against OpenRCX | 3% mean, 10% worst | engine with size-4 port buffers: 1.86% (placement) and 2.12% (global route) mean absolute error, 7 and 11 port paths over 10%, worst +42.45% (engine-route-4: 2.34% and 2.09%, 16 and 17 paths); top with its own table, fitted on the same layout: 2.84% and 3.03%, 19 and 28 paths over 10%, worst +13.80%; with the engine's table 5.87% and 3.95%, 262 and 21 paths; top-route-11, built with its own table: 1.88% and 2.21%, 9 and 39 paths over 10%, worst +12.77% (egress_tready) and +34.97% (27 dispatch paths estimated up to 2.2 ns slow at global route, cause not traced). Not met | engine-route-5, top-patch-4, rc-fit-1, top-route-11 (scripts/rc_correlation.py) |
 | Stage margins | every endpoint that meets a stage with its margin passes | engine held with 2.40, 0.85 and 0.90 ns; top held at placement (2.40 ns), after the tree (0.85 ns) and at global route (0.90 ns), each stage's database against sign-off on the final layout (25,989 endpoints) | engine-route-4, top-route-11 (scripts/stage_margins.py) |
 
 ## Closed and open
@@ -126,10 +126,10 @@ that ends in SIGNOFF PASS (engine-route-5 and top-route-11), the top's ECO
 stage and patch stage, the hand-off views (`make handoff`), and the
 project's own checks (scripts/, `make checks`), run on both levels.
 
-Open; the last two items are listed in signoff/pending with their
+Open; the first three items are listed in signoff/pending with their
 figures:
 
-- SRAM clock lead at the top: reorder bank 1 leads its registers by
+- sram_clock_lead, the SRAM clock lead at the top: reorder bank 1 leads its registers by
   1.006 to 1.007 ns against 0.8 to 1.0 ns (finding 9), so the project's
   clock slew check and floorplan report fail on top-route-11. Sign-off
   passes (its clocks check does not judge the lead). The patch's pick
@@ -142,9 +142,14 @@ figures:
   10% bound on single paths: the engine's table on both levels, the top's
   own table, and the engine's size-4 port buffers (engine 7 and 11 port
   paths over 10%; top, in sample, 19 and 28, most from egress_tready).
-  The remaining misses come from wires that run alone on the upper
-  layers, whose capacitance is a little over half of what a layer's table
-  gives (run record rc-fit-1).
+  The remaining misses of those come from wires that run alone on the
+  upper layers, whose capacitance is a little over half of what a
+  layer's table gives (run record rc-fit-1). top-route-11, the first top
+  built with its own table, has 1.88% and 2.21% mean absolute error and
+  9 and 39 paths over 10%: egress_tready at both stages, and at global
+  route 27 dispatch paths (from u_dispatch.read_bytes and taken_flow)
+  that the global route's database times up to 2.2 ns slower than
+  sign-off, for a cause not traced.
 - The engine is not taken through the ECO stage. A trial round of the
   stage on its finish stage (engine-eco-3) finds no long wire, clock leaf
   or SRAM clock to repair; it would only upsize 308 drivers and buffer
