@@ -129,9 +129,10 @@ project's own checks (scripts/, `make checks`), run on both levels.
 Open; the first three items are listed in signoff/pending with their
 figures:
 
-- sram_clock_lead, the SRAM clock lead at the top: reorder bank 1 leads its registers by
-  1.006 to 1.007 ns against 0.8 to 1.0 ns (finding 9), so the project's
-  clock slew check and floorplan report fail on top-route-11. Sign-off
+- sram_clock_lead, the SRAM clock lead at the top: reorder bank 1 leads
+  its registers by 1.006 to 1.007 ns against 0.8 to 1.0 ns (finding 9),
+  so the project's clock slew check and floorplan report fail on
+  top-route-11. Sign-off
   passes (its clocks check does not judge the lead). The patch's pick
   finds the pin; the top's patch pin list (`ECO_PATCH_PINS_dcmp_top`) is
   empty by default, since top-route-10's rounds left every lead in the
