@@ -238,7 +238,10 @@ signoff-dcmp_engine signoff-dcmp_top: signoff-%:
 # The top's final layout as chip integration takes it: GDS, abstract LEF,
 # netlist, and for each corner a Liberty view, sign-off's extraction and the
 # constraints of both modes. Made from what is built and signed off, so the
-# top's sign-off must have run on the same layout.
+# top's sign-off must have run on the same layout. The commit is read in
+# the checkout: build/ may be a link to a folder outside it, where git
+# finds no repository (the MANIFEST of top-route-11's first run named no
+# commit).
 HANDOFF := build/handoff
 
 .PHONY: handoff
@@ -252,6 +255,6 @@ handoff:
 	cp $(FINAL_dcmp_top)/6_final.v $(HANDOFF)/dcmp_top.v
 	cp build/dcmp_top/abstract_eco/dcmp_top.lef build/dcmp_top/abstract_eco/dcmp_top_*.lib $(HANDOFF)/
 	for corner in slow typ fast; do cp $$(ls $(TOP_OUT)/parasitics/$${corner}_*.spef) $(HANDOFF)/dcmp_top_$$corner.spef; done
-	cd $(HANDOFF) && { echo "# dcmp_top hand-off views, commit $$(git rev-parse --short HEAD)"; \
+	commit=$$(git rev-parse --short HEAD) && cd $(HANDOFF) && { echo "# dcmp_top hand-off views, commit $$commit"; \
 	  sha256sum dcmp_top.gds dcmp_top.v dcmp_top.lef dcmp_top_*.lib dcmp_top_*.spef dcmp_top_*.sdc; } > MANIFEST
 	@echo "handoff: $(HANDOFF)/MANIFEST"
