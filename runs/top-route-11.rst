@@ -21,7 +21,8 @@ threads. The patch's held routing stopped on 1 violation (section 5); the
 patch of commit 3cc2d02 was run again with `make eco-dcmp_top`, which kept
 the four rounds. The top's sign-off then ran with `--record`, beside the
 strict antenna, TopMetal2 and scan checks; the engine's sign-off of
-engine-route-5 in the same build folder stood for the engine.
+engine-route-5 in the same build folder stood for the engine. The other
+own checks of the top followed, then ``make handoff`` (section 8).
 
 2. Stages
 =========
@@ -286,3 +287,21 @@ not been run again with it.
   Estimate             mean  mean abs    worst  over 10%  slack mean  slack worst
   placement          -0.08%     1.88%  +12.77%         9     +0.015      -0.493
   global_routing     +1.06%     2.21%  +34.97%        39     -0.016      -2.449
+
+8. Hand-off views
+=================
+
+``make handoff`` ran in the clone after the top's sign-off, the first run
+of the target end to end. It wrote the top's GDS, netlist and abstract
+LEF, a Liberty view and sign-off's SPEF for each corner, the flat
+constraints of both modes at each corner, and the MANIFEST of their
+SHA-256 sums. The MANIFEST's first line named no commit: the recipe asked
+git for it inside build/handoff, and build/ in the clone is a link to a
+folder outside the checkout, so git found no repository and the recipe
+went on. Commit 329f7a7 reads the commit in the checkout first.
+
+Run again at commit 329f7a7 in the same clone, the target wrote a MANIFEST
+headed "commit 329f7a7", with the same SHA-256 sum for each of the 15
+views as the first run. The abstract LEF is 4,436.64 by 2,710.26 um with
+193 pins; none of its 14 obstruction rectangles reaches into the
+542.40 um keep-out at the north-east corner.
