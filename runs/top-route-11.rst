@@ -305,3 +305,32 @@ headed "commit 329f7a7", with the same SHA-256 sum for each of the 15
 views as the first run. The abstract LEF is 4,436.64 by 2,710.26 um with
 193 pins; none of its 14 obstruction rectangles reaches into the
 542.40 um keep-out at the north-east corner.
+
+9. Trial: the patch with its SRAM clock pin
+===========================================
+
+A trial, outside the signed-off build: the patch alone (``make
+eco-patch-dcmp_top ECO_PATCH_PINS=auto``, on 8 threads instead of 14) on a
+copy of top-route-11's round 4, in a clone at commit c1b0bc2. The pick
+named the same 12 nets and the pin of reorder bank 1. The patch put the
+same 12 buffers and a size-1 buffer on the bank's clock tap net
+(eco_patch_1272128, moved 3.84 um clear of the held wires), released no
+net, and routed 28 nets to 0 violations in 4 passes (445 s).
+
+scripts/clock_slew.tcl on the trial's result, at the slow corner in func
+mode, read with the flow's own extraction (6_final.spef, not sign-off's
+scaled one): CLOCK SLEW PASS. Reorder bank 1 now leads by 0.942 ns (port
+A) and 0.873 ns (port B), every reorder port by 0.872 to 0.976 ns, with
+an SRAM clock slew of 0.088 ns at most:
+
+::
+
+  u_reorder.g_bank[1].u_bank.u_macro/A_CLK                2.758    3.700    42        -     0    0.942
+  u_reorder.g_bank[1].u_bank.u_macro/B_CLK                2.872    3.753    10    3.742    32    0.873
+  CLOCK SLEW PASS: func slow
+
+The other corners and modes, the floorplan report, hold and the whole
+sign-off were not run on the trial. Setting ``ECO_PATCH_PINS_dcmp_top =
+auto`` changes the patch stage's key, so `make signoff` would redo the
+patch and the top would need its sign-off again; that is left for the
+next run.

@@ -136,8 +136,11 @@ figures:
   passes (its clocks check does not judge the lead). The patch's pick
   finds the pin; the top's patch pin list (`ECO_PATCH_PINS_dcmp_top`) is
   empty by default, since top-route-10's rounds left every lead in the
-  band. Setting it to auto, then the patch and the top's sign-off again,
-  is next; it has not been run.
+  band. A trial of the patch with the pin picked (run record
+  top-route-11, section 9) routed clean and read reorder bank 1's leads
+  at 0.942 and 0.873 ns (slow corner, func mode, the flow's extraction).
+  Setting `ECO_PATCH_PINS_dcmp_top = auto`, then the patch and the top's
+  sign-off again, is next; it has not been run.
 - top_cells, the top's cell count.
 - layer_rc, the correlation of layer RC. Three attempts have missed the
   10% bound on single paths: the engine's table on both levels, the top's
