@@ -23,7 +23,7 @@ b1f8afd) and the top of run top-route-11, which holds that engine (ECO
 rounds of commit b1f8afd, patch of commit 3cc2d02). Each ends its whole
 sign-off run in SIGNOFF PASS. The RTL is frozen at commit d4f7fc7. Three
 items are still open (below): the SRAM clock lead of one reorder bank,
-which the project's own clock checks fail by 6 ps; the layer-RC
+which the project's own clock checks fail by 6 to 7 ps; the layer-RC
 correlation; and the top's cell count.
 
 - The engine is signed off. engine-route-5 ends its whole sign-off in
@@ -38,11 +38,14 @@ correlation; and the top's cell count.
   gate-level simulation passes all 24 runs. DRC is 0 (the kit's main
   rules) and LVS is clean. runs/signoff.csv holds its figures.
 - How top-route-11 was made: `make signoff` in a fresh clone with an
-  empty build folder built both levels; each level has its own layer-RC
-  table (commit 7fad680). On the ECO stage's extraction, the top's ECO
-  rounds took setup at the slow corner from -1.240 ns before round 1 to
-  +0.015 ns after round 3; round 4's routing left 4 Metal4 shorts on two
-  nets at a history bank's top edge. The
+  empty build folder built both levels and the top's first ECO round;
+  each level has its own layer-RC table (commit 7fad680). After a stop,
+  `make eco-dcmp_top` in the same folder ran rounds 2 to 4 and the
+  patch, and the top's sign-off and the own checks ran by their own
+  commands (`signoff run --record`, the check targets). On the ECO
+  stage's extraction, the rounds took setup at the slow corner from
+  -1.240 ns before round 1 to +0.015 ns after round 3; round 4's routing
+  left 4 Metal4 shorts on two nets at a history bank's top edge. The
   patch routed those two nets again with every other wire held, and put
   one size-8 buffer on each of 12 nets over the slew limit. Its first try
   stopped on 1 Metal2 spacing violation, after one diode found no site
