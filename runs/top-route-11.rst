@@ -329,8 +329,10 @@ an SRAM clock slew of 0.088 ns at most:
   u_reorder.g_bank[1].u_bank.u_macro/B_CLK                2.872    3.753    10    3.742    32    0.873
   CLOCK SLEW PASS: func slow
 
-The other corners and modes, the floorplan report, hold and the whole
-sign-off were not run on the trial. Setting ``ECO_PATCH_PINS_dcmp_top =
+The trial's final report (flow's extraction, one corner) reads +0.314 ns
+setup and +0.014 ns hold, as for the signed-off patch, and its GDS was
+written. The other corners and modes of the clock check, the floorplan
+report and the whole sign-off were not run on the trial. Setting ``ECO_PATCH_PINS_dcmp_top =
 auto`` changes the patch stage's key, so `make signoff` would redo the
 patch and the top would need its sign-off again; that is left for the
 next run.
