@@ -57,9 +57,11 @@ no byte, so a packet of one such beat has no bytes.
 ingress_tready is low while rst_core_n is asserted and until every engine is
 out of reset. It is driven by a flip-flop. After that it falls only when no
 engine can take the packet or when the engine that takes it has no room for
-the beat. An engine takes 4 bytes per cycle, so within a packet ingress_tready
-is high in at most every other cycle. A beat presented in the first cycle in which ingress_tready is high
-is accepted.
+the beat. A two-beat buffer passes 4 bytes per cycle to an engine, so the
+ingress takes at most one beat every other cycle on average, two beats can be
+taken in consecutive cycles, and up to two beats of a packet that must wait
+for an engine are taken before ingress_tready falls. A beat presented in the
+first cycle in which ingress_tready is high is accepted.
 
 2.2 Data packets
 ----------------
@@ -213,8 +215,10 @@ commit return and go in one cycle       The flow table takes the commit first.
 ----------
 
 Each reset must be held low for at least 4 cycles of clk_core (34.04 ns), the
-slower of the two clocks. The figure is derived in the specification. Both
-resets may be asserted at any time, alone or together, in any order.
+slower of the two clocks. The figure is derived in the specification. Each
+clock may run at any frequency up to its target, and each reset is then held
+for at least 4 cycles of the slower clock. Both resets may be asserted at any
+time, alone or together, in any order.
 
 5.2 Core reset alone
 --------------------
@@ -240,7 +244,9 @@ FIFO, and egress_tvalid falls at once. Every beat in the FIFO is lost. When
 the reset reaches the clk_core side, the drain stops writing and drops the
 rest of a packet whose last written beat had no TLAST, and it starts again
 with the next packet in order once the reset has been released. The
-core logic runs on, and the histories are kept.
+core logic runs on, and the histories are kept. An egress reset leaves no
+packet open, so a core reset that follows sends no abort beat for the packet
+that it cut.
 
 6. Engine ports (dcmp_engine)
 =============================
@@ -266,7 +272,7 @@ disp_online       out    1      the engine is out of reset
 disp_valid        in     1      a packet word for the input FIFO
 disp_data         in     32     four compressed bytes, byte 0 on bits 7:0
 disp_last         in     1      last word of a packet
-disp_bytes        in     3      bytes of the last word, 0 to 4
+disp_bytes        in     3      bytes of the last word, 0 to 4, ignored on other words
 disp_credit       out    1      one input FIFO word freed (256 credits)
 disp_go_valid     in     1      the engine's oldest packet not yet started may start
 disp_go_flow      in     4      its flow
@@ -282,15 +288,15 @@ hwr_valid         out    1      history write or commit (8 credits)
 hwr_commit        out    1      1 for a commit, 0 for a write
 hwr_flow          out    4      flow
 hwr_row           out    8      row of the flow's ring (write)
-hwr_data          out    64     bytes (write)
-hwr_mask          out    8      byte enables (write)
+hwr_data          out    64     bytes (write), ring slot row*8 + k on bits 8k+7:8k
+hwr_mask          out    8      byte enables (write), bit k for slot row*8 + k
 hwr_bytes         out    15     bytes that the packet produced (commit)
 hwr_error         out    3      error code, or 6 for a flow reset (commit)
 hwr_credit        in     1      one write or commit taken by the bank arbiter
 rob_valid         out    1      an output word for the reorder banks (8 credits)
 rob_data          out    32     four output bytes, byte 0 on bits 7:0
 rob_last          out    1      last word of the packet
-rob_bytes         out    3      valid bytes of the word, 4 except on the last word
+rob_bytes         out    3      valid bytes of the word, 4 except on the last word, which holds 1 to 4, or 0 in a packet with no bytes
 rob_error         out    3      error code (with rob_last)
 rob_credit        in     1      one word written into the reorder banks
 ================  =====  =====  ==========================================================

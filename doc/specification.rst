@@ -117,7 +117,7 @@ clk_egress after at most three clk_egress edges (24.0 ns: two stages and one
 edge lost to metastability), and the read side then clears its read pointer.
 That pointer must already be zero when the core side's read-pointer
 synchronizer leaves reset, so the core reset must last at least 24.0 ns plus
-one clk_egress cycle for the cleared value to reach the first stage, 32.0 ns.
+one clk_core cycle for the cleared value to reach the first stage, 32.51 ns.
 The egress reset gives the mirror case with three clk_core edges
 (25.53 ns) plus one clk_egress cycle, 33.53 ns. The minimum of both resets is
 therefore set at 4 clk_core cycles, 34.04 ns.
