@@ -43,6 +43,7 @@ module dcmp_engine_parser
   localparam logic [2:0] RAW_MARKER    = 3'd3;
   localparam logic [2:0] RAW_TRUNCATED = 3'd4;
   localparam logic [2:0] RAW_CONTROL   = 3'd5;
+  localparam logic [2:0] RAW_CUT_MATCH = 3'd6;
 
   // Token kinds
   localparam logic [2:0] KIND_NONE     = 3'd0;
@@ -177,6 +178,7 @@ module dcmp_engine_parser
   logic        room;
   logic        ready;
   logic        truncated;
+  logic        header_complete;
   logic [63:0] shifted;
   logic        start;
   logic        control_take;
@@ -191,6 +193,9 @@ module dcmp_engine_parser
   assign ready          = (state == RUN) && !check_abort && room && ((count >= 7'd17) || exhausted);
   assign truncated      = exhausted && ({2'b00, size} > count);
   assign exhausted_next = exhausted || (refill && word_last);
+
+  // Match flag bits and offset all in the window, the length field aside
+  assign header_complete = !extension && !is_literal && (count >= (is_short ? 7'd9 : 7'd13));
 
   // The select below is the whole loop from window to window
   assign shifted = ({64{size_4}}  & (merged << 4))  |
@@ -287,6 +292,8 @@ module dcmp_engine_parser
         raw_type <= RAW_START;
       end else if (control_take) begin
         raw_type <= RAW_CONTROL;
+      end else if (truncated && header_complete) begin
+        raw_type <= RAW_CUT_MATCH;
       end else if (truncated) begin
         raw_type <= RAW_TRUNCATED;
       end else if (extension) begin
@@ -411,6 +418,11 @@ module dcmp_engine_parser
         RAW_TRUNCATED: begin
           event_end   = 1'b1;
           event_error = ERR_TRUNCATED;
+        end
+        // The offset check of a match header wins over a cut length field
+        RAW_CUT_MATCH: begin
+          event_end   = 1'b1;
+          event_error = offset_error ? ERR_OFFSET : ERR_TRUNCATED;
         end
         default: begin
         end
