@@ -246,8 +246,36 @@ module dcmp_dispatch
     rotate_next = start ? start_engine + 2'd1 : rotate;
   end
 
-  // Next engine chosen one cycle ahead: an idle engine first, then a free
-  // waiting slot, searched from the engine after the last one chosen.
+  // Waiting slot with the fewest input words, from the registered credits:
+  // more credit means fewer words, and a tie goes to the lower engine
+  logic [ENGINES-1:0] waiting;
+  logic [ENGINES-1:0] fewer [ENGINES];
+  logic [ENGINES-1:0] fewest;
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int j = 0; j < ENGINES; j++) begin
+        fewer[e][j] = (credit[e] > credit[j]) || ((credit[e] == credit[j]) && (e < j));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      waiting[e] = (packets_next[e] == 2'd1);
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      fewest[e] = waiting[e];
+      for (int j = 0; j < ENGINES; j++) begin
+        if (j != e) begin
+          fewest[e] = fewest[e] && (!waiting[j] || fewer[e][j]);
+        end
+      end
+    end
+  end
+
+  // Next engine chosen one cycle ahead: an idle engine first, searched from
+  // the engine after the last one chosen, else the fewest-word waiting slot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < ENGINES; e++) begin
@@ -262,9 +290,9 @@ module dcmp_dispatch
       end
       rotate       <= rotate_next;
       select_valid <= 1'b0;
-      for (int k = ENGINES - 1; k >= 0; k--) begin
-        if (packets_next[2'(rotate_next + 2'(k))] == 2'd1) begin
-          select_engine <= 2'(rotate_next + 2'(k));
+      for (int e = ENGINES - 1; e >= 0; e--) begin
+        if (fewest[e]) begin
+          select_engine <= 2'(e);
           select_valid  <= 1'b1;
         end
       end
