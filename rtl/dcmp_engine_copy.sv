@@ -49,8 +49,11 @@ module dcmp_engine_copy
   output logic [14:0]  out_start
 );
 
-  localparam int ROB_SLOTS     = 4;
-  localparam int HISTORY_SLOTS = 4;
+  // One reservation for each entry of the output unit's two queues. A
+  // reservation comes back five cycles after its issue, so fewer than five
+  // would stop a long copy short of one issue a cycle.
+  localparam int ROB_SLOTS     = 8;
+  localparam int HISTORY_SLOTS = 8;
 
   localparam logic [2:0] KIND_LITERAL = 3'd1;
   localparam logic [2:0] KIND_NEAR    = 3'd2;
@@ -70,8 +73,8 @@ module dcmp_engine_copy
   logic [14:0] position;
   logic [2:0]  slot_low;
   logic [3:0]  stream_pointer;
-  logic [2:0]  rob_free;
-  logic [2:0]  history_free;
+  logic [3:0]  rob_free;
+  logic [3:0]  history_free;
 
   logic        current_valid;
   logic [2:0]  current_kind;
@@ -292,7 +295,7 @@ module dcmp_engine_copy
   logic       start;
 
   assign stream_available = stream_write_pointer - stream_pointer;
-  assign resources = (rob_free >= rob_need) && (history_free >= history_slots) &&
+  assign resources = (rob_free >= {1'b0, rob_need}) && (history_free >= {1'b0, history_slots}) &&
                      (!is_far || ({2'd0, history_need} <= stream_available)) &&
                      !(want_a && window_write_busy);
   assign issue     = active && view_valid && resources;
@@ -312,12 +315,12 @@ module dcmp_engine_copy
       position       <= '0;
       slot_low       <= '0;
       stream_pointer <= '0;
-      rob_free       <= 3'(ROB_SLOTS);
-      history_free   <= 3'(HISTORY_SLOTS);
+      rob_free       <= 4'(ROB_SLOTS);
+      history_free   <= 4'(HISTORY_SLOTS);
       current_valid  <= 1'b0;
     end else begin
-      rob_free     <= rob_free + {2'd0, rob_release} - (issue ? rob_need : 3'd0);
-      history_free <= history_free + {2'd0, history_release} - (issue ? history_slots : 3'd0);
+      rob_free     <= rob_free + {3'd0, rob_release} - (issue ? {1'b0, rob_need} : 4'd0);
+      history_free <= history_free + {3'd0, history_release} - (issue ? {1'b0, history_slots} : 4'd0);
       if (start) begin
         active   <= 1'b1;
         position <= '0;
@@ -529,8 +532,8 @@ module dcmp_engine_copy
   // Reservations never run over
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (rob_free <= 3'(ROB_SLOTS));
-      assert (history_free <= 3'(HISTORY_SLOTS));
+      assert (rob_free <= 4'(ROB_SLOTS));
+      assert (history_free <= 4'(HISTORY_SLOTS));
       assert (!(start && issue));
     end
   end

@@ -227,14 +227,14 @@ module dcmp_engine_output (
   // ---------------------------------------------------------------------------
 
   logic [38:0] rob_head;
-  logic [2:0]  rob_count;
+  logic [3:0]  rob_count;
   logic [3:0]  rob_credits;
   logic        rob_credit_in;
   logic        rob_send;
 
   dcmp_engine_queue #(
     .WIDTH (39),
-    .DEPTH (4)
+    .DEPTH (8)
   ) u_rob_queue (
     .clk              (clk),
     .reset_n          (reset_n),
@@ -277,14 +277,14 @@ module dcmp_engine_output (
   // ---------------------------------------------------------------------------
 
   logic [84:0] history_head;
-  logic [2:0]  history_count;
+  logic [3:0]  history_count;
   logic [3:0]  history_credits;
   logic        history_credit_in;
   logic        history_send;
 
   dcmp_engine_queue #(
     .WIDTH (85),
-    .DEPTH (4)
+    .DEPTH (8)
   ) u_history_queue (
     .clk              (clk),
     .reset_n          (reset_n),
