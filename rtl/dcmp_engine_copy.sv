@@ -78,14 +78,17 @@ module dcmp_engine_copy
 
   logic        current_valid;
   logic [2:0]  current_kind;
-  logic [3:0]  current_left;
+  logic [4:0]  current_left;
   logic        current_last;
   logic [2:0]  current_error;
   logic [15:0] current_source;
+  logic [15:0] current_end;
   logic [2:0]  current_history;
-  logic        current_held;
-  logic [11:0] current_held_word;
   logic [4:0]  current_index [4];
+
+  // Window word under the last window access, kept across tokens
+  logic        held_valid;
+  logic [11:0] held_word;
 
   // ---------------------------------------------------------------------------
   // Token head register, loaded from the queue with the near lane indices
@@ -151,22 +154,20 @@ module dcmp_engine_copy
 
   logic        view_valid;
   logic [2:0]  view_kind;
-  logic [3:0]  view_left;
+  logic [4:0]  view_left;
   logic        view_last;
   logic [2:0]  view_error;
   logic [15:0] view_source;
   logic [2:0]  view_history;
-  logic        view_held;
   logic [4:0]  view_index [4];
 
   assign view_valid   = current_valid || head_valid;
   assign view_kind    = current_valid ? current_kind    : token_kind;
-  assign view_left    = current_valid ? current_left    : token_length;
+  assign view_left    = current_valid ? current_left    : {1'b0, token_length};
   assign view_last    = current_valid ? current_last    : token_last;
   assign view_error   = current_valid ? current_error   : token_error;
   assign view_source  = current_valid ? current_source  : token_value[15:0];
   assign view_history = current_valid ? current_history : token_value[18:16];
-  assign view_held    = current_valid && current_held;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -175,22 +176,45 @@ module dcmp_engine_copy
   end
 
   // ---------------------------------------------------------------------------
+  // Continuation: the head token goes on with the copy in progress
+  // ---------------------------------------------------------------------------
+
+  // Each further length nibble of a match comes as a token of its own. A
+  // near token of the same distance, or a far token whose source starts
+  // where the current one ends, adds its bytes to the copy in progress, so
+  // the lanes stay full across nibbles (and across matches of one offset).
+  // Only the window part of a far copy is extended, because each token that
+  // reaches before the packet start has fetch rows of its own.
+  logic same_near;
+  logic same_far;
+  logic extend;
+
+  assign same_near = (current_kind == KIND_NEAR) && (token_kind == KIND_NEAR) &&
+                     (head_index[0] == current_index[0]);
+  assign same_far  = (current_kind == KIND_FAR) && (token_kind == KIND_FAR) &&
+                     !current_source[15] && (token_value[15:0] == current_end);
+  assign extend    = current_valid && head_valid && !current_last && !current_left[4] &&
+                     (same_near || same_far);
+
+  // ---------------------------------------------------------------------------
   // Operation of this cycle
   // ---------------------------------------------------------------------------
 
   logic       is_copy;
   logic       is_far;
   logic [2:0] count;
+  logic       copy_done;
   logic       final_op;
   logic       op_last;
 
-  assign is_copy  = (view_kind == KIND_NEAR) || (view_kind == KIND_FAR);
-  assign is_far   = (view_kind == KIND_FAR);
-  assign count    = (view_kind == KIND_LITERAL)    ? 3'd1 :
-                    !is_copy                       ? 3'd0 :
-                    (view_left >= 4'(COPY_LANES))  ? 3'(COPY_LANES) : view_left[2:0];
-  assign final_op = !is_copy || (view_left <= 4'(COPY_LANES));
-  assign op_last  = view_last && final_op;
+  assign is_copy   = (view_kind == KIND_NEAR) || (view_kind == KIND_FAR);
+  assign is_far    = (view_kind == KIND_FAR);
+  assign count     = (view_kind == KIND_LITERAL)    ? 3'd1 :
+                     !is_copy                       ? 3'd0 :
+                     (view_left >= 5'(COPY_LANES))  ? 3'(COPY_LANES) : view_left[2:0];
+  assign copy_done = !is_copy || (view_left <= 5'(COPY_LANES));
+  assign final_op  = copy_done && !extend;
+  assign op_last   = view_last && copy_done;
 
   // History part of a far copy
   logic       negative;
@@ -209,7 +233,7 @@ module dcmp_engine_copy
   assign history_lanes = !negative    ? 3'd0  :
                          !close_start ? count :
                          (to_start < count) ? to_start : count;
-  assign history_ends  = final_op || (close_start && count >= to_start);
+  assign history_ends  = copy_done || (close_start && count >= to_start);
   assign history_sum   = {1'b0, view_history} + {1'b0, history_lanes};
   assign history_need  = (history_lanes == '0) ? 2'd0 : (history_sum > 4'd8) ? 2'd2 : 2'd1;
   assign history_pops  = (history_lanes == '0) ? 2'd0 :
@@ -233,7 +257,7 @@ module dcmp_engine_copy
   assign crosses         = !negative && (({1'b0, align} + count) > 3'd4);
   assign low_word_index  = negative ? 12'd0 : view_source[13:2];
   assign high_word_index = low_word_index + 12'd1;
-  assign low_is_held     = view_held && (low_word_index == current_held_word);
+  assign low_is_held     = held_valid && (low_word_index == held_word);
 
   always_comb begin
     want_b      = 1'b0;
@@ -301,7 +325,7 @@ module dcmp_engine_copy
   assign issue     = active && view_valid && resources;
   assign start     = !active && go_valid && stage_ready;
 
-  assign head_take     = issue && !current_valid;
+  assign head_take     = (issue && !current_valid) || extend;
   assign go_take       = start;
   assign stage_take    = start;
   assign read_b_enable = issue && want_b;
@@ -318,13 +342,15 @@ module dcmp_engine_copy
       rob_free       <= 4'(ROB_SLOTS);
       history_free   <= 4'(HISTORY_SLOTS);
       current_valid  <= 1'b0;
+      held_valid     <= 1'b0;
     end else begin
       rob_free     <= rob_free + {3'd0, rob_release} - (issue ? {1'b0, rob_need} : 4'd0);
       history_free <= history_free + {3'd0, history_release} - (issue ? {1'b0, history_slots} : 4'd0);
       if (start) begin
-        active   <= 1'b1;
-        position <= '0;
-        slot_low <= go_head[2:0];
+        active     <= 1'b1;
+        position   <= '0;
+        slot_low   <= go_head[2:0];
+        held_valid <= 1'b0;
       end
       if (issue) begin
         position       <= position + {12'd0, count};
@@ -334,23 +360,44 @@ module dcmp_engine_copy
         if (op_last) begin
           active <= 1'b0;
         end
+        if (has_window) begin
+          held_valid <= 1'b1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (issue && has_window) begin
+      held_word <= crosses ? high_word_index : low_word_index;
+    end
+  end
+
+  // Token in progress
+  logic [4:0] left_after;
+
+  assign left_after = issue ? view_left - {2'd0, count} : current_left;
+
+  always_ff @(posedge clk) begin
     if (issue && !final_op) begin
-      current_kind      <= view_kind;
-      current_left      <= view_left - {1'b0, count};
-      current_last      <= view_last;
-      current_error     <= view_error;
-      current_source    <= view_source + {13'd0, count};
-      current_history   <= view_history + history_lanes;
-      current_held      <= view_held || has_window;
-      current_held_word <= !has_window ? current_held_word :
-                           crosses     ? high_word_index : low_word_index;
+      current_kind    <= view_kind;
+      current_source  <= view_source + {13'd0, count};
+      current_history <= view_history + history_lanes;
       for (int lane = 0; lane < 4; lane++) begin
         current_index[lane] <= view_index[lane];
+      end
+    end
+    if (extend) begin
+      current_left  <= left_after + {1'b0, token_length};
+      current_end   <= current_end + {12'd0, token_length};
+      current_last  <= token_last;
+      current_error <= token_error;
+    end else if (issue && !final_op) begin
+      current_left  <= left_after;
+      current_last  <= view_last;
+      current_error <= view_error;
+      if (!current_valid) begin
+        current_end <= token_value[15:0] + {12'd0, token_length};
       end
     end
   end
