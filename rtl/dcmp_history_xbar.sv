@@ -95,15 +95,15 @@ module dcmp_history_xbar
     logic                   fetch_load;
 
     // The near strip is the one beside the engine's port edge: banks 0 to 3
-    // for u_engine0 and 1 (north), 4 to 7 for u_engine2 and 3 (south). Only
-    // a write released by the near strip lets the write queue load a head in
-    // the same cycle; after a far-strip release it waits one cycle, so that
-    // no path runs from a far bank's grant to the queue and back to the far
-    // head in one cycle (-3.32 ns at placement, run top-place-8). The fetch
-    // heads keep the same-cycle load from both strips: they met timing there
-    // (+0.54 ns), and the rule cost the workload 6,432 -> 5,945 bytes per
-    // 1,000 cycles on fetches, against 6,432 -> 6,312 on writes.
+    // for u_engine0 and 1 (north), 4 to 7 for u_engine2 and 3 (south). No
+    // path may run from a far bank's grant to the write queue and back to
+    // the far head in one cycle (-3.32 ns at placement, run top-place-8), so
+    // the far strip has a second write register behind its head, and the
+    // queue counts what the two hold from a registered copy of the far
+    // release. The fetch heads keep the same-cycle load from both strips:
+    // they met timing there (+0.54 ns).
     localparam int NEAR = (e < ENGINES / 2) ? 0 : 1;
+    localparam int FAR  = 1 - NEAR;
 
     assign fetch_in     = {hreq_flow[e], hreq_row[e]};
     assign fetch_free   = !(|fetch_valid[e]) || (|fetch_release[e]);
@@ -134,11 +134,34 @@ module dcmp_history_xbar
     logic [WRITE_WIDTH-1:0] write_queue_head;
     logic [3:0]             write_count;
     logic [1:0]             write_valid_held;
-    logic                   write_head_valid_any;
+    logic                   write_next_held;
     logic                   write_load;
+    logic [1:0]             far_count;
+    logic                   far_freed;
+    logic                   far_room;
+    logic                   far_empty;
+    logic                   near_free;
+    logic                   write_to_far;
 
-    assign write_head_valid_any = |write_valid_held;
-    assign write_load           = write_queued && (!write_head_valid_any || write_release[e][NEAR]);
+    // Far-strip entries as of this cycle, the release of this cycle aside
+    assign far_room     = (far_count != 2'd2) || far_freed;
+    assign far_empty    = (far_count == 2'd0) || ((far_count == 2'd1) && far_freed);
+    assign near_free    = !write_valid_held[NEAR] || write_release[e][NEAR];
+    assign write_to_far = (write_queue_head[82] == 1'(FAR));
+
+    // Requests leave in order: a write for one strip waits until the other
+    // strip holds none
+    assign write_load = write_queued && near_free && (write_to_far ? far_room : far_empty);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        far_count <= '0;
+        far_freed <= 1'b0;
+      end else begin
+        far_freed <= write_release[e][FAR];
+        far_count <= far_count + {1'b0, write_load && write_to_far} - {1'b0, far_freed};
+      end
+    end
 
     dcmp_fifo #(
       .WIDTH (WRITE_WIDTH),
@@ -175,10 +198,8 @@ module dcmp_history_xbar
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           fetch_head_valid <= 1'b0;
-          write_head_valid <= 1'b0;
         end else begin
           fetch_head_valid <= fetch_take || (fetch_head_valid && !fetch_release[e][s]);
-          write_head_valid <= write_take || (write_head_valid && !write_release[e][s]);
         end
       end
 
@@ -193,15 +214,75 @@ module dcmp_history_xbar
         fetch_register <= fetch_next;
       end
 
-      dcmp_clock_gate u_write_gate (
-        .clk         (clk),
-        .enable      (write_take),
-        .test_enable (scan_en),
-        .gated_clk   (write_clk)
-      );
+      if (s == NEAR) begin : g_near
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            write_head_valid <= 1'b0;
+          end else begin
+            write_head_valid <= write_take || (write_head_valid && !write_release[e][s]);
+          end
+        end
 
-      always_ff @(posedge write_clk) begin
-        write_register <= write_queue_head;
+        dcmp_clock_gate u_write_gate (
+          .clk         (clk),
+          .enable      (write_take),
+          .test_enable (scan_en),
+          .gated_clk   (write_clk)
+        );
+
+        always_ff @(posedge write_clk) begin
+          write_register <= write_queue_head;
+        end
+      end else begin : g_far
+        // The head reloads from the second register in the cycle of its
+        // release, so far-strip writes keep one grant every two cycles
+        logic                   next_valid;
+        logic [WRITE_WIDTH-1:0] next_register;
+        logic                   next_clk;
+        logic                   head_free;
+        logic                   head_load;
+        logic                   next_load;
+
+        assign head_free = !write_head_valid || write_release[e][s];
+        assign head_load = head_free && (next_valid || write_take);
+        assign next_load = write_take && (!head_free || next_valid);
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            write_head_valid <= 1'b0;
+            next_valid       <= 1'b0;
+          end else begin
+            write_head_valid <= head_load || (write_head_valid && !write_release[e][s]);
+            next_valid       <= next_load || (next_valid && !head_free);
+          end
+        end
+
+        dcmp_clock_gate u_write_gate (
+          .clk         (clk),
+          .enable      (head_load),
+          .test_enable (scan_en),
+          .gated_clk   (write_clk)
+        );
+
+        always_ff @(posedge write_clk) begin
+          write_register <= next_valid ? next_register : write_queue_head;
+        end
+
+        dcmp_clock_gate u_next_gate (
+          .clk         (clk),
+          .enable      (next_load),
+          .test_enable (scan_en),
+          .gated_clk   (next_clk)
+        );
+
+        always_ff @(posedge next_clk) begin
+          next_register <= write_queue_head;
+        end
+
+        assign write_next_held = next_valid;
+
+        assert property (@(posedge clk) disable iff (!rst_n) !checking || !(next_valid && !head_free && write_take))
+          else $error("%m: far write registers overrun");
       end
 
       assign fetch_valid[e][s]   = fetch_head_valid;
@@ -245,8 +326,10 @@ module dcmp_history_xbar
     // most one head of an engine holds a request
     assert property (@(posedge clk) disable iff (!rst_n) !checking || ((fetch_count + 4'(|fetch_valid[e])) <= 4'(FETCH_CREDITS)))
       else $error("%m: fetch queue overrun");
-    assert property (@(posedge clk) disable iff (!rst_n) !checking || ((write_count + 4'(write_head_valid_any)) <= 4'(WRITE_CREDITS)))
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || ((write_count + 4'(|write_valid_held) + 4'(write_next_held)) <= 4'(WRITE_CREDITS)))
       else $error("%m: write queue overrun");
+    assert property (@(posedge clk) disable iff (!rst_n) !checking || ((far_count - 2'(far_freed)) == (2'(write_valid_held[FAR]) + 2'(write_next_held))))
+      else $error("%m: far write count lost");
     assert property (@(posedge clk) disable iff (!rst_n) !checking || ((fetch_release[e] & ~fetch_valid[e]) == 2'b00))
       else $error("%m: fetch release with no head");
     assert property (@(posedge clk) disable iff (!rst_n) !checking || ((write_release[e] & ~write_valid_held) == 2'b00))
