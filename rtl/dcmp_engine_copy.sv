@@ -50,10 +50,11 @@ module dcmp_engine_copy
 );
 
   // One reservation for each entry of the output unit's two queues. A
-  // reservation comes back five cycles after its issue, so fewer than five
-  // would stop a long copy short of one issue a cycle.
+  // reservation comes back five cycles after its issue, so a long copy, with
+  // a reorder word every issue and a history row every two, needs at least
+  // five and three of them.
   localparam int ROB_SLOTS     = 8;
-  localparam int HISTORY_SLOTS = 8;
+  localparam int HISTORY_SLOTS = 4;
 
   localparam logic [2:0] KIND_LITERAL = 3'd1;
   localparam logic [2:0] KIND_NEAR    = 3'd2;

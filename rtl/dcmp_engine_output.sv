@@ -277,14 +277,14 @@ module dcmp_engine_output (
   // ---------------------------------------------------------------------------
 
   logic [84:0] history_head;
-  logic [3:0]  history_count;
+  logic [2:0]  history_count;
   logic [3:0]  history_credits;
   logic        history_credit_in;
   logic        history_send;
 
   dcmp_engine_queue #(
     .WIDTH (85),
-    .DEPTH (8)
+    .DEPTH (4)
   ) u_history_queue (
     .clk              (clk),
     .reset_n          (reset_n),
