@@ -98,6 +98,40 @@ def cut_inside(before, token, field, pad_source):
     raise ValueError("no cut inside %s" % field)
 
 
+# Length-field bits left after a match header when the data ends: none, one,
+# and 11 with at most one more, so the field's first part is never complete
+CUT_FIELDS = ("", "0", "1", "11", "110", "111")
+
+
+def header_bits(offset, long_form=False):
+    if long_form:
+        return "10" + format(offset, "011b")
+    return "11" + format(offset, "07b")
+
+
+def aligned_count(fixed_bits, minimum):
+    # Literals of 9 bits in front of fixed_bits, so that the stream ends on a byte edge
+    return minimum + (-(9 * minimum + fixed_bits)) % 8
+
+
+def cut_match(prefix, offset, field, long_form=False):
+    # prefix tokens, a whole match header, then only the bits of field
+    bits = header_bits(offset, long_form) + field
+    if (lzs.encoded_bits(prefix) + len(bits)) % 8:
+        raise ValueError("the data would end inside a byte")
+    return lzs.encode_tokens(prefix + [("bits", bits)], end=False)
+
+
+def cut_at_limit(values, offset, field, long_form=False):
+    # Literals and an offset-1 copy up to exactly 16,384 bytes, then the cut match
+    for count in range(1, 64):
+        prefix = literals(values[:count]) + [("match", 1, lzs.MAX_OUTPUT - count)]
+        fixed = lzs.encoded_bits(prefix) + len(header_bits(offset, long_form) + field)
+        if fixed % 8 == 0:
+            return cut_match(prefix, offset, field, long_form)
+    raise ValueError("no byte edge after the output limit")
+
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------

@@ -324,6 +324,13 @@ class Decompressor:
                 result.tokens.append(("end", len(result.data), 0, 0, reader.position))
                 return
 
+            # Header complete: the offset is checked before the length field is read,
+            # so a bad offset gives code 2 even when the data ends inside that field
+            position = len(result.data)
+            if offset == 0 or offset > position + state.valid:
+                result.error = ERR_OFFSET
+                return
+
             if reader.left() < 2:
                 result.error = ERR_TRUNCATED
                 return
@@ -342,11 +349,6 @@ class Decompressor:
                     length = 8
                     extended = True
 
-            # Header complete: offset check before any byte
-            position = len(result.data)
-            if offset == 0 or offset > position + state.valid:
-                result.error = ERR_OFFSET
-                return
             result.tokens.append(("match", position, offset, length, reader.position))
             if not self._copy(state, result, offset, length):
                 return

@@ -119,6 +119,36 @@ class Errors(unittest.TestCase):
         data = stream("0 01000001 10 00000000000 00" + END)
         self.assertEqual(lzs.decompress(data, history), (b"A", lzs.ERR_OFFSET))
 
+    def test_cut_length_field_after_bad_offset(self):
+        # 15 literals and the short header of offset 16, 144 bits, valid length 0
+        bits = "0 01000001" * 15 + "11 0010000"
+        self.assertEqual(len(stream(bits)), 18)
+        self.assertEqual(lzs.decompress(stream(bits)), (b"A" * 15, lzs.ERR_OFFSET))
+        self.assertEqual(lzs.decompress(stream(bits), b"x"), (b"A" * 15, lzs.ERR_TRUNCATED))
+        history = bytes(range(200))
+        for field in gen_cases.CUT_FIELDS:
+            for long_form in (False, True):
+                header = len(gen_cases.header_bits(1, long_form) + field)
+                count = gen_cases.aligned_count(header, 4)
+                prefix = [("lit", 0x42)] * count
+                with self.subTest(field=field, long_form=long_form):
+                    bad = gen_cases.cut_match(prefix, count + 1, field, long_form)
+                    self.assertEqual(lzs.decompress(bad), (b"B" * count, lzs.ERR_OFFSET))
+                    good = gen_cases.cut_match(prefix, count, field, long_form)
+                    self.assertEqual(lzs.decompress(good), (b"B" * count, lzs.ERR_TRUNCATED))
+                    if long_form:
+                        zero = gen_cases.cut_match(prefix, 0, field, long_form)
+                        self.assertEqual(lzs.decompress(zero, history), (b"B" * count, lzs.ERR_OFFSET))
+
+    def test_cut_length_field_at_output_limit(self):
+        values = bytes(range(64))
+        good = gen_cases.cut_at_limit(values, 1, "11")
+        data, error = lzs.decompress(good)
+        self.assertEqual((len(data), error), (lzs.MAX_OUTPUT, lzs.ERR_TRUNCATED))
+        zero = gen_cases.cut_at_limit(values, 0, "", long_form=True)
+        data, error = lzs.decompress(zero)
+        self.assertEqual((len(data), error), (lzs.MAX_OUTPUT, lzs.ERR_OFFSET))
+
     def test_overlong(self):
         exact = lzs.encode_tokens([("lit", 0x43), ("match", 1, lzs.MAX_OUTPUT - 1)])
         self.assertEqual(lzs.decompress(exact), (b"C" * lzs.MAX_OUTPUT, 0))
