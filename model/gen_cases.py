@@ -195,6 +195,11 @@ def case_history():
 def case_errors():
     stream = Stream(3)
 
+    # Right after the reset, with valid length 0: 15 literals and the short
+    # header of offset 16 (18 bytes), which reads position -1
+    count = aligned_count(len(header_bits(16)), 15)
+    stream.raw(0, cut_match(literals(stream.text(0, count)), count + 1, ""), lzs.ERR_OFFSET)
+
     # Truncation after 1,000 bytes, then past-start copies on the same flow
     flow = 5
     stream.data(flow, 300)
@@ -277,6 +282,39 @@ def case_errors():
         stream.raw(flow, payload, lzs.ERR_TRUNCATED)
         stream.forget(flow)
         stream.data(15, 100)
+
+    # Bad offsets whose length field the data cuts, on flows with valid length 0
+    for field in CUT_FIELDS[1:]:
+        count = aligned_count(len(header_bits(1) + field), 4)
+        payload = cut_match(literals(stream.text(0, count)), count + 1, field)
+        stream.raw(0, payload, lzs.ERR_OFFSET)
+    for field in CUT_FIELDS:
+        stream.data(1, 200)
+        count = aligned_count(len(header_bits(1, True) + field), 4)
+        payload = cut_match(literals(stream.text(1, count)), count + 201, field, long_form=True)
+        stream.raw(1, payload, lzs.ERR_OFFSET)
+        stream.forget(1)
+    for field in ("", "1", "11", "111"):
+        stream.data(2, 200)
+        count = aligned_count(len(header_bits(0, True) + field), 4)
+        payload = cut_match(literals(stream.text(2, count)), 0, field, long_form=True)
+        stream.raw(2, payload, lzs.ERR_OFFSET)
+        stream.forget(2)
+
+    # Good offsets whose length field the data cuts keep code 1
+    for offset, field, long_form in ((20, "", False), (100, "111", False),
+                                     (150, "0", True), (201, "11", True)):
+        stream.data(3, 200)
+        count = aligned_count(len(header_bits(offset, long_form) + field), 4)
+        payload = cut_match(literals(stream.text(3, count)), offset, field, long_form)
+        stream.raw(3, payload, lzs.ERR_TRUNCATED)
+        stream.forget(3)
+
+    # The same at the output limit: code 1 for a good offset, code 2 for long offset 0
+    stream.raw(12, cut_at_limit(stream.text(12, 64), 1, "11"), lzs.ERR_TRUNCATED)
+    stream.raw(14, cut_at_limit(stream.text(14, 64), 0, "", long_form=True), lzs.ERR_OFFSET)
+    stream.forget(12)
+    stream.forget(14)
 
     # Other flows keep their history through all of it
     for flow in (6, 7, 13, 15):
