@@ -38,6 +38,15 @@ module dcmp_tb;
   localparam int  SINGLE_PACKETS       = 32;
   localparam int  SINGLE_FLOW          = 3;
 
+  // Copy rate: per flow, 8 literals and a copy of 12,000 at offset 8. The
+  // cycle model charges a cycle per literal, ceil(length / COPY_LANES) per
+  // match and 14 at the packet start; the bound adds 4% for the ingress,
+  // reorder, drain and egress latency that the model leaves out.
+  localparam int  RATE_LITERALS        = 8;
+  localparam int  RATE_LENGTH          = 12000;
+  localparam int  RATE_MODEL_CYCLES    = RATE_LITERALS + (RATE_LENGTH + COPY_LANES - 1) / COPY_LANES + 14;
+  localparam int  RATE_BOUND_CYCLES    = (RATE_MODEL_CYCLES * 104 + 99) / 100;
+
   localparam int  READY_ALWAYS         = 0;
   localparam int  READY_RANDOM         = 1;
   localparam int  READY_STRETCH        = 2;
@@ -163,6 +172,7 @@ module dcmp_tb;
   int          in_start     [3][CASE_PACKETS + 1];
   int          out_start    [3][CASE_PACKETS + 1];
   int          out_bytes    [3];
+  real         done_ns      [3][CASE_PACKETS + 1];
 
   function automatic logic [79:0] in_beat(int slot, int index);
     case (slot)
@@ -657,6 +667,20 @@ module dcmp_tb;
     end
   endtask
 
+  // Long copies at offset 8, one packet for each flow
+  int           rate_first;
+
+  task automatic build_copy_rate();
+    rate_first = case_packets[BUILT];
+    for (int flow = 0; flow < build_flows; flow++) begin
+      repeat (RATE_LITERALS) begin
+        add_literal(8'($urandom_range(255)));
+      end
+      add_match(RATE_LITERALS, RATE_LENGTH);
+      build_tokens(flow, 1'b1, 0);
+    end
+  endtask
+
   // Built at time zero, outside the timed sequence, so that the long builder
   // code is not compiled into the sequence's coroutine
   initial begin
@@ -675,6 +699,9 @@ module dcmp_tb;
       build_stress();
     end else begin
       build_probes();
+    end
+    if (name == "history" || name == "copy_rate") begin
+      build_copy_rate();
     end
   end
 
@@ -752,6 +779,21 @@ module dcmp_tb;
     if (rst_core_n && ingress_tready && awaiting_ready) begin
       first_cycle_accesses += int'(ingress_tvalid);
       awaiting_ready = 1'b0;
+    end
+  end
+
+  // First beat of the latest packet taken by the ingress
+  bit  ingress_open = 1'b0;
+  real ingress_start_ns = 0.0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      ingress_open = 1'b0;
+    end else if (ingress_tvalid && ingress_tready) begin
+      if (!ingress_open) begin
+        ingress_start_ns = $realtime;
+      end
+      ingress_open = !ingress_tlast;
     end
   end
 
@@ -884,6 +926,7 @@ module dcmp_tb;
     int packet;
     slot = expect_slot.pop_front();
     packet = expect_packet.pop_front();
+    done_ns[slot][packet] = $realtime;
     packets_seen++;
     beats_expected += out_start[slot][packet + 1] - out_start[slot][packet];
     errors_expected += int'(packet_error(slot, packet) != 0);
@@ -1463,6 +1506,33 @@ module dcmp_tb;
     end
   endtask
 
+  // Each packet alone, from its first ingress beat to its last egress beat
+  task automatic run_copy_rate();
+    real cycles;
+    int  worst;
+    int  over;
+    traffic(0, READY_ALWAYS, 100);
+    worst = 0;
+    over = 0;
+    for (int flow = 0; flow < build_flows; flow++) begin
+      queue_case(BUILT, rate_first + flow, 1);
+      wait_done(4 * RATE_BOUND_CYCLES);
+      cycles = (done_ns[BUILT][rate_first + flow] - ingress_start_ns) / core_period;
+      $display("RATE flow %0d (bank %0d): %0d clk_core cycles for %0d output bytes, %0.2f bytes a cycle, bound %0d",
+               flow, flow % 8, int'(cycles), RATE_LITERALS + RATE_LENGTH,
+               real'(RATE_LITERALS + RATE_LENGTH) / cycles, RATE_BOUND_CYCLES);
+      if (int'(cycles) > worst) begin
+        worst = int'(cycles);
+      end
+      over += int'(cycles > real'(RATE_BOUND_CYCLES));
+    end
+    $display("RATE worst %0d clk_core cycles against the cycle model's %0d", worst, RATE_MODEL_CYCLES);
+    if (over > 0) begin
+      fail($sformatf("copy rate: %0d of %0d packets took over %0d clk_core cycles, the worst %0d",
+                     over, build_flows, RATE_BOUND_CYCLES, worst));
+    end
+  endtask
+
   // Both resets together at the minimum length under random ingress
   task automatic run_both_reset();
     load_case(MAIN, "history");
@@ -1538,14 +1608,19 @@ module dcmp_tb;
     rst_core_n = 1'b1;
 
     case (test_name)
-      "workload":     run_workload();
-      "backpressure": run_backpressure();
-      "core_reset":   run_core_reset();
-      "egress_reset": run_egress_reset();
-      "reset_sweep":  run_reset_sweep();
-      "both_reset":   run_both_reset();
-      "stress":       run_stress();
-      "history", "errors", "control", "edges", "sameflow", "fresh": run_case(test_name);
+      "workload":      run_workload();
+      "backpressure":  run_backpressure();
+      "core_reset":    run_core_reset();
+      "egress_reset":  run_egress_reset();
+      "reset_sweep":   run_reset_sweep();
+      "both_reset":    run_both_reset();
+      "stress":        run_stress();
+      "copy_rate":     run_copy_rate();
+      "history": begin
+        run_case(test_name);
+        run_copy_rate();
+      end
+      "errors", "control", "edges", "sameflow", "fresh": run_case(test_name);
       default: begin
         fail({"unknown test ", test_name});
       end
