@@ -47,6 +47,15 @@ module dcmp_tb;
   localparam int  RATE_MODEL_CYCLES    = RATE_LITERALS + (RATE_LENGTH + COPY_LANES - 1) / COPY_LANES + 14;
   localparam int  RATE_BOUND_CYCLES    = (RATE_MODEL_CYCLES * 104 + 99) / 100;
 
+  // Engine choice: P0 of 3,000 literals, P1 to P3 of 150 and Y of 500. Y
+  // runs beside P0 and drains behind P3 at 8 bytes a cycle, 63 cycles; the
+  // margin of 12 covers the drain's switch between packets and the egress
+  // clock crossing.
+  localparam int  CHOICE_LONG          = 3000;
+  localparam int  CHOICE_SHORT         = 150;
+  localparam int  CHOICE_LATE          = 500;
+  localparam int  CHOICE_BOUND_CYCLES  = (CHOICE_LATE + 7) / 8 + 12;
+
   localparam int  READY_ALWAYS         = 0;
   localparam int  READY_RANDOM         = 1;
   localparam int  READY_STRETCH        = 2;
@@ -681,6 +690,19 @@ module dcmp_tb;
     end
   endtask
 
+  // A long literal packet, three short ones for the idle engines, and a
+  // late one that arrives while every engine runs
+  int           choice_first;
+
+  task automatic build_engine_choice();
+    choice_first = case_packets[BUILT];
+    build_literals(0, CHOICE_LONG, 1'b1, 0);
+    for (int flow = 1; flow < 4; flow++) begin
+      build_literals(flow, CHOICE_SHORT, 1'b1, 0);
+    end
+    build_literals(4, CHOICE_LATE, 1'b1, 0);
+  endtask
+
   // Built at time zero, outside the timed sequence, so that the long builder
   // code is not compiled into the sequence's coroutine
   initial begin
@@ -702,6 +724,9 @@ module dcmp_tb;
     end
     if (name == "history" || name == "copy_rate") begin
       build_copy_rate();
+    end
+    if (name == "sameflow" || name == "engine_choice") begin
+      build_engine_choice();
     end
   end
 
@@ -1533,6 +1558,22 @@ module dcmp_tb;
     end
   endtask
 
+  // Y must run beside P0 on an engine with fewer input words than P0's
+  task automatic run_engine_choice();
+    real cycles;
+    traffic(0, READY_ALWAYS, 100);
+    queue_case(BUILT, choice_first, 5);
+    wait_done(4 * CHOICE_LONG);
+    cycles = (done_ns[BUILT][choice_first + 4] - done_ns[BUILT][choice_first + 3]) / core_period;
+    $display("CHOICE Y left %0d clk_core cycles after P3, P3 %0d cycles after P0, bound %0d",
+             int'(cycles), int'((done_ns[BUILT][choice_first + 3] - done_ns[BUILT][choice_first]) / core_period),
+             CHOICE_BOUND_CYCLES);
+    if (cycles > real'(CHOICE_BOUND_CYCLES)) begin
+      fail($sformatf("engine choice: Y left %0d clk_core cycles after P3, over the bound of %0d",
+                     int'(cycles), CHOICE_BOUND_CYCLES));
+    end
+  endtask
+
   // Both resets together at the minimum length under random ingress
   task automatic run_both_reset();
     load_case(MAIN, "history");
@@ -1616,11 +1657,16 @@ module dcmp_tb;
       "both_reset":    run_both_reset();
       "stress":        run_stress();
       "copy_rate":     run_copy_rate();
+      "engine_choice": run_engine_choice();
       "history": begin
         run_case(test_name);
         run_copy_rate();
       end
-      "errors", "control", "edges", "sameflow", "fresh": run_case(test_name);
+      "sameflow": begin
+        run_case(test_name);
+        run_engine_choice();
+      end
+      "errors", "control", "edges", "fresh": run_case(test_name);
       default: begin
         fail({"unknown test ", test_name});
       end
