@@ -45,6 +45,28 @@ reset-x:
 	sh scripts/reset_x_check.sh
 
 # ----------------------------------------------------------------------------
+# History fetch latency at the engine ports inside the top
+# ----------------------------------------------------------------------------
+
+SRAM_MODELS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+FETCH_BENCH   := build/fetch_latency
+FETCH_SOURCES  = $(addprefix $(SRAM_MODELS)/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v) \
+  tb/dcmp_cell_models.sv rtl/dcmp_pkg.sv $(filter-out rtl/dcmp_pkg.sv,$(wildcard rtl/*.sv)) \
+  tb/dcmp_fetch_latency_tb.sv
+
+# FETCH_ARGS passes plusargs to the run (+bound=N)
+.PHONY: fetch-latency
+fetch-latency:
+	@test -d $(SRAM_MODELS) || { echo "fetch-latency: no SRAM models in $(SRAM_MODELS)"; exit 1; }
+	@mkdir -p $(FETCH_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module dcmp_fetch_latency_tb --Mdir $(FETCH_BENCH) -o dcmp_fetch_latency_tb \
+	  $(FETCH_SOURCES) > $(FETCH_BENCH)/build.log 2>&1 || { tail -30 $(FETCH_BENCH)/build.log; exit 1; }
+	$(FETCH_BENCH)/dcmp_fetch_latency_tb $(FETCH_ARGS)
+
+# ----------------------------------------------------------------------------
 # Flow, one level at a time
 # ----------------------------------------------------------------------------
 
@@ -132,6 +154,7 @@ place: place-dcmp_engine place-dcmp_top
 ci: model-test
 	$(PYTHON) model/gen_cases.py --check
 	$(MAKE) bench-dcmp_engine bench-dcmp_top
+	$(MAKE) fetch-latency
 	$(MAKE) reset-x
 	$(MAKE) ci-place-dcmp_engine early-dcmp_engine
 	$(MAKE) early-synth-dcmp_top ENGINE_SOURCE=3_place
