@@ -98,6 +98,40 @@ def cut_inside(before, token, field, pad_source):
     raise ValueError("no cut inside %s" % field)
 
 
+# Length-field bits left after a match header when the data ends: none, one,
+# and 11 with at most one more, so the field's first part is never complete
+CUT_FIELDS = ("", "0", "1", "11", "110", "111")
+
+
+def header_bits(offset, long_form=False):
+    if long_form:
+        return "10" + format(offset, "011b")
+    return "11" + format(offset, "07b")
+
+
+def aligned_count(fixed_bits, minimum):
+    # Literals of 9 bits in front of fixed_bits, so that the stream ends on a byte edge
+    return minimum + (-(9 * minimum + fixed_bits)) % 8
+
+
+def cut_match(prefix, offset, field, long_form=False):
+    # prefix tokens, a whole match header, then only the bits of field
+    bits = header_bits(offset, long_form) + field
+    if (lzs.encoded_bits(prefix) + len(bits)) % 8:
+        raise ValueError("the data would end inside a byte")
+    return lzs.encode_tokens(prefix + [("bits", bits)], end=False)
+
+
+def cut_at_limit(values, offset, field, long_form=False):
+    # Literals and an offset-1 copy up to exactly 16,384 bytes, then the cut match
+    for count in range(1, 64):
+        prefix = literals(values[:count]) + [("match", 1, lzs.MAX_OUTPUT - count)]
+        fixed = lzs.encoded_bits(prefix) + len(header_bits(offset, long_form) + field)
+        if fixed % 8 == 0:
+            return cut_match(prefix, offset, field, long_form)
+    raise ValueError("no byte edge after the output limit")
+
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
@@ -160,6 +194,11 @@ def case_history():
 
 def case_errors():
     stream = Stream(3)
+
+    # Right after the reset, with valid length 0: 15 literals and the short
+    # header of offset 16 (18 bytes), which reads position -1
+    count = aligned_count(len(header_bits(16)), 15)
+    stream.raw(0, cut_match(literals(stream.text(0, count)), count + 1, ""), lzs.ERR_OFFSET)
 
     # Truncation after 1,000 bytes, then past-start copies on the same flow
     flow = 5
@@ -243,6 +282,39 @@ def case_errors():
         stream.raw(flow, payload, lzs.ERR_TRUNCATED)
         stream.forget(flow)
         stream.data(15, 100)
+
+    # Bad offsets whose length field the data cuts, on flows with valid length 0
+    for field in CUT_FIELDS[1:]:
+        count = aligned_count(len(header_bits(1) + field), 4)
+        payload = cut_match(literals(stream.text(0, count)), count + 1, field)
+        stream.raw(0, payload, lzs.ERR_OFFSET)
+    for field in CUT_FIELDS:
+        stream.data(1, 200)
+        count = aligned_count(len(header_bits(1, True) + field), 4)
+        payload = cut_match(literals(stream.text(1, count)), count + 201, field, long_form=True)
+        stream.raw(1, payload, lzs.ERR_OFFSET)
+        stream.forget(1)
+    for field in ("", "1", "11", "111"):
+        stream.data(2, 200)
+        count = aligned_count(len(header_bits(0, True) + field), 4)
+        payload = cut_match(literals(stream.text(2, count)), 0, field, long_form=True)
+        stream.raw(2, payload, lzs.ERR_OFFSET)
+        stream.forget(2)
+
+    # Good offsets whose length field the data cuts keep code 1
+    for offset, field, long_form in ((20, "", False), (100, "111", False),
+                                     (150, "0", True), (201, "11", True)):
+        stream.data(3, 200)
+        count = aligned_count(len(header_bits(offset, long_form) + field), 4)
+        payload = cut_match(literals(stream.text(3, count)), offset, field, long_form)
+        stream.raw(3, payload, lzs.ERR_TRUNCATED)
+        stream.forget(3)
+
+    # The same at the output limit: code 1 for a good offset, code 2 for long offset 0
+    stream.raw(12, cut_at_limit(stream.text(12, 64), 1, "11"), lzs.ERR_TRUNCATED)
+    stream.raw(14, cut_at_limit(stream.text(14, 64), 0, "", long_form=True), lzs.ERR_OFFSET)
+    stream.forget(12)
+    stream.forget(14)
 
     # Other flows keep their history through all of it
     for flow in (6, 7, 13, 15):
