@@ -57,6 +57,59 @@ def is_buffer(master):
 
 
 # ----------------------------------------------------------------------------
+# Rules file
+# ----------------------------------------------------------------------------
+
+EDGES = ("north", "south", "west", "east")
+
+# Keys of each table: required, then optional. TOML gives every key after a
+# [[table]] header to that table, so a top-level key written below one is
+# lost to the top level and shows up here as an unknown key of the table.
+TOP_KEYS = ({"macro_halo_um", "port_edge", "min_routing_layer", "max_routing_layer", "signal_layers",
+             "supply_pin_layers", "free_layers", "macro", "scan"},
+            {"utilization_pct", "utilization_tolerance_pct", "max_utilization_pct", "port_order",
+             "port_side", "keepout"})
+TABLE_KEYS = {"macro":     ({"master", "orient"}, {"instance", "count", "edge"}),
+              "port_side": ({"patterns", "edge"}, set()),
+              "keepout":   ({"box_um"}, set()),
+              "scan":      ({"chains", "length_spread"}, {"clock", "clocks"})}
+
+
+def table_problems(where, table, keys):
+    required, optional = keys
+    problems = [f"{where} has no {key}" for key in sorted(required - table.keys())]
+    unknown = sorted(table.keys() - required - optional)
+    if unknown:
+        problems.append(f"{where} has keys that no rule reads: {', '.join(unknown)}")
+    return problems
+
+
+def rules_problems(rules):
+    problems = table_problems("the top level", rules, TOP_KEYS)
+    if ("utilization_pct" in rules) == ("max_utilization_pct" in rules):
+        problems.append("the top level needs exactly one of utilization_pct and max_utilization_pct")
+    if "utilization_pct" in rules and "utilization_tolerance_pct" not in rules:
+        problems.append("the top level has utilization_pct without utilization_tolerance_pct")
+    for name, keys in TABLE_KEYS.items():
+        if name not in rules:
+            continue
+        tables = rules[name] if isinstance(rules[name], list) else [rules[name]]
+        for index, table in enumerate(tables):
+            where = f"[{name}]" if name == "scan" else f"[[{name}]] {index + 1}"
+            if not isinstance(table, dict):
+                problems.append(f"{where} is not a table")
+                continue
+            problems += table_problems(where, table, keys)
+            if "edge" in table and table["edge"] not in EDGES:
+                problems.append(f"{where} has edge {table['edge']!r}, not one of {', '.join(EDGES)}")
+    if rules.get("port_edge", "north") not in EDGES:
+        problems.append(f"port_edge {rules['port_edge']!r} is not one of {', '.join(EDGES)}")
+    if "scan" in rules and isinstance(rules["scan"], dict) and not {"clock", "clocks"} & rules["scan"].keys():
+        problems.append("[scan] has neither clock nor clocks")
+    return problems
+
+
+# ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
 
@@ -316,6 +369,11 @@ def main(arguments):
     dbu = block.getDbUnitsPerMicron()
     print(f"check_floorplan: {odb_path} against {rules_path}")
 
+    # A broken rules file fails on its own line; the rules still run, and
+    # each that needs a missing key reports that it could not run
+    problems = rules_problems(rules)
+    result("rules file", not problems, "; ".join(problems) or f"{len(rules)} top-level keys, every table complete")
+
     for name, check in (("utilization", lambda: check_utilization(rules, synth_block, block, dbu)),
                         ("macros", lambda: check_macros(rules, database.getTech(), block, dbu)),
                         ("keep-outs", lambda: check_keepouts(rules, block, dbu)),
@@ -325,6 +383,8 @@ def main(arguments):
                         ("scan chains", lambda: check_chains(rules, block, chains_path))):
         try:
             check()
+        except KeyError as error:
+            result(name, False, f"could not run: the rules file gives no {error}")
         except Exception as error:
             result(name, False, f"could not run: {type(error).__name__}: {error}")
 
