@@ -230,7 +230,8 @@ def check_ports(rules, block):
     result("port sides", not misplaced, f"every signal port on its edge ({len(centres)} on {rules['port_edge']})"
            if not misplaced else f"off their edge: {misplaced[:5]}")
     result("port order", order and len(spans) == len(rules.get("port_order", [])),
-           " < ".join(f"{'/'.join(group)} {low / 1000:.0f}-{high / 1000:.0f}" for group, low, high in spans))
+           " < ".join(f"{'/'.join(group)} {low / 1000:.0f}-{high / 1000:.0f}" for group, low, high in spans)
+           or "no order given")
 
 
 def check_regions(rules, block, dbu):
@@ -242,8 +243,11 @@ def check_regions(rules, block, dbu):
             return box.xMin() < x2 and box.xMax() > x1 and box.yMin() < y2 and box.yMax() > y1
 
         problems += [f"cell {inst.getName()}" for inst in block.getInsts() if inst.isPlaced() and inside(inst.getBBox())]
+        # Each pin shape on its own: a supply port's bounding box spans the
+        # die round the keep-out
         problems += [f"port {bterm.getName()}" for bterm in block.getBTerms()
-                     if bterm.getFirstPinPlacementStatus() != "NONE" and inside(bterm.getBBox())]
+                     if bterm.getFirstPinPlacementStatus() != "NONE"
+                     and any(inside(box) for pin in bterm.getBPins() for box in pin.getBoxes())]
         for net in block.getNets():
             for swire in net.getSWires():
                 problems += [f"{net.getName()} strap" for wire in swire.getWires() if inside(wire)]
@@ -273,9 +277,10 @@ def check_layers(rules, environment, block):
                 if layer is not None and layer.getName() in rules["free_layers"]:
                     problems.append(f"{net.getName()} has a strap on {layer.getName()}")
                     break
+    free = f", {'/'.join(rules['free_layers'])} free" if rules["free_layers"] else ""
     result("layers", not problems, "; ".join(sorted(set(problems))[:5]) or
            f"routing {rules['min_routing_layer']}-{rules['max_routing_layer']}, supply pins on "
-           f"{'/'.join(rules['supply_pin_layers'])}, {'/'.join(rules['free_layers'])} free")
+           f"{'/'.join(rules['supply_pin_layers'])}{free}")
 
 
 def check_chains(rules, block, chains_path):
