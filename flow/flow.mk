@@ -295,11 +295,28 @@ abstract: $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/$(LEVEL)_$(corner).lib)
 
 ABSTRACT_STAGE  = $(if $(filter eco,$(ABSTRACT_SOURCE)),eco,$(if $(filter 6_%,$(ABSTRACT_SOURCE)),finish,$(if $(filter 4_%,$(ABSTRACT_SOURCE)),cts,place)))
 
-$(ABSTRACT_DIR)/$(LEVEL)_%.lib: $(STAMPS)/$(ABSTRACT_STAGE).done $(PROJECT_ROOT)/flow/common/abstract.tcl
+# Routed views are timed on each corner's wires as sign-off times them: the
+# extraction with its capacitance scaled as the ECO stage scales it, or with
+# ABSTRACT_SPEF_DIR (make handoff) sign-off's own SPEF of the corner
+ABSTRACT_CORNER_CAPACITANCE ?= typ:1 $(ECO_CORNER_CAPACITANCE)
+ABSTRACT_SPEF_DIR ?=
+ABSTRACT_KEY     := $(STAMPS)/abstract_$(ABSTRACT_SOURCE).key
+ABSTRACT_INPUTS   = $(PROJECT_ROOT)/flow/common/abstract.tcl \
+  $(if $(ABSTRACT_SPEF_DIR),$(sort $(wildcard $(ABSTRACT_SPEF_DIR)/*.spef)))
+
+$(ABSTRACT_KEY): $(STAMPS)/$(ABSTRACT_STAGE).key $(ABSTRACT_INPUTS) FORCE
+	@(cat $(STAMPS)/$(ABSTRACT_STAGE).key $(ABSTRACT_INPUTS); \
+	  echo '$(ABSTRACT_CORNER_CAPACITANCE) $(ABSTRACT_SPEF_DIR)') | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+
+$(ABSTRACT_DIR)/$(LEVEL)_%.lib: $(STAMPS)/$(ABSTRACT_STAGE).done $(ABSTRACT_KEY)
 	@mkdir -p $(@D)
+	@rm -f $@
 	$(ORFS) -f $(PROJECT_ROOT)/flow/common/environment.mk flow-abstract \
 	  ABSTRACT_CORNER=$* ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_ODB=$(ABSTRACT_ODB) ABSTRACT_DIR=$(ABSTRACT_DIR) \
+	  ABSTRACT_CORNER_CAPACITANCE="$(ABSTRACT_CORNER_CAPACITANCE)" ABSTRACT_SPEF_DIR=$(ABSTRACT_SPEF_DIR) \
 	  ABSTRACT_TCL=$(PROJECT_ROOT)/flow/common/abstract.tcl
+	@test -f $@
 
 # Hand-off constraints of the final layout: each mode at each corner, in a
 # session of its own, with the port budgets of that corner's clock arrival
