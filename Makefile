@@ -236,12 +236,12 @@ signoff-dcmp_engine signoff-dcmp_top: signoff-%:
 # ----------------------------------------------------------------------------
 
 # The top's final layout as chip integration takes it: GDS, abstract LEF,
-# netlist, and for each corner a Liberty view, sign-off's extraction and the
-# constraints of both modes. Made from what is built and signed off, so the
-# top's sign-off must have run on the same layout. The commit is read in
-# the checkout: build/ may be a link to a folder outside it, where git
-# finds no repository (the MANIFEST of top-route-11's first run named no
-# commit).
+# netlist, and for each corner a Liberty view timed on sign-off's extraction
+# of that corner, that extraction and the constraints of both modes. Made
+# from what is built and signed off, so the top's sign-off must have run on
+# the same layout. The commit is read in the checkout: build/ may be a link
+# to a folder outside it, where git finds no repository (the MANIFEST of
+# top-route-11's first run named no commit).
 HANDOFF := build/handoff
 
 .PHONY: handoff
@@ -249,7 +249,8 @@ handoff:
 	@test -f $(FINAL_dcmp_top)/6_final.gds || { echo "handoff: no final top in $(FINAL_dcmp_top)"; exit 1; }
 	@for corner in slow typ fast; do ls $(TOP_OUT)/parasitics/$${corner}_*.spef >/dev/null || \
 	  { echo "handoff: no sign-off parasitics of the $$corner corner in $(TOP_OUT)"; exit 1; }; done
-	$(FLOW) LEVEL=dcmp_top NUM_CORES=$(THREADS_dcmp_top) abstract ABSTRACT_SOURCE=eco
+	$(FLOW) LEVEL=dcmp_top NUM_CORES=$(THREADS_dcmp_top) abstract ABSTRACT_SOURCE=eco \
+	  ABSTRACT_SPEF_DIR=$(CURDIR)/$(TOP_OUT)/parasitics
 	$(FLOW) LEVEL=dcmp_top NUM_CORES=$(THREADS_dcmp_top) handoff-sdc HANDOFF_DIR=$(CURDIR)/$(HANDOFF)
 	cp $(FINAL_dcmp_top)/6_final.gds $(HANDOFF)/dcmp_top.gds
 	cp $(FINAL_dcmp_top)/6_final.v $(HANDOFF)/dcmp_top.v
