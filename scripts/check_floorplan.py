@@ -57,6 +57,59 @@ def is_buffer(master):
 
 
 # ----------------------------------------------------------------------------
+# Rules file
+# ----------------------------------------------------------------------------
+
+EDGES = ("north", "south", "west", "east")
+
+# Keys of each table: required, then optional. TOML gives every key after a
+# [[table]] header to that table, so a top-level key written below one is
+# lost to the top level and shows up here as an unknown key of the table.
+TOP_KEYS = ({"macro_halo_um", "port_edge", "min_routing_layer", "max_routing_layer", "signal_layers",
+             "supply_pin_layers", "free_layers", "macro", "scan"},
+            {"utilization_pct", "utilization_tolerance_pct", "max_utilization_pct", "port_order",
+             "port_side", "keepout"})
+TABLE_KEYS = {"macro":     ({"master", "orient"}, {"instance", "count", "edge"}),
+              "port_side": ({"patterns", "edge"}, set()),
+              "keepout":   ({"box_um"}, set()),
+              "scan":      ({"chains", "length_spread"}, {"clock", "clocks"})}
+
+
+def table_problems(where, table, keys):
+    required, optional = keys
+    problems = [f"{where} has no {key}" for key in sorted(required - table.keys())]
+    unknown = sorted(table.keys() - required - optional)
+    if unknown:
+        problems.append(f"{where} has keys that no rule reads: {', '.join(unknown)}")
+    return problems
+
+
+def rules_problems(rules):
+    problems = table_problems("the top level", rules, TOP_KEYS)
+    if ("utilization_pct" in rules) == ("max_utilization_pct" in rules):
+        problems.append("the top level needs exactly one of utilization_pct and max_utilization_pct")
+    if "utilization_pct" in rules and "utilization_tolerance_pct" not in rules:
+        problems.append("the top level has utilization_pct without utilization_tolerance_pct")
+    for name, keys in TABLE_KEYS.items():
+        if name not in rules:
+            continue
+        tables = rules[name] if isinstance(rules[name], list) else [rules[name]]
+        for index, table in enumerate(tables):
+            where = f"[{name}]" if name == "scan" else f"[[{name}]] {index + 1}"
+            if not isinstance(table, dict):
+                problems.append(f"{where} is not a table")
+                continue
+            problems += table_problems(where, table, keys)
+            if "edge" in table and table["edge"] not in EDGES:
+                problems.append(f"{where} has edge {table['edge']!r}, not one of {', '.join(EDGES)}")
+    if rules.get("port_edge", "north") not in EDGES:
+        problems.append(f"port_edge {rules['port_edge']!r} is not one of {', '.join(EDGES)}")
+    if "scan" in rules and isinstance(rules["scan"], dict) and not {"clock", "clocks"} & rules["scan"].keys():
+        problems.append("[scan] has neither clock nor clocks")
+    return problems
+
+
+# ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
 
@@ -177,7 +230,8 @@ def check_ports(rules, block):
     result("port sides", not misplaced, f"every signal port on its edge ({len(centres)} on {rules['port_edge']})"
            if not misplaced else f"off their edge: {misplaced[:5]}")
     result("port order", order and len(spans) == len(rules.get("port_order", [])),
-           " < ".join(f"{'/'.join(group)} {low / 1000:.0f}-{high / 1000:.0f}" for group, low, high in spans))
+           " < ".join(f"{'/'.join(group)} {low / 1000:.0f}-{high / 1000:.0f}" for group, low, high in spans)
+           or "no order given")
 
 
 def check_regions(rules, block, dbu):
@@ -189,8 +243,11 @@ def check_regions(rules, block, dbu):
             return box.xMin() < x2 and box.xMax() > x1 and box.yMin() < y2 and box.yMax() > y1
 
         problems += [f"cell {inst.getName()}" for inst in block.getInsts() if inst.isPlaced() and inside(inst.getBBox())]
+        # Each pin shape on its own: a supply port's bounding box spans the
+        # die round the keep-out
         problems += [f"port {bterm.getName()}" for bterm in block.getBTerms()
-                     if bterm.getFirstPinPlacementStatus() != "NONE" and inside(bterm.getBBox())]
+                     if bterm.getFirstPinPlacementStatus() != "NONE"
+                     and any(inside(box) for pin in bterm.getBPins() for box in pin.getBoxes())]
         for net in block.getNets():
             for swire in net.getSWires():
                 problems += [f"{net.getName()} strap" for wire in swire.getWires() if inside(wire)]
@@ -220,9 +277,10 @@ def check_layers(rules, environment, block):
                 if layer is not None and layer.getName() in rules["free_layers"]:
                     problems.append(f"{net.getName()} has a strap on {layer.getName()}")
                     break
+    free = f", {'/'.join(rules['free_layers'])} free" if rules["free_layers"] else ""
     result("layers", not problems, "; ".join(sorted(set(problems))[:5]) or
            f"routing {rules['min_routing_layer']}-{rules['max_routing_layer']}, supply pins on "
-           f"{'/'.join(rules['supply_pin_layers'])}, {'/'.join(rules['free_layers'])} free")
+           f"{'/'.join(rules['supply_pin_layers'])}{free}")
 
 
 def check_chains(rules, block, chains_path):
@@ -316,6 +374,11 @@ def main(arguments):
     dbu = block.getDbUnitsPerMicron()
     print(f"check_floorplan: {odb_path} against {rules_path}")
 
+    # A broken rules file fails on its own line; the rules still run, and
+    # each that needs a missing key reports that it could not run
+    problems = rules_problems(rules)
+    result("rules file", not problems, "; ".join(problems) or f"{len(rules)} top-level keys, every table complete")
+
     for name, check in (("utilization", lambda: check_utilization(rules, synth_block, block, dbu)),
                         ("macros", lambda: check_macros(rules, database.getTech(), block, dbu)),
                         ("keep-outs", lambda: check_keepouts(rules, block, dbu)),
@@ -325,6 +388,8 @@ def main(arguments):
                         ("scan chains", lambda: check_chains(rules, block, chains_path))):
         try:
             check()
+        except KeyError as error:
+            result(name, False, f"could not run: the rules file gives no {error}")
         except Exception as error:
             result(name, False, f"could not run: {type(error).__name__}: {error}")
 
