@@ -163,12 +163,13 @@ ECO_CHAIN_LENGTH     ?= 4
 # sign-off found 0.006 ns over the slew limit (each driven by a mux2_2
 # across 0.76 mm), and u_reorder.g_bank[0].u_bank.u_macro/B_CLK, whose port
 # led its registers by 1.008 ns (top-patch-3). The top's SRAM clock pins
-# are not patched by default: top-route-10's rounds left every lead within
-# the band.
+# are patched too: top-route-11's rounds left reorder bank 1 leading by
+# 1.007 ns, and a patch with its pin picked routed clean and brought it to
+# 0.942 and 0.873 ns (run record top-route-11, section 9).
 ECO_PATCH_NETS_dcmp_top = auto
 ECO_PATCH_NETS       ?= $(ECO_PATCH_NETS_$(LEVEL))
 ECO_PATCH_MASTER     ?= sg13g2_buf_8
-ECO_PATCH_PINS_dcmp_top =
+ECO_PATCH_PINS_dcmp_top = auto
 ECO_PATCH_PINS       ?= $(ECO_PATCH_PINS_$(LEVEL))
 ECO_PATCH_PIN_MASTER ?= sg13g2_buf_1
 # A patched net whose route runs this far (um) gets its buffer at a corner
