@@ -7,7 +7,9 @@ Kohat-DCMP Design Review
 
 The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it. A second review of the plan added three
-cases (rows 12 to 14). Each row below gives the failing case, its severity, the
+cases (rows 12 to 14). Rows 22 to 26 were found later by working cases
+through the RTL and flow after their first layout, and the repairs were laid
+out again. Each row below gives the failing case, its severity, the
 fix that the specification now carries and the test or run that covers it.
 Test names are testbench runs (``+test=NAME`` of tb/dcmp_tb.sv), assertions in
 the RTL or sign-off checks. Severity is high where the design would fail a
@@ -230,3 +232,47 @@ requirement or not work, and medium where a requirement or budget was at risk.
      - 25% growth planned. ingress_tready is driven by a flip-flop in the
        west column.
      - top placement run
+   * - 22
+     - A match with a bad offset whose first length field the data cuts (15
+       literals and a short header of offset 16 at V = 0, and nothing after)
+       ended with code 1, because truncation took precedence over the
+       offset check.
+     - medium
+     - The offset is checked once the header is complete, and code 2 wins
+       over code 1 (interface section 2.3).
+     - ``+test=errors`` (every cut of the length field's first part, short
+       and long form, long offset 0, good offsets that keep code 1, at the
+       output limit too); model/test_model.py
+   * - 23
+     - A long copy moved 3.1 bytes per cycle, and 2.7 on a far-strip flow:
+       4 reservations against a five-cycle return, one copy per length
+       nibble, and a far-strip write credited one cycle late.
+     - high
+     - 8 reorder-word reservations, nibble tokens that continue the copy in
+       progress, and a second far write register (specification sections
+       3.2 and 5).
+     - copy-rate phase of ``+test=history`` (12,000-byte copy on every flow,
+       3,143 cycles at most)
+   * - 24
+     - With every engine busy, a packet went to the next engine in turn,
+       whose input FIFO was full, while two engines then stood idle.
+     - medium
+     - The engine with a free waiting slot and the fewest input words is
+       chosen (specification section 4.2).
+     - engine-choice phase of ``+test=sameflow`` (Y leaves within 75 cycles
+       of P3)
+   * - 25
+     - The top's floorplan rules file was misread, so the check of its pin
+       sides and supply-pin layer could not run.
+     - medium
+     - Each port-side table names its edge, and the checker names every
+       missing or misplaced key.
+     - scripts/check_floorplan.py on the placed top
+   * - 26
+     - The engine's timing views were written with no wire parasitics, and
+       with every corner in one session.
+     - high
+     - Each corner's view is written in a session of its own, on that
+       corner's extraction scaled as sign-off scales it.
+     - the abstract stage's check for unannotated drivers; flat timing
+       (scripts/flat_timing.tcl)

@@ -112,7 +112,9 @@ Code   Name         Cause and output
 1      truncated    the packet's bits end before an end marker. Every complete
                     literal and every complete length field of a match give their
                     bytes. A token that the data ends inside gives nothing.
-                    Code 2, found at the header of a match, wins over code 3.
+                    Code 2, found at the header of a match, wins over code 3,
+                    and over code 1 when the data ends inside the match's
+                    first length field.
 2      offset       a match reads before -V, or a long match has offset 0. The match
                     gives no byte.
 3      overlong     the output would exceed 16,384 bytes. The first 16,384 bytes
@@ -340,11 +342,8 @@ With the engine's request register this is the seven-stage history fetch of
 the specification. Responses come in request order and are never stalled, so
 the engine must take one in any cycle. The top grants an engine's fetches at
 most once every two cycles, and likewise its writes and commits, so a run of
-back-to-back requests is answered or credited at one every two cycles. A
-write or commit to the far strip (banks 4 to 7 for u_engine0 and 1, banks 0
-to 3 for u_engine2 and 3) frees the engine's write queue one cycle later
-than one to the near strip, so a run of far-strip writes is credited at one
-every three cycles.
+back-to-back requests is answered or credited at one every two cycles, on
+the near strip and the far strip alike.
 
 6.4 Top side
 ------------

@@ -166,11 +166,13 @@ registers together hold the engine's 8 credits of the channel. A request is
 loaded into the head register of its bank's strip (bit 2 of the flow), and
 only when neither head of the queue holds a request or the one that does is
 being released, so at most one of an engine's two fetch heads, and one of its
-two write heads, holds a request at a time. A write head freed by the far
-strip's release is reloaded one cycle later, since the path from a far
-bank's grant register to the queue and back to the far head missed by
-3.32 ns at placement (runs/top-place-8.rst); a fetch head is reloaded in the
-cycle of either strip's release. Requests therefore leave in
+two write heads, holds a request at a time. The far write head has a second
+register behind it, which is loaded from the queue like a head and reloads
+the head in the cycle of the far strip's release. The queue counts it from a
+registered copy of that release, so no path runs from a far bank's grant
+register to the queue and back to the far head in one cycle (that path
+missed by 3.32 ns at placement, runs/top-place-8.rst). A fetch head is
+reloaded in the cycle of either strip's release. Requests therefore leave in
 order, and the cycle timing is that of a single head. A fetch goes straight
 into an empty fetch head register, so the queue adds no cycle without
 contention. A write always passes through its queue, which costs one cycle of
@@ -226,6 +228,7 @@ crosses the die more than once in a cycle.
 Register               Count               Paths across the die
 =====================  ==================  =============================================
 fetch and write head   2 x 2 per engine    to the arbiter and request register of a bank
+far write second       1 per engine        none (beside the far write head)
 grant                  2 x 4 per bank      back to the head registers and the queues
 commit return, credit  1 each per engine   from the grant registers
 bank data              1 per bank          to the strip return registers of its strip
@@ -259,8 +262,11 @@ control and egress      status counters, egress register slice, abort beat      
 
 A packet whose flow has a packet between dispatch and commit goes to the
 engine that holds the flow's latest packet. Any other packet goes to an idle
-engine when there is one, and otherwise to the engine with a free waiting
-slot and the fewest words in its input FIFO. The ingress stalls when the
+engine when there is one, searched from the engine after the last one
+chosen, and otherwise to the engine with a free waiting slot and the fewest
+words in its input FIFO, the lowest engine number on a tie. The fill is read
+from the dispatcher's input credit counts, and the choice is registered one
+cycle ahead. The ingress stalls when the
 chosen engine has no free slot, when no engine has one, or when the
 dispatcher has none of its 16 order credits left. Each packet takes its flow's next
 ticket at dispatch, and the engine's oldest packet not yet started gets its go
@@ -336,9 +342,7 @@ The testbench prints FIGURE egress_bytes_per_kcycle N with
 N = 1000 (B - B16) / (T - T16). B is the output byte count of all packets and
 B16 that of the warm-up packets (85,873 and 13,132). T is the clk_core cycle
 in which the last beat of the last packet leaves the egress and T16 the cycle
-of the last beat of packet 16. The RTL gives 6,312 on the workload (bench of
-commit d4f7fc7); the one-cycle wait after a far-strip write release of
-section 3.2 took it from 6,432.
+of the last beat of packet 16. The RTL gives 6,494 on the workload.
 
 The two budgets follow from the reference model. An engine needs 1.5 output
 bytes per cycle for 6 bytes per cycle at the egress. The cycle model charges
@@ -355,6 +359,19 @@ COPY_LANES   Busy cycles per byte    Bytes per cycle, mean packet  Duty needed
 3            0.485                   2.00                          75%
 4            0.429                   2.25                          67%
 ===========  ======================  ============================  ===========
+
+The copy unit issues at the model's rate. It holds 8 reorder-word and 4
+history-row reservations, which cover the five cycles from an issue to the
+return of its reservation, since a long copy completes a history row every
+second issue. The nibble tokens of a long match, and a following match of the
+same offset, continue the copy in progress, and the window word under the
+last access is kept across tokens, so a nibble costs no window read of its
+own. A far-strip write is credited as fast as a near-strip one (section 3.2).
+The testbench's copy-rate phase (history run) sends one packet on each flow
+in turn, 8 literals and a copy of 12,000 at offset 8, and takes 3,047 to
+3,052 clk_core cycles a packet from the first ingress beat to the last egress
+beat on either strip, against 3,022 by the cycle model (3.94 bytes per
+cycle).
 
 The ingress writes 4 bytes per cycle into one engine, so 6 output bytes per
 cycle need 6 / R input bytes per cycle at a compression ratio R. At R = 3.19
