@@ -341,20 +341,24 @@ def check_chains(rules, block, chains_path):
            f"{len(chains)} chains on {'/'.join(sorted(set(chain['clock'] for chain in chains)))}, lengths {lengths}")
 
 
-def reaches(source, target, depth=12):
+def reaches(source, target):
     """True when target is source or lies behind buffers that source drives."""
     if source is None or target is None:
         return False
-    if source == target:
-        return True
-    if depth == 0:
-        return False
-    for iterm in source.getITerms():
-        if iterm.isInputSignal() and iterm.getMTerm().getName() == "A":
-            output = iterm.getInst().findITerm("X")
-            if output is not None and output.getNet() is not None and is_buffer(iterm.getInst().getMaster()) \
-                    and reaches(output.getNet(), target, depth - 1):
-                return True
+    # No depth limit: the top's repair strings 14 repeaters between a north
+    # bank's last scan flip-flop and scan_out[9] on the south edge
+    seen = {source.getId()}
+    pending = [source]
+    while pending:
+        net = pending.pop()
+        if net == target:
+            return True
+        for iterm in net.getITerms():
+            if iterm.isInputSignal() and iterm.getMTerm().getName() == "A" and is_buffer(iterm.getInst().getMaster()):
+                output = iterm.getInst().findITerm("X")
+                if output is not None and output.getNet() is not None and output.getNet().getId() not in seen:
+                    seen.add(output.getNet().getId())
+                    pending.append(output.getNet())
     return False
 
 
