@@ -176,10 +176,10 @@ TOP_OUT     := build/signoff/dcmp_top
 # Sign-off's extracted parasitics of a level and corner (slow, typ, fast)
 SPEF = $$(ls build/signoff/$(1)/parasitics/$(2)_*.spef)
 
-.PHONY: checks check-scan check-flat check-slew check-tm2 check-antenna check-rc-% check-margins-% check-clock-%
+.PHONY: checks check-scan check-flat check-slew check-tm2 check-antenna check-rc-% check-margins-% check-clock-% check-floorplan-%
 CHECK_TARGETS := check-scan check-flat check-slew check-tm2 check-antenna reset-x \
   check-rc-dcmp_engine check-rc-dcmp_top check-margins-dcmp_engine check-margins-dcmp_top \
-  check-clock-dcmp_engine check-clock-dcmp_top
+  check-clock-dcmp_engine check-clock-dcmp_top check-floorplan-dcmp_engine check-floorplan-dcmp_top
 checks: $(CHECK_TARGETS)
 
 check-scan:
@@ -225,6 +225,11 @@ check-margins-%:
 	$(PYTHON) scripts/stage_margins.py --environment build/$*/stamps/orfs.env --results build/$*/results \
 	  --signoff $(FINAL_$*)/6_final.odb \
 	  --spef $(call SPEF,$*,slow) --margins flow/common/stage_margins.tsv --out $(CHECKS)/margins/$*
+
+# Pin sides, supply-pin layers, keep-out, macros and scan chains of the
+# placed level against flow/LEVEL/floorplan_rules.toml
+check-floorplan-%:
+	$(FLOW) LEVEL=$* NUM_CORES=$(THREADS_$*) check-floorplan
 
 check-clock-%:
 	CHECK_ENVIRONMENT=build/$*/stamps/orfs.env CHECK_ODB=$(FINAL_$*)/6_final.odb \
