@@ -87,3 +87,11 @@ export SRAM_OUTPUTS_TCL       = $(COMMON_DIR)/sram_outputs.tcl
 export PRE_CTS_TCL            = $(ENGINE_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(ENGINE_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
+
+# Slew and capacitance repair with a margin at placement and global route
+# too, as after the tree. Without it, the routed engine of the copy-rate
+# RTL missed sign-off's slew limit of 0.5952 ns at three SRAM inputs (worst
+# u_fifo A_ADDR[1], 0.653 ns: a buf_2 across 430 um at the slow corner's
+# 1.12 times the extracted capacitance).
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
