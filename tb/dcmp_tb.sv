@@ -56,6 +56,17 @@ module dcmp_tb;
   localparam int  CHOICE_LATE          = 500;
   localparam int  CHOICE_BOUND_CYCLES  = (CHOICE_LATE + 7) / 8 + 12;
 
+  // Window copy rate: 100 literals, then either one copy of 6,000 or 300
+  // copies of 7, all at offset 100, so the source lies in the window. Each is
+  // charged as the copy rate above, with the same 4%.
+  localparam int  WINDOW_LITERALS      = 100;
+  localparam int  WINDOW_OFFSET        = 100;
+  localparam int  WINDOW_LONG          = 6000;
+  localparam int  WINDOW_SHORT         = 7;
+  localparam int  WINDOW_REPEATS       = 300;
+  localparam int  WINDOW_LONG_MODEL    = WINDOW_LITERALS + (WINDOW_LONG + COPY_LANES - 1) / COPY_LANES + 14;
+  localparam int  WINDOW_SHORT_MODEL   = WINDOW_LITERALS + WINDOW_REPEATS * ((WINDOW_SHORT + COPY_LANES - 1) / COPY_LANES) + 14;
+
   localparam int  READY_ALWAYS         = 0;
   localparam int  READY_RANDOM         = 1;
   localparam int  READY_STRETCH        = 2;
@@ -318,6 +329,7 @@ module dcmp_tb;
 
   // Loop bounds set at run time, so that the builder's loops are not unrolled
   int           build_flows;
+  int           build_engines;
   int           build_rounds;
 
   task automatic put_bits(logic [10:0] value, int width);
@@ -703,6 +715,28 @@ module dcmp_tb;
     build_literals(4, CHOICE_LATE, 1'b1, 0);
   endtask
 
+  // Window copies, one packet of each kind on every engine in turn
+  int           window_first;
+
+  task automatic build_window_rate();
+    window_first = case_packets[BUILT];
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int flow = 0; flow < build_engines; flow++) begin
+        repeat (WINDOW_LITERALS) begin
+          add_literal(8'($urandom_range(255)));
+        end
+        if (kind == 0) begin
+          add_match(WINDOW_OFFSET, WINDOW_LONG);
+        end else begin
+          repeat (WINDOW_REPEATS) begin
+            add_match(WINDOW_OFFSET, WINDOW_SHORT);
+          end
+        end
+        build_tokens(flow, 1'b1, 0);
+      end
+    end
+  endtask
+
   // Built at time zero, outside the timed sequence, so that the long builder
   // code is not compiled into the sequence's coroutine
   initial begin
@@ -716,6 +750,7 @@ module dcmp_tb;
     end
     void'($urandom(build_seed));
     build_flows = FLOWS;
+    build_engines = ENGINES;
     build_rounds = 4;
     if (name == "stress") begin
       build_stress();
@@ -724,6 +759,9 @@ module dcmp_tb;
     end
     if (name == "history" || name == "copy_rate") begin
       build_copy_rate();
+    end
+    if (name == "history" || name == "window_rate") begin
+      build_window_rate();
     end
     if (name == "sameflow" || name == "engine_choice") begin
       build_engine_choice();
@@ -807,9 +845,11 @@ module dcmp_tb;
     end
   end
 
-  // First beat of the latest packet taken by the ingress
+  // First and last beat of every packet taken by the ingress
   bit  ingress_open = 1'b0;
   real ingress_start_ns = 0.0;
+  real ingress_first_ns [$];
+  real ingress_last_ns  [$];
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -817,6 +857,10 @@ module dcmp_tb;
     end else if (ingress_tvalid && ingress_tready) begin
       if (!ingress_open) begin
         ingress_start_ns = $realtime;
+        ingress_first_ns.push_back($realtime);
+      end
+      if (ingress_tlast) begin
+        ingress_last_ns.push_back($realtime);
       end
       ingress_open = !ingress_tlast;
     end
@@ -1574,6 +1618,31 @@ module dcmp_tb;
     end
   endtask
 
+  // Each packet alone, against the cycle model
+  task automatic run_window_rate();
+    real cycles;
+    int  model;
+    int  bound;
+    int  over;
+    traffic(0, READY_ALWAYS, 100);
+    over = 0;
+    for (int packet = 0; packet < 2 * build_engines; packet++) begin
+      model = packet < build_engines ? WINDOW_LONG_MODEL : WINDOW_SHORT_MODEL;
+      bound = (model * 104 + 99) / 100;
+      queue_case(BUILT, window_first + packet, 1);
+      wait_done(4 * bound);
+      cycles = (done_ns[BUILT][window_first + packet] - ingress_start_ns) / core_period;
+      $display("WINDOW packet %0d: %0d literals and %s at offset %0d, %0d clk_core cycles, cycle model %0d, bound %0d",
+               packet, WINDOW_LITERALS,
+               packet < build_engines ? $sformatf("a copy of %0d", WINDOW_LONG) : $sformatf("%0d copies of %0d", WINDOW_REPEATS, WINDOW_SHORT),
+               WINDOW_OFFSET, int'(cycles), model, bound);
+      over += int'(cycles > real'(bound));
+    end
+    if (over > 0) begin
+      fail($sformatf("window copy rate: %0d of %0d packets over the bound", over, 2 * build_engines));
+    end
+  endtask
+
   // Both resets together at the minimum length under random ingress
   task automatic run_both_reset();
     load_case(MAIN, "history");
@@ -1658,9 +1727,11 @@ module dcmp_tb;
       "stress":        run_stress();
       "copy_rate":     run_copy_rate();
       "engine_choice": run_engine_choice();
+      "window_rate":   run_window_rate();
       "history": begin
         run_case(test_name);
         run_copy_rate();
+        run_window_rate();
       end
       "sameflow": begin
         run_case(test_name);
