@@ -67,6 +67,15 @@ module dcmp_tb;
   localparam int  WINDOW_LONG_MODEL    = WINDOW_LITERALS + (WINDOW_LONG + COPY_LANES - 1) / COPY_LANES + 14;
   localparam int  WINDOW_SHORT_MODEL   = WINDOW_LITERALS + WINDOW_REPEATS * ((WINDOW_SHORT + COPY_LANES - 1) / COPY_LANES) + 14;
 
+  // History contention: the two flows of each of two banks run at once, so
+  // two engines fetch and write each bank and the write queues fill. In the
+  // first round every match is 2 bytes from before the packet start, so the
+  // fetches keep the bank busy and the writes wait their eight cycles. In
+  // the second every packet copies its whole history at offset 2,047, which
+  // reads back what the first round wrote.
+  localparam int  CONTENTION_LENGTH    = 2047;
+  localparam int  CONTENTION_MATCHES   = 400;
+
   localparam int  READY_ALWAYS         = 0;
   localparam int  READY_RANDOM         = 1;
   localparam int  READY_STRETCH        = 2;
@@ -737,6 +746,27 @@ module dcmp_tb;
     end
   endtask
 
+  // Flows 3 and 11 share bank 3, flows 2 and 10 bank 2
+  int           contention_first;
+  int           contention_flows [4] = '{3, 11, 2, 10};
+
+  task automatic build_contention();
+    int produced;
+    contention_first = case_packets[BUILT];
+    for (int packet = 0; packet < build_engines; packet++) begin
+      produced = 0;
+      repeat (CONTENTION_MATCHES) begin
+        add_match($urandom_range(CONTENTION_LENGTH, produced + 33), 2);
+        produced += 2;
+      end
+      build_tokens(contention_flows[packet], 1'b1, 0);
+    end
+    for (int packet = 0; packet < build_engines; packet++) begin
+      add_match(CONTENTION_LENGTH, CONTENTION_LENGTH);
+      build_tokens(contention_flows[packet], 1'b1, 0);
+    end
+  endtask
+
   // Built at time zero, outside the timed sequence, so that the long builder
   // code is not compiled into the sequence's coroutine
   initial begin
@@ -762,6 +792,9 @@ module dcmp_tb;
     end
     if (name == "history" || name == "window_rate") begin
       build_window_rate();
+    end
+    if (name == "history" || name == "contention") begin
+      build_contention();
     end
     if (name == "sameflow" || name == "engine_choice") begin
       build_engine_choice();
@@ -1643,6 +1676,23 @@ module dcmp_tb;
     end
   endtask
 
+  // Two rounds of four packets, all at once
+  task automatic run_contention();
+    int  first;
+    int  packet;
+    traffic(0, READY_ALWAYS, 100);
+    for (int round = 0; round < 2; round++) begin
+      first = ingress_first_ns.size();
+      queue_case(BUILT, contention_first + round * build_engines, build_engines);
+      wait_done(40 * CONTENTION_LENGTH);
+      for (int k = 0; k < build_engines; k++) begin
+        packet = contention_first + round * build_engines + k;
+        $display("CONTENTION round %0d flow %0d (bank %0d): %0d clk_core cycles", round, contention_flows[k],
+                 contention_flows[k] % 8, int'((done_ns[BUILT][packet] - ingress_first_ns[first + k]) / core_period));
+      end
+    end
+  endtask
+
   // Both resets together at the minimum length under random ingress
   task automatic run_both_reset();
     load_case(MAIN, "history");
@@ -1728,10 +1778,12 @@ module dcmp_tb;
       "copy_rate":     run_copy_rate();
       "engine_choice": run_engine_choice();
       "window_rate":   run_window_rate();
+      "contention":    run_contention();
       "history": begin
         run_case(test_name);
         run_copy_rate();
         run_window_rate();
+        run_contention();
       end
       "sameflow": begin
         run_case(test_name);
