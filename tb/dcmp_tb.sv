@@ -67,6 +67,22 @@ module dcmp_tb;
   localparam int  WINDOW_LONG_MODEL    = WINDOW_LITERALS + (WINDOW_LONG + COPY_LANES - 1) / COPY_LANES + 14;
   localparam int  WINDOW_SHORT_MODEL   = WINDOW_LITERALS + WINDOW_REPEATS * ((WINDOW_SHORT + COPY_LANES - 1) / COPY_LANES) + 14;
 
+  // Engine tie, with egress_tready held low: a first packet takes the head
+  // of the egress order, and four packets of 8 literals and a copy of 2,176
+  // at offset 8 then take every engine. Each stalls once its 512 reorder
+  // words, 8 staging words and 8 output queue words are full (2,112 bytes),
+  // with its last 72 bytes in five tokens that its token queue already
+  // holds, so every input FIFO is empty and every waiting slot has the same
+  // fill. A packet of 200 literals must then take a slot at once: its last
+  // beat is accepted within the ingress time of its bytes at 4 bytes a cycle
+  // after its first, plus 16 cycles for the engine choice and the two-beat
+  // buffer.
+  localparam int  TIE_FIRST            = 200;
+  localparam int  TIE_LENGTH           = 2176;
+  localparam int  TIE_LATE             = 200;
+  localparam int  TIE_FILL_CYCLES      = 800;
+  localparam int  TIE_MARGIN_CYCLES    = 16;
+
   // History contention: the two flows of each of two banks run at once, so
   // two engines fetch and write each bank and the write queues fill. In the
   // first round every match is 2 bytes from before the packet start, so the
@@ -746,6 +762,27 @@ module dcmp_tb;
     end
   endtask
 
+  // A packet for the head of the egress order, four long outputs from
+  // short inputs, then a late packet of literals
+  int           tie_first;
+
+  task automatic build_engine_tie();
+    tie_first = case_packets[BUILT];
+    repeat (RATE_LITERALS) begin
+      add_literal(8'($urandom_range(255)));
+    end
+    add_match(RATE_LITERALS, TIE_FIRST);
+    build_tokens(10, 1'b1, 0);
+    for (int flow = 5; flow < 5 + build_engines; flow++) begin
+      repeat (RATE_LITERALS) begin
+        add_literal(8'($urandom_range(255)));
+      end
+      add_match(RATE_LITERALS, TIE_LENGTH);
+      build_tokens(flow, 1'b1, 0);
+    end
+    build_literals(5 + build_engines, TIE_LATE, 1'b1, 0);
+  endtask
+
   // Flows 3 and 11 share bank 3, flows 2 and 10 bank 2
   int           contention_first;
   int           contention_flows [4] = '{3, 11, 2, 10};
@@ -798,6 +835,9 @@ module dcmp_tb;
     end
     if (name == "sameflow" || name == "engine_choice") begin
       build_engine_choice();
+    end
+    if (name == "sameflow" || name == "engine_tie") begin
+      build_engine_tie();
     end
   end
 
@@ -1676,6 +1716,45 @@ module dcmp_tb;
     end
   endtask
 
+  // The late packet must not wait for an idle engine
+  task automatic run_engine_tie();
+    int  first;
+    int  late;
+    int  beats;
+    int  bound;
+    int  start;
+    real cycles;
+    traffic(0, READY_ALWAYS, 100);
+    ready_force_low = 1'b1;
+    first = ingress_last_ns.size();
+    late = tie_first + build_engines + 1;
+    queue_case(BUILT, tie_first, 1);
+    wait_core(TIE_FIRST);
+    queue_case(BUILT, tie_first + 1, build_engines);
+    while (send_queue.size() > 0) begin
+      @(posedge clk_core);
+    end
+    wait_core(TIE_FILL_CYCLES);
+
+    beats = in_start[BUILT][late + 1] - in_start[BUILT][late];
+    bound = (8 * beats + 3) / 4 + TIE_MARGIN_CYCLES;
+    queue_case(BUILT, late, 1);
+    start = core_cycles;
+    while (send_queue.size() > 0 && core_cycles - start < 4 * bound) begin
+      @(posedge clk_core);
+    end
+    ready_force_low = 1'b0;
+    wait_done(8 * TIE_LENGTH);
+
+    cycles = (ingress_last_ns[first + build_engines + 1] - ingress_first_ns[first + build_engines + 1]) / core_period;
+    $display("TIE late packet of %0d beats taken in %0d clk_core cycles from its first beat to its last, bound %0d",
+             beats, int'(cycles), bound);
+    if (cycles > real'(bound)) begin
+      fail($sformatf("engine tie: the late packet took %0d clk_core cycles from its first ingress beat to its last, over the bound of %0d",
+                     int'(cycles), bound));
+    end
+  endtask
+
   // Two rounds of four packets, all at once
   task automatic run_contention();
     int  first;
@@ -1779,6 +1858,7 @@ module dcmp_tb;
       "engine_choice": run_engine_choice();
       "window_rate":   run_window_rate();
       "contention":    run_contention();
+      "engine_tie":    run_engine_tie();
       "history": begin
         run_case(test_name);
         run_copy_rate();
@@ -1788,6 +1868,7 @@ module dcmp_tb;
       "sameflow": begin
         run_case(test_name);
         run_engine_choice();
+        run_engine_tie();
       end
       "errors", "control", "edges", "fresh": run_case(test_name);
       default: begin
