@@ -15,6 +15,7 @@ help:
 	@echo "make ci-place-dcmp_top   the top through placement with its checks"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make model      Murphi protocol models (rumur, outside CI)"
+	@echo "make ratio-sweep  workload figure against compression ratio (outside CI)"
 	@echo "make place      both levels through detailed placement"
 	@echo "make signoff    both levels to GDS, then the whole sign-off"
 	@echo "make handoff    the top's views for chip integration, after make signoff"
@@ -65,6 +66,22 @@ fetch-latency:
 	  --top-module dcmp_fetch_latency_tb --Mdir $(FETCH_BENCH) -o dcmp_fetch_latency_tb \
 	  $(FETCH_SOURCES) > $(FETCH_BENCH)/build.log 2>&1 || { tail -30 $(FETCH_BENCH)/build.log; exit 1; }
 	$(FETCH_BENCH)/dcmp_fetch_latency_tb $(FETCH_ARGS)
+
+# ----------------------------------------------------------------------------
+# Workload figure against compression ratio (outside CI)
+# ----------------------------------------------------------------------------
+
+SWEEP_BENCH   := build/ratio_sweep
+SWEEP_SOURCES  = $(filter-out tb/dcmp_fetch_latency_tb.sv,$(FETCH_SOURCES)) tb/dcmp_tb.sv
+
+.PHONY: ratio-sweep
+ratio-sweep:
+	@test -d $(SRAM_MODELS) || { echo "ratio-sweep: no SRAM models in $(SRAM_MODELS)"; exit 1; }
+	@mkdir -p $(SWEEP_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module dcmp_tb --Mdir $(SWEEP_BENCH)/obj -o dcmp_tb \
+	  $(SWEEP_SOURCES) > $(SWEEP_BENCH)/build.log 2>&1 || { tail -30 $(SWEEP_BENCH)/build.log; exit 1; }
+	$(PYTHON) model/ratio_sweep.py --bench $(SWEEP_BENCH)/obj/dcmp_tb --directory $(SWEEP_BENCH)
 
 # ----------------------------------------------------------------------------
 # Flow, one level at a time
