@@ -56,6 +56,42 @@ module dcmp_tb;
   localparam int  CHOICE_LATE          = 500;
   localparam int  CHOICE_BOUND_CYCLES  = (CHOICE_LATE + 7) / 8 + 12;
 
+  // Window copy rate: 100 literals, then either one copy of 6,000 or 300
+  // copies of 7, all at offset 100, so the source lies in the window. Each is
+  // charged as the copy rate above, with the same 4%.
+  localparam int  WINDOW_LITERALS      = 100;
+  localparam int  WINDOW_OFFSET        = 100;
+  localparam int  WINDOW_LONG          = 6000;
+  localparam int  WINDOW_SHORT         = 7;
+  localparam int  WINDOW_REPEATS       = 300;
+  localparam int  WINDOW_LONG_MODEL    = WINDOW_LITERALS + (WINDOW_LONG + COPY_LANES - 1) / COPY_LANES + 14;
+  localparam int  WINDOW_SHORT_MODEL   = WINDOW_LITERALS + WINDOW_REPEATS * ((WINDOW_SHORT + COPY_LANES - 1) / COPY_LANES) + 14;
+
+  // Engine tie, with egress_tready held low: a first packet takes the head
+  // of the egress order, and four packets of 8 literals and a copy of 2,176
+  // at offset 8 then take every engine. Each stalls once its 512 reorder
+  // words, 8 staging words and 8 output queue words are full (2,112 bytes),
+  // with its last 72 bytes in five tokens that its token queue already
+  // holds, so every input FIFO is empty and every waiting slot has the same
+  // fill. A packet of 200 literals must then take a slot at once: its last
+  // beat is accepted within the ingress time of its bytes at 4 bytes a cycle
+  // after its first, plus 16 cycles for the engine choice and the two-beat
+  // buffer.
+  localparam int  TIE_FIRST            = 200;
+  localparam int  TIE_LENGTH           = 2176;
+  localparam int  TIE_LATE             = 200;
+  localparam int  TIE_FILL_CYCLES      = 800;
+  localparam int  TIE_MARGIN_CYCLES    = 16;
+
+  // History contention: the two flows of each of two banks run at once, so
+  // two engines fetch and write each bank and the write queues fill. In the
+  // first round every match is 2 bytes from before the packet start, so the
+  // fetches keep the bank busy and the writes wait their eight cycles. In
+  // the second every packet copies its whole history at offset 2,047, which
+  // reads back what the first round wrote.
+  localparam int  CONTENTION_LENGTH    = 2047;
+  localparam int  CONTENTION_MATCHES   = 400;
+
   localparam int  READY_ALWAYS         = 0;
   localparam int  READY_RANDOM         = 1;
   localparam int  READY_STRETCH        = 2;
@@ -318,6 +354,7 @@ module dcmp_tb;
 
   // Loop bounds set at run time, so that the builder's loops are not unrolled
   int           build_flows;
+  int           build_engines;
   int           build_rounds;
 
   task automatic put_bits(logic [10:0] value, int width);
@@ -703,6 +740,70 @@ module dcmp_tb;
     build_literals(4, CHOICE_LATE, 1'b1, 0);
   endtask
 
+  // Window copies, one packet of each kind on every engine in turn
+  int           window_first;
+
+  task automatic build_window_rate();
+    window_first = case_packets[BUILT];
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int flow = 0; flow < build_engines; flow++) begin
+        repeat (WINDOW_LITERALS) begin
+          add_literal(8'($urandom_range(255)));
+        end
+        if (kind == 0) begin
+          add_match(WINDOW_OFFSET, WINDOW_LONG);
+        end else begin
+          repeat (WINDOW_REPEATS) begin
+            add_match(WINDOW_OFFSET, WINDOW_SHORT);
+          end
+        end
+        build_tokens(flow, 1'b1, 0);
+      end
+    end
+  endtask
+
+  // A packet for the head of the egress order, four long outputs from
+  // short inputs, then a late packet of literals
+  int           tie_first;
+
+  task automatic build_engine_tie();
+    tie_first = case_packets[BUILT];
+    repeat (RATE_LITERALS) begin
+      add_literal(8'($urandom_range(255)));
+    end
+    add_match(RATE_LITERALS, TIE_FIRST);
+    build_tokens(10, 1'b1, 0);
+    for (int flow = 5; flow < 5 + build_engines; flow++) begin
+      repeat (RATE_LITERALS) begin
+        add_literal(8'($urandom_range(255)));
+      end
+      add_match(RATE_LITERALS, TIE_LENGTH);
+      build_tokens(flow, 1'b1, 0);
+    end
+    build_literals(5 + build_engines, TIE_LATE, 1'b1, 0);
+  endtask
+
+  // Flows 3 and 11 share bank 3, flows 2 and 10 bank 2
+  int           contention_first;
+  int           contention_flows [4] = '{3, 11, 2, 10};
+
+  task automatic build_contention();
+    int produced;
+    contention_first = case_packets[BUILT];
+    for (int packet = 0; packet < build_engines; packet++) begin
+      produced = 0;
+      repeat (CONTENTION_MATCHES) begin
+        add_match($urandom_range(CONTENTION_LENGTH, produced + 33), 2);
+        produced += 2;
+      end
+      build_tokens(contention_flows[packet], 1'b1, 0);
+    end
+    for (int packet = 0; packet < build_engines; packet++) begin
+      add_match(CONTENTION_LENGTH, CONTENTION_LENGTH);
+      build_tokens(contention_flows[packet], 1'b1, 0);
+    end
+  endtask
+
   // Built at time zero, outside the timed sequence, so that the long builder
   // code is not compiled into the sequence's coroutine
   initial begin
@@ -716,6 +817,7 @@ module dcmp_tb;
     end
     void'($urandom(build_seed));
     build_flows = FLOWS;
+    build_engines = ENGINES;
     build_rounds = 4;
     if (name == "stress") begin
       build_stress();
@@ -725,8 +827,17 @@ module dcmp_tb;
     if (name == "history" || name == "copy_rate") begin
       build_copy_rate();
     end
+    if (name == "history" || name == "window_rate") begin
+      build_window_rate();
+    end
+    if (name == "history" || name == "contention") begin
+      build_contention();
+    end
     if (name == "sameflow" || name == "engine_choice") begin
       build_engine_choice();
+    end
+    if (name == "sameflow" || name == "engine_tie") begin
+      build_engine_tie();
     end
   end
 
@@ -807,9 +918,11 @@ module dcmp_tb;
     end
   end
 
-  // First beat of the latest packet taken by the ingress
+  // First and last beat of every packet taken by the ingress
   bit  ingress_open = 1'b0;
   real ingress_start_ns = 0.0;
+  real ingress_first_ns [$];
+  real ingress_last_ns  [$];
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -817,6 +930,10 @@ module dcmp_tb;
     end else if (ingress_tvalid && ingress_tready) begin
       if (!ingress_open) begin
         ingress_start_ns = $realtime;
+        ingress_first_ns.push_back($realtime);
+      end
+      if (ingress_tlast) begin
+        ingress_last_ns.push_back($realtime);
       end
       ingress_open = !ingress_tlast;
     end
@@ -1574,6 +1691,87 @@ module dcmp_tb;
     end
   endtask
 
+  // Each packet alone, against the cycle model
+  task automatic run_window_rate();
+    real cycles;
+    int  model;
+    int  bound;
+    int  over;
+    traffic(0, READY_ALWAYS, 100);
+    over = 0;
+    for (int packet = 0; packet < 2 * build_engines; packet++) begin
+      model = packet < build_engines ? WINDOW_LONG_MODEL : WINDOW_SHORT_MODEL;
+      bound = (model * 104 + 99) / 100;
+      queue_case(BUILT, window_first + packet, 1);
+      wait_done(4 * bound);
+      cycles = (done_ns[BUILT][window_first + packet] - ingress_start_ns) / core_period;
+      $display("WINDOW packet %0d: %0d literals and %s at offset %0d, %0d clk_core cycles, cycle model %0d, bound %0d",
+               packet, WINDOW_LITERALS,
+               packet < build_engines ? $sformatf("a copy of %0d", WINDOW_LONG) : $sformatf("%0d copies of %0d", WINDOW_REPEATS, WINDOW_SHORT),
+               WINDOW_OFFSET, int'(cycles), model, bound);
+      over += int'(cycles > real'(bound));
+    end
+    if (over > 0) begin
+      fail($sformatf("window copy rate: %0d of %0d packets over the bound", over, 2 * build_engines));
+    end
+  endtask
+
+  // The late packet must not wait for an idle engine
+  task automatic run_engine_tie();
+    int  first;
+    int  late;
+    int  beats;
+    int  bound;
+    int  start;
+    real cycles;
+    traffic(0, READY_ALWAYS, 100);
+    ready_force_low = 1'b1;
+    first = ingress_last_ns.size();
+    late = tie_first + build_engines + 1;
+    queue_case(BUILT, tie_first, 1);
+    wait_core(TIE_FIRST);
+    queue_case(BUILT, tie_first + 1, build_engines);
+    while (send_queue.size() > 0) begin
+      @(posedge clk_core);
+    end
+    wait_core(TIE_FILL_CYCLES);
+
+    beats = in_start[BUILT][late + 1] - in_start[BUILT][late];
+    bound = (8 * beats + 3) / 4 + TIE_MARGIN_CYCLES;
+    queue_case(BUILT, late, 1);
+    start = core_cycles;
+    while (send_queue.size() > 0 && core_cycles - start < 4 * bound) begin
+      @(posedge clk_core);
+    end
+    ready_force_low = 1'b0;
+    wait_done(8 * TIE_LENGTH);
+
+    cycles = (ingress_last_ns[first + build_engines + 1] - ingress_first_ns[first + build_engines + 1]) / core_period;
+    $display("TIE late packet of %0d beats taken in %0d clk_core cycles from its first beat to its last, bound %0d",
+             beats, int'(cycles), bound);
+    if (cycles > real'(bound)) begin
+      fail($sformatf("engine tie: the late packet took %0d clk_core cycles from its first ingress beat to its last, over the bound of %0d",
+                     int'(cycles), bound));
+    end
+  endtask
+
+  // Two rounds of four packets, all at once
+  task automatic run_contention();
+    int  first;
+    int  packet;
+    traffic(0, READY_ALWAYS, 100);
+    for (int round = 0; round < 2; round++) begin
+      first = ingress_first_ns.size();
+      queue_case(BUILT, contention_first + round * build_engines, build_engines);
+      wait_done(40 * CONTENTION_LENGTH);
+      for (int k = 0; k < build_engines; k++) begin
+        packet = contention_first + round * build_engines + k;
+        $display("CONTENTION round %0d flow %0d (bank %0d): %0d clk_core cycles", round, contention_flows[k],
+                 contention_flows[k] % 8, int'((done_ns[BUILT][packet] - ingress_first_ns[first + k]) / core_period));
+      end
+    end
+  endtask
+
   // Both resets together at the minimum length under random ingress
   task automatic run_both_reset();
     load_case(MAIN, "history");
@@ -1658,13 +1856,19 @@ module dcmp_tb;
       "stress":        run_stress();
       "copy_rate":     run_copy_rate();
       "engine_choice": run_engine_choice();
+      "window_rate":   run_window_rate();
+      "contention":    run_contention();
+      "engine_tie":    run_engine_tie();
       "history": begin
         run_case(test_name);
         run_copy_rate();
+        run_window_rate();
+        run_contention();
       end
       "sameflow": begin
         run_case(test_name);
         run_engine_choice();
+        run_engine_tie();
       end
       "errors", "control", "edges", "fresh": run_case(test_name);
       default: begin
