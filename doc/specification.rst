@@ -390,9 +390,22 @@ COPY_LANES   Ticket rule, any engine     In-flight flow to its own engine
 ===========  ==========================  ===================================
 
 The lowest compression ratio at which 6,000 holds at COPY_LANES = 4 was found
-by mixing random bytes into the corpus. It is about 2.1 with any engine and
-about 2.0 when a packet whose flow is in flight is placed on the engine that
-holds the flow's latest packet. The workload ratio of 3.19 is above both.
+by mixing random bytes into the corpus. In the cycle model it is about 2.1
+with any engine and about 2.0 when a packet whose flow is in flight is placed
+on the engine that holds the flow's latest packet. The RTL needs more. The
+testbench's sweep (``make ratio-sweep``, seed 1) gives the figures below.
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Ratio  3.19   3.02   2.75   2.71   2.69   2.54   2.49   2.36   2.20   1.94
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Bytes  6,494  6,500  5,946  6,089  6,244  6,070  5,986  5,768  5,661  5,216
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The trend crosses 6,000 at a ratio of about 2.5, but mixes of one ratio
+scatter by about 300, so single mixes fail from 2.75 down (two other seeds of
+the unmixed corpus give 5,915 at 2.84 and 6,892 at 3.02). The workload ratio
+of 3.19 is above these. The gap between the RTL and the cycle model was not
+traced.
 Five other seeds of the same workload (ratios 2.7 to 3.0) give 6,440 to 7,300
 with any engine and 6,900 to 7,470 with the flow's own engine. A packet held
 in another engine's waiting slot blocks that engine until its flow's commit,
