@@ -406,7 +406,8 @@ scatter by about 300, so single mixes fail from 2.75 down (two other seeds of
 the unmixed corpus give 5,915 at 2.84 and 6,892 at 3.02). The workload ratio
 of 3.19 is above these. The gap between the RTL and the cycle model was not
 traced.
-Five other seeds of the same workload (ratios 2.7 to 3.0) give 6,440 to 7,300
+
+In the cycle model, five other seeds of the same workload (ratios 2.7 to 3.0) give 6,440 to 7,300
 with any engine and 6,900 to 7,470 with the flow's own engine. A packet held
 in another engine's waiting slot blocks that engine until its flow's commit,
 so the dispatcher keeps a packet whose flow is in flight on the flow's own
