@@ -15,8 +15,9 @@ and their protocols are specified in doc/interface.rst.
 ========
 
 ``make handoff``, run after ``make signoff``, writes the views below into
-build/handoff from the final layout. Which run and commit the
-signed-off layout comes from is stated in the README.
+build/handoff from the final layout. The block is not signed off: the
+README states which layout has been built and checked, from which run and
+commit, and which checks it still misses.
 
 ==========================  ==================================================================
 File                        Content
@@ -24,7 +25,7 @@ File                        Content
 dcmp_top.gds                layout, engines and SRAMs included, no metal fill
 dcmp_top.lef                abstract: outline, pins, the die obstructed on every layer
 dcmp_top.v                  gate-level netlist with the engines as instances
-dcmp_top_CORNER.lib         timing view (slow, typ, fast), one session per corner
+dcmp_top_CORNER.lib         timing view (slow, typ, fast), one session per corner, timed on sign-off's SPEF of that corner
 dcmp_top_CORNER.spef        sign-off's extraction of the top at that corner
 dcmp_top_MODE_CORNER.sdc    constraints of the mode (func, shift) at that corner, written flat
 MANIFEST                    SHA-256 sum of each file, and the commit checked out when written

@@ -73,7 +73,7 @@ export BUFFER_PORTS_ARGS     = -buffer_cell sg13g2_buf_4
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_place.tcl
 export SCAN_CHAINS           = clk_core:scan_in[0]:scan_out[0] clk_core:scan_in[1]:scan_out[1]
-export STAGE_VARIABLES       = place:SCAN_CHAINS cts:DCMP_ENGINE_SDC cts:SRAM_CLOCK_TCL cts:SRAM_OUTPUTS_TCL
+export STAGE_VARIABLES       = place:SCAN_CHAINS cts:DCMP_ENGINE_SDC cts:SRAM_CLOCK_TCL cts:SRAM_OUTPUTS_TCL cts:SRAM_INPUTS_TCL
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -84,6 +84,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export DCMP_ENGINE_SDC        = $(ENGINE_DIR)/dcmp_engine.sdc
 export SRAM_CLOCK_TCL         = $(COMMON_DIR)/sram_clock.tcl
 export SRAM_OUTPUTS_TCL       = $(COMMON_DIR)/sram_outputs.tcl
+export SRAM_INPUTS_TCL        = $(COMMON_DIR)/sram_inputs.tcl
 export PRE_CTS_TCL            = $(ENGINE_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(ENGINE_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
@@ -95,3 +96,8 @@ export HOLD_SLACK_MARGIN      = 0.05
 # 1.12 times the extracted capacitance).
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
+
+# Setup repair aims 0.25 ns over zero: the flow's final report read +0.22 ns
+# where sign-off, with 1.12 times the extracted capacitance, read -0.014 ns
+# (run engine-route-7)
+export SETUP_SLACK_MARGIN     = 0.25

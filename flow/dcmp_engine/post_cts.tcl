@@ -24,6 +24,7 @@ source $::env(SRAM_OUTPUTS_TCL)
 # limit once extracted (run engine-route-2)
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+source $::env(SRAM_INPUTS_TCL)
 detailed_placement
 global_connect
 
