@@ -269,10 +269,11 @@ requirement or not work, and medium where a requirement or budget was at risk.
        missing or misplaced key.
      - scripts/check_floorplan.py on the placed top
    * - 26
-     - The engine's timing views were written with no wire parasitics, and
-       with every corner in one session.
+     - The engine's timing views were written with no wire parasitics: the
+       extraction was never read back, so the top was timed and its tree
+       balanced on pin loads alone.
      - high
-     - Each corner's view is written in a session of its own, on that
+     - Each corner's view, written in a session of its own, reads that
        corner's extraction scaled as sign-off scales it.
      - the abstract stage's check for unannotated drivers; flat timing
        (scripts/flat_timing.tcl)
