@@ -92,6 +92,9 @@ export FAR_REGISTERS_TCL     = $(TOP_DIR)/far_registers.tcl
 export DISPATCH_TO_COLUMN    = 0
 export SCAN_PORT_BUFFERS     = 0
 export CLOCK_REACH_UM        = 0
+# Rebuffer cells in series closer than this to the buffer that drives them
+# come out before the repair after the tree (post_cts.tcl)
+export REBUFFER_STRING_UM    = 30
 export DETOURS_TCL           = $(TOP_DIR)/detours.tcl
 export SCAN_STITCH_TCL       = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
@@ -99,7 +102,7 @@ export SCAN_CHAINS           = clk_core:scan_in[8]:scan_out[8] clk_core:scan_in[
                                clk_egress:scan_in[10]:scan_out[10]
 # Global-route layer capacities (pre_global_route.tcl), layer:adjustment
 export GRT_LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.3 Metal4:0.15 Metal5:0.15
-export STAGE_VARIABLES       = place:SCAN_CHAINS place:CLUSTER_TCL place:FAR_REGISTERS_TCL place:DETOURS_TCL place:SCAN_STITCH_TCL place:DISPATCH_TO_COLUMN cts:DCMP_TOP_SDC cts:SRAM_CLOCK_TCL cts:SRAM_OUTPUTS_TCL cts:CLOCK_TRUNK_TCL cts:SCAN_PORT_BUFFERS cts:CLOCK_REACH_UM route:GRT_LAYER_ADJUSTMENTS
+export STAGE_VARIABLES       = place:SCAN_CHAINS place:CLUSTER_TCL place:FAR_REGISTERS_TCL place:DETOURS_TCL place:SCAN_STITCH_TCL place:DISPATCH_TO_COLUMN cts:DCMP_TOP_SDC cts:SRAM_CLOCK_TCL cts:SRAM_OUTPUTS_TCL cts:CLOCK_TRUNK_TCL cts:SCAN_PORT_BUFFERS cts:CLOCK_REACH_UM cts:REBUFFER_STRING_UM route:GRT_LAYER_ADJUSTMENTS
 
 # Every synchronizer stage but the last stays out of the chains. A middle
 # stage in a chain fed its chain neighbour besides its next stage, and chain

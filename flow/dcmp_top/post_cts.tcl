@@ -185,12 +185,57 @@ source $::env(SRAM_OUTPUTS_TCL)
 # pipeline stage instead (runs top-route-1 and top-place-7); bounded to 300
 # iterations and 20% of the endpoints, it left 36 endpoints at up to -0.39 ns
 # (run top-cts-b's last trial). Hold is repaired in full.
+#
+# The placement's repair, with ideal clocks, left strings of size-1
+# rebuffer cells in series, each a few microns from the one before it: 24 in
+# a row, 3.1 ns, on the worst path after the tree in top-route-12, which
+# the repair below did not take out. Such a string adds delay and drives no
+# wire, so every rebuffer cell whose input net has no other load and is
+# driven by a buffer within REBUFFER_STRING_UM comes out before the repair.
+proc rebuffer_strings {block reach} {
+  set strings {}
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || [llength [$net getBTerms]] ||
+        ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [[$inst findITerm A] getAvgXY] found x y
+    if {abs($x - $dx) + abs($y - $dy) <= $reach} {
+      lappend strings [$inst getName]
+    }
+  }
+  return $strings
+}
+set strings [rebuffer_strings $block [clock_trunk_dbu $::env(REBUFFER_STRING_UM)]]
+if {[llength $strings]} {
+  remove_buffers {*}$strings
+}
+utl::info FLW 963 "Took out [llength $strings] rebuffer cells in series before the setup repair."
+
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -max_iterations 1000 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 detailed_placement
 global_connect
 check_placement -verbose
+utl::info FLW 964 "Rebuffer cells in series after the repairs: [llength [rebuffer_strings $block [clock_trunk_dbu $::env(REBUFFER_STRING_UM)]]]."
 
 sram_clock_report
 report_clock_skew
