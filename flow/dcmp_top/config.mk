@@ -94,7 +94,7 @@ export SCAN_PORT_BUFFERS     = 0
 export CLOCK_REACH_UM        = 0
 # Rebuffer cells in series closer than this to the buffer that drives them
 # come out before the repair after the tree (post_cts.tcl)
-export REBUFFER_STRING_UM    = 30
+export REBUFFER_STRING_UM    = 100
 export DETOURS_TCL           = $(TOP_DIR)/detours.tcl
 export SCAN_STITCH_TCL       = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
