@@ -16,39 +16,6 @@
 
 source $::env(CLUSTER_TCL)
 
-proc is_register {inst} {
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] eq "CLOCK"} {
-      return 1
-    }
-  }
-  return 0
-}
-# The cells below a net, through its buffers
-proc tree_loads {net} {
-  set loads {}
-  set queue [list $net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_buffer $inst]} {
-        set out [[$inst findITerm X] getNet]
-        if {$out ne "NULL"} {
-          lappend queue $out
-        }
-      } else {
-        lappend loads $inst
-      }
-    }
-  }
-  return $loads
-}
-
 # Engine, far strip (0 north, 1 south) and the point of its registers
 set plan [list \
   [list 0 1 $west_x $south_y] \
@@ -76,111 +43,6 @@ foreach entry $plan {
       }
     }
   }
-  set count [llength $cells]
-  if {$count < 100} {
-    utl::error FLW 931 "far_registers.tcl: engine $engine has only $count far-strip cells."
-  }
-
-  # The gates that only these registers and the engine's commit slot feed
-  # (the heads' valid with the commit slot, the bank selects) go with them.
-  # Global placement put them where the registers were before the move:
-  # in top-route-12 engine 0's far write valid ran from the moved head in
-  # the south-west corner to its gate beside the commit slot in the north
-  # channel, round the east side and back to the south banks, 3.4 ns of
-  # wire on the worst path after the tree.
-  set moving [dict create]
-  foreach inst $cells {
-    dict set moving [$inst getName] 1
-  }
-  # The commit slot and the gates that it alone feeds (its inverter) are
-  # sources that such a gate may read; they stay where they are
-  set commit_slot "u_history.g_engine\[$engine\].commit_slot"
-  set slot_cone [dict create]
-  set frontier {}
-  foreach inst [$block getInsts] {
-    if {[string first $commit_slot [string map {\\ {}} [$inst getName]]] == 0} {
-      dict set slot_cone [$inst getName] 1
-      lappend frontier $inst
-    }
-  }
-  if {![llength $frontier]} {
-    utl::error FLW 965 "far_registers.tcl: no commit slot register of engine $engine."
-  }
-  for {set round 0} {$round < 4 && [llength $frontier]} {incr round} {
-    set next {}
-    foreach inst $frontier {
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        foreach gate [tree_loads [$iterm getNet]] {
-          if {[dict exists $slot_cone [$gate getName]] || [[$gate getMaster] getType] ne "CORE" || [is_register $gate]} {
-            continue
-          }
-          set fed 1
-          foreach input [$gate getITerms] {
-            if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getNet] getSigType] in {POWER GROUND}} {
-              continue
-            }
-            set driver [net_driver [root_net [$input getNet]]]
-            if {$driver eq "" || ![dict exists $slot_cone [[$driver getInst] getName]]} {
-              set fed 0
-              break
-            }
-          }
-          if {$fed} {
-            dict set slot_cone [$gate getName] 1
-            lappend next $gate
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  set owned {}
-  set frontier $cells
-  for {set round 0} {$round < 16 && [llength $frontier]} {incr round} {
-    set candidates [dict create]
-    foreach inst $frontier {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          foreach load [tree_loads [$iterm getNet]] {
-            dict set candidates [$load getName] $load
-          }
-        }
-      }
-    }
-    set frontier {}
-    foreach gate [dict values $candidates] {
-      if {[dict exists $moving [$gate getName]] || [[$gate getMaster] getType] ne "CORE" || [is_register $gate]} {
-        continue
-      }
-      set fed 1
-      foreach iterm [$gate getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
-          continue
-        }
-        set driver [net_driver [root_net [$iterm getNet]]]
-        if {$driver eq ""} {
-          set fed 0
-          break
-        }
-        set source [$driver getInst]
-        if {![dict exists $moving [$source getName]] && ![dict exists $slot_cone [$source getName]]
-            && ![string match sg13g2_tie* [[$source getMaster] getName]]} {
-          set fed 0
-          break
-        }
-      }
-      if {$fed} {
-        dict set moving [$gate getName] 1
-        lappend owned $gate
-        lappend frontier $gate
-      }
-    }
-  }
-  lappend cells {*}$owned
-  utl::info FLW 957 "Engine $engine: [llength $owned] gates fed only by its far-strip registers join them."
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ([$iterm isOutputSignal] || [$iterm isInputSignal])} {
@@ -189,6 +51,9 @@ foreach entry $plan {
     }
   }
   set count [llength $cells]
+  if {$count < 100} {
+    utl::error FLW 931 "far_registers.tcl: engine $engine has only $count far-strip cells."
+  }
   set columns [expr {int(ceil(sqrt($count * $pitch_y / $pitch_x)))}]
   set rows    [expr {int(ceil($count / double($columns)))}]
   set x0 [expr {$px - $columns * $pitch_x / 2.0}]
@@ -223,6 +88,14 @@ foreach entry $plan {
 # column's middle, and global routing kept its overflow there and in the
 # south channel (run top-route-8).
 if {$::env(DISPATCH_TO_COLUMN)} {
+  proc is_register {inst} {
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] eq "CLOCK"} {
+        return 1
+      }
+    }
+    return 0
+  }
   set table_x 0.0
   set table_y 0.0
   set table_count 0
