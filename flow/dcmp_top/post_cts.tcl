@@ -229,8 +229,16 @@ if {[llength $strings]} {
 }
 utl::info FLW 963 "Took out [llength $strings] rebuffer cells in series before the setup repair."
 
+#
+# The repair runs without its buffering move. With it, the repair on
+# top-route-13's tree put a new string of 20 size-1 rebuffer cells on the
+# worst path and ended at -0.594 ns by its own count, where a session of
+# its own read -1.306 ns on the result; with the strings taken out the same
+# database read -0.710 ns, and the repair again from there ended at
+# -0.579 ns with the move and at -0.048 ns without it (-0.083 ns after
+# legalization), with no string left.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -max_iterations 1000 -verbose
+repair_timing -setup -setup_margin 0 -max_iterations 1000 -sequence "unbuffer,sizeup,swap,clone,split" -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 detailed_placement
 global_connect
