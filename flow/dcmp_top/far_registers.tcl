@@ -16,6 +16,39 @@
 
 source $::env(CLUSTER_TCL)
 
+proc is_register {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+# The cells below a net, through its buffers
+proc tree_loads {net} {
+  set loads {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      } else {
+        lappend loads $inst
+      }
+    }
+  }
+  return $loads
+}
+
 # Engine, far strip (0 north, 1 south) and the point of its registers
 set plan [list \
   [list 0 1 $west_x $south_y] \
@@ -43,6 +76,62 @@ foreach entry $plan {
       }
     }
   }
+  set count [llength $cells]
+  if {$count < 100} {
+    utl::error FLW 931 "far_registers.tcl: engine $engine has only $count far-strip cells."
+  }
+
+  # The gates that drive only these cells go with them: the far write
+  # head's load select (next register or queue head) drives the head
+  # register alone, but global placement put it where the registers were
+  # before the move, so each of its 85 bits crossed the column three times
+  # (queue to next register, next register to select, select to head), and
+  # global routing of top-route-13 did not clear its overflow in the west
+  # column and the east channel.
+  set moving [dict create]
+  foreach inst $cells {
+    dict set moving [$inst getName] 1
+  }
+  set feeding {}
+  set frontier $cells
+  for {set round 0} {$round < 4 && [llength $frontier]} {incr round} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK"
+            || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        set driver [net_driver [root_net [$iterm getNet]]]
+        if {$driver eq ""} {
+          continue
+        }
+        set gate [$driver getInst]
+        if {[dict exists $moving [$gate getName]] || [[$gate getMaster] getType] ne "CORE"
+            || [is_buffer $gate] || [is_register $gate]} {
+          continue
+        }
+        set only 1
+        foreach output [$gate getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            foreach load [tree_loads [$output getNet]] {
+              if {![dict exists $moving [$load getName]]} {
+                set only 0
+              }
+            }
+          }
+        }
+        if {$only} {
+          dict set moving [$gate getName] 1
+          lappend feeding $gate
+          lappend next $gate
+        }
+      }
+    }
+    set frontier $next
+  }
+  lappend cells {*}$feeding
+  utl::info FLW 957 "Engine $engine: [llength $feeding] gates that drive only its far-strip cells join them."
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ([$iterm isOutputSignal] || [$iterm isInputSignal])} {
@@ -51,9 +140,6 @@ foreach entry $plan {
     }
   }
   set count [llength $cells]
-  if {$count < 100} {
-    utl::error FLW 931 "far_registers.tcl: engine $engine has only $count far-strip cells."
-  }
   set columns [expr {int(ceil(sqrt($count * $pitch_y / $pitch_x)))}]
   set rows    [expr {int(ceil($count / double($columns)))}]
   set x0 [expr {$px - $columns * $pitch_x / 2.0}]
@@ -88,14 +174,6 @@ foreach entry $plan {
 # column's middle, and global routing kept its overflow there and in the
 # south channel (run top-route-8).
 if {$::env(DISPATCH_TO_COLUMN)} {
-  proc is_register {inst} {
-    foreach mterm [[$inst getMaster] getMTerms] {
-      if {[$mterm getSigType] eq "CLOCK"} {
-        return 1
-      }
-    }
-    return 0
-  }
   set table_x 0.0
   set table_y 0.0
   set table_count 0
