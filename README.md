@@ -20,9 +20,9 @@ runs/pictures/dcmp_engine_routed.png.
 
 ## Status
 
-The block is not signed off. No layout of the present RTL has been through
-the top's ECO stage or the top's sign-off, and the engine's last sign-off
-run failed.
+The block is not signed off. The engine of the present RTL is signed off
+on its own; the top of the present RTL has not been routed, so no layout
+of it has been through the top's ECO stage or the top's sign-off.
 
 The RTL of both levels was repaired after its first full sign-off: a match
 with a bad offset whose length field the data cuts now ends with code 2, a
@@ -36,19 +36,28 @@ rules can be read. The layout work of the present RTL stands as follows.
   ends its whole sign-off in SIGNOFF PASS with 27 checks (setup +0.049 ns,
   hold +0.042 ns, mutants 30 of 30 and 20 of 20), and its own checks pass
   (scan shift, clock slew, SRAM clock lead, floorplan rules, stage
-  margins), except the layer-RC correlation (2 paths over 10% at placement and at global route). The run with `--record` renewed the engine's rows of
-  runs/signoff.csv.
-- The top of the present RTL has not been routed. top-route-12 (commit
-  1c70ac5, with engine-route-7 inside) was stopped in global routing: the
-  tree's repair ended at -1.445 ns on 317 endpoints, on the south history
-  banks' arbiters, where a string of 24 size-1 rebuffer cells and the far
-  write head's valid net across the south strip make most of the worst
-  path (run record top-route-12). No ECO round, patch, top sign-off, flat
-  timing, antenna, TopMetal2 or hand-off has run on the present RTL.
+  margins), except the layer-RC correlation (2 paths over 10% at
+  placement and at global route). The run with `--record` renewed the
+  engine's rows of runs/signoff.csv.
+- The top of the present RTL reaches global routing with its timing
+  nearly met, but global routing does not yet clear its overflow.
+  top-route-15 (commit dcb3266, engine-route-8 inside): the placement's
+  repair ends at -0.478 ns and the tree's at -0.138 ns by its own count
+  (-0.23 ns read in a session of its own, on far write head bits);
+  global routing held 6,859 and 6,637 overflow at its 10th and 20th
+  extra iterations, in the north history strip and the south channel, and
+  the run was stopped (run record top-route-15). Two flow faults
+  were found and mended on the way (run records top-route-13 to 15): the
+  setup repairs built strings of up to 24 size-1 rebuffer cells on the
+  worst paths, and the far write heads' load selects stayed where global
+  placement put them, so each of their bits crossed a column three times.
+  No detailed routing, ECO round, patch, top sign-off, flat timing,
+  antenna, TopMetal2 or hand-off has run on the present RTL.
 - The testbench on RTL passes at both levels (12 runs, coverage 100%,
   mutants 26 of 30 and 18 of 20 at the top), with new checks for the
   three repairs and a fetch latency bench: `make ci` at commit f501200
-  passed in 25 minutes.
+  passed in 25 minutes, and `.ci/run` with an empty HOME in a fresh clone
+  at commit 8433309 (same RTL and tests) passed in 20 minutes.
 
 The top's figures in runs/signoff.csv are still those of top-route-11.
 
@@ -70,7 +79,7 @@ it is not the design.
 | History fetch, uncontended | 7 cycles | 5 cycles from hreq_ to hrsp_, 7 with the engine's registers, on all 16 engine and strip pairs | `make fetch-latency`, commit 29a5583 | not in the repository |
 | COPY_LANES | 4 planned, 2 to 4 accepted | 4 |  | 4 |
 | Engine cells | 17,000 (ceiling 34,000) | 26,477 synthesized | engine-route-8 | 24,821 |
-| Top cells, own logic | 14,000 (ceiling 28,000) | 41,794 synthesized, 34,773 without buffers, 11,176 flip-flops; over (pending row top_cells) | top-route-12 | 40,109 and 33,550 |
+| Top cells, own logic | 14,000 (ceiling 28,000) | 41,794 synthesized, 34,773 without buffers, 11,176 flip-flops; over (pending row top_cells) | top-route-12 to 15 | 40,109 and 33,550 |
 | Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | engine-route-8 | SIGNOFF PASS (engine-route-5) |
 | Engine setup, slow corner | 0 or better | +0.049 ns | engine-route-8 | +0.252 ns |
 | Engine hold, fast corner | 0 or better | +0.042 ns | engine-route-8 | +0.041 ns |
@@ -82,8 +91,8 @@ it is not the design.
 | Engine layer RC | 3% mean, 10% worst | 2.48% (placement) and 2.96% (global route) mean absolute error, 2 paths over 10% at each, worst -16.15% and -15.43% (port paths: scan_in[1] and hreq_row[7]); not met | engine-route-8 | 1.86% and 2.12%, 7 and 11 paths over 10% |
 | Engine starting utilization | 54% | 58.4% (the floorplan's effective utilization; 56.5% by the same measure before the repairs); not met (pending row engine_utilization) | engine-route-8 | 54.6% at placement (engine-place-1) |
 | Top sign-off | SIGNOFF PASS | not run |  | SIGNOFF PASS, 29 checks |
-| Top setup and hold | 0 or better | not measured after routing; tree stage -1.445 ns setup (317 endpoints, flow estimate) | top-route-12 | +0.289 and +0.075 ns |
-| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.57 ns (flow report); top -0.658 ns clk_core after the placement's repair (71 endpoints) | engine-route-8, top-route-12 | top -0.030 ns |
+| Top setup and hold | 0 or better | not measured after routing; after the tree -0.138 ns setup by the repair's count (9 endpoints), -0.23 ns read in a session of its own | top-route-15 | +0.289 and +0.075 ns |
+| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.57 ns (flow report); top -0.478 ns clk_core after the placement's repair (83 endpoints), over the limit | engine-route-8, top-route-15 | top -0.030 ns |
 | Top DRC, LVS, IR, power | clean, 1.5% share | not run |  | 0, clean, 0.103%, 230.6 mW |
 | Flat timing, antenna, TopMetal2, clock slew at the top | 0 or better, clean | not run |  | pass, except the SRAM clock lead of one reorder bank (1.007 ns) |
 | Top layer RC, stage margins | 3% mean, 10% worst; margins held | not run |  | 1.88% and 2.21%, 9 and 39 paths over 10%; held |
@@ -96,13 +105,25 @@ it is not the design.
 
 Each miss of a project check stands in signoff/pending with its figure.
 
-- The top of the present RTL: the tree's repair ends 1.4 ns short on the
-  south history banks' arbiters (top-route-12). The rebuffer strings that
-  the repair leaves are to be taken out and the repair run again, with the
-  engine of engine-route-8; then global and detailed routing, the four ECO
-  rounds, the patch (which now picks SRAM clock pins, for the lead that
-  failed on top-route-11), the top's sign-off, the own checks and `make
-  handoff`. Until then no layout of the present RTL exists at the top.
+- The top of the present RTL: global routing of top-route-15 did not
+  converge (6,637 overflow at its 20th extra iteration), in the north
+  history strip between x = 1,000 and 1,500 um (bank arbiters' request
+  and read data) and in the south channel between x = 1,000 and 2,500 um
+  (split engine buses, detours, history responses, reorder data, the
+  write queues of the engines beside it). Why the present RTL needs more
+  there than top-route-11, which routed with no overflow, was not traced.
+  Global routing is to be cleared first; then detailed routing, the four ECO rounds, the
+  patch (which now picks SRAM clock pins, for the lead that failed on
+  top-route-11), the top's sign-off, the own checks and `make handoff`.
+  Until then no routed layout of the present RTL exists at the top.
+- The placement's setup repair still runs with its buffering move, which
+  built the rebuffer strings of top-route-12 and 13; they are taken out
+  before the repair after the tree, which runs without that move. The
+  placed top reads -0.478 ns, over the -0.43 ns of the specification.
+- Each engine's commit slot, which both of its write heads read, stands in
+  one channel, so the far head's valid crosses the die to the far strip's
+  arbiters (top-place-12). A copy of the slot at each head would keep
+  that path in one channel; it is a change of the RTL and was not made.
 - top_cells, the top's cell count: 34,773 without buffers against 28,000.
 - engine_utilization: the engine's floorplan reads 58.4% effective
   utilization against the 54% start of requirement 7 (56.5% by the same
