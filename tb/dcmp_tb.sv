@@ -67,6 +67,27 @@ module dcmp_tb;
   localparam int  WINDOW_LONG_MODEL    = WINDOW_LITERALS + (WINDOW_LONG + COPY_LANES - 1) / COPY_LANES + 14;
   localparam int  WINDOW_SHORT_MODEL   = WINDOW_LITERALS + WINDOW_REPEATS * ((WINDOW_SHORT + COPY_LANES - 1) / COPY_LANES) + 14;
 
+  // History copy rate: after a fill of the flow's whole history, one copy of
+  // 2,000 at offset 2,047, then 100 literals and 100 copies of 16 at offset
+  // 1,900, so every copied byte comes from before the packet start. Each is
+  // charged as the copy rate above plus 7 cycles for the first past-start
+  // fetch, with the same 4%.
+  localparam int  HISTORY_LENGTH       = 2048;
+  localparam int  HISTORY_FETCH_CYCLES = 7;
+  localparam int  HISTORY_LONG_OFFSET  = 2047;
+  localparam int  HISTORY_LONG         = 2000;
+  localparam int  HISTORY_LITERALS     = 100;
+  localparam int  HISTORY_SHORT_OFFSET = 1900;
+  localparam int  HISTORY_SHORT        = 16;
+  localparam int  HISTORY_REPEATS      = 100;
+  localparam int  HISTORY_LONG_MODEL   = (HISTORY_LONG + COPY_LANES - 1) / COPY_LANES + 14 + HISTORY_FETCH_CYCLES;
+  localparam int  HISTORY_SHORT_MODEL  = HISTORY_LITERALS + HISTORY_REPEATS * ((HISTORY_SHORT + COPY_LANES - 1) / COPY_LANES) +
+                                         14 + HISTORY_FETCH_CYCLES;
+
+  // The fill is 251 literals repeated. 251 is prime, so a history row read
+  // from any wrong row of the ring changes the output.
+  localparam int  HISTORY_FILL         = 251;
+
   // Engine tie, with egress_tready held low: a first packet takes the head
   // of the egress order, and four packets of 8 literals and a copy of 2,176
   // at offset 8 then take every engine. Each stalls once its 512 reorder
@@ -804,6 +825,33 @@ module dcmp_tb;
     end
   endtask
 
+  // For each flow a fill, a long copy and short copies, all from the
+  // history. The fill gives 2,048 + flow mod 8 bytes, so in a run of its
+  // own, from heads at 0, the copies start at every alignment of a row.
+  int           history_first;
+
+  task automatic build_history_rate();
+    history_first = case_packets[BUILT];
+    for (int flow = 0; flow < build_flows; flow++) begin
+      repeat (HISTORY_FILL) begin
+        add_literal(8'($urandom_range(255)));
+      end
+      add_match(HISTORY_FILL, HISTORY_LENGTH - HISTORY_FILL + flow % 8);
+      build_tokens(flow, 1'b1, 0);
+
+      add_match(HISTORY_LONG_OFFSET, HISTORY_LONG);
+      build_tokens(flow, 1'b1, 0);
+
+      repeat (HISTORY_LITERALS) begin
+        add_literal(8'($urandom_range(255)));
+      end
+      repeat (HISTORY_REPEATS) begin
+        add_match(HISTORY_SHORT_OFFSET, HISTORY_SHORT);
+      end
+      build_tokens(flow, 1'b1, 0);
+    end
+  endtask
+
   // Built at time zero, outside the timed sequence, so that the long builder
   // code is not compiled into the sequence's coroutine
   initial begin
@@ -832,6 +880,9 @@ module dcmp_tb;
     end
     if (name == "history" || name == "contention") begin
       build_contention();
+    end
+    if (name == "history" || name == "history_rate") begin
+      build_history_rate();
     end
     if (name == "sameflow" || name == "engine_choice") begin
       build_engine_choice();
@@ -1772,6 +1823,56 @@ module dcmp_tb;
     end
   endtask
 
+  // Each packet alone, the copies after their fill has left the egress
+  task automatic run_history_rate();
+    real   cycles;
+    int    packet;
+    int    model  [2];
+    int    bound  [2];
+    string shape  [2];
+    string name   [2];
+    real   worst  [2];
+    int    over   [2];
+    model = '{HISTORY_LONG_MODEL, HISTORY_SHORT_MODEL};
+    shape[0] = $sformatf("a copy of %0d at offset %0d", HISTORY_LONG, HISTORY_LONG_OFFSET);
+    shape[1] = $sformatf("%0d literals and %0d copies of %0d at offset %0d", HISTORY_LITERALS, HISTORY_REPEATS,
+                         HISTORY_SHORT, HISTORY_SHORT_OFFSET);
+    name[0] = "long";
+    name[1] = "short";
+    for (int kind = 0; kind < 2; kind++) begin
+      bound[kind] = (model[kind] * 104 + 99) / 100;
+      worst[kind] = 0.0;
+      over[kind] = 0;
+    end
+    traffic(0, READY_ALWAYS, 100);
+
+    for (int flow = 0; flow < build_flows; flow++) begin
+      packet = history_first + 3 * flow;
+      queue_case(BUILT, packet, 1);
+      wait_done(4 * HISTORY_LENGTH);
+      for (int kind = 0; kind < 2; kind++) begin
+        queue_case(BUILT, packet + 1 + kind, 1);
+        wait_done(4 * bound[kind]);
+        cycles = (done_ns[BUILT][packet + 1 + kind] - ingress_start_ns) / core_period;
+        $display("HISTORY flow %0d (bank %0d): %s, %0.1f clk_core cycles, cycle model %0d, bound %0d",
+                 flow, flow % 8, shape[kind], cycles, model[kind], bound[kind]);
+        if (cycles > worst[kind]) begin
+          worst[kind] = cycles;
+        end
+        over[kind] += int'(cycles > real'(bound[kind]));
+      end
+    end
+
+    for (int kind = 0; kind < 2; kind++) begin
+      $display("HISTORY worst %0.1f clk_core cycles for the %s copies against the cycle model's %0d",
+               worst[kind], name[kind], model[kind]);
+      if (over[kind] > 0) begin
+        fail($sformatf("history copy rate: %0d of %0d packets of %s copies took over %0d clk_core cycles, the worst %0.1f",
+                       over[kind], build_flows, name[kind], bound[kind], worst[kind]));
+      end
+    end
+  endtask
+
   // Both resets together at the minimum length under random ingress
   task automatic run_both_reset();
     load_case(MAIN, "history");
@@ -1859,11 +1960,13 @@ module dcmp_tb;
       "window_rate":   run_window_rate();
       "contention":    run_contention();
       "engine_tie":    run_engine_tie();
+      "history_rate":  run_history_rate();
       "history": begin
         run_case(test_name);
         run_copy_rate();
         run_window_rate();
         run_contention();
+        run_history_rate();
       end
       "sameflow": begin
         run_case(test_name);
