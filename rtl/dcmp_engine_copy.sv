@@ -85,6 +85,7 @@ module dcmp_engine_copy
   logic [15:0] current_source;
   logic [15:0] current_end;
   logic [2:0]  current_history;
+  logic        current_share;
   logic [4:0]  current_index [4];
 
   // Window word under the last window access, kept across tokens
@@ -146,12 +147,14 @@ module dcmp_engine_copy
   logic [2:0]  token_error;
   logic [3:0]  token_length;
   logic [31:0] token_value;
+  logic        token_share;
 
   assign token_kind   = head_token[42:40];
   assign token_last   = head_token[39];
   assign token_error  = head_token[38:36];
   assign token_length = head_token[35:32];
   assign token_value  = head_token[31:0];
+  assign token_share  = (token_kind == KIND_FAR) && token_value[19];
 
   logic        view_valid;
   logic [2:0]  view_kind;
@@ -160,6 +163,7 @@ module dcmp_engine_copy
   logic [2:0]  view_error;
   logic [15:0] view_source;
   logic [2:0]  view_history;
+  logic        view_share;
   logic [4:0]  view_index [4];
 
   assign view_valid   = current_valid || head_valid;
@@ -169,6 +173,7 @@ module dcmp_engine_copy
   assign view_error   = current_valid ? current_error   : token_error;
   assign view_source  = current_valid ? current_source  : token_value[15:0];
   assign view_history = current_valid ? current_history : token_value[18:16];
+  assign view_share   = current_valid ? current_share   : token_share;
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -184,8 +189,6 @@ module dcmp_engine_copy
   // near token of the same distance, or a far token whose source starts
   // where the current one ends, adds its bytes to the copy in progress, so
   // the lanes stay full across nibbles (and across matches of one offset).
-  // Only the window part of a far copy is extended, because each token that
-  // reaches before the packet start has fetch rows of its own.
   logic same_near;
   logic same_far;
   logic extend;
@@ -193,7 +196,7 @@ module dcmp_engine_copy
   assign same_near = (current_kind == KIND_NEAR) && (token_kind == KIND_NEAR) &&
                      (head_index[0] == current_index[0]);
   assign same_far  = (current_kind == KIND_FAR) && (token_kind == KIND_FAR) &&
-                     !current_source[15] && (token_value[15:0] == current_end);
+                     (token_value[15:0] == current_end);
   assign extend    = current_valid && head_valid && !current_last && !current_left[4] &&
                      (same_near || same_far);
 
@@ -234,7 +237,8 @@ module dcmp_engine_copy
   assign history_lanes = !negative    ? 3'd0  :
                          !close_start ? count :
                          (to_start < count) ? to_start : count;
-  assign history_ends  = copy_done || (close_start && count >= to_start);
+  // A token marked as shared leaves its last row to the token after it
+  assign history_ends  = (copy_done && !view_share) || (close_start && count >= to_start);
   assign history_sum   = {1'b0, view_history} + {1'b0, history_lanes};
   assign history_need  = (history_lanes == '0) ? 2'd0 : (history_sum > 4'd8) ? 2'd2 : 2'd1;
   assign history_pops  = (history_lanes == '0) ? 2'd0 :
@@ -393,10 +397,12 @@ module dcmp_engine_copy
       current_end   <= current_end + {12'd0, token_length};
       current_last  <= token_last;
       current_error <= token_error;
+      current_share <= token_share;
     end else if (issue && !final_op) begin
       current_left  <= left_after;
       current_last  <= view_last;
       current_error <= view_error;
+      current_share <= view_share;
       if (!current_valid) begin
         current_end <= token_value[15:0] + {12'd0, token_length};
       end

@@ -366,6 +366,15 @@ module dcmp_engine_parser
   assign over_limit    = (match_length > space);
   assign kept_length   = over_limit ? space[3:0] : raw_length;
 
+  // A far token that follows one of the same offset, both before the packet
+  // start, goes on in the row where the one before it ended. That row is
+  // fetched once, and the token before it keeps it in the stream (bit 19).
+  logic        chain_valid;
+  logic [10:0] chain_offset;
+  logic        chained;
+
+  assign chained = chain_valid && (raw_offset == chain_offset);
+
   logic        event_end;
   logic [2:0]  event_error;
   logic        event_data;
@@ -454,6 +463,9 @@ module dcmp_engine_parser
       token_push_data = {KIND_CONTROL, 1'b1, control_error_of(raw_value[7:0]), 4'd0, raw_value};
     end else if (event_data) begin
       token_push = pend_valid;
+      if (event_job && chained) begin
+        token_push_data[19] = 1'b1;
+      end
     end else if (event_end) begin
       token_push = 1'b1;
       if (pend_valid) begin
@@ -475,6 +487,7 @@ module dcmp_engine_parser
       space        <= '0;
       slot         <= '0;
       flow         <= '0;
+      chain_valid  <= 1'b0;
     end else begin
       check_abort <= 1'b0;
       if (pend_flush) begin
@@ -492,7 +505,11 @@ module dcmp_engine_parser
       if (control_event) begin
         check_active <= 1'b0;
       end
+      if (raw_valid && raw_type == RAW_START) begin
+        chain_valid <= 1'b0;
+      end
       if (event_data) begin
+        chain_valid <= event_job;
         pend_valid <= 1'b1;
         pend_flush <= event_end;
         position   <= position + event_bytes;
@@ -511,7 +528,8 @@ module dcmp_engine_parser
 
   always_ff @(posedge clk) begin
     if (event_data) begin
-      pend <= event_token;
+      pend         <= event_token;
+      chain_offset <= raw_offset;
     end
   end
 
@@ -536,6 +554,7 @@ module dcmp_engine_parser
   // ---------------------------------------------------------------------------
 
   logic        job_stage;
+  logic        job_chained;
   logic [3:0]  job_flow;
   logic [10:0] job_slot;
   logic [5:0]  job_length;
@@ -559,12 +578,14 @@ module dcmp_engine_parser
   always_ff @(posedge clk) begin
     if (start_event) begin
       job_stage    <= 1'b1;
+      job_chained  <= 1'b0;
       job_flow     <= start_flow;
       job_slot     <= preload_slot;
       job_length   <= 6'd32;
       job_distance <= 11'd32;
     end else if (event_job) begin
       job_stage    <= 1'b0;
+      job_chained  <= chained;
       job_flow     <= flow;
       job_slot     <= source_slot;
       job_length   <= {2'b00, kept_length};
@@ -574,11 +595,19 @@ module dcmp_engine_parser
 
   logic [5:0] job_bytes;
   logic [5:0] job_span;
+  logic       job_shared;
+  logic [7:0] job_row;
+  logic [5:0] job_rest;
 
-  assign job_bytes = (job_distance < {5'd0, job_length}) ? job_distance[5:0] : job_length;
-  assign job_span  = {3'd0, job_slot[2:0]} + job_bytes;
-  assign job_push  = job_valid;
-  assign job_data  = {job_stage, job_flow, job_slot[10:3], job_span};
+  assign job_bytes  = (job_distance < {5'd0, job_length}) ? job_distance[5:0] : job_length;
+  assign job_span   = {3'd0, job_slot[2:0]} + job_bytes;
+  assign job_shared = job_chained && (job_slot[2:0] != 3'd0);
+  assign job_row    = job_slot[10:3] + {7'd0, job_shared};
+  assign job_rest   = job_shared ? job_span - 6'd8 : job_span;
+
+  // A chained token that ends inside the shared row needs no fetch
+  assign job_push   = job_valid && !(job_shared && job_span <= 6'd8);
+  assign job_data   = {job_stage, job_flow, job_row, job_rest};
 
   // Stage is handed over without a fetch for a control packet or an empty history
   logic skip_pulse;
