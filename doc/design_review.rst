@@ -7,7 +7,7 @@ Kohat-DCMP Design Review
 
 The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it. A second review of the plan added three
-cases (rows 12 to 14). Rows 22 to 26 were found later by working cases
+cases (rows 12 to 14). Rows 22 to 27 were found later by working cases
 through the RTL and flow after their first layout, and the repairs were laid
 out again. Each row below gives the failing case, its severity, the
 fix that the specification now carries and the test or run that covers it.
@@ -277,3 +277,16 @@ requirement or not work, and medium where a requirement or budget was at risk.
        corner's extraction scaled as sign-off scales it.
      - the abstract stage's check for unannotated drivers; flat timing
        (scripts/flat_timing.tcl)
+   * - 27
+     - A long copy from the flow's history moved about 2.6 bytes per cycle:
+       each length nibble, and each following match of the same offset,
+       fetched the history row that it shared with the token before it and
+       began a copy of its own.
+     - high
+     - The parser marks a history token that a token of the same offset
+       follows, the copy unit keeps its last row for that token, whose
+       fetch starts at the next row, and the copy continues across tokens
+       in its history part too (specification section 5).
+     - history copy-rate phase of ``+test=history`` (a copy of 2,000 at
+       offset 2,047 and 100 copies of 16 at offset 1,900 on every flow,
+       553 cycles at most)

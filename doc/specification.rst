@@ -342,7 +342,7 @@ The testbench prints FIGURE egress_bytes_per_kcycle N with
 N = 1000 (B - B16) / (T - T16). B is the output byte count of all packets and
 B16 that of the warm-up packets (85,873 and 13,132). T is the clk_core cycle
 in which the last beat of the last packet leaves the egress and T16 the cycle
-of the last beat of packet 16. The RTL gives 6,494 on the workload.
+of the last beat of packet 16. The RTL gives 6,444 on the workload.
 
 The two budgets follow from the reference model. An engine needs 1.5 output
 bytes per cycle for 6 bytes per cycle at the egress. The cycle model charges
@@ -366,12 +366,22 @@ return of its reservation, since a long copy completes a history row every
 second issue. The nibble tokens of a long match, and a following match of the
 same offset, continue the copy in progress, and the window word under the
 last access is kept across tokens, so a nibble costs no window read of its
-own. A far-strip write is credited as fast as a near-strip one (section 3.2).
+own. In the history part of a copy the parser marks a token that a token of
+the same offset follows, so the copy unit keeps its last history row for the
+next token, and the next token's fetch starts at the row after it. Each
+history row is therefore fetched once for a run of such tokens. A far-strip
+write is credited as fast as a near-strip one (section 3.2).
 The testbench's copy-rate phase (history run) sends one packet on each flow
 in turn, 8 literals and a copy of 12,000 at offset 8, and takes 3,047 to
 3,052 clk_core cycles a packet from the first ingress beat to the last egress
 beat on either strip, against 3,022 by the cycle model (3.94 bytes per
-cycle).
+cycle). Its history copy-rate phase fills each flow's 2,048 history bytes and
+then sends two packets that read only the history: one copy of 2,000 at
+offset 2,047 takes 541 to 548 cycles, and 100 literals followed by 100
+copies of 16 at offset 1,900 take 542 to 551, against 521 by the cycle
+model. From its first to its last egress beat the long copy moves 4 bytes
+per cycle. The rest is latency that the model leaves out, so the phase
+allows the model plus 32 cycles.
 
 The ingress writes 4 bytes per cycle into one engine, so 6 output bytes per
 cycle need 6 / R input bytes per cycle at a compression ratio R. At R = 3.19
@@ -392,20 +402,21 @@ COPY_LANES   Ticket rule, any engine     In-flight flow to its own engine
 The lowest compression ratio at which 6,000 holds at COPY_LANES = 4 was found
 by mixing random bytes into the corpus. In the cycle model it is about 2.1
 with any engine and about 2.0 when a packet whose flow is in flight is placed
-on the engine that holds the flow's latest packet. The RTL needs more. The
-testbench's sweep (``make ratio-sweep``, seed 1) gives the figures below.
+on the engine that holds the flow's latest packet. The RTL needs a little
+more. The testbench's sweep (``make ratio-sweep``, seed 1) gives the figures
+below.
 
 =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 Ratio  3.19   3.02   2.75   2.71   2.69   2.54   2.49   2.36   2.20   1.94
 =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-Bytes  6,494  6,500  5,946  6,089  6,244  6,070  5,986  5,768  5,661  5,216
+Bytes  6,444  6,993  6,389  6,399  6,487  6,220  6,217  6,021  5,702  5,384
 =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
-The trend crosses 6,000 at a ratio of about 2.5, but mixes of one ratio
-scatter by about 300, so single mixes fail from 2.75 down (two other seeds of
-the unmixed corpus give 5,915 at 2.84 and 6,892 at 3.02). The workload ratio
-of 3.19 is above these. The gap between the RTL and the cycle model was not
-traced.
+Every mix down to a ratio of 2.33 (6,007, between the 2.36 and 2.20 points)
+meets 6,000, and the mix at 2.20 misses it, so 6,000 holds down to a ratio of
+about 2.3. Mixes of nearby ratios scatter by a few hundred bytes per 1,000
+cycles (6,444 at 3.19 against 6,993 at 3.02). The gap between the RTL and the
+cycle model was not traced.
 
 In the cycle model, five other seeds of the same workload (ratios 2.7 to 3.0) give 6,440 to 7,300
 with any engine and 6,900 to 7,470 with the flow's own engine. A packet held

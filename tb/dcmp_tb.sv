@@ -71,7 +71,9 @@ module dcmp_tb;
   // 2,000 at offset 2,047, then 100 literals and 100 copies of 16 at offset
   // 1,900, so every copied byte comes from before the packet start. Each is
   // charged as the copy rate above plus 7 cycles for the first past-start
-  // fetch, with the same 4%.
+  // fetch. The 4% of the long phases is only 21 cycles here, less than the
+  // ingress, reorder, drain and egress latency that the model leaves out
+  // (25 to 30 cycles in the copy-rate phase), so the bound adds a fixed 32.
   localparam int  HISTORY_LENGTH       = 2048;
   localparam int  HISTORY_FETCH_CYCLES = 7;
   localparam int  HISTORY_LONG_OFFSET  = 2047;
@@ -83,6 +85,7 @@ module dcmp_tb;
   localparam int  HISTORY_LONG_MODEL   = (HISTORY_LONG + COPY_LANES - 1) / COPY_LANES + 14 + HISTORY_FETCH_CYCLES;
   localparam int  HISTORY_SHORT_MODEL  = HISTORY_LITERALS + HISTORY_REPEATS * ((HISTORY_SHORT + COPY_LANES - 1) / COPY_LANES) +
                                          14 + HISTORY_FETCH_CYCLES;
+  localparam int  HISTORY_LATENCY      = 32;
 
   // The fill is 251 literals repeated. 251 is prime, so a history row read
   // from any wrong row of the ring changes the output.
@@ -1840,7 +1843,7 @@ module dcmp_tb;
     name[0] = "long";
     name[1] = "short";
     for (int kind = 0; kind < 2; kind++) begin
-      bound[kind] = (model[kind] * 104 + 99) / 100;
+      bound[kind] = model[kind] + HISTORY_LATENCY;
       worst[kind] = 0.0;
       over[kind] = 0;
     end

@@ -20,25 +20,30 @@ runs/pictures/dcmp_engine_routed.png.
 
 ## Status
 
-The block is not signed off. The engine of the present RTL is signed off
-on its own; the top of the present RTL has not been routed, so no layout
-of it has been through the top's ECO stage or the top's sign-off.
+The block is not signed off, and no level is: the requirements call a
+design signed off when one `make signoff` run gives SIGNOFF PASS at every
+level and the project's own checks pass on the same run, layer RC and stage
+margins included. No such run exists for the present RTL.
 
 The RTL of both levels was repaired after its first full sign-off: a match
 with a bad offset whose length field the data cuts now ends with code 2, a
 long copy moves 4 bytes per cycle on either history strip, and with every
-engine busy a packet goes to the engine with the fewest input words. The
-engine's timing views are now written on each corner's scaled extraction
-(the earlier views carried no wire parasitics), and the top's floorplan
-rules can be read. The layout work of the present RTL stands as follows.
+engine busy a packet goes to the engine with the fewest input words. A copy
+from the flow's history now fetches each history row once and continues
+across length nibbles and matches of the same offset (commit bb30ce9), so
+it too runs at the cycle model's rate. The engine's timing views are
+written on each corner's scaled extraction, and the top's floorplan rules
+can be read. The layout work stands as follows.
 
-- The engine is signed off on its own. engine-route-8 (commit daa3c72)
-  ends its whole sign-off in SIGNOFF PASS with 27 checks (setup +0.049 ns,
-  hold +0.042 ns, mutants 30 of 30 and 20 of 20), and its own checks pass
-  (scan shift, clock slew, SRAM clock lead, floorplan rules, stage
-  margins), except the layer-RC correlation (2 paths over 10% at
-  placement and at global route). The run with `--record` renewed the
-  engine's rows of runs/signoff.csv.
+- engine-route-8 (commit daa3c72) holds the engine RTL before commit
+  bb30ce9, so it is not the present engine. It passed the sign-off
+  command (SIGNOFF PASS, 27 checks, setup +0.049 ns, hold +0.042 ns,
+  mutants 30 of 30 and 20 of 20) and its own checks (scan shift, clock
+  slew, SRAM clock lead, floorplan rules, stage margins), except the
+  layer-RC correlation (2 port paths over 10% at placement and at global
+  route), and its starting utilization of 58.4% is over the 54% target.
+  Its run with `--record` renewed the engine's rows of runs/signoff.csv.
+  The engine of the present RTL is being laid out again.
 - The top of the present RTL reaches global routing with its timing
   nearly met, but global routing does not yet clear its overflow.
   top-route-15 (commit dcb3266, engine-route-8 inside): the placement's
@@ -46,18 +51,13 @@ rules can be read. The layout work of the present RTL stands as follows.
   (-0.23 ns read in a session of its own, on far write head bits);
   global routing held 6,859 and 6,637 overflow at its 10th and 20th
   extra iterations, in the north history strip and the south channel, and
-  the run was stopped (run record top-route-15). Two flow faults
-  were found and mended on the way (run records top-route-13 to 15): the
-  setup repairs built strings of up to 24 size-1 rebuffer cells on the
-  worst paths, and the far write heads' load selects stayed where global
-  placement put them, so each of their bits crossed a column three times.
-  No detailed routing, ECO round, patch, top sign-off, flat timing,
-  antenna, TopMetal2 or hand-off has run on the present RTL.
+  the run was stopped (run record top-route-15). No detailed routing, ECO
+  round, patch, top sign-off, flat timing, antenna, TopMetal2 or hand-off
+  has run on the present RTL.
 - The testbench on RTL passes at both levels (12 runs, coverage 100%,
-  mutants 26 of 30 and 18 of 20 at the top), with new checks for the
-  three repairs and a fetch latency bench: `make ci` at commit f501200
-  passed in 25 minutes, and `.ci/run` with an empty HOME in a fresh clone
-  at commit 8433309 (same RTL and tests) passed in 20 minutes.
+  mutants 26 of 30 and 18 of 20 at the top at commit f501200), with checks
+  for the repairs and a fetch latency bench. `.ci/run` with an empty HOME
+  in a fresh clone at commit 8433309 passed in 20 minutes.
 
 The top's figures in runs/signoff.csv are still those of top-route-11.
 
@@ -73,14 +73,15 @@ it is not the design.
 
 | Target | Specification | Measured, present RTL | Run, commit | top-route-11 |
 |---|---|---|---|---|
-| Throughput, workload | 6,000 bytes per 1,000 clk_core cycles | 6,494 (bench on RTL; the gate-level runs of engine-route-8 pass) | engine-route-8; RTL of commit 1122e68 | 6,312 |
-| Lowest compression ratio for 6,000 | 2.0 to 2.1 by the cycle model | about 2.5 by trend, single mixes fail from 2.75 (`make ratio-sweep`) | RTL commit 42fdaa3 | . |
+| Throughput, workload | 6,000 bytes per 1,000 clk_core cycles | 6,444 (bench on RTL) | RTL of commit bb30ce9 | 6,312 |
+| Lowest compression ratio for 6,000 | 2.0 to 2.1 by the cycle model | about 2.3: every mix down to 2.33 meets it, 2.20 misses (`make ratio-sweep`) | RTL of commit bb30ce9 | . |
 | Copy rate, 12,000-byte copy | ceil(length / 4) cycles a match | 3,047 to 3,052 cycles a packet on either strip (3.94 bytes per cycle), against 3,022 by the cycle model | bench, history run | 3,839 and 4,517 to 4,527 |
+| Copy rate from the history | ceil(length / 4) cycles a match, 7 for the first past-start fetch | 541 to 548 cycles for a copy of 2,000 at offset 2,047 and 542 to 551 for 100 literals and 100 copies of 16 at offset 1,900, against 521 by the cycle model (4 bytes per cycle from first to last egress beat) | bench, history run, RTL of commit bb30ce9 | not measured (about 775 on the RTL before bb30ce9) |
 | History fetch, uncontended | 7 cycles | 5 cycles from hreq_ to hrsp_, 7 with the engine's registers, on all 16 engine and strip pairs | `make fetch-latency`, commit 29a5583 | not in the repository |
 | COPY_LANES | 4 planned, 2 to 4 accepted | 4 |  | 4 |
 | Engine cells | 17,000 (ceiling 34,000) | 26,477 synthesized | engine-route-8 | 24,821 |
 | Top cells, own logic | 14,000 (ceiling 28,000) | 41,794 synthesized, 34,773 without buffers, 11,176 flip-flops; over (pending row top_cells) | top-route-12 to 15 | 40,109 and 33,550 |
-| Engine sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | engine-route-8 | SIGNOFF PASS (engine-route-5) |
+| Engine sign-off | SIGNOFF PASS | sign-off command SIGNOFF PASS, 27 checks, on the RTL before commit bb30ce9; not signed off (layer RC, utilization) | engine-route-8 | SIGNOFF PASS (engine-route-5) |
 | Engine setup, slow corner | 0 or better | +0.049 ns | engine-route-8 | +0.252 ns |
 | Engine hold, fast corner | 0 or better | +0.042 ns | engine-route-8 | +0.041 ns |
 | Engine DRC, LVS | clean | 0 and clean | engine-route-8 | 0 and clean |
@@ -138,9 +139,9 @@ Each miss of a project check stands in signoff/pending with its figure.
 - The flow's final report reads the engine's setup 0.2 to 0.4 ns better
   than sign-off (engine-route-7 and -8); the engine's setup repair
   therefore aims 0.25 ns over zero, which left +0.049 ns.
-- The workload figure of the RTL stays over 6,000 only down to a
-  compression ratio of about 2.5, where the cycle model of specification
-  section 5 gives about 2.1. The gap was not traced.
+- The workload figure of the RTL stays over 6,000 down to a compression
+  ratio of about 2.3, where the cycle model of specification section 5
+  gives about 2.1. The gap was not traced.
 - Mutant survivors at the top that no test at the ports catches, each with
   its reason in the commit message of the test work (727ac08): the copy
   pointer compare of an engine, one fetch queue entry's clock gate, the
