@@ -3,14 +3,16 @@
 # ============================================================================
 
 # Detailed routing is most of a top's run, and a crowded Metal2 slows it.
-# The top keeps more of Metal2 free for pin access, and lets the long wires
-# take Metal4 and Metal5, which used 22% and 21% of their tracks on the
-# first global route (run top-route-1). This replaces the technology
-# set-up's flat 0.3. Metal3 stays at 0.3: the channels' east-west wires
-# need it, and at 0.5 the channels' middle overflowed by 9,900 horizontal
-# tracks after ten passes, against 1,600 at 0.3 (run top-route-2). The
-# values are GRT_LAYER_ADJUSTMENTS in config.mk, which the project's
-# timing checks read too.
+# The top keeps more of Metal2 free for pin access and derates the other
+# layers less than the technology set-up's flat 0.3. The south channel
+# carries every head, return and request bus of the south history strip,
+# and about 1,170 nets with every pin south of the engines crossed it at
+# x = 1,500 um in top-route-15, more than its horizontal tracks at 0.3 on
+# Metal3 and 0.15 on Metal5. That run's global routing held 6,637 overflow
+# (5,208 horizontal) after 20 extra iterations. On its tree, Metal3 at 0.15
+# and Metal4 and Metal5 at 0.1 routed with no overflow after 24, with 44%
+# and 32% of Metal3 and Metal5 in use. The values are GRT_LAYER_ADJUSTMENTS
+# in config.mk, which the project's timing checks read too.
 foreach entry $::env(GRT_LAYER_ADJUSTMENTS) {
   lassign [split $entry :] layer adjustment
   set_global_routing_layer_adjustment $layer $adjustment
