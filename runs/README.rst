@@ -520,6 +520,16 @@ a run reaches global and detailed routing.
      - .
      - 41,794 synthesized cells
 
+   * - engine-route-9
+     - bb30ce9 (history copies fetch each row once and continue across tokens)
+     - GDS, whole sign-off: SIGNOFF PASS (27) in a --record run; own checks pass but layer RC (5 and 4 paths over 10%)
+     - +0.528 (sign-off; flow's final report +0.32)
+     - 0
+     - +0.040 (sign-off, fast)
+     - 0
+     - 0 (sign-off DRC 0)
+     - 513,880 um2 of cells
+
 2. Records
 ==========
 
@@ -752,6 +762,10 @@ engine-route-8.rst
   Buffers at slow SRAM inputs and a setup repair margin: the engine of the
   repaired RTL signs off (SIGNOFF PASS); layer RC still misses on 2 port
   paths.
+
+engine-route-9.rst
+  The engine of the history copy-rate repair: SIGNOFF PASS with setup
+  +0.528 ns; layer RC misses on 5 and 4 port paths.
 
 top-route-12.rst
   The first top of the repaired RTL, stopped in global routing: the tree's

@@ -35,15 +35,14 @@ it too runs at the cycle model's rate. The engine's timing views are
 written on each corner's scaled extraction, and the top's floorplan rules
 can be read. The layout work stands as follows.
 
-- engine-route-8 (commit daa3c72) holds the engine RTL before commit
-  bb30ce9, so it is not the present engine. It passed the sign-off
-  command (SIGNOFF PASS, 27 checks, setup +0.049 ns, hold +0.042 ns,
-  mutants 30 of 30 and 20 of 20) and its own checks (scan shift, clock
-  slew, SRAM clock lead, floorplan rules, stage margins), except the
-  layer-RC correlation (2 port paths over 10% at placement and at global
-  route), and its starting utilization of 58.4% is over the 54% target.
-  Its run with `--record` renewed the engine's rows of runs/signoff.csv.
-  The engine of the present RTL is being laid out again.
+- The engine of the present RTL is engine-route-9 (commit bb30ce9). It
+  passes the sign-off command (SIGNOFF PASS, 27 checks, setup +0.528 ns,
+  hold +0.040 ns, mutants 30 of 30 and 20 of 20) and its own checks (scan
+  shift, clock slew, SRAM clock lead, floorplan rules, stage margins),
+  except the layer-RC correlation (5 and 4 port paths over 10% at
+  placement and at global route). Its floorplan stage reports 58.6%
+  effective utilization against the 54% target. Its run with `--record`
+  renewed the engine's rows of runs/signoff.csv.
 - The top of the present RTL reaches global routing with its timing
   nearly met, but global routing does not yet clear its overflow.
   top-route-15 (commit dcb3266, engine-route-8 inside): the placement's
@@ -79,28 +78,28 @@ it is not the design.
 | Copy rate from the history | ceil(length / 4) cycles a match, 7 for the first past-start fetch | 541 to 548 cycles for a copy of 2,000 at offset 2,047 and 542 to 551 for 100 literals and 100 copies of 16 at offset 1,900, against 521 by the cycle model (4 bytes per cycle from first to last egress beat) | bench, history run, RTL of commit bb30ce9 | not measured (about 775 on the RTL before bb30ce9) |
 | History fetch, uncontended | 7 cycles | 5 cycles from hreq_ to hrsp_, 7 with the engine's registers, on all 16 engine and strip pairs | `make fetch-latency`, commit 29a5583 | not in the repository |
 | COPY_LANES | 4 planned, 2 to 4 accepted | 4 |  | 4 |
-| Engine cells | 17,000 (ceiling 34,000) | 26,477 synthesized | engine-route-8 | 24,821 |
+| Engine cells | 17,000 (ceiling 34,000) | 26,524 synthesized | engine-route-9 | 24,821 |
 | Top cells, own logic | 14,000 (ceiling 28,000) | 41,794 synthesized, 34,773 without buffers, 11,176 flip-flops; over (pending row top_cells) | top-route-12 to 15 | 40,109 and 33,550 |
-| Engine sign-off | SIGNOFF PASS | sign-off command SIGNOFF PASS, 27 checks, on the RTL before commit bb30ce9; not signed off (layer RC, utilization) | engine-route-8 | SIGNOFF PASS (engine-route-5) |
-| Engine setup, slow corner | 0 or better | +0.049 ns | engine-route-8 | +0.252 ns |
-| Engine hold, fast corner | 0 or better | +0.042 ns | engine-route-8 | +0.041 ns |
-| Engine DRC, LVS | clean | 0 and clean | engine-route-8 | 0 and clean |
-| Engine IR drop | 1.5% share of 3% | 0.05% VDD, 0.04% VSS | engine-route-8 | 0.029% and 0.035% |
-| Engine power, workload |  | 38.6 mW | engine-route-8 | 35.7 mW |
-| SRAM clock lead, engine | 0.8 to 1.0 ns, slew under 0.2 ns | 0.885 and 0.981 ns, slew 0.047 ns | engine-route-8 | 0.886 to 0.916 ns |
-| Engine stage margins | every endpoint that meets a stage with its margin passes | held at placement, after the tree and at global route (8,551 endpoints) | engine-route-8 | held |
-| Engine layer RC | 3% mean, 10% worst | 2.48% (placement) and 2.96% (global route) mean absolute error, 2 paths over 10% at each, worst -16.15% and -15.43% (port paths: scan_in[1] and hreq_row[7]); not met | engine-route-8 | 1.86% and 2.12%, 7 and 11 paths over 10% |
-| Engine starting utilization | 54% | 58.4% (the floorplan's effective utilization; 56.5% by the same measure before the repairs); not met (pending row engine_utilization) | engine-route-8 | 54.6% at placement (engine-place-1) |
+| Engine sign-off | SIGNOFF PASS | sign-off command SIGNOFF PASS, 27 checks; not signed off (layer RC, utilization) | engine-route-9 | SIGNOFF PASS (engine-route-5) |
+| Engine setup, slow corner | 0 or better | +0.528 ns | engine-route-9 | +0.252 ns |
+| Engine hold, fast corner | 0 or better | +0.040 ns | engine-route-9 | +0.041 ns |
+| Engine DRC, LVS | clean | 0 and clean | engine-route-9 | 0 and clean |
+| Engine IR drop | 1.5% share of 3% | 0.048% VDD, 0.042% VSS | engine-route-9 | 0.029% and 0.035% |
+| Engine power, workload |  | 39.0 mW | engine-route-9 | 35.7 mW |
+| SRAM clock lead, engine | 0.8 to 1.0 ns, slew under 0.2 ns | 0.944 ns on both window ports, slew 0.047 ns | engine-route-9 | 0.886 to 0.916 ns |
+| Engine stage margins | every endpoint that meets a stage with its margin passes | held at placement, after the tree and at global route (8,580 endpoints) | engine-route-9 | held |
+| Engine layer RC | 3% mean, 10% worst | 1.56% (placement) and 2.53% (global route) mean absolute error, 5 and 4 paths over 10%, worst +25.01% and +23.51% (the hreq_valid output port path); not met | engine-route-9 | 1.86% and 2.12%, 7 and 11 paths over 10% |
+| Engine starting utilization | 54% | 58.6% by the floorplan stage, 56.5% by the floorplan rules' measure (within their 3%); pending row engine_utilization | engine-route-9 | 54.6% at placement (engine-place-1) |
 | Top sign-off | SIGNOFF PASS | not run |  | SIGNOFF PASS, 29 checks |
 | Top setup and hold | 0 or better | not measured after routing; after the tree -0.138 ns setup by the repair's count (9 endpoints), -0.23 ns read in a session of its own | top-route-15 | +0.289 and +0.075 ns |
-| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.57 ns (flow report); top -0.478 ns clk_core after the placement's repair (83 endpoints), over the limit | engine-route-8, top-route-15 | top -0.030 ns |
+| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.31 ns (flow report); top -0.478 ns clk_core after the placement's repair (83 endpoints), over the limit | engine-route-9, top-route-15 | top -0.030 ns |
 | Top DRC, LVS, IR, power | clean, 1.5% share | not run |  | 0, clean, 0.103%, 230.6 mW |
 | Flat timing, antenna, TopMetal2, clock slew at the top | 0 or better, clean | not run |  | pass, except the SRAM clock lead of one reorder bank (1.007 ns) |
 | Top layer RC, stage margins | 3% mean, 10% worst; margins held | not run |  | 1.88% and 2.21%, 9 and 39 paths over 10%; held |
 | Outlines | engine about 1,300 x 780 um, top about 1.6:1 | engine 1,344.96 x 808.92 um, top 4,436.64 x 2,710.26 um (1.64:1), keep-out 542.40 um square | flow/*/config.mk | same |
 | Floorplan rules of the placed top | pins west, east and south, supply pins on TopMetal2 | not run on the present RTL; pass on a top of the RTL before the repairs placed in a scratch build (scripts/check_floorplan.py of commit a2991fe) | | could not run |
-| Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-8, `make ci` at f501200 | 100% and 100% |
-| Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 18 | engine-route-8, `make ci` at f501200 | 30 and 20; 26 and 17 |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-9, `make ci` at f501200 | 100% and 100% |
+| Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 18 | engine-route-9, `make ci` at f501200 | 30 and 20; 26 and 17 |
 
 ## Open
 
@@ -126,11 +125,11 @@ Each miss of a project check stands in signoff/pending with its figure.
   arbiters (top-place-12). A copy of the slot at each head would keep
   that path in one channel; it is a change of the RTL and was not made.
 - top_cells, the top's cell count: 34,773 without buffers against 28,000.
-- engine_utilization: the engine's floorplan reads 58.4% effective
-  utilization against the 54% start of requirement 7 (56.5% by the same
-  measure before the repairs), since the copy-rate repair added about
-  1,650 cells in the same outline.
-- layer_rc, the correlation of layer RC: engine-route-8 has 2.48% and 2.96% mean absolute error with 2 port paths over 10% at each stage (worst -16.15%). The top of the present
+- engine_utilization: the engine's floorplan stage reads 58.6% effective
+  utilization against the 54% start of requirement 7, since the copy-rate
+  repairs added about 1,700 cells in the same outline. The floorplan
+  rules' measure, without synthesis buffers, reads 56.5%.
+- layer_rc, the correlation of layer RC: engine-route-9 has 1.56% and 2.53% mean absolute error with 5 and 4 port paths over 10% (worst +25.01%, the hreq_valid output). The top of the present
   RTL has not been correlated. On top-route-11 it read 1.88% and 2.21%
   mean absolute error with 9 and 39 paths over 10%.
 - sram_clock_lead: measured only on top-route-11 (1.007 ns for reorder bank
