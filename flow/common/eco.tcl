@@ -132,7 +132,15 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] "[[$inst getMaster] getName] $x $y"
 }
 
-global_route -start_incremental
+# The incremental global route serves the modes that keep wires. With
+# ECO_ROUTE = flow every wire goes anyway, and the round is routed globally
+# afresh (step 5): on top-route-16, whose first round took out 2,706
+# buffers and put in 384 repeaters, the incremental route ended in a
+# segmentation fault (grt::GlobalRouter::updateDirtyRoutes) after 3,362
+# nets had lost their wires
+if {$route ne "flow"} {
+  global_route -start_incremental
+}
 
 # ----------------------------------------------------------------------------
 # 1. Far clock loads
@@ -548,7 +556,9 @@ foreach net [$block getNets] {
   incr count
 }
 utl::info FLW 940 "ECO reroutes $count nets."
-global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) 7_eco_congestion.rpt]
+if {$route ne "flow"} {
+  global_route -end_incremental -congestion_report_file [file join $::env(REPORTS_DIR) 7_eco_congestion.rpt]
+}
 
 # ECO_ROUTE = held: the touched nets alone are routed, with every other wire
 # held where it is (eco_held_route.py and eco_held_merge.py, run after this
@@ -596,6 +606,10 @@ if {$route eq "flow"} {
     }
   }
   utl::info FLW 939 "ECO leaves the wires of $count nets to the flow's detailed routing."
+  # Global routing of every net as the flow's global routing stage does it
+  # (GLOBAL_ROUTE_ARGS, and the layer adjustments set above)
+  global_route -congestion_report_file [file join $::env(REPORTS_DIR) 7_eco_congestion.rpt] \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
   orfs_write_db $results/5_1_grt.odb
   orfs_write_sdc $results/5_1_grt.sdc
   eco_sdc_without_net_loads $results/5_1_grt.sdc $results/5_1_grt.sdc

@@ -1,0 +1,114 @@
+==============
+top-route-16
+==============
+
+1. Run
+======
+
+The top of commit de4c1df with engine-route-9 inside: the history
+copy-rate repair of the engine (bb30ce9), the placement's setup repair
+without its buffering move (8bb442d) and the global-route derating of
+Metal3 at 0.15 and Metal4 and Metal5 at 0.1 (de4c1df). ``make
+eco-dcmp_top`` in the clone of top-route-15, from synthesis (the engine's
+views had changed), top on 8 threads and routing on 14.
+
+2. Cause of top-route-15's overflow
+===================================
+
+The congestion reports of top-route-15 were read by region and by net, and
+the placed top was cut at x = 1,500 um. About 1,170 nets with every pin
+south of the engines (y under 560 um) cross that line. They are the four
+write heads' buses to the south arbiters, the bank data to the four
+strip return registers, the arbiters' own request logic (whose cells
+global placement spreads between their bank and the heads near the strip's
+middle), the dispatcher and the split and detoured engine buses. The
+channel is 320 um high, so at the old derating (Metal3 0.3, Metal5 0.15)
+it holds about 1,100 horizontal tracks. Of the 6,637 overflow, 1,800 came
+from one clock net of bank 0's arbiter that global routing had pushed
+into the gcells under bank 1's edge, with 200 of usage in each of 9 gcells
+of no capacity.
+
+On top-route-15's tree, with no other change, global routing alone gave
+the results below (scratch runs, two threads, no timing).
+
+=========================================  ==========================
+Derating, Metal2 / Metal3 / Metal4 / Metal5  Overflow
+=========================================  ==========================
+0.65 / 0.3 / 0.15 / 0.15 (top-route-15)      6,637 at the 20th iteration
+0.65 / 0.15 / 0.15 / 0.15                    not clear at the 28th, stopped
+0.5 / 0.15 / 0.1 / 0.1                       0 after 21 iterations
+0.65 / 0.15 / 0.1 / 0.1                      0 after 24 iterations
+=========================================  ==========================
+
+The last row keeps Metal2 free for pin access and was taken. The average
+use was 44% of Metal3 and 32% of Metal5.
+
+3. Placement, tree and global routing
+=====================================
+
+=======================================  ============  ============
+Figure                                   top-route-15  top-route-16
+=======================================  ============  ============
+synthesized cells                        41,794        41,794
+placement's setup repair, start          -4.025 ns     -3.671 ns
+placement's setup repair, end            -0.478 ns     -0.568 ns
+endpoints over zero at that end          83            24
+tree's repair, end (its own count)       -0.138 ns     -0.244 ns
+hold buffers after the tree              273           340
+global routing overflow                  6,637         0 (373 s)
+global route's repair_design             .             975 buffers, 678 nets
+global route's setup repair, start       .             -2.559 ns, 1,144
+global route's setup repair, end         .             -0.511 ns, 6
+global route's hold, end                 .             -0.064 ns, 1
+antenna diodes                           .             608
+=======================================  ============  ============
+
+The placement's repair without its buffering move ended 0.09 ns worse
+than top-route-15's but with 24 endpoints over zero against 83. The
+global route's repair found 601 slew and 185 fanout misses and read setup
+2.3 ns worse than the tree's estimate before its own repair. It ended on
+u_history.g_bank[4].u_arbiter.request_address[5] (-0.511 ns); the worst
+hold is a scan input (SCD) of engine 2's south return register.
+
+4. Detailed routing and finish
+==============================
+
+Detailed routing ended with no violation in 1 h 37 min on 14 threads:
+the first routing took 48 min (61,135 violations after the first pass,
+894 after the fourth, 0 after the 35th), and three rounds of antenna
+repair, each with its own detailed routing, took the rest (9 nets, then
+1, then 0). Wire: 13.25 m, 1,717 mm of it on Metal2; 668,611 vias.
+
+The finish stage's report (one extraction at nominal capacitance) gives
+setup -1.86 ns (TNS -57.2 ns) and 66% utilization by its own measure. The
+worst path runs from the far write register of engine 1's head 1 to
+u_history.g_bank[4].u_arbiter.request_address[5]: its last net, driven by
+a size-16 buffer from the placement's repair, carries 1.11 pF and takes
+1.62 ns, and two rebuffer nets on the way carry 0.76 and 0.46 pF. Long
+nets of this kind are what the ECO stage's repeaters are for.
+
+5. First ECO round
+==================
+
+The ECO stage read the routed top with corner-scaled extraction at setup
+-2.576 ns and hold +0.075 ns (slow), and setup +2.513 ns and hold
+-0.064 ns (fast). It put 384 repeaters on 271 nets over 1,800 um, thinned
+230 buffer strings of 4 or more (2,706 buffers out), repaired setup to
+-0.162 ns in its own estimate and hold with 183 buffers, and added 164
+diodes at the engine boundary. The incremental global route that followed
+(3,362 nets without wires) stopped the session with a segmentation fault
+in grt::GlobalRouter::updateDirtyRoutes. The flow's own global routing
+runs with -allow_congestion (GLOBAL_ROUTE_ARGS), the incremental one ran
+without it; the cause inside the router was not found.
+
+Since the top's rounds (ECO_ROUTE = flow) take out every wire and leave
+the detailed routing to the flow's own stage, the round now routes the
+whole top globally again, with GLOBAL_ROUTE_ARGS and the layer
+adjustments, instead of the incremental global route (eco.tcl). The
+round was started again on that change.
+
+6. Not run yet
+==============
+
+The remaining ECO rounds, the patch, the top's sign-off and the project's
+own checks of the routed top.
