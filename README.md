@@ -43,16 +43,17 @@ can be read. The layout work stands as follows.
   placement and at global route). Its floorplan stage reports 58.6%
   effective utilization against the 54% target. Its run with `--record`
   renewed the engine's rows of runs/signoff.csv.
-- The top of the present RTL reaches global routing with its timing
-  nearly met, but global routing does not yet clear its overflow.
-  top-route-15 (commit dcb3266, engine-route-8 inside): the placement's
-  repair ends at -0.478 ns and the tree's at -0.138 ns by its own count
-  (-0.23 ns read in a session of its own, on far write head bits);
-  global routing held 6,859 and 6,637 overflow at its 10th and 20th
-  extra iterations, in the north history strip and the south channel, and
-  the run was stopped (run record top-route-15). No detailed routing, ECO
-  round, patch, top sign-off, flat timing, antenna, TopMetal2 or hand-off
-  has run on the present RTL.
+- The top of the present RTL is routed but not yet repaired.
+  top-route-16 (commit de4c1df, engine-route-9 inside): with Metal3 to
+  Metal5 derated less, global routing ends with no overflow, its repair
+  at -0.511 ns setup (6 endpoints) and -0.064 ns hold (1); detailed
+  routing ends with no violation. The routed top reads -2.576 ns setup
+  and -0.064 ns hold on corner-scaled extraction, before the ECO rounds.
+  The first ECO round stopped in the router (a segmentation fault in the
+  incremental global route) and runs again with a full global route
+  (commit e67198f). No patch, top sign-off, flat timing, antenna,
+  TopMetal2 or hand-off has run on the present RTL (run record
+  top-route-16).
 - The testbench on RTL passes at both levels (12 runs, coverage 100%,
   mutants 26 of 30 and 18 of 20 at the top at commit f501200), with checks
   for the repairs and a fetch latency bench. `.ci/run` with an empty HOME
@@ -91,8 +92,8 @@ it is not the design.
 | Engine layer RC | 3% mean, 10% worst | 1.56% (placement) and 2.53% (global route) mean absolute error, 5 and 4 paths over 10%, worst +25.01% and +23.51% (the hreq_valid output port path); not met | engine-route-9 | 1.86% and 2.12%, 7 and 11 paths over 10% |
 | Engine starting utilization | 54% | 58.6% by the floorplan stage, 56.5% by the floorplan rules' measure (within their 3%); pending row engine_utilization | engine-route-9 | 54.6% at placement (engine-place-1) |
 | Top sign-off | SIGNOFF PASS | not run |  | SIGNOFF PASS, 29 checks |
-| Top setup and hold | 0 or better | not measured after routing; after the tree -0.138 ns setup by the repair's count (9 endpoints), -0.23 ns read in a session of its own | top-route-15 | +0.289 and +0.075 ns |
-| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.31 ns (flow report); top -0.478 ns clk_core after the placement's repair (83 endpoints), over the limit | engine-route-9, top-route-15 | top -0.030 ns |
+| Top setup and hold | 0 or better | routed, before the ECO rounds: -2.576 ns setup (slow) and -0.064 ns hold (fast) on corner-scaled extraction | top-route-16 | +0.289 and +0.075 ns |
+| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.31 ns (flow report); top -0.568 ns clk_core after the placement's repair (24 endpoints), over the limit | engine-route-9, top-route-16 | top -0.030 ns |
 | Top DRC, LVS, IR, power | clean, 1.5% share | not run |  | 0, clean, 0.103%, 230.6 mW |
 | Flat timing, antenna, TopMetal2, clock slew at the top | 0 or better, clean | not run |  | pass, except the SRAM clock lead of one reorder bank (1.007 ns) |
 | Top layer RC, stage margins | 3% mean, 10% worst; margins held | not run |  | 1.88% and 2.21%, 9 and 39 paths over 10%; held |
@@ -105,21 +106,14 @@ it is not the design.
 
 Each miss of a project check stands in signoff/pending with its figure.
 
-- The top of the present RTL: global routing of top-route-15 did not
-  converge (6,637 overflow at its 20th extra iteration), in the north
-  history strip between x = 1,000 and 1,500 um (bank arbiters' request
-  and read data) and in the south channel between x = 1,000 and 2,500 um
-  (split engine buses, detours, history responses, reorder data, the
-  write queues of the engines beside it). Why the present RTL needs more
-  there than top-route-11, which routed with no overflow, was not traced.
-  Global routing is to be cleared first; then detailed routing, the four ECO rounds, the
-  patch (which now picks SRAM clock pins, for the lead that failed on
-  top-route-11), the top's sign-off, the own checks and `make handoff`.
-  Until then no routed layout of the present RTL exists at the top.
-- The placement's setup repair still runs with its buffering move, which
-  built the rebuffer strings of top-route-12 and 13; they are taken out
-  before the repair after the tree, which runs without that move. The
-  placed top reads -0.478 ns, over the -0.43 ns of the specification.
+- The top of the present RTL: top-route-16 is routed with no violation
+  and reads -2.576 ns setup before the ECO rounds. The four ECO rounds
+  (each about two hours, most of it detailed routing), the patch (which
+  now picks SRAM clock pins, for the lead that failed on top-route-11),
+  the top's sign-off, the own checks and `make handoff` are to run.
+- The placed top reads -0.568 ns after the placement's repair (24
+  endpoints), over the -0.43 ns of the specification; the stage-margins
+  check has not judged it.
 - Each engine's commit slot, which both of its write heads read, stands in
   one channel, so the far head's valid crosses the die to the far strip's
   arbiters (top-place-12). A copy of the slot at each head would keep
