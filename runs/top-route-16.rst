@@ -107,7 +107,18 @@ whole top globally again, with GLOBAL_ROUTE_ARGS and the layer
 adjustments, instead of the incremental global route (eco.tcl). The
 round was started again on that change.
 
-6. Not run yet
+6. Floorplan rules of the placed top
+====================================
+
+``make check-floorplan-dcmp_top`` on the placed database
+(scripts/check_floorplan.py against flow/dcmp_top/floorplan_rules.toml):
+PASS on every rule. Starting utilization 58.4% (at most 75.0), placed
+64.0%; 16 macros on their edges and grid; no cell within 10 um of a
+macro; every signal port on its edge; the keep-out region empty; routing
+on Metal2 to Metal5 with the supply pins on TopMetal2; three scan chains
+of 5,518, 5,518 and 104.
+
+7. Not run yet
 ==============
 
 The remaining ECO rounds, the patch, the top's sign-off and the project's
