@@ -104,10 +104,73 @@ without it; the cause inside the router was not found.
 Since the top's rounds (ECO_ROUTE = flow) take out every wire and leave
 the detailed routing to the flow's own stage, the round now routes the
 whole top globally again, with GLOBAL_ROUTE_ARGS and the layer
-adjustments, instead of the incremental global route (eco.tcl). The
-round was started again on that change.
+adjustments, instead of the incremental global route (commit e67198f).
+The round was started again on that change, with the same edits as
+before. Its global routing ended with 7 overflow after 30 extra
+iterations (11 min 19 s), detailed routing with no violation in 1 h 15
+min (15 nets needed an antenna round), and the GDS was written.
 
-6. Floorplan rules of the placed top
+The routed round is worse, not better: the next round's extraction read
+setup -3.620 ns and hold +0.018 ns (slow), and hold -0.071 ns (fast); the
+finish report read -2.81 ns (TNS -255 ns) at nominal capacitance. The
+second round was started, planned -0.411 ns in its own estimate, and was
+stopped in its global routing once the cause below was found, since it
+reroutes every net the same way.
+
+6. Cause: detours of long nets in the global routing
+====================================================
+
+The worst paths of the routed first round run from the engines' write
+heads to the request registers of history bank 4's arbiter. Their
+largest wire delays (scratch script on the routed round with the
+corner-scaled slow extraction, 459 failing endpoints read) are single
+nets of 1.2 to 1.3 mm between pins, driven by size-16 buffers:
+
+=====================================  ==========  ===========  ========
+Net (driver to load)                   Pins apart  Wire delay   Extracted
+=====================================  ==========  ===========  ========
+net44210 (to request_data[46])         1,318 um    3.20 ns      1.42 pF, 4.3 kOhm
+net44218 (to request_data[54])         1,261 um    2.56 ns      1.12 pF, 4.7 kOhm
+net44225 (to request_data[61])         1,186 um    2.07 ns      0.99 pF, 4.2 kOhm
+net64765 (to place53073)               1,065 um    3.24 ns      1.36 pF, 4.4 kOhm
+=====================================  ==========  ===========  ========
+
+Their routes are five to six times the distance between their pins:
+net44210, whose pins lie at x = 1,227 and 2,545 um on y = 253 um, is
+routed from x = 399 to 3,579 um and down to y = 7 um, 6.1 mm in all
+(4.4 mm of it on Metal5). In the flow's own global routing the same net
+had a straight guide (x 1,224 to 2,549 um, y 209 to 259 um), but another,
+net43890 (to request_address[5], the flow's worst path), already ran 5.1
+mm of guide for pins 1,080 um apart.
+
+Global routing alone was then run again on two netlists (scratch
+sessions, two threads, the flow's settings and layer adjustments, slack
+from the corner-scaled slow extraction of the routed netlist); for the
+nets on failing paths whose pins lie over 200 um apart, the sum of their
+guide lengths was set against their pins' half perimeter:
+
+==========================================  ===========  ============  ===========
+Netlist                                     Guide/HPWL   Over 1.5 x    Over 2 x
+==========================================  ===========  ============  ===========
+flow's routed top (before the rounds)       1.48         340 nets      90 nets
+first round's result                        1.45         140 nets      40 nets
+first round, -critical_nets_percentage 10   1.45         140 nets      40 nets
+==========================================  ===========  ============  ===========
+
+The router's critical-net option changed nothing. Of the 340 detoured
+nets of the first row, 114 have every pin in the south channel, 82 in
+the north channel, 136 between them (the west and east columns and the
+engine gap) and 8 span both channels. So the detours are not made by the
+ECO's edits: each global routing of this placement sends a few hundred
+long nets round congested regions, and which nets it sends changes with
+each routing. A round repairs the nets that the last routing lengthened
+and the next routing lengthens others, so the rounds do not converge on
+this placement. The architecture plans about 760 wires across a
+channel's middle and sets the channels' final heights from the
+global-route congestion map; about 1,170 cross the south channel's
+middle now (section 2), and the detours reach the middle region too.
+
+7. Floorplan rules of the placed top
 ====================================
 
 ``make check-floorplan-dcmp_top`` on the placed database
@@ -118,7 +181,7 @@ macro; every signal port on its edge; the keep-out region empty; routing
 on Metal2 to Metal5 with the supply pins on TopMetal2; three scan chains
 of 5,518, 5,518 and 104.
 
-7. Not run yet
+8. Not run yet
 ==============
 
 The remaining ECO rounds, the patch, the top's sign-off and the project's

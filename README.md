@@ -10,13 +10,14 @@ banks and the asynchronous egress FIFO, 20 SRAM macros in all.
 
 ![Routed top](runs/pictures/dcmp_top_routed.png)
 
-The picture shows a routed top of the RTL before its last repairs (run
-top-route-11) without its fill cells (flow/dcmp_top/picture.py): engines in
-the middle, history banks in the north and south strips, reorder banks on
-the east edge and the fuse keep-out at the north-east corner. The floorplan
-of the present RTL is the same. The placed top is in
-runs/pictures/dcmp_top_placed.png and the routed engine in
-runs/pictures/dcmp_engine_routed.png.
+The picture shows the routed top of the present RTL after its first ECO
+round (run top-route-16), without its fill cells (flow/dcmp_top/picture.py
+on the round's routed database before fill): engines in the middle,
+history banks in the north and south strips with the channels' logic
+between them and the engines, reorder banks on the east edge and the fuse
+keep-out at the north-east corner. This layout misses setup by 3.6 ns
+(see Status). The placed top is in runs/pictures/dcmp_top_placed.png (run
+top-route-3) and the routed engine in runs/pictures/dcmp_engine_routed.png.
 
 ## Status
 
