@@ -44,17 +44,21 @@ can be read. The layout work stands as follows.
   placement and at global route). Its floorplan stage reports 58.6%
   effective utilization against the 54% target. Its run with `--record`
   renewed the engine's rows of runs/signoff.csv.
-- The top of the present RTL is routed but not yet repaired.
-  top-route-16 (commit de4c1df, engine-route-9 inside): with Metal3 to
-  Metal5 derated less, global routing ends with no overflow, its repair
-  at -0.511 ns setup (6 endpoints) and -0.064 ns hold (1); detailed
-  routing ends with no violation. The routed top reads -2.576 ns setup
-  and -0.064 ns hold on corner-scaled extraction, before the ECO rounds.
-  The first ECO round stopped in the router (a segmentation fault in the
-  incremental global route) and runs again with a full global route
-  (commit e67198f). No patch, top sign-off, flat timing, antenna,
-  TopMetal2 or hand-off has run on the present RTL (run record
-  top-route-16).
+- The top of the present RTL is routed but misses setup, and its ECO
+  rounds do not converge. top-route-16 (commit de4c1df, engine-route-9
+  inside): with Metal3 to Metal5 derated less, global routing ends with no
+  overflow and detailed routing with no violation; the routed top reads
+  -2.576 ns setup and -0.064 ns hold on corner-scaled extraction. The
+  first ECO round (with a whole global route, commit e67198f, after the
+  incremental one crashed) routed clean but read -3.620 ns. Each global
+  routing of this placement sends a few hundred long nets on failing paths
+  round congested regions (340 over 1.5 times their pins' spread on the
+  flow's netlist; 1.3 mm nets routed 6 mm long, 3.2 ns of wire), in both
+  channels and between them, and a round's new routing lengthens other
+  nets than the last (run record top-route-16, section 6). The fix is in
+  the floorplan (channel heights from the congestion map, as the
+  architecture plans); no patch, top sign-off on a closed layout, flat
+  timing or hand-off has run on the present RTL.
 - The testbench on RTL passes at both levels (12 runs, coverage 100%,
   mutants 26 of 30 and 18 of 20 at the top at commit f501200), with checks
   for the repairs and a fetch latency bench. `.ci/run` with an empty HOME
@@ -107,11 +111,14 @@ it is not the design.
 
 Each miss of a project check stands in signoff/pending with its figure.
 
-- The top of the present RTL: top-route-16 is routed with no violation
-  and reads -2.576 ns setup before the ECO rounds. The four ECO rounds
-  (each about two hours, most of it detailed routing), the patch (which
-  now picks SRAM clock pins, for the lead that failed on top-route-11),
-  the top's sign-off, the own checks and `make handoff` are to run.
+- The top of the present RTL: top-route-16's routings detour a few
+  hundred long failing nets round congested regions, and its ECO rounds
+  do not converge (-2.576 ns routed, -3.620 ns after the first round).
+  About 1,170 nets cross the south channel's middle, where the
+  architecture planned about 760 for its 320 um; its rule of 65% use
+  gives about 410 um. Taller channels (or less traffic across them), then
+  routing, the ECO rounds, the patch (which now picks SRAM clock pins),
+  the top's sign-off, the own checks and `make handoff` are to follow.
 - The placed top reads -0.568 ns after the placement's repair (24
   endpoints), over the -0.43 ns of the specification; the stage-margins
   check has not judged it.
