@@ -97,7 +97,7 @@ it is not the design.
 | Engine layer RC | 3% mean, 10% worst | 1.56% (placement) and 2.53% (global route) mean absolute error, 5 and 4 paths over 10%, worst +25.01% and +23.51% (the hreq_valid output port path); not met | engine-route-9 | 1.86% and 2.12%, 7 and 11 paths over 10% |
 | Engine starting utilization | 54% | 58.6% by the floorplan stage, 56.5% by the floorplan rules' measure (within their 3%); pending row engine_utilization | engine-route-9 | 54.6% at placement (engine-place-1) |
 | Top sign-off | SIGNOFF PASS | not run |  | SIGNOFF PASS, 29 checks |
-| Top setup and hold | 0 or better | routed, before the ECO rounds: -2.576 ns setup (slow) and -0.064 ns hold (fast) on corner-scaled extraction | top-route-16 | +0.289 and +0.075 ns |
+| Top setup and hold | 0 or better | routed: -2.576 ns setup (slow) and -0.064 ns hold (fast) on corner-scaled extraction before the ECO rounds, -3.620 and -0.071 ns after the first | top-route-16 | +0.289 and +0.075 ns |
 | Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.31 ns (flow report); top -0.568 ns clk_core after the placement's repair (24 endpoints), over the limit | engine-route-9, top-route-16 | top -0.030 ns |
 | Top DRC, LVS, IR, power | clean, 1.5% share | not run |  | 0, clean, 0.103%, 230.6 mW |
 | Flat timing, antenna, TopMetal2, clock slew at the top | 0 or better, clean | not run |  | pass, except the SRAM clock lead of one reorder bank (1.007 ns) |
