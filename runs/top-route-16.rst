@@ -181,8 +181,33 @@ macro; every signal port on its edge; the keep-out region empty; routing
 on Metal2 to Metal5 with the supply pins on TopMetal2; three scan chains
 of 5,518, 5,518 and 104.
 
-8. Not run yet
-==============
+8. Sign-off of the first round
+==============================
 
-The remaining ECO rounds, the patch, the top's sign-off and the project's
-own checks of the routed top.
+``signoff run signoff/dcmp_top.toml -j 4`` ran once on the first round's
+result, with no patch and without --record, so runs/signoff.csv was not
+renewed. It ended in SIGNOFF FAIL with 26 checks passed. The failed
+checks are listed below.
+
+==========  ==========================================================
+Check       Result
+==========  ==========================================================
+slack       setup -3.620 ns slow (456 of 24,379 endpoints, TNS -432.7 ns), -0.281 ns typical; hold -0.071 ns fast (25 endpoints, at u_drain.good_count[3] SCD), -0.005 ns typical
+electrical  245 pins over the slew limit at the slow corner, worst 6.133 ns at place53073/A
+clocks      clock slew 311.1 ps at the typical corner (u_history.g_bank[2].u_arbiter.write_wait[0], CLK)
+record      the top's rows of runs/signoff.csv differ from the run
+==========  ==========================================================
+
+Among the checks that passed are equivalence, crossings, gate-level
+simulation, antenna, LVS, routing, IR drop and power. The drc check's
+own line was not read before the build folder was lost with its
+machine, so its result is not given here. The kit's antenna deck in its
+stricter form (``make check-antenna``) passed on the first round's GDS.
+
+9. Not run
+==========
+
+The remaining ECO rounds and the patch on this placement, and the
+project's own checks of the routed top other than the floorplan rules and
+the strict antenna deck. The next top (taller channels) starts from an
+empty build folder.
