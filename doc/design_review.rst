@@ -56,7 +56,11 @@ requirement or not work, and medium where a requirement or budget was at risk.
      - first top global route and its congestion map (run top-route-1:
        the overflow lies at the engines' port edges, not at the channels'
        middle cut); top-route-3, top-route-4 and top-route-5 route with no
-       overflow, 41% of Metal3's tracks used in top-route-4
+       overflow, 41% of Metal3's tracks used in top-route-4; on the
+       present RTL (top-route-16) about 1,170 nets cross the south
+       channel's middle and global routing detoured a few hundred long
+       nets round the channels' middles, so top-route-17 raises the
+       channels to 404.46 um and 394.56 um
    * - 4
      - rst_egress_n falls just before a clk_core edge during a FIFO write.
        The write pointer and full flag change inside the drain's setup

@@ -5,7 +5,7 @@ Kohat-DCMP Integration Notes
 1. Block
 ========
 
-dcmp_top is a hard block of 4,436.64 x 2,710.26 um for the chip top. It
+dcmp_top is a hard block of 4,436.64 x 2,861.46 um for the chip top. It
 holds the four engines, 20 SRAM macros and the top's own logic, routed on
 Metal1 to Metal5 with a TopMetal1 and TopMetal2 supply grid. The GDS is
 complete, engines and SRAMs included, and carries no metal fill. The ports
@@ -52,7 +52,7 @@ South  Metal2    scan_en, scan_mode, scan_in and scan_out 0 to 9 near the west
                  end, scan_in[10] and scan_out[10] 200 um from the east end
 =====  ========  ===============================================================
 
-The north-east corner holds a square keep-out of 542.40 um for the chip's
+The north-east corner holds a square keep-out of 572.64 um for the chip's
 key fuse bank. It has no cells, no signal wires and no supply straps, and the
 abstract leaves it free on every layer. The rest of the die is obstructed on
 every layer from Metal1 to TopMetal2, so no chip wire crosses the block.

@@ -524,21 +524,23 @@ pins.
 -------
 
 The top's height follows from its rows: two history strips of 191.34 um, two
-channels of about 320 um, two engine rows of 808.92 um and the 40 um channel
-between them come to 2,680.5 um. Its width follows from its columns: the
+channels of about 396 um, two engine rows of 808.92 um and the 40 um channel
+between them come to 2,832.5 um. Its width follows from its columns: the
 west column of 409.92 um, two engine columns with the 39.84 um channel
 between them (2,729.76 um), the east vertical channel of 590.88 um and the
 reorder banks of 685.92 um come to 4,416.48 um. With margins the die is
-4,436.64 x 2,710.26 um (1.64:1). The west column was 259.92 um wide until the
+4,436.64 x 2,861.46 um (1.55:1). The west column was 259.92 um wide until the
 global route of top-route-2, which overflowed there at mid-height, where the
 column carries the far-strip wires of u_engine0 and u_engine2 (about 370),
 the dispatcher and its split buses. The fuse keep-out is a square of a fifth of
-the height, 542.40 um, at the north-east corner, with placement and routing
-blockages on every layer and no strap. The channel heights (328.86 um north,
-318.96 um south) were kept after the global routes of top-route-3 and
-top-route-4, which ended with no overflow and used 41% of Metal3 and 29%
-of Metal4. The channels between the engines are 39.84 um (between
-columns) and 37.80 um (between rows).
+the height, 572.64 um, at the north-east corner, with placement and routing
+blockages on every layer and no strap. The channels are 404.46 um (north)
+and 394.56 um (south) high. About 1,170 nets cross the south channel's
+middle, where the first estimate planned about 760, and global routing of
+the earlier 320 um channels sent a few hundred long nets round their
+congested middles (top-route-16), so the channels were raised to the
+height that 65% use of their horizontal tracks needs. The channels between
+the engines are 39.84 um (between columns) and 37.80 um (between rows).
 
 The top's grid has TopMetal2 straps of 6 um at a pitch of 50 um across the
 engines and banks, joined to the engines' TopMetal1, and vertical TopMetal1
@@ -557,5 +559,5 @@ routed database, are given below.
 Level         Die (um)                  Core (um)
 ============  ========================  ==================================
 dcmp_engine   1,344.96 x 808.92         4.80, 3.78 to 1,340.16, 805.14
-dcmp_top      4,436.64 x 2,710.26       10.08, 11.34 to 4,426.56, 2,698.92
+dcmp_top      4,436.64 x 2,861.46       10.08, 11.34 to 4,426.56, 2,850.12
 ============  ========================  ==================================

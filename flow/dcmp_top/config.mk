@@ -55,11 +55,11 @@ export CORNERS              = slow fast
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 1.64:1 outline from the engine abstract (1344.96 x 808.92 um), the history
-# banks, 320 um channels and a 400 um west column; the derivation is in the
+# 1.55:1 outline from the engine abstract (1344.96 x 808.92 um), the history
+# banks, 396 um channels and a 400 um west column; the derivation is in the
 # specification. The core lies on the 0.48 um site and 3.78 um row grid.
-export DIE_AREA             = 0 0 4436.64 2710.26
-export CORE_AREA            = 10.08 11.34 4426.56 2698.92
+export DIE_AREA             = 0 0 4436.64 2861.46
+export CORE_AREA            = 10.08 11.34 4426.56 2850.12
 export MACRO_PLACE_HALO     = 10 10
 export POST_FLOORPLAN_TCL   = $(TOP_DIR)/floorplan.tcl
 export IO_CONSTRAINTS       = $(TOP_DIR)/pins.tcl
@@ -85,11 +85,14 @@ export TNS_END_PERCENT       = 100
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export CLUSTER_TCL           = $(TOP_DIR)/cluster.tcl
 export FAR_REGISTERS_TCL     = $(TOP_DIR)/far_registers.tcl
-# The dispatcher's commit path in the west column (far_registers.tcl), a
-# buffer at each scan input and chains to far clock loads (post_cts.tcl):
+# The dispatcher's commit path in the west column (far_registers.tcl). With
+# the taller channels, global placement put the commit registers east of the
+# cluster and the flow table in the west column, and the tree's repair ended
+# at -1.304 ns on u_dispatch.update_length (top-route-17's first placement)
+export DISPATCH_TO_COLUMN    = 1
+# A buffer at each scan input and chains to far clock loads (post_cts.tcl):
 # written for the findings of top-route-5 and off, since the runs that took
 # them (top-route-7 and 8) did not clear global routing's overflow
-export DISPATCH_TO_COLUMN    = 0
 export SCAN_PORT_BUFFERS     = 0
 export CLOCK_REACH_UM        = 0
 # Rebuffer cells in series closer than this to the buffer that drives them

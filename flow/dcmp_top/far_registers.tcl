@@ -169,8 +169,8 @@ foreach entry $plan {
 # the dispatcher's flow table in the west column; the engines' commit
 # outputs, which are registered, then have the whole cycle to reach them.
 # The order registers (u_dispatch.order_*) feed the reorder on the east side
-# and stay where they are. DISPATCH_TO_COLUMN = 1 turns the move on; it is
-# off, since the commit nets and the moved cells then crowded the west
+# and stay where they are. DISPATCH_TO_COLUMN = 1 turns the move on. With
+# the 320 um channels the commit nets and the moved cells crowded the west
 # column's middle, and global routing kept its overflow there and in the
 # south channel (run top-route-8).
 if {$::env(DISPATCH_TO_COLUMN)} {

@@ -1,0 +1,56 @@
+==============
+top-route-17
+==============
+
+1. Run
+======
+
+The top of the present RTL with engine-route-9 inside, on a die 151.2 um
+taller: the north and south channels are 404.46 um and 394.56 um high,
+against 328.86 um and 318.96 um in top-route-16, and the die is
+4,436.64 x 2,861.46 um (1.55:1) with a fuse keep-out of 572.64 um. The
+channels were raised because global routing of top-route-16 sent a few
+hundred long failing nets round the congested middles of the channels
+(top-route-16, section 6), and about 1,170 nets cross the south channel's
+middle where the architecture planned about 760 for 320 um. At the rule
+of 65% use of the horizontal tracks the south channel needs about 410 um.
+The outline was kept at about 1.6:1, so the channels were not raised
+further.
+
+Both levels were built from an empty build folder with ``make
+abstract-dcmp_engine`` (33 minutes on 6 threads) and ``make
+eco-dcmp_top`` (top on 8 threads, routing on 14). The engine's sign-off,
+``signoff run signoff/dcmp_engine.toml -j 4``, gave the same figures as
+engine-route-9 (SIGNOFF PASS, 29 checks, setup +0.528 ns, hold +0.040 ns,
+record check passed), so the engine build repeats exactly.
+
+2. First placement: the dispatcher split
+========================================
+
+The first attempt kept the rest of top-route-16's flow. Global routing
+ended with no overflow in 138 s, with 42% of Metal3 and 25% of Metal5 in
+use. The setup repair at each stage read worse than in top-route-16:
+
+======================================  ============  ==============
+Figure                                  top-route-16  first attempt
+======================================  ============  ==============
+placement's setup repair, end           -0.568 ns     -1.090 ns
+tree's repair, end                      -0.244 ns     -1.304 ns
+global routing overflow                 0 (373 s)     0 (138 s)
+global route's setup repair, start      -2.559 ns     -2.88 ns
+======================================  ============  ==============
+
+Every one of these ends on u_dispatch.update_length[1]. Global placement
+put the dispatcher's commit registers (pending_*, taken_*, read_bytes and
+parts of read_length and update_length, about 150 registers) at x = 2,000
+to 3,500 um, in the channels and east of the engine cluster, and its flow
+table in the west column. The path from
+read_bytes to update_length adds the table's length to the commit's bytes
+and crossed the die four times (x = 3,173, 398, 140, 3,164, 4,373 and
+101 um), with two nets of 0.7 and 1.06 pF. The global route's repair
+held at -2.88 ns for 180 iterations, and the run was stopped in it.
+
+The flow's move of the commit registers and their fan-in gates into the
+west column beside the flow table (DISPATCH_TO_COLUMN, far_registers.tcl)
+had been off since top-route-8, where its cells crowded the west column
+with 320 um channels. It is now on, and the run went on from placement.

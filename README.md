@@ -72,9 +72,10 @@ The table gives each target of the specification against the latest
 measurement of the present RTL and flow, with the run that made it (records
 in runs/). Sign-off figures are extracted, at the slow (1.08 V, 125 C) and
 fast (1.32 V, -40 C) corners. The last column gives top-route-11, the last
-whole sign-off run (SIGNOFF PASS at both levels), whose layout holds the RTL
-before the repairs and was timed on engine views without wire parasitics;
-it is not the design.
+top layout that finished and the last whole sign-off run (SIGNOFF PASS at
+both levels, run at commit b1f8afd with the patch of commit 3cc2d02). Its
+layout holds the RTL from before the repairs and was timed on engine views
+without wire parasitics, so it is not the design.
 
 | Target | Specification | Measured, present RTL | Run, commit | top-route-11 |
 |---|---|---|---|---|
