@@ -60,7 +60,8 @@ requirement or not work, and medium where a requirement or budget was at risk.
        present RTL (top-route-16) about 1,170 nets cross the south
        channel's middle and global routing detoured a few hundred long
        nets round the channels' middles, so top-route-17 raises the
-       channels to 404.46 um and 394.56 um
+       channels to 404.46 um and 394.56 um and widens the west column to
+       559.68 um
    * - 4
      - rst_egress_n falls just before a clk_core edge during a FIFO write.
        The write pointer and full flag change inside the drain's setup

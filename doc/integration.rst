@@ -5,7 +5,7 @@ Kohat-DCMP Integration Notes
 1. Block
 ========
 
-dcmp_top is a hard block of 4,436.64 x 2,861.46 um for the chip top. It
+dcmp_top is a hard block of 4,586.40 x 2,861.46 um for the chip top. It
 holds the four engines, 20 SRAM macros and the top's own logic, routed on
 Metal1 to Metal5 with a TopMetal1 and TopMetal2 supply grid. The GDS is
 complete, engines and SRAMs included, and carries no metal fill. The ports

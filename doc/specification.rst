@@ -526,13 +526,17 @@ pins.
 The top's height follows from its rows: two history strips of 191.34 um, two
 channels of about 396 um, two engine rows of 808.92 um and the 40 um channel
 between them come to 2,832.5 um. Its width follows from its columns: the
-west column of 409.92 um, two engine columns with the 39.84 um channel
+west column of 559.68 um, two engine columns with the 39.84 um channel
 between them (2,729.76 um), the east vertical channel of 590.88 um and the
-reorder banks of 685.92 um come to 4,416.48 um. With margins the die is
-4,436.64 x 2,861.46 um (1.55:1). The west column was 259.92 um wide until the
-global route of top-route-2, which overflowed there at mid-height, where the
-column carries the far-strip wires of u_engine0 and u_engine2 (about 370),
-the dispatcher and its split buses. The fuse keep-out is a square of a fifth of
+reorder banks of 685.92 um come to 4,566.24 um. With margins the die is
+4,586.40 x 2,861.46 um (1.60:1). The west column carries the far-strip
+wires of u_engine0 and u_engine2 (about 370), the nets led round the
+cluster's west side (about 570), the dispatcher with its commit path and
+its split buses. It was 259.92 um wide until the global route of
+top-route-2, which overflowed there at mid-height, and 409.92 um until
+top-route-17, whose global route overflowed there again (5,280 at the
+20th iteration, nearly all vertical, at y = 1,050 to 1,200 um) once the
+dispatcher's commit path had joined its flow table in the column. The fuse keep-out is a square of a fifth of
 the height, 572.64 um, at the north-east corner, with placement and routing
 blockages on every layer and no strap. The channels are 404.46 um (north)
 and 394.56 um (south) high. About 1,170 nets cross the south channel's
@@ -559,5 +563,5 @@ routed database, are given below.
 Level         Die (um)                  Core (um)
 ============  ========================  ==================================
 dcmp_engine   1,344.96 x 808.92         4.80, 3.78 to 1,340.16, 805.14
-dcmp_top      4,436.64 x 2,861.46       10.08, 11.34 to 4,426.56, 2,850.12
+dcmp_top      4,586.40 x 2,861.46       10.08, 11.34 to 4,576.32, 2,850.12
 ============  ========================  ==================================

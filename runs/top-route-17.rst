@@ -54,3 +54,24 @@ The flow's move of the commit registers and their fan-in gates into the
 west column beside the flow table (DISPATCH_TO_COLUMN, far_registers.tcl)
 had been off since top-route-8, where its cells crowded the west column
 with 320 um channels. It is now on, and the run went on from placement.
+
+3. Second placement: the west column
+====================================
+
+With the move on, 155 registers and 300 gates joined the flow table at
+(315.8, 1,174.1) um. The placement's repair ended at -0.374 ns (15
+endpoints), within the -0.43 ns of the specification, and the tree's
+repair at -0.519 ns, still on u_dispatch.update_length. Global routing
+did not clear its overflow in 30 extra iterations, took the non-default
+rule off some clock nets and began another 30. Its congestion report at
+the 20th iteration read 5,280 overflow, 5,025 of it vertical, across the
+whole width of the west column at y = 1,050 to 1,200 um, which is the
+moved cells' height: 20 to 23 vertical wires in gcells of 18. The
+column's middle carries the far-strip wires of u_engine0 and u_engine2,
+about 570 nets led round the cluster and the commit path's inputs from
+both channels, as in top-route-8.
+
+The run was stopped in global routing. The west column was widened by
+149.76 um to 559.68 um, which gives it about 37% more vertical tracks and
+makes the die 4,586.40 x 2,861.46 um (1.60:1), the outline of the
+requirements. The run went on from the floorplan.

@@ -55,11 +55,11 @@ export CORNERS              = slow fast
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# 1.55:1 outline from the engine abstract (1344.96 x 808.92 um), the history
-# banks, 396 um channels and a 400 um west column; the derivation is in the
+# 1.60:1 outline from the engine abstract (1344.96 x 808.92 um), the history
+# banks, 396 um channels and a 550 um west column; the derivation is in the
 # specification. The core lies on the 0.48 um site and 3.78 um row grid.
-export DIE_AREA             = 0 0 4436.64 2861.46
-export CORE_AREA            = 10.08 11.34 4426.56 2850.12
+export DIE_AREA             = 0 0 4586.40 2861.46
+export CORE_AREA            = 10.08 11.34 4576.32 2850.12
 export MACRO_PLACE_HALO     = 10 10
 export POST_FLOORPLAN_TCL   = $(TOP_DIR)/floorplan.tcl
 export IO_CONSTRAINTS       = $(TOP_DIR)/pins.tcl

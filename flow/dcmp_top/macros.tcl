@@ -27,7 +27,7 @@ proc snap_y {value} {
 }
 
 # Floorplan sizes (um)
-set west_column     400.0
+set west_column     550.0
 set engine_gap      40.0
 set bank_channel    396.0
 set bank_gap        10.0

@@ -103,7 +103,7 @@ without wire parasitics, so it is not the design.
 | Top DRC, LVS, IR, power | clean, 1.5% share | not run |  | 0, clean, 0.103%, 230.6 mW |
 | Flat timing, antenna, TopMetal2, clock slew at the top | 0 or better, clean | not run |  | pass, except the SRAM clock lead of one reorder bank (1.007 ns) |
 | Top layer RC, stage margins | 3% mean, 10% worst; margins held | not run |  | 1.88% and 2.21%, 9 and 39 paths over 10%; held |
-| Outlines | engine about 1,300 x 780 um, top about 1.6:1 | engine 1,344.96 x 808.92 um, top 4,436.64 x 2,710.26 um (1.64:1), keep-out 542.40 um square | flow/*/config.mk | same |
+| Outlines | engine about 1,300 x 780 um, top about 1.6:1 | engine 1,344.96 x 808.92 um, top 4,586.40 x 2,861.46 um (1.60:1), keep-out 572.64 um square | flow/*/config.mk, top-route-17 | top 4,436.64 x 2,710.26 um (1.64:1), keep-out 542.40 um |
 | Floorplan rules of the placed top | pins west, east and south, supply pins on TopMetal2 | pass: every signal port on its edge, supply pins on TopMetal2, starting utilization 58.4% (at most 75%) | top-route-16 | could not run |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-9, `make ci` at f501200 | 100% and 100% |
 | Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 18 | engine-route-9, `make ci` at f501200 | 30 and 20; 26 and 17 |
