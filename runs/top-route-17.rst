@@ -75,3 +75,35 @@ The run was stopped in global routing. The west column was widened by
 149.76 um to 559.68 um, which gives it about 37% more vertical tracks and
 makes the die 4,586.40 x 2,861.46 um (1.60:1), the outline of the
 requirements. The run went on from the floorplan.
+
+4. Third placement: west column of 559.68 um
+============================================
+
+On the wider column the dispatcher's move took 117 registers and 187
+gates to (441.0, 1,285.9) um, and 1,171 nets were led round the cluster.
+The table compares the stages with top-route-16.
+
+======================================  ============  ==============
+Figure                                  top-route-16  third placement
+======================================  ============  ==============
+placement's setup repair, end           -0.568 ns     -0.368 ns
+endpoints over zero at that end         24            21
+tree's repair, end                      -0.244 ns     -0.171 ns
+hold buffers after the tree             340           287
+global routing overflow                 0 (373 s)     10 (543 s)
+global route's repair_design            975 buffers   1,199 buffers, 866 nets, 1,877 s
+======================================  ============  ==============
+
+The floorplan rules pass on the placed top (``make
+check-floorplan-dcmp_top``): starting utilization 53.4% (at most 75%),
+placed 58.8%, every port on its edge, the keep-out empty, three scan
+chains of 5,518, 5,518 and 104.
+
+Global routing used 42.7% of Metal3 and 27.2% of Metal5 and left 10
+overflow after 30 extra iterations (3 on Metal2, 7 on Metal4, all
+vertical). Every one lies among the dispatcher's flow table and commit
+cells in the west column, at x = 30 to 410 um and y = 1,230 to 1,260 um.
+The flow's global routing allows that overflow, but its incremental
+global routing after the repair does not, and it stopped the stage with
+GRT-0232 (routing congestion too high) after about 50 minutes. No
+database of the routing stage was written.

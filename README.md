@@ -44,25 +44,32 @@ can be read. The layout work stands as follows.
   placement and at global route). Its floorplan stage reports 58.6%
   effective utilization against the 54% target. Its run with `--record`
   renewed the engine's rows of runs/signoff.csv.
-- The top of the present RTL is routed but misses setup, and its ECO
-  rounds do not converge. top-route-16 (commit de4c1df, engine-route-9
-  inside): with Metal3 to Metal5 derated less, global routing ends with no
-  overflow and detailed routing with no violation; the routed top reads
-  -2.576 ns setup and -0.064 ns hold on corner-scaled extraction. The
-  first ECO round (with a whole global route, commit e67198f, after the
-  incremental one crashed) routed clean but read -3.620 ns. Each global
-  routing of this placement sends a few hundred long nets on failing paths
-  round congested regions (340 over 1.5 times their pins' spread on the
-  flow's netlist; 1.3 mm nets routed 6 mm long, 3.2 ns of wire), in both
-  channels and between them, and a round's new routing lengthens other
-  nets than the last (run record top-route-16, section 6). The fix is in
-  the floorplan (channel heights from the congestion map, as the
-  architecture plans); no patch, top sign-off on a closed layout, flat
-  timing or hand-off has run on the present RTL.
+- The top of the present RTL has no closed layout. top-route-16 (commit
+  de4c1df, engine-route-9 inside, 320 um channels) routed with no
+  violation but read -2.576 ns setup and -0.064 ns hold on corner-scaled
+  extraction, and -3.620 ns after its first ECO round: each global routing
+  of that placement detoured a few hundred long failing nets round the
+  channels' congested middles, so the rounds did not converge (run record
+  top-route-16, section 6). Its first round's sign-off failed on slack,
+  slew, typical clock slew and the record (section 8).
+- top-route-17 lays the top out again on a new floorplan: channels of
+  404.46 and 394.56 um, a west column of 559.68 um (die 4,586.40 x
+  2,861.46 um, 1.60:1) and the dispatcher's commit path beside its flow
+  table in the west column. Placement ends at -0.368 ns (the specification
+  allows -0.43 ns) and the tree's repair at -0.171 ns, and the floorplan
+  rules pass on the placed top. Global routing leaves 10 overflow in the
+  dispatcher's part of the west column, and the routing stage stopped on
+  it.
+  It has not been routed in detail (run record top-route-17). No ECO
+  round, patch, top sign-off, flat timing or hand-off has run on a
+  layout of the present RTL.
 - The testbench on RTL passes at both levels (12 runs, coverage 100%,
   mutants 26 of 30 and 18 of 20 at the top at commit f501200), with checks
   for the repairs and a fetch latency bench. `.ci/run` with an empty HOME
-  in a fresh clone at commit 8433309 passed in 20 minutes.
+  passed on commit b8942c0 in 17 minutes.
+- The engine rebuilt from an empty build folder repeats engine-route-9
+  exactly: its sign-off gives SIGNOFF PASS with the same setup and hold
+  and passes the record check (top-route-17, section 1).
 
 The top's figures in runs/signoff.csv are still those of top-route-11.
 
@@ -97,14 +104,14 @@ without wire parasitics, so it is not the design.
 | Engine stage margins | every endpoint that meets a stage with its margin passes | held at placement, after the tree and at global route (8,580 endpoints) | engine-route-9 | held |
 | Engine layer RC | 3% mean, 10% worst | 1.56% (placement) and 2.53% (global route) mean absolute error, 5 and 4 paths over 10%, worst +25.01% and +23.51% (the hreq_valid output port path); not met | engine-route-9 | 1.86% and 2.12%, 7 and 11 paths over 10% |
 | Engine starting utilization | 54% | 58.6% by the floorplan stage, 56.5% by the floorplan rules' measure (within their 3%); pending row engine_utilization | engine-route-9 | 54.6% at placement (engine-place-1) |
-| Top sign-off | SIGNOFF PASS | not run |  | SIGNOFF PASS, 29 checks |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first ECO round of top-route-16 (slack, electrical, clocks, record; 26 checks passed) | top-route-16 | SIGNOFF PASS, 29 checks |
 | Top setup and hold | 0 or better | routed: -2.576 ns setup (slow) and -0.064 ns hold (fast) on corner-scaled extraction before the ECO rounds, -3.620 and -0.071 ns after the first | top-route-16 | +0.289 and +0.075 ns |
-| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.31 ns (flow report); top -0.568 ns clk_core after the placement's repair (24 endpoints), over the limit | engine-route-9, top-route-16 | top -0.030 ns |
+| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.31 ns (flow report); top -0.368 ns clk_core after the placement's repair (21 endpoints) | engine-route-9, top-route-17 | top -0.030 ns |
 | Top DRC, LVS, IR, power | clean, 1.5% share | not run |  | 0, clean, 0.103%, 230.6 mW |
 | Flat timing, antenna, TopMetal2, clock slew at the top | 0 or better, clean | not run |  | pass, except the SRAM clock lead of one reorder bank (1.007 ns) |
 | Top layer RC, stage margins | 3% mean, 10% worst; margins held | not run |  | 1.88% and 2.21%, 9 and 39 paths over 10%; held |
 | Outlines | engine about 1,300 x 780 um, top about 1.6:1 | engine 1,344.96 x 808.92 um, top 4,586.40 x 2,861.46 um (1.60:1), keep-out 572.64 um square | flow/*/config.mk, top-route-17 | top 4,436.64 x 2,710.26 um (1.64:1), keep-out 542.40 um |
-| Floorplan rules of the placed top | pins west, east and south, supply pins on TopMetal2 | pass: every signal port on its edge, supply pins on TopMetal2, starting utilization 58.4% (at most 75%) | top-route-16 | could not run |
+| Floorplan rules of the placed top | pins west, east and south, supply pins on TopMetal2 | pass: every signal port on its edge, supply pins on TopMetal2, starting utilization 53.4% (at most 75%) | top-route-17 | could not run |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | engine-route-9, `make ci` at f501200 | 100% and 100% |
 | Mutants, all and control | 26 of 30, 14 of 20 | engine 30 and 20; top 26 and 18 | engine-route-9, `make ci` at f501200 | 30 and 20; 26 and 17 |
 
@@ -112,17 +119,14 @@ without wire parasitics, so it is not the design.
 
 Each miss of a project check stands in signoff/pending with its figure.
 
-- The top of the present RTL: top-route-16's routings detour a few
-  hundred long failing nets round congested regions, and its ECO rounds
-  do not converge (-2.576 ns routed, -3.620 ns after the first round).
-  About 1,170 nets cross the south channel's middle, where the
-  architecture planned about 760 for its 320 um; its rule of 65% use
-  gives about 410 um. Taller channels (or less traffic across them), then
-  routing, the ECO rounds, the patch (which now picks SRAM clock pins),
-  the top's sign-off, the own checks and `make handoff` are to follow.
-- The placed top reads -0.568 ns after the placement's repair (24
-  endpoints), over the -0.43 ns of the specification; the stage-margins
-  check has not judged it.
+- The top of the present RTL: top-route-17 is to be routed on the new
+  floorplan. Its global routing ends with 10 overflow among the
+  dispatcher's flow table and commit cells in the west column, and the
+  flow's incremental global routing after the repair, which allows no
+  overflow, stopped the stage with GRT-0232. That overflow must be cleared
+  before detailed routing (run record top-route-17, section 4). Then follow the ECO
+  rounds, the patch (which now picks SRAM clock pins), the top's sign-off,
+  the own checks and `make handoff`.
 - Each engine's commit slot, which both of its write heads read, stands in
   one channel, so the far head's valid crosses the die to the far strip's
   arbiters (top-place-12). A copy of the slot at each head would keep
