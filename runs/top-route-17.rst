@@ -107,3 +107,32 @@ The flow's global routing allows that overflow, but its incremental
 global routing after the repair does not, and it stopped the stage with
 GRT-0232 (routing congestion too high) after about 50 minutes. No
 database of the routing stage was written.
+
+5. Metal2 derating
+==================
+
+The overflow of section 4 is vertical demand among dense logic, so the
+Metal2 derating, which had kept 65% of its tracks for pin access, was
+tried lower. Global routing alone was run twice on the third placement's
+tree (scratch sessions, one thread, the flow's other layer adjustments
+and 30 extra iterations, no repair, slack from global-route parasitics
+at the slow corner). For the nets on failing paths whose pins lie over
+200 um apart, the sum of their guide lengths was set against their pins'
+half perimeter.
+
+=========================================  ==============  ==============
+Figure                                     Metal2 at 0.65  Metal2 at 0.5
+=========================================  ==============  ==============
+overflow                                   left            0 (2 min 49 s)
+setup WNS, slow corner                     -1.57 ns        -1.07 ns
+setup TNS                                  -188.85 ns      -59.17 ns
+nets on failing paths                      3,333           1,928
+of them over 200 um                        738             446
+guide / half perimeter                     1.44            1.32
+over 1.5 times                             261             122
+over 2 times                               62              25
+=========================================  ==============  ==============
+
+Metal2 at 0.5 was taken (GRT_LAYER_ADJUSTMENTS), and the routing stage
+was started again from the tree. Its global routing ended with no
+overflow in 167 s, with 31.8% of all tracks in use.

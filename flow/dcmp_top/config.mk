@@ -104,7 +104,7 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/post_place.tcl
 export SCAN_CHAINS           = clk_core:scan_in[8]:scan_out[8] clk_core:scan_in[9]:scan_out[9] \
                                clk_egress:scan_in[10]:scan_out[10]
 # Global-route layer capacities (pre_global_route.tcl), layer:adjustment
-export GRT_LAYER_ADJUSTMENTS = Metal2:0.65 Metal3:0.15 Metal4:0.1 Metal5:0.1
+export GRT_LAYER_ADJUSTMENTS = Metal2:0.5 Metal3:0.15 Metal4:0.1 Metal5:0.1
 export STAGE_VARIABLES       = place:SCAN_CHAINS place:CLUSTER_TCL place:FAR_REGISTERS_TCL place:DETOURS_TCL place:SCAN_STITCH_TCL place:DISPATCH_TO_COLUMN cts:DCMP_TOP_SDC cts:SRAM_CLOCK_TCL cts:SRAM_OUTPUTS_TCL cts:CLOCK_TRUNK_TCL cts:SCAN_PORT_BUFFERS cts:CLOCK_REACH_UM cts:REBUFFER_STRING_UM route:GRT_LAYER_ADJUSTMENTS
 
 # Every synchronizer stage but the last stays out of the chains. A middle

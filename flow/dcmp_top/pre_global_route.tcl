@@ -11,8 +11,12 @@
 # Metal3 and 0.15 on Metal5. That run's global routing held 6,637 overflow
 # (5,208 horizontal) after 20 extra iterations. On its tree, Metal3 at 0.15
 # and Metal4 and Metal5 at 0.1 routed with no overflow after 24, with 44%
-# and 32% of Metal3 and Metal5 in use. The values are GRT_LAYER_ADJUSTMENTS
-# in config.mk, which the project's timing checks read too.
+# and 32% of Metal3 and Metal5 in use. Metal2 at 0.65 left 10 vertical
+# overflow among the dispatcher's cells in the west column of top-route-17,
+# and the incremental global routing after the repair, which allows none,
+# stopped the stage; at 0.5 the same tree routed with no overflow. The
+# values are GRT_LAYER_ADJUSTMENTS in config.mk, which the project's timing
+# checks read too.
 foreach entry $::env(GRT_LAYER_ADJUSTMENTS) {
   lassign [split $entry :] layer adjustment
   set_global_routing_layer_adjustment $layer $adjustment
