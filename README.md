@@ -57,9 +57,10 @@ can be read. The layout work stands as follows.
   2,861.46 um, 1.60:1) and the dispatcher's commit path beside its flow
   table in the west column. Placement ends at -0.368 ns (the specification
   allows -0.43 ns) and the tree's repair at -0.171 ns, and the floorplan
-  rules pass on the placed top. Global routing leaves 10 overflow in the
-  dispatcher's part of the west column, and the routing stage stopped on
-  it.
+  rules pass on the placed top. Global routing left 10 overflow in the
+  dispatcher's part of the west column, on which the routing stage
+  stopped. With Metal2 derated at 0.5 in place of 0.65 (commit 632cf72)
+  it ends with no overflow.
   It has not been routed in detail (run record top-route-17). No ECO
   round, patch, top sign-off, flat timing or hand-off has run on a
   layout of the present RTL.
@@ -119,12 +120,9 @@ without wire parasitics, so it is not the design.
 
 Each miss of a project check stands in signoff/pending with its figure.
 
-- The top of the present RTL: top-route-17 is to be routed on the new
-  floorplan. Its global routing ends with 10 overflow among the
-  dispatcher's flow table and commit cells in the west column, and the
-  flow's incremental global routing after the repair, which allows no
-  overflow, stopped the stage with GRT-0232. That overflow must be cleared
-  before detailed routing (run record top-route-17, section 4). Then follow the ECO
+- The top of the present RTL: top-route-17 is to be routed in detail on
+  the new floorplan, from global routing with Metal2 at 0.5 (run record
+  top-route-17, section 5). Then follow the ECO
   rounds, the patch (which now picks SRAM clock pins), the top's sign-off,
   the own checks and `make handoff`.
 - Each engine's commit slot, which both of its write heads read, stands in
