@@ -542,10 +542,10 @@ a run reaches global and detailed routing.
 
    * - top-route-17
      - 632cf72 (channels 404.46 and 394.56 um, west column 559.68 um, die 1.60:1; dispatcher's commit path in the west column; Metal2 0.5 in global routing)
-     - global routing; the first two placements stopped (dispatcher split, then west column overflow), the third's routing stage stopped once on 10 overflow (GRT-0232) and was started again with Metal2 at 0.5; no detailed routing
-     - -0.368 (placement's repair), -0.171 (tree's repair)
-     - .
-     - .
+     - global routing; the first two placements stopped (dispatcher split, then west column overflow), the third's routing stage stopped once on 10 overflow (GRT-0232) and was started again with Metal2 at 0.5; detailed routing stopped before its end
+     - -0.368 (placement's repair), -0.171 (tree's repair), -0.322 (global route's repair)
+     - -1.5 (global route's repair)
+     - met with 0.05 margin (global route, slow)
      - 10 at Metal2 0.65, 0 at 0.5
      - .
      - 41,794 synthesized cells

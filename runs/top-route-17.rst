@@ -136,3 +136,36 @@ over 2 times                               62              25
 Metal2 at 0.5 was taken (GRT_LAYER_ADJUSTMENTS), and the routing stage
 was started again from the tree. Its global routing ended with no
 overflow in 167 s, with 31.8% of all tracks in use.
+
+6. Global routing stage
+=======================
+
+The routing stage's global routing, on the third placement's tree with
+Metal2 at 0.5, is compared below with top-route-16's.
+
+=======================================  ============  ============
+Figure                                   top-route-16  top-route-17
+=======================================  ============  ============
+global routing overflow                  0 (373 s)     0 (167 s)
+global route's repair_design             975 buffers   835 buffers, 560 nets
+global route's setup repair, start       -2.559 ns     -1.215 ns, 333 endpoints
+global route's setup repair, end         -0.511 ns     -0.322 ns, 14 endpoints
+global route's hold, end                 -0.064 ns     met with its 0.05 ns margin
+=======================================  ============  ============
+
+The setup repair now ends on a reset recovery path of the dispatcher's
+moved commit registers (u_dispatch.read_error[0], RESET_B); the path
+itself was not read. On the stage's database, with the same measure as
+section 5, 391 nets lie on failing paths (WNS -0.39 ns by that session's
+count); 102 of them are over 200 um, with guides 1.42 times their pins'
+half perimeter, 33 over 1.5 times and 15 over 2 times. top-route-16's
+figure of 340 nets over 1.5 times was measured on its routed netlist
+after a global routing of its own, so the two are not measured alike.
+Detailed routing started next and was stopped before its end,
+so the stage wrote no routed database.
+
+7. Not run
+==========
+
+Detailed routing to its end, the finish stage, the ECO rounds, the
+patch, the top's sign-off and the project's own checks of a routed top.

@@ -60,7 +60,10 @@ can be read. The layout work stands as follows.
   rules pass on the placed top. Global routing left 10 overflow in the
   dispatcher's part of the west column, on which the routing stage
   stopped. With Metal2 derated at 0.5 in place of 0.65 (commit 632cf72)
-  it ends with no overflow.
+  it ends with no overflow, and its setup repair ends at -0.322 ns (14
+  endpoints), against -0.511 ns in top-route-16, with hold met. Detailed
+  routing was started and stopped before its end, so no routed top of
+  this floorplan exists yet.
   It has not been routed in detail (run record top-route-17). No ECO
   round, patch, top sign-off, flat timing or hand-off has run on a
   layout of the present RTL.
@@ -107,7 +110,7 @@ without wire parasitics, so it is not the design.
 | Engine starting utilization | 54% | 58.6% by the floorplan stage, 56.5% by the floorplan rules' measure (within their 3%); pending row engine_utilization | engine-route-9 | 54.6% at placement (engine-place-1) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the first ECO round of top-route-16 (slack, electrical, clocks, record; 26 checks passed) | top-route-16 | SIGNOFF PASS, 29 checks |
 | Top setup and hold | 0 or better | routed: -2.576 ns setup (slow) and -0.064 ns hold (fast) on corner-scaled extraction before the ECO rounds, -3.620 and -0.071 ns after the first | top-route-16 | +0.289 and +0.075 ns |
-| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.31 ns (flow report); top -0.368 ns clk_core after the placement's repair (21 endpoints) | engine-route-9, top-route-17 | top -0.030 ns |
+| Placed setup WNS, slow corner | -0.43 ns clk_core, -0.40 ns clk_egress | engine +0.31 ns (flow report); top -0.368 ns clk_core after the placement's repair (21 endpoints), -0.322 ns after the global route's repair | engine-route-9, top-route-17 | top -0.030 ns |
 | Top DRC, LVS, IR, power | clean, 1.5% share | not run |  | 0, clean, 0.103%, 230.6 mW |
 | Flat timing, antenna, TopMetal2, clock slew at the top | 0 or better, clean | not run |  | pass, except the SRAM clock lead of one reorder bank (1.007 ns) |
 | Top layer RC, stage margins | 3% mean, 10% worst; margins held | not run |  | 1.88% and 2.21%, 9 and 39 paths over 10%; held |
