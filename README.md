@@ -63,10 +63,9 @@ can be read. The layout work stands as follows.
   it ends with no overflow, and its setup repair ends at -0.322 ns (14
   endpoints), against -0.511 ns in top-route-16, with hold met. Detailed
   routing was started and stopped before its end, so no routed top of
-  this floorplan exists yet.
-  It has not been routed in detail (run record top-route-17). No ECO
-  round, patch, top sign-off, flat timing or hand-off has run on a
-  layout of the present RTL.
+  this floorplan exists yet (run record top-route-17). No ECO round,
+  patch, top sign-off, flat timing or hand-off has run on a layout of the
+  present RTL.
 - The testbench on RTL passes at both levels (12 runs, coverage 100%,
   mutants 26 of 30 and 18 of 20 at the top at commit f501200), with checks
   for the repairs and a fetch latency bench. `.ci/run` with an empty HOME
