@@ -161,8 +161,21 @@ count); 102 of them are over 200 um, with guides 1.42 times their pins'
 half perimeter, 33 over 1.5 times and 15 over 2 times. top-route-16's
 figure of 340 nets over 1.5 times was measured on its routed netlist
 after a global routing of its own, so the two are not measured alike.
-Detailed routing started next and was stopped before its end,
-so the stage wrote no routed database.
+Detailed routing started next on 14 threads and was stopped after 35
+minutes, in its seventh pass, so the stage wrote no routed database. Its
+violation count fell as follows (top-route-16 had 61,135 after the first
+pass and reached 0 after the 35th).
+
+======  ==========
+Pass    Violations
+======  ==========
+1       55,906
+2       16,242
+3       15,514
+4       1,651
+5       860
+6       505
+======  ==========
 
 7. Not run
 ==========

@@ -62,8 +62,8 @@ can be read. The layout work stands as follows.
   stopped. With Metal2 derated at 0.5 in place of 0.65 (commit 632cf72)
   it ends with no overflow, and its setup repair ends at -0.322 ns (14
   endpoints), against -0.511 ns in top-route-16, with hold met. Detailed
-  routing was started and stopped before its end, so no routed top of
-  this floorplan exists yet (run record top-route-17). No ECO round,
+  routing was stopped in its seventh pass (505 violations after the
+  sixth), so no routed top of this floorplan exists yet (run record top-route-17). No ECO round,
   patch, top sign-off, flat timing or hand-off has run on a layout of the
   present RTL.
 - The testbench on RTL passes at both levels (12 runs, coverage 100%,
